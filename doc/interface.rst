@@ -1,0 +1,284 @@
+Channel estimator interface
+===========================
+
+The channel estimator, ``channel_estimator``, has four streaming interfaces on the core clock ``clk``, an APB3 slave on its own clock ``pclk``, and the scan ports. This page gives every port and register, the transfer rules, and the outcome wherever two requests can meet on one resource. A testbench can be written from it and from the arithmetic in the specification.
+
+Ports
+-----
+
+Every streaming transfer happens on a rising edge of ``clk`` where valid and ready are both 1. A source holds valid and its data stable until the transfer. A sink may change ready at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - Core clock, 125 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously, released through a two-flop synchronizer
+   * - ``fft_valid``
+     - in
+     - 1
+     - clk
+     - FFT beat valid
+   * - ``fft_ready``
+     - out
+     - 1
+     - clk
+     - Capture can take a beat
+   * - ``fft_data``
+     - in
+     - 64
+     - clk
+     - Carrier 2n in [31:0], carrier 2n+1 in [63:32]; each carrier has I in its low 16 bits and Q in its high 16 bits, two's complement
+   * - ``fft_type``
+     - in
+     - 2
+     - clk
+     - Symbol type, read on the beat with ``fft_first``: 0 data on loading bank 0, 1 data on loading bank 1, 2 channel estimation, 3 reserved
+   * - ``fft_first``
+     - in
+     - 1
+     - clk
+     - Marks the beat that carries carriers 0 and 1
+   * - ``dec_valid``
+     - in
+     - 1
+     - clk
+     - Decision beat valid
+   * - ``dec_ready``
+     - out
+     - 1
+     - clk
+     - The remapper can take a beat
+   * - ``dec_bits``
+     - in
+     - 64
+     - clk
+     - Re-encoded codeword bits, first bit in bit 0
+   * - ``dec_last``
+     - in
+     - 1
+     - clk
+     - Marks the last beat of a symbol's decisions
+   * - ``eq_valid``
+     - out
+     - 1
+     - clk
+     - Equalizer beat valid
+   * - ``eq_ready``
+     - in
+     - 1
+     - clk
+     - The equalizer takes the beat
+   * - ``eq_data``
+     - out
+     - 96
+     - clk
+     - Carrier 2n in [47:0], carrier 2n+1 in [95:48]; each carrier has estimate I [15:0], estimate Q [31:16] and its variance word [47:32]
+   * - ``eq_first``
+     - out
+     - 1
+     - clk
+     - Marks the beat of carriers 0 and 1
+   * - ``tm_valid``
+     - out
+     - 1
+     - clk
+     - Tone-map beat valid
+   * - ``tm_ready``
+     - in
+     - 1
+     - clk
+     - The tone-map generator takes the beat
+   * - ``tm_snr``
+     - out
+     - 16
+     - clk
+     - SNR of carrier 2n in [7:0] and of carrier 2n+1 in [15:8], in units of 0.25 dB
+   * - ``tm_first``
+     - out
+     - 1
+     - clk
+     - Marks the beat of carriers 0 and 1
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, asserted asynchronously, released through a two-flop synchronizer
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - Byte address; bits [1:0] are ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - Read data, valid in the cycle where ``apb_pready`` is 1
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - Ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - Error response, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable; also opens every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - Test mode; bypasses the reset synchronizers so that ``rst_n`` and ``presetn`` drive their domains directly
+   * - ``scan_in``
+     - in
+     - 8
+     - 
+     - Chain inputs; chain 7 is the ``pclk`` domain, chains 0 to 6 the ``clk`` domain
+   * - ``scan_out``
+     - out
+     - 8
+     - 
+     - Chain outputs; 0 in the RTL, connected when the chains are stitched
+
+The variance word is ``{notch, variance[14:0]}``. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
+
+FFT input
+---------
+
+A symbol is 1,024 beats, carriers 0 and 1 first, with ``fft_first`` on its first beat only. Capture writes the beats into a free receive buffer and tags the buffer with ``fft_type``. A beat with ``fft_first`` always starts a new symbol; if the previous symbol had fewer than 1,024 beats, its beats are dropped and its buffer is reused. Beats that arrive after the 1,024th beat and before the next ``fft_first`` are taken and dropped. A symbol of type 3 is taken and dropped, and gets no update and no export.
+
+``fft_ready`` is 0 while both receive buffers hold symbols whose update has not read them, while ``rst_n`` is asserted, and until the table sweep and the configuration replay after it have ended. A receive buffer becomes free when the update of its symbol has read its last word.
+
+Decisions
+---------
+
+For each data symbol (type 0 or 1) the decoder sends its re-encoded bits in carrier order. Carrier c takes the next b(c) bits of the stream, where b(c) is its loading (0 to 12) in the symbol's bank. Bits are taken from ``dec_bits`` starting at bit 0, and a carrier's field may span two beats. The symbol has B = max(1, ceil(S / 64)) beats, where S is the sum of the loadings over all 2,048 carriers; the last beat's unused high bits are ignored. ``dec_last`` marks beat B. Channel-estimation symbols have no decisions.
+
+Decisions for a symbol are taken in the order of its capture. If ``dec_last`` comes before beat B, the remaining carriers get no update. If beat B comes without ``dec_last``, the beats that follow it are taken and dropped up to and including the next beat with ``dec_last``. Either case is a length error. The symbol is then masked, and ``STATUS.length_error`` is set.
+
+``dec_ready`` is 0 while ``rst_n`` is asserted, while no data symbol is waiting for decisions, and at a symbol boundary until the first receive and state reads of the next symbol have returned. It also falls while the lanes are full.
+
+Export
+------
+
+Every decided symbol, accepted or masked, is exported as 1,024 beats on each stream, carriers 0 and 1 first, with ``eq_first`` and ``tm_first`` on the first beat. An accepted symbol exports its new estimates, variances and SNRs. A masked symbol exports the state as it stands, which the symbol did not change. The two streams are independent. Either sink may hold ready low for any time, and commit of the symbol then waits for it. ``eq_valid`` and ``tm_valid`` are 0 while ``rst_n`` is asserted.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore writes. An access to an address not listed completes with ``apb_pslverr`` = 1 and reads 0. The configuration registers live in the ``pclk`` domain and read back at once. An access marked "core" crosses into the ``clk`` domain and holds ``apb_pready`` low until the core answers, which takes about 10 ``pclk`` cycles, longer for a window access that waits for an idle memory cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ``ID``
+     - RO
+     - [31:0] 0x43450100
+     - 0x43450100
+   * - 0x004
+     - ``EST_STEP``
+     - RW
+     - [3:0] ``ce_shift``, [11:8] ``data_shift``: the estimate step is 2^-shift on channel-estimation and data symbols
+     - 0x0000_0402
+   * - 0x008
+     - ``VAR_STEP``
+     - RW
+     - [3:0] ``var_shift``: the variance step is 2^-var_shift
+     - 0x0000_0003
+   * - 0x00C
+     - ``IMPULSE``
+     - RW
+     - [7:0] ``k``: a carrier is flagged when its squared error exceeds k/4 times its variance; [27:16] ``count_limit``: a symbol with more flagged carriers is masked
+     - 0x0800_0040
+   * - 0x010
+     - ``STATUS``
+     - RW1C, core
+     - [0] ``tables_cleared`` (sticky), [1] ``length_error`` (sticky), [2] ``masked`` (sticky), [8] ``bank0_busy`` (live), [9] ``bank1_busy`` (live)
+     - 0
+   * - 0x014
+     - ``LAST``
+     - RO, core
+     - [11:0] flagged carriers of the last decided symbol, [16] it was masked, [31:24] decided symbols, modulo 256
+     - 0
+   * - 0x018
+     - ``WIN_ADDR``
+     - RW
+     - [10:0] carrier, [13:12] field: 0 loading bank 0, 1 loading bank 1, 2 notch, 3 SNR
+     - 0
+   * - 0x01C
+     - ``WIN_DATA``
+     - RW, core
+     - [3:0] loading, [0] notch, or [7:0] SNR, by ``WIN_ADDR.field``; the carrier index in ``WIN_ADDR`` then increments, modulo 2,048
+     - 
+
+``tables_cleared`` is set when the configuration replay after a core reset has ended; it lives in the ``pclk`` domain. ``length_error`` and ``masked`` live in the core, are set when a symbol is decided with that outcome, and clear when software writes 1 to them. ``bankN_busy`` is 1 from the capture of the first beat of a data symbol on bank N until that symbol's update has ended. A write of ``WIN_DATA`` with field 3 is refused with ``apb_pslverr`` = 1 and changes nothing.
+
+Software writes a loading bank only while its busy bit reads 0 after it has switched to the other bank. The decoder must switch banks on the same symbol.
+
+Resets
+------
+
+``rst_n`` alone resets the ``clk`` domain. While it is asserted, ``fft_ready``, ``dec_ready``, ``eq_valid`` and ``tm_valid`` are 0, and an access marked "core" completes at once with ``apb_pslverr`` = 1 (a read returns 0). When it ends, the core clears the carrier tables in a 512-cycle sweep: estimate 0, variance 0x7FFF, SNR 0, both loading banks 0, notch 0. The receive buffers, pending updates and the symbol queue are emptied. The register file then replays every configuration register into the core and sets ``STATUS.tables_cleared``. The core takes no FFT beat until the replay has ended. A core access that arrives during the sweep or the replay waits for them.
+
+``presetn`` alone resets the ``pclk`` domain. The configuration registers and ``WIN_ADDR`` return to their reset values, and ``tables_cleared`` clears. The core keeps running on the configuration it last took. A core access that was cut by the reset completes in the core or is dropped, and so leaves the old or the new value, never another. After the reset ends, the register file holds ``apb_pready`` low until the core reports no access pending, then replays its configuration registers into the core, so that the core and the register file agree again. The carrier tables are not touched.
+
+No port takes a transfer while the logic behind it is in reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two requests on one memory macro in one cycle
+     - A write goes first, whatever symbol it belongs to. Between reads, commit and export of the older symbol go before the update of the newer one. The table window takes only cycles that no unit uses. A unit that loses waits before issuing, never with a read in flight.
+   * - A window write and a lane or commit access to the same carrier
+     - The window writes only its own field through the bit mask, and commit writes only the estimate, the variance bits and the SNR byte, so neither undoes the other. Whether a symbol in flight sees the old or the new notch bit is free.
+   * - A window write to the loading bank in use
+     - Not allowed; see ``STATUS.bankN_busy``. A symbol whose loadings change during its update can end in a length error or a wrong update.
+   * - A configuration write while a symbol is in flight
+     - The core applies the new value from the next carrier group onward. Which carriers of that symbol see it is free.
+   * - A configuration write during the replay
+     - The APB access waits until the replay has ended, then goes to the core, so the core ends with the newest value.
+   * - ``STATUS`` write of 1 in the cycle where a symbol sets the same bit
+     - The bit stays set.
