@@ -153,3 +153,633 @@ Throughput
 ----------
 
 With two lanes, capture takes 1,024 cycles for a symbol, the update pass 1,024 cycles plus the pipeline, and commit and export 1,024 cycles, each at one quad every two cycles. Update and commit share the state macros: commit writes and the update reads, each in half of the cycles. The pending macros see one lane write and one commit read every two cycles each. A symbol every 5,200 cycles leaves the block idle most of the time. Update, commit and export end within 2,200 cycles of the last decision beat: the tail of the pass, the pipeline and the 1,024 commit cycles.
+
+Clocks, resets and modes
+------------------------
+
+The block has two clocks, asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Logic
+   * - ``clk``
+     - 8.0 ns (125 MHz)
+     - 40.0 ns (25 MHz)
+     - every unit but the register file
+   * - ``pclk``
+     - 20.0 ns (50 MHz)
+     - 40.0 ns (25 MHz)
+     - ``apb_registers`` and the ``pclk`` side of ``config_crossing``
+
+Signals pass between the two clocks only through ``config_crossing`` and ``sync_cell``. The crossing paths and both asynchronous reset inputs are bounded by a maximum delay of 8.0 ns, one core period, and have no hold check.
+
+Timing is signed off in two modes, which case analysis on the test ports selects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Timed paths
+   * - ``func``
+     - 0
+     - 0
+     - every functional path, which includes the launch and capture cycles of the at-speed test
+   * - ``shift``
+     - 1
+     - 1
+     - the scan chains from ``scan_in`` to ``scan_out``, and every port at 40% of the period
+
+The at-speed test is launch on capture. The tester shifts a pattern in at 25 MHz with ``scan_en`` at 1, sets ``scan_en`` to 0, gives two ``clk`` pulses at the functional period (launch and capture), and sets ``scan_en`` back to 1 to shift the result out. Because ``scan_en`` changes only between slow shift cycles, it needs a buffer tree timed at the shift period. Launch on shift would need ``scan_en`` to reach every scan cell within one fast period, routed and timed like a clock (*Launch-on-capture and launch-on-shift*, section "Cost"). The launch and capture paths are the functional paths with ``scan_en`` at 0, so ``func`` times them. The one difference is ``scan_mode`` at 1, which switches the reset synchronizers to bypass, and the tester holds ``rst_n`` and ``presetn`` at 1 while it captures. A pattern pulses one clock at a time, so the crossings need no at-speed timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - Clock uncertainty, both clocks, both modes
+     - 0.25 ns
+     - 0.05 ns
+   * - On-chip variation, on cells (macros included) and nets
+     - late delays × 1.05
+     - early delays × 0.95
+   * - Corners, with extracted parasitics
+     - slow (1.08 V, 125 C)
+     - slow and fast
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a ``reset_sync``, two flops on the domain's clock. The synchronized reset reaches the flops of its domain on a buffer tree, and its release meets recovery and removal at the domain's period. While ``scan_mode`` is 1, each ``reset_sync`` passes its input straight through. The tester then drives the flops' resets directly, and shifting through the synchronizer's flops does not reset the domain. What a reset of one domain alone does is given in the interface page.
+
+Port budgets
+------------
+
+Each port is registered at the block's edge, with nothing but buffers between a pin and its register. Inputs are driven by sg13g2_buf_4 and outputs see 20 fF. An interface's delay applies to its signals in both directions and counts from the mean clock arrival at the block's registers, since the FFT and the equalizer are balanced to the same clock root. What is left inside the block is the period less the setup uncertainty and the delay outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Outside
+     - Left inside
+   * - FFT input (``fft_*``)
+     - west
+     - 3.6 ns
+     - 8.0 − 0.25 − 3.6 = 4.15 ns
+   * - Decoder decisions (``dec_*``)
+     - west
+     - 4.0 ns
+     - 8.0 − 0.25 − 4.0 = 3.75 ns
+   * - Equalizer (``eq_*``)
+     - east
+     - 3.2 ns
+     - 8.0 − 0.25 − 3.2 = 4.55 ns
+   * - Tone-map generator (``tm_*``)
+     - south
+     - 4.4 ns
+     - 8.0 − 0.25 − 4.4 = 3.35 ns
+   * - APB3 (``apb_*``)
+     - south
+     - 8.0 ns, 40% of 20.0 ns
+     - 20.0 − 0.25 − 8.0 = 11.75 ns
+   * - Scan ports in ``func``, chains 0 to 6
+     - south
+     - 3.2 ns, 40% of 8.0 ns
+     - 8.0 − 0.25 − 3.2 = 4.55 ns
+   * - Scan ports in ``func``, chain 7
+     - south
+     - 8.0 ns, 40% of 20.0 ns
+     - 20.0 − 0.25 − 8.0 = 11.75 ns
+   * - Every port in ``shift``
+     - 
+     - 16.0 ns, 40% of 40.0 ns
+     - 40.0 − 0.25 − 16.0 = 23.75 ns
+   * - ``rst_n``, ``presetn``
+     - south
+     - asynchronous
+     - at most 8.0 ns to the reset synchronizers
+
+An input path inside holds the wire and buffers from the pin and the register's setup, about 0.32 ns for a scan flop at the slow corner. An output path holds the register's clock-to-output, about 0.5 ns before the derate, then the wire and the output buffer. The tone-map outputs are the tightest, with 3.35 − 1.05 × 0.5 ≈ 2.8 ns left for the wire from register to pin, so their registers are placed next to the south pins. The west and east port registers are placed in the mid-height channel next to their pins. A port register whose clock arrives d after the mean gains d on an input path and loses d on an output path, and sign-off bounds d at the port registers. When you integrate the block, the outside delays are the most that the chip's logic and wiring beyond each pin may take.
+
+Derived sizes and margins
+-------------------------
+
+Outline
+~~~~~~~
+
+Utilization is standard-cell area plus macro area over the core area, 53%, and the outline is 4:3, wider east-west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Sum
+     - Value
+   * - Macro area
+     - 12 × 150,102.4 um²
+     - 1,801,229 um²
+   * - Standard cells
+     - estimate
+     - 550,000 um²
+   * - Core area
+     - (1,801,229 + 550,000) / 0.53
+     - 4,436,281 um², about 4.44 mm²
+   * - Core width
+     - sqrt(4/3 × 4,436,281)
+     - 2,432 um
+   * - Core height
+     - 3/4 × 2,432
+     - 1,824 um
+
+The planned core is about 2,430 um wide by 1,820 um tall, and the figures below use that size. The die adds 20.16 um at the west and east and 15.12 um at the north and south, a margin in the same 4:3 ratio and on the track grid, so the planned die is 2,470.32 by 1,850.24 um. At RTL freeze you recompute the outline by the same sums from the measured standard-cell area, with scan flops, clock gates, clock tree and repair cells, and the outline is then frozen.
+
+Column fit
+~~~~~~~~~~
+
+The macro is 784.48 by 191.34 um. Rotated, it stands 191.34 um wide and 784.48 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Sum
+     - Used
+     - Available
+     - Left
+   * - North-south
+     - 2 × 784.48 + 180
+     - 1,748.96 um
+     - 1,820 um
+     - 71.04 um, 35.52 um at each end
+   * - East-west, one column group
+     - 3 × 191.34 + 2 × 30
+     - 634.02 um
+     - 
+     - 
+   * - East-west, both groups
+     - 2 × 634.02
+     - 1,268.04 um
+     - 2,430 um
+     - 1,161.96 um for the center
+
+The columns fit while the core is at least 1,748.96 um tall. At 53% that holds while the measured standard-cell area stays above 4/3 × 1,748.96² × 0.53 − 1,801,229 ≈ 360,000 um². A smaller area would leave too little height for the 180 um channel.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macro's read data leave the pins 6.6 ns after its clock at the slow corner, near the Liberty table's largest load. The register behind them needs the rest of the cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 8.0
+   * - Setup uncertainty
+     - −0.25
+   * - Clock-to-output, derated, 1.05 × 6.6
+     - −6.93
+   * - Scan-flop setup at the slow corner
+     - −0.32
+   * - Left for wire
+     - 0.50
+
+The register's pin and a short wire load the output far less than the table's largest load, and the SRAM clock may arrive up to 0.15 ns early. Both add some margin, but 0.5 ns leaves no room for a gate or a long wire. Each read-data register is therefore placed within 30 um of its pins, and ``A_DOUT`` drives nothing else.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit on ``clk`` at the slow corner
+     - Value
+   * - Insertion delay, over every register and all twelve ``A_CLK`` pins
+     - at most 3.0 ns
+   * - Skew, over the same pins
+     - at most 0.6 ns
+   * - ``A_CLK`` arrival
+     - at most 0.15 ns before the registers' mean, and not after it
+
+An early SRAM clock lengthens the read path and eases hold into the SRAM inputs, which need about 1 ns of hold in the slow Liberty. It shortens the paths into those inputs, whose setup is at most about 0.4 ns. Hold into the SRAM inputs is met by delay on the data side. The skew limit is divided as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the skew
+     - ns
+   * - Limit
+     - 0.60
+   * - Spread between gated and free branches, estimated for a block of this size
+     - −0.30
+   * - SRAM clock offset
+     - −0.15
+   * - Left for the rest of the tree
+     - 0.15
+
+The farthest ``A_CLK`` pins, on the north outer macros, are about 1,024 + 1,390 ≈ 2,400 um of Manhattan wire from the ``clk`` pin.
+
+Pipeline
+~~~~~~~~
+
+A carrier takes ten cycles from the entry of the beat that completes it to its pending write. A beat that completes carriers c0 to c1 (n = c1 − c0 + 1 carriers) fills G = floor(c1 / ``LANES``) − floor(c0 / ``LANES``) + 1 lane groups in consecutive cycles, so its last carrier is written after 10 + G − 1 cycles. Groups are aligned, group g holding carriers g × ``LANES`` to g × ``LANES`` + ``LANES`` − 1, which keeps each cycle's lane writes on one ``u_pend`` pair at two lanes. G is ceil(n / ``LANES``) when c0 is a multiple of ``LANES``, and can be one more otherwise. The lane-slot wait, G − 1 cycles, is stated apart from the pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loading of every carrier
+     - Carriers a beat completes
+     - ``LANES`` = 1
+     - ``LANES`` = 2
+     - ``LANES`` = 4
+   * - 12 bits (4096-QAM)
+     - 5 or 6
+     - 15
+     - 12
+     - 11
+   * - 2 bits
+     - 32
+     - 41
+     - 25
+     - 17
+   * - 1 bit
+     - 64
+     - 73
+     - 41
+     - 25
+
+When every carrier has 12 bits, a beat that completes six carriers starts at c0 = 16m + 10, an even carrier, so G is at most 3 at two lanes and 2 at four. The carriers of the peak workload are then written within 12 cycles of their beats. One lane would take 15, which is why ``LANES`` is 2 or 4. The receive and state reads are issued ahead of the decisions, so the SRAM read is not on this path.
+
+Memory bandwidth
+~~~~~~~~~~~~~~~~
+
+Each macro takes one access a cycle. The update reads one quad every 4 / ``LANES`` cycles, with one read in each of the two receive macros of its buffer, ``u_est0``, ``u_est1``, ``u_var`` and ``u_tone``. Commit and export handle one quad every two cycles whatever ``LANES`` is, because export sends two carriers a beat. The table gives the accesses a cycle that each macro sees from each source at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Macros
+     - ``LANES`` = 1
+     - ``LANES`` = 2
+     - ``LANES`` = 4
+   * - Capture writes, one FFT beat a cycle
+     - the two macros of the buffer being filled
+     - 0.5
+     - 0.5
+     - 0.5
+   * - Update reads
+     - the two macros of the buffer being read, and the four state macros
+     - 0.25
+     - 0.5
+     - 1.0
+   * - Lane writes
+     - ``u_pend0`` to ``u_pend3``
+     - 0.25
+     - 0.5
+     - 1.0
+   * - Commit reads, accepted symbol
+     - ``u_pend0`` to ``u_pend3``
+     - 0.5
+     - 0.5
+     - 0.5
+   * - Commit writes, accepted symbol
+     - state macros
+     - 0.5
+     - 0.5
+     - 0.5
+   * - Export reads, masked symbol
+     - state macros
+     - 0.5
+     - 0.5
+     - 0.5
+
+Ordering rules 2 and 4 keep capture and the update on different buffers, so no receive macro serves both at once. While the update of symbol k+1 overlaps the commit and export of symbol k, the other macros see the sums below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros, during the overlap
+     - ``LANES`` = 1
+     - ``LANES`` = 2
+     - ``LANES`` = 4
+   * - State, k accepted (commit writes and update reads)
+     - 0.75
+     - 1.0
+     - 1.5
+   * - State, k masked (export reads and update reads)
+     - 0.75
+     - 1.0
+     - 1.5
+   * - Pending, k accepted (lane writes and commit reads)
+     - 0.75
+     - 1.0
+     - 1.5
+   * - Pending, k masked (lane writes)
+     - 0.25
+     - 0.5
+     - 1.0
+   * - Update pass alone, cycles
+     - 2,048
+     - 1,024
+     - 512
+
+At two lanes the state and pending macros have no idle cycle during the overlap. The odd read-to-write distance of the lanes puts their writes and commit's reads on opposite ``u_pend`` pairs, so neither waits. At four lanes the state macros would need 1.5 accesses a cycle. Commit and export win, so the update gets 0.5 accesses a cycle on them, two carriers a cycle, and ordering rule 1 would hold it to commit's pace in any case. Commit and update therefore cannot overlap at full rate with four lanes, and the extra lanes speed up only the part of a pass that runs after commit has ended. The table window takes idle cycles only, so at two lanes a window access can wait for the rest of an overlap, up to about 1,024 core cycles (about 410 ``pclk`` cycles).
+
+Power grid budget
+~~~~~~~~~~~~~~~~~
+
+Drop scales with current, so the limit of 2% a rail at 1.25 times the workload's power is 2 / 1.25 = 1.6% at the workload's power, which sign-off computes. At the typical supply of 1.20 V that is 19.2 mV a rail. The 2% is the block's share of the chip's limit, since the drops of the two levels add. The current density at 1.25 times the workload's power must stay under 70% of the technology LEF's DC limits, which is 0.70 / 1.25 = 56% of them at the workload's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - LEF limit
+     - 70%
+     - 56%, at the workload's power
+   * - Metal1
+     - 1 mA/um
+     - 0.70 mA/um
+     - 0.56 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.40 mA/um
+     - 1.12 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+     - 8.4 mA/um
+   * - Via1 to Via4
+     - 0.4 mA/um² of cut
+     - 0.28 mA/um²
+     - 0.224 mA/um²
+   * - TopVia1
+     - 1.4 mA/um² of cut
+     - 0.98 mA/um²
+     - 0.784 mA/um²
+
+At 70% a 30 um spine carries 315 mA, a 10 um TopMetal1 strap 105 mA, a 4 um Metal5 strap 5.6 mA and a macro's 2.81 um Metal4 stripe 3.9 mA. A 0.19 um Via4 cut carries 0.4 × 0.19² × 0.70 ≈ 0.010 mA and a 0.42 um TopVia1 cut 1.4 × 0.42² × 0.70 ≈ 0.17 mA, so the via arrays of the grid are sized by their cut count.
+
+A spine fed from both ends with current drawn evenly along it drops I × R / 8 at its middle. For a 30 um TopMetal1 spine across the planned die, 1,850 um long, R = 0.021 × 1,850 / 30 = 1.30 Ω, so 19.2 mV allows I = 8 × 19.2 mV / 1.30 Ω ≈ 118 mA a spine. The three spines alone thus carry about 355 mA a rail, 0.43 W at 1.20 V, before the straps take their share of the drop. The workload's power comes from the sustained run.
+
+Over one macro there are 784.48 / 0.42 ≈ 1,868 Metal5 tracks. The strap pairs take about 2 × (4 + 0.24) / 44.96 ≈ 19% of them, and the via-stack pads in the pin band take some more, so about two thirds stay free. An inner column is crossed by the buses of the two macros beyond it, 2 × (64 + 64 + 9 + 3) = 280 nets with the bit masks tied, and by scan and enable nets, about 300 in all, 16% of the tracks. The bit masks of the receive and pending macros are tied, since those words are always written whole.
+
+Floorplan
+---------
+
+The macros stand in six north-south columns, three at the west edge and three at the east, each column holding one macro above and one below a mid-height channel. The receive buffers, ``u_tone`` and ``u_var`` are on the west, near the FFT, the decoder and the remapper, and the estimate and pending macros on the east, near commit, export and the equalizer. The positions below are for the planned 2,430 by 1,820 um core. The floorplan script computes them from the frozen outline, with the columns against the west and east core edges and the channel centered, and finds each macro by its instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x from the core's west edge (um)
+     - Orientation
+     - Pins face
+     - North macro
+     - South macro
+   * - West outer
+     - 0 to 191.34
+     - R90
+     - east
+     - ``u_rx3``
+     - ``u_rx2``
+   * - West middle
+     - 221.34 to 412.68
+     - R90
+     - east
+     - ``u_rx1``
+     - ``u_rx0``
+   * - West inner
+     - 442.68 to 634.02
+     - R90
+     - east
+     - ``u_var``
+     - ``u_tone``
+   * - East inner
+     - 1,795.98 to 1,987.32
+     - R270
+     - west
+     - ``u_est1``
+     - ``u_est0``
+   * - East middle
+     - 2,017.32 to 2,208.66
+     - R270
+     - west
+     - ``u_pend1``
+     - ``u_pend0``
+   * - East outer
+     - 2,238.66 to 2,430.00
+     - R270
+     - west
+     - ``u_pend3``
+     - ``u_pend2``
+
+Measured from the core's south edge, the south macros span y = 35.52 to 820.00 um and the north macros y = 1,000.00 to 1,784.48 um. The script snaps each position to the placement grid, so the mid-height channel can come out a few um taller than 180 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - 30 um channels between columns
+     - 30 um wide, four
+     - the read-data registers of the outer and middle macros, their tie cells and clock gates
+   * - Mid-height channel
+     - about 180 um tall, across both column groups
+     - the west port registers (FFT and decoder), the east port registers (equalizer), and buffers on the wires between them and the center
+   * - North and south strips
+     - 35.52 um above and below the columns
+     - standard-cell rows, used like any other
+   * - Center
+     - 1,161.96 um wide, full height
+     - the inner macros' read-data registers at its west and east sides, capture's write registers and the remapper near the west, the lanes and the impulse detector in the middle, commit and export near the east, the register file and the crossing at the south
+
+The SRAM pins are all on one long edge in Metal2, and the macros block Metal1 to Metal4. A 30 um channel has only about 62 Metal2 and 62 Metal4 tracks (30 / 0.48), which is enough for clock, enables, scan and tie wiring but not for a 64-bit bus. Metal5 runs east-west over the macros, so every macro bus leaves its pin edge east-west on Metal5 at its pin's height and crosses the columns nearer the center on the way. Capture's write data therefore come from registers at the west side of the center, not from the mid-height channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Placement
+   * - West
+     - FFT input (69), decoder decisions (67)
+     - 136
+     - within the mid-height channel less 10 um at each end, 160 um, with pins at least two tracks (0.84 um) apart, 114 um in all
+   * - East
+     - equalizer (99)
+     - 99
+     - within the mid-height channel less 10 um at each end, 83 um in all
+   * - South
+     - tone-map (19), APB3 (81), clocks, resets and test (22)
+     - 122
+     - within the center's width less 10 um at each end, with ``clk`` fixed at the middle and the others placed by their connections
+   * - North
+     - none
+     - 0
+     - supply pins only
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge. A designed trunk runs north through the center to mid-height and splits there into a branch for the center logic and one along the mid-height channel to each column group. Each group branch feeds the port registers in the channel and runs north and south in the 30 um channels and along the inner columns to the ``A_CLK`` pins, which sit near each macro's mid-height, and to the read-data registers and clock gates beside them. The tree is built with the insertion, skew and ``A_CLK`` limits given above, and a script of the project measures them over every register and all twelve ``A_CLK`` pins at the slow corner.
+
+``pclk`` has its own small tree from its south pin to the register file and the ``pclk`` side of the crossing. ``scan_en`` gets a buffer tree to the scan flops and clock gates. It is timed at the shift period only, because the at-speed test is launch on capture.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+     - Direction
+     - Connection
+   * - TopMetal1
+     - a VDD and a VSS spine at each tap position
+     - 30 um each
+     - W/6, W/2, 5W/6
+     - north-south, edge to edge
+     - the spines' ends are the block's supply pins
+   * - TopMetal1
+     - VDD/VSS strap pairs between the spines
+     - about 10 um
+     - about 100 um
+     - north-south
+     - stacked vias to the Metal1 rails in logic and to the macros' Metal4 stripes over macros
+   * - TopMetal1
+     - a VDD strap over each column's pin band
+     - 
+     - one a column
+     - north-south
+     - the 64 short VDD! stripes of each macro
+   * - Metal5
+     - VDD/VSS strap pairs over the column groups
+     - about 4 um
+     - 44.96 um, four stripe pitches
+     - east-west
+     - via stacks to every fourth VSS! and VDDARRAY! stripe, and to the TopMetal1 shapes above
+   * - Metal5
+     - VDD/VSS strap pairs over the center
+     - about 4 um
+     - about 50 um
+     - east-west
+     - the spines and TopMetal1 straps, and the Metal1 rails below
+
+The macros' supply stripes are at an 11.24 um pitch and run east-west once the macros are rotated, so the Metal5 straps over a column group lie along every fourth stripe and the via stacks land on them. VDD! has only four full-length stripes, and the strap over each pin band reaches its 64 short stripes.
+
+Each rail has six taps, where you connect the chip's TopMetal2 grid, three on the north edge and three on the south, at one-sixth, one-half and five-sixths of the die's width W. The VDD spine is centered 20 um west of the tap position and the VSS spine 20 um east, which leaves 10 um between them. In the table x is measured from the die's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap position
+     - x at W = 2,470.32 um
+     - VDD spine
+     - VSS spine
+   * - W/6
+     - 411.72 um
+     - 376.72 to 406.72 um
+     - 416.72 to 446.72 um
+   * - W/2
+     - 1,235.16 um
+     - 1,200.16 to 1,230.16 um
+     - 1,240.16 to 1,270.16 um
+   * - 5W/6
+     - 2,058.60 um
+     - 2,023.60 to 2,053.60 um
+     - 2,063.60 to 2,093.60 um
+
+At the planned width the spines at W/6 and 5W/6 stand over the middle columns near their pin bands. There the grid script sets the pin-band strap where it clears the spines, or lets the VDD spine carry the via stacks to the short VDD! stripes beneath it. Sign-off computes the drop at the workload's power from these taps. The project's own script checks the current density of every segment and via from the drop analysis' per-segment currents, scaled to 1.25 times that power.
+
+Test
+----
+
+The block has full scan. Every flop is a scan flop (sg13g2_sdfrbpq) and the macros are not scanned. The wrapper ties their BIST pins inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Contents
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - the ``clk`` domain, lengths within 10% of each other
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - the ``pclk`` domain alone
+
+No chain mixes domains, and no chain ends on a synchronizer's first stage. Clock gates pass the clock while ``scan_en`` is 1. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched. Synthesis leaves plain flops, and the flow swaps them for scan flops after the floorplan and stitches the chains by location after the first global placement, before detailed placement. A shift simulation of the final netlist passes a pattern through every chain.
+
+Verification
+------------
+
+The specification and a bit-exact reference model come before the RTL. The testbench is written from the specification, not from the RTL, and checks each export beat and register read against the model. It has at most twelve runs, so each run combines several cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``test=sustained``
+     - Back-to-back 4096-QAM data symbols after channel-estimation symbols, with update, commit and export overlapping and the equalizer and tone-map generator always ready. One symbol inside the stream is over the impulse limit. A collision count per macro and a check of the pending contents run throughout. It gives the activity for power and prints the two figures below.
+   * - Training from reset
+     - A channel-estimation symbol and then data symbols from reset, with ``count_limit`` at 64, reading the masked status after each symbol.
+   * - Impulse on a channel-estimation symbol
+     - A trained block with ``count_limit`` at 100 and a channel-estimation symbol with most carriers flagged, which must be masked.
+   * - ``rst_n`` alone
+     - ``rst_n`` in mid-traffic after programming, then an APB access and an FFT beat in the first cycle after the reset ends.
+   * - ``presetn`` alone
+     - ``presetn`` in mid-traffic, 0 to 3 core cycles after configuration and window writes, and while a window write waits for an idle cycle, then an APB access in the first cycle after the reset ends.
+   * - Bank switch
+     - A loading bank switch while symbols flow, with the idle bank rewritten once its busy bit reads 0.
+   * - Decision length
+     - Decision streams one beat short and one beat long.
+   * - Latency
+     - Loadings of 1, 2 and 12 bits with decoder beats 13 cycles apart.
+   * - Slow FFT
+     - FFT beats five cycles apart, on channel-estimation and data symbols.
+   * - Backpressure
+     - The equalizer and the tone-map generator holding ready low.
+
+You start the sustained run with the plusarg ``+test=sustained``, and it prints two figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``FIGURE symbol_cycles N``
+     - mean cycles a symbol over the run's steady-state symbols
+     - at most 5,200
+   * - ``FIGURE finish_cycles N``
+     - most cycles from a symbol's last decision beat to its last export beat on both streams
+     - at most 2,200
+
+Only runs whose outputs are always ready print ``finish_cycles``.
+
+Assertions in the RTL check:
+
+- each carrier's pending write within 10 + G − 1 cycles of its beat's entry while no sink or ordering rule holds the pass, at loadings of 1, 2 and 12 bits;
+- ordering rules 1 to 4;
+- a write by capture, the lanes or commit is granted in the cycle it is requested;
+- no transfer on a port while the logic behind it is in reset.
+
+A short four-state simulation from power-up, with the SRAM contents unknown, shows that no control output is unknown after reset. Mutants run once the testbench passes, and from RTL freeze on, line and branch coverage over all runs must reach 90%. The design review lists each fault found in the plan with the run or assertion that covers it.
