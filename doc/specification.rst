@@ -147,7 +147,7 @@ A carrier takes ten cycles from the cycle its last decision beat enters the west
    * - 10
      - Pending write
 
-Receive and state reads depend only on the carrier index, so they are issued ahead of the decisions. A lane group is issued as soon as its first carrier has all its bits, with a valid bit for each lane; a carrier still waiting for bits goes in a later group. A beat that completes n carriers has its last carrier written within 10 + ceil(n / LANES) − 1 cycles, unless a sink or the ordering rules hold the pass. At 4096-QAM a beat completes at most six carriers, so every carrier is written within 12 cycles with two lanes.
+Receive and state reads depend only on the carrier index, so they are issued ahead of the decisions. A lane group is issued as soon as its first carrier has all its bits, with a valid bit for each lane; a carrier still waiting for bits goes in a later group. A beat that completes carriers in G lane groups has its last carrier written within 10 + G − 1 cycles, unless a sink or the ordering rules hold the pass (see the pipeline budget below for G). At 4096-QAM every carrier is written within 12 cycles with two lanes.
 
 Throughput
 ----------
