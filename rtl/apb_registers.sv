@@ -376,7 +376,7 @@ module apb_registers (
   end
 
   // Check the APB side
-  assert property (@(posedge pclk) request_launch |-> ~drain);
-  assert property (@(posedge pclk) access_launched |-> access);
+  assert property (@(posedge pclk) !request_launch || ~drain);
+  assert property (@(posedge pclk) !access_launched || access);
 
 endmodule

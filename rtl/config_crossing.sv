@@ -156,7 +156,7 @@ module config_crossing (
   assign request_result = result;
 
   // Check the handshake
-  assert property (@(posedge clk) command_done |-> pending);
-  assert property (@(posedge pclk) request_launch |-> request_free);
+  assert property (@(posedge clk) !command_done || pending);
+  assert property (@(posedge pclk) !request_launch || request_free);
 
 endmodule

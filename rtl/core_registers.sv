@@ -241,7 +241,7 @@ module core_registers (
   end
 
   // Check the window side
-  assert property (@(posedge clk) win_tone_req |-> ~win_var_req);
-  assert property (@(posedge clk) read_stage[1] |-> window_read);
+  assert property (@(posedge clk) !win_tone_req || ~win_var_req);
+  assert property (@(posedge clk) !read_stage[1] || window_read);
 
 endmodule

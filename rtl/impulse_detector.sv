@@ -42,7 +42,7 @@ module impulse_detector #(
       masked <= 1'b0;
       count <= '0;
     end else begin
-      assert ($onehot0(lane_valid & lane_last));
+      assert (((lane_valid & lane_last) & ((lane_valid & lane_last) - 1'b1)) == '0);
       assert (total <= 12'd2048);
       decided <= pass_end;
       if (pass_end) begin

@@ -1,0 +1,381 @@
+// Update pass control
+
+module update_control #(
+  parameter int LANES = 2
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          sweep_done,
+
+  // Symbols from capture
+  input  logic                          symbol_captured,
+  input  logic                          captured_buffer,
+  input  logic [1:0]                    captured_type,
+  input  logic [1:0]                    buffer_full,
+  output logic                          buffer_release,
+  output logic                          release_buffer,
+  output logic [1:0]                    reading_buffer,
+  output logic [1:0]                    pass_bank,
+
+  // Decision and commit progress
+  input  logic                          decided,
+  input  logic [9:0]                    state_quads,
+  input  logic                          decision_pending,
+
+  // Quad reads
+  output logic                          read_req,
+  output logic                          read_buffer,
+  output logic [8:0]                    read_addr,
+  input  logic                          read_grant,
+  input  logic [63:0]                   rx0_rdata,
+  input  logic [63:0]                   rx1_rdata,
+  input  logic [63:0]                   rx2_rdata,
+  input  logic [63:0]                   rx3_rdata,
+  input  logic [63:0]                   est0_rdata,
+  input  logic [63:0]                   est1_rdata,
+  input  logic [63:0]                   var_rdata,
+  input  logic [63:0]                   tone_rdata,
+
+  // Remapper
+  output logic                          pass_start,
+  output logic                          pass_data,
+  output logic                          pass_ce,
+  output logic [11:0]                   window_carrier,
+  output logic [2*LANES:0][3:0]         window_loading,
+  output logic [2*LANES:0]              window_available,
+  input  logic [$clog2(LANES+1)-1:0]    extract_count,
+  input  logic [LANES-1:0]              group_valid,
+  input  logic [LANES-1:0]              group_bits,
+  input  logic [LANES-1:0][6:0]         group_x_i,
+  input  logic [LANES-1:0][6:0]         group_x_q,
+  input  logic [10:0]                   group_start,
+
+  // Stage 3 registers
+  output logic [LANES-1:0]              lane_valid,
+  output logic [LANES-1:0]              lane_update,
+  output logic [LANES-1:0]              lane_last,
+  output logic [LANES-1:0][10:0]        lane_carrier,
+  output logic [LANES-1:0][15:0]        lane_y_i,
+  output logic [LANES-1:0][15:0]        lane_y_q,
+  output logic [LANES-1:0][15:0]        lane_h_i,
+  output logic [LANES-1:0][15:0]        lane_h_q,
+  output logic [LANES-1:0][14:0]        lane_var,
+  output logic [LANES-1:0]              lane_notch,
+  output logic [LANES-1:0][7:0]         lane_snr,
+  output logic [LANES-1:0][6:0]         lane_x_i,
+  output logic [LANES-1:0][6:0]         lane_x_q,
+
+  // Pending writes
+  input  logic [LANES-1:0]              lane_out_valid,
+  input  logic [LANES-1:0][10:0]        lane_out_carrier,
+  input  logic [LANES-1:0][63:0]        lane_out_word,
+  output logic [3:0]                    pend_req,
+  output logic [3:0][8:0]               pend_addr,
+  output logic [3:0][63:0]              pend_wdata
+);
+
+  localparam int DEPTH = (LANES == 4) ? 4 : 3;
+  localparam int WINDOW = 2 * LANES + 1;
+  localparam int LANE_BITS = $clog2(LANES);
+
+  typedef struct packed {
+    logic [15:0]  loading;
+    logic [31:0]  snr;
+    logic [63:0]  variance;
+    logic [127:0] estimate;
+    logic [127:0] received;
+  } quad_t;
+
+  // Symbol queue
+  logic [1:0]      queue_count;
+  logic [1:0]      queue_buffer;
+  logic [1:0][1:0] queue_type;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_buffer <= '0;
+      queue_type <= '0;
+    end else begin
+      if (pass_start) begin
+        queue_buffer[0] <= queue_buffer[1];
+        queue_type[0] <= queue_type[1];
+      end
+      if (symbol_captured) begin
+        queue_buffer[1'(queue_count - 2'(pass_start))] <= captured_buffer;
+        queue_type[1'(queue_count - 2'(pass_start))] <= captured_type;
+      end
+      queue_count <= queue_count + 2'(symbol_captured) - 2'(pass_start);
+    end
+  end
+
+  // Start a pass once the previous symbol is decided and commit holds no older one
+  logic       pass_active;
+  logic       pass_buffer;
+  logic [1:0] pass_type;
+
+  assign pass_start = ~pass_active & (queue_count != 2'd0) & sweep_done & ~decision_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+      pass_buffer <= 1'b0;
+      pass_type <= 2'd0;
+    end else if (pass_start) begin
+      pass_active <= 1'b1;
+      pass_buffer <= queue_buffer[0];
+      pass_type <= queue_type[0];
+    end else if (decided) begin
+      pass_active <= 1'b0;
+    end
+  end
+
+  assign pass_data = pass_active & ~pass_type[1];
+  assign pass_ce = pass_active & pass_type[1];
+  assign pass_bank[0] = pass_active & (pass_type == 2'd0);
+  assign pass_bank[1] = pass_active & (pass_type == 2'd1);
+
+  // Prefetch quads while the queue has room for their data
+  logic [9:0]  read_quad;
+  logic [1:0]  read_pipe;
+  logic [2:0]  fifo_count;
+  logic        fifo_pop;
+  logic        read_room;
+  logic        read_issued;
+
+  assign read_room = (fifo_count + 3'(read_pipe[0]) + 3'(read_pipe[1])) < (3'(DEPTH) + 3'(fifo_pop));
+  assign read_req = pass_active & ~read_quad[9] & read_room & (read_quad < state_quads);
+  assign read_buffer = pass_buffer;
+  assign read_addr = read_quad[8:0];
+  assign read_issued = read_req & read_grant;
+  assign reading_buffer = {2{pass_active & ~read_quad[9]}} & {pass_buffer, ~pass_buffer};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_quad <= '0;
+      read_pipe <= '0;
+      buffer_release <= 1'b0;
+      release_buffer <= 1'b0;
+    end else begin
+      if (pass_start) begin
+        read_quad <= '0;
+      end else if (read_issued) begin
+        read_quad <= read_quad + 10'd1;
+      end
+      read_pipe <= {read_pipe[0], read_issued};
+      buffer_release <= read_issued & (read_quad == 10'd511);
+      release_buffer <= pass_buffer;
+    end
+  end
+
+  // Assemble the arriving quad
+  quad_t incoming;
+
+  always_comb begin
+    incoming.received = pass_buffer ? {rx3_rdata, rx2_rdata} : {rx1_rdata, rx0_rdata};
+    incoming.estimate = {est1_rdata, est0_rdata};
+    incoming.variance = var_rdata;
+    for (int position = 0; position < 4; position++) begin
+      incoming.snr[8*position +: 8] = tone_rdata[16*position +: 8];
+      incoming.loading[4*position +: 4] = pass_type[0] ? tone_rdata[16*position + 12 +: 4]
+                                                       : tone_rdata[16*position + 8 +: 4];
+    end
+  end
+
+  // Shift queue of quads, head first
+  quad_t             fifo [DEPTH];
+  logic              fifo_push;
+  logic [2:0]        push_slot;
+  logic [DEPTH-1:0]  entry_load;
+  logic [DEPTH-1:0]  clk_entry;
+
+  assign fifo_push = read_pipe[1];
+  assign push_slot = fifo_count - 3'(fifo_pop);
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    quad_t stored;
+
+    assign entry_load[entry] = (fifo_push & (push_slot == 3'(entry))) | (fifo_pop & (3'(entry + 1) < fifo_count));
+
+    clock_gate u_cg_entry (
+      .clk        (clk),
+      .enable     (entry_load[entry]),
+      .test_enable(scan_en),
+      .gclk       (clk_entry[entry])
+    );
+
+    always_ff @(posedge clk_entry[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else if (fifo_push && (push_slot == 3'(entry))) begin
+        stored <= incoming;
+      end else if (entry + 1 < DEPTH) begin
+        stored <= fifo[(entry + 1) % DEPTH];
+      end
+    end
+
+    assign fifo[entry] = stored;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+    end
+  end
+
+  // Show the remapper the loadings ahead of the extraction point
+  logic [3:0] extract_offset;
+
+  always_comb begin
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      logic [4:0] place;
+      place = 5'(extract_offset) + 5'(slot);
+      window_loading[slot] = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (place[4:2] == 3'(entry)) begin
+          window_loading[slot] = fifo[entry].loading[4*place[1:0] +: 4];
+        end
+      end
+      window_available[slot] = 3'(place[4:2]) < fifo_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_carrier <= '0;
+      extract_offset <= '0;
+    end else if (pass_start) begin
+      window_carrier <= '0;
+      extract_offset <= '0;
+    end else begin
+      window_carrier <= window_carrier + 12'(extract_count);
+      extract_offset <= extract_offset + 4'(extract_count) - (fifo_pop ? 4'd4 : 4'd0);
+    end
+  end
+
+  // Find each lane's carrier in the two head quads
+  logic [LANES-1:0][LANE_BITS-1:0] lane_offset;
+  logic [LANES-1:0][2:0]           lane_slot;
+  quad_t                           lane_quad [LANES];
+
+  always_comb begin
+    fifo_pop = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_offset[lane] = LANE_BITS'(lane - int'(group_start[LANE_BITS-1:0]));
+      lane_slot[lane] = 3'(group_start[1:0]) + 3'(lane_offset[lane]);
+      lane_quad[lane] = lane_slot[lane][2] ? fifo[1 % DEPTH] : fifo[0];
+      fifo_pop = fifo_pop | (group_valid[lane] & (lane_slot[lane] == 3'd3));
+    end
+  end
+
+  // Load the lane inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= group_valid;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage3
+    logic        clk_stage3;
+    logic [1:0]  position;
+    logic        update;
+    logic        last;
+    logic [10:0] carrier;
+    logic [15:0] y_i;
+    logic [15:0] y_q;
+    logic [15:0] h_i;
+    logic [15:0] h_q;
+    logic [14:0] variance;
+    logic        notch;
+    logic [7:0]  snr;
+    logic [6:0]  x_i;
+    logic [6:0]  x_q;
+
+    assign position = lane_slot[lane][1:0];
+
+    clock_gate u_cg_stage3 (
+      .clk        (clk),
+      .enable     (group_valid[lane]),
+      .test_enable(scan_en),
+      .gclk       (clk_stage3)
+    );
+
+    always_ff @(posedge clk_stage3 or negedge rst_n) begin
+      if (!rst_n) begin
+        update   <= 1'b0;
+        last     <= 1'b0;
+        carrier  <= '0;
+        y_i      <= '0;
+        y_q      <= '0;
+        h_i      <= '0;
+        h_q      <= '0;
+        variance <= '0;
+        notch    <= 1'b0;
+        snr      <= '0;
+        x_i      <= '0;
+        x_q      <= '0;
+      end else begin
+        update   <= group_bits[lane] & ~lane_quad[lane].variance[16*position + 15];
+        last     <= (group_start + 11'(lane_offset[lane])) == 11'd2047;
+        carrier  <= group_start + 11'(lane_offset[lane]);
+        y_i      <= lane_quad[lane].received[32*position +: 16];
+        y_q      <= lane_quad[lane].received[32*position + 16 +: 16];
+        h_i      <= lane_quad[lane].estimate[32*position +: 16];
+        h_q      <= lane_quad[lane].estimate[32*position + 16 +: 16];
+        variance <= lane_quad[lane].variance[16*position +: 15];
+        notch    <= lane_quad[lane].variance[16*position + 15];
+        snr      <= lane_quad[lane].snr[8*position +: 8];
+        x_i      <= group_x_i[lane];
+        x_q      <= group_x_q[lane];
+      end
+    end
+
+    assign lane_update[lane]  = update;
+    assign lane_last[lane]    = last;
+    assign lane_carrier[lane] = carrier;
+    assign lane_y_i[lane]     = y_i;
+    assign lane_y_q[lane]     = y_q;
+    assign lane_h_i[lane]     = h_i;
+    assign lane_h_q[lane]     = h_q;
+    assign lane_var[lane]     = variance;
+    assign lane_notch[lane]   = notch;
+    assign lane_snr[lane]     = snr;
+    assign lane_x_i[lane]     = x_i;
+    assign lane_x_q[lane]     = x_q;
+  end
+
+  // Route each lane's result to the pending macro of its carrier
+  always_comb begin
+    for (int macro = 0; macro < 4; macro++) begin
+      pend_req[macro]   = lane_out_valid[macro % LANES] & (lane_out_carrier[macro % LANES][1:0] == 2'(macro));
+      pend_addr[macro]  = lane_out_carrier[macro % LANES][10:2];
+      pend_wdata[macro] = lane_out_word[macro % LANES];
+    end
+  end
+
+  // Check the ordering rules and the queue
+  rule1_state_written: assert property (@(posedge clk) disable iff (!rst_n)
+    !read_issued || (read_quad < state_quads));
+  rule4_buffer_complete: assert property (@(posedge clk) disable iff (!rst_n)
+    !read_issued || buffer_full[pass_buffer]);
+  read_has_room: assert property (@(posedge clk) disable iff (!rst_n)
+    !read_issued || ((fifo_count + 3'(read_pipe[0]) + 3'(read_pipe[1]) - 3'(fifo_pop)) < 3'(DEPTH)));
+  quad_present: assert property (@(posedge clk) disable iff (!rst_n)
+    !(|group_valid) || (fifo_count != 3'd0));
+  queue_not_full: assert property (@(posedge clk) disable iff (!rst_n)
+    !symbol_captured || ((queue_count != 2'd2) || pass_start));
+  symbol_type_known: assert property (@(posedge clk) disable iff (!rst_n)
+    !symbol_captured || (captured_type != 2'd3));
+  pass_drained: assert property (@(posedge clk) disable iff (!rst_n)
+    !(pass_active && decided) || ((read_quad == 10'd512) && (fifo_count == 3'd0) && (window_carrier == 12'd2048)));
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_check_lane
+    pending_write_timing: assert property (@(posedge clk) disable iff (!rst_n)
+      lane_out_valid[lane] == $past(group_valid[lane], 7));
+  end
+
+endmodule
