@@ -1,0 +1,104 @@
+# Channel estimator
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+TOP := channel_estimator
+CONFIG := signoff/$(TOP).toml
+LANES ?= 2
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+FLOW_SDC := constraints/$(TOP)_flow.sdc
+SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
+
+.PHONY: all synth lint bench function floorplan place groute equiv early signoff ci
+
+all: synth
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) design.json constraints/$(TOP).sdc $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR))
+
+lint:
+	$(call lint,build/lint)
+
+# Testbench on the RTL
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-function
+
+# Layout stages up to global routing
+ifneq ($(wildcard flow/stages.mk),)
+include flow/stages.mk
+else
+floorplan place groute:
+	@echo "$@: the layout stages (flow/stages.mk) are not in this checkout"
+	@exit 1
+endif
+
+# Equivalence of the last layout netlist with the RTL
+equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_RUN) $(PLACED_NETLIST) $(SYNTH_STAGES) build/equiv $(RTL_FILES)
+
+# Constraints and taps before routing, on the placed design or on EARLY_INPUT
+EARLY_INPUT ?= $(PLACED_DEF)
+early: $(EARLY_INPUT)
+	test -n "$(EARLY_INPUT)"
+	$(SIGNOFF) --early $(EARLY_INPUT) --out build/signoff-early
+
+# Every check, on the finished layout
+FINAL_DEF ?= build/flow/final.def
+FINAL_GDS ?= build/flow/final.gds
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	$(SIGNOFF)
+
+# Continuous integration
+CI_STEPS := lock function synth place equiv early layout-check
+
+ci:
+	@passed=0; failed=0; blocked=""; \
+	for step in $(CI_STEPS); do \
+	    if [ -n "$$blocked" ] && [[ " place equiv early layout-check " == *" $$step "* ]]; then \
+	        echo "ci: $$step not run, $$blocked failed"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    echo "ci: $$step"; \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \
+	        if [ "$$step" = synth ] || [ "$$step" = place ]; then blocked=$$step; fi; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: ci-lock ci-function ci-synth ci-place ci-equiv ci-early ci-layout-check
+
+ci-lock:
+	signoff lock
+
+ci-function: function
+
+ci-synth: synth
+
+ci-place: place
+
+ci-equiv: equiv
+
+ci-early: early
+
+ci-layout-check: $(LAYOUT_CHECK_TARGET)
+	test -n "$(LAYOUT_CHECK_TARGET)"
