@@ -94,7 +94,7 @@ ci-function: function
 
 ci-synth: synth
 
-ci-place: place
+ci-place: place place-check
 
 ci-equiv: equiv
 

@@ -14,7 +14,7 @@ PLACED_DEF := $(FLOW_DIR)/place_detail.def
 PLACED_NETLIST := $(FLOW_DIR)/place_detail.v
 LAYOUT_CHECK_TARGET := floorplan-check
 
-.PHONY: floorplan place groute floorplan-check flow-force
+.PHONY: floorplan place groute floorplan-check place-check flow-force
 
 floorplan: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/place_detail.odb
@@ -52,5 +52,18 @@ floorplan-check: $(PLACED_DEF)
 	@CHECK_DEF=$(PLACED_DEF) $(FLOOR_CHECK_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
 	    || { grep -E '^(FAIL|Error)|checks passed' $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(FAIL|Error)|checks passed' $(FLOW_DIR)/check_floorplan.log
+
+# Stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
+place-check: $(FLOW_DIR)/place_check.done
+
+$(FLOW_DIR)/place_check.done: $(FLOW_DIR)/place_detail.odb flow/place_check.tcl $(FLOW_SDC) $(wildcard constraints/*.sdc) $(FLOW_COMMON)
+	@echo "flow: placement gate"
+	@rm -f $@
+	@$(PNR_RUN) -threads $(FLOW_THREADS) flow/place_check.tcl > $(FLOW_DIR)/place_check.log 2>&1 \
+	    || { grep -E '^FAIL|Error' $(FLOW_DIR)/place_check.log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)' $(FLOW_DIR)/place_check.log; then \
+	    echo "FAIL a constraint matches nothing"; exit 1; fi
+	@grep -E '^(Every|Checked|Placement gate)' $(FLOW_DIR)/place_check.log
+	@touch $@
 
 flow-force:
