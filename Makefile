@@ -5,6 +5,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include scripts/checks.mk
 
 TOP := channel_estimator
 CONFIG := signoff/$(TOP).toml

@@ -1,0 +1,81 @@
+# Own checks
+
+CHECK_DIR := build/checks
+CHECK_THREADS ?= 2
+CHECK_LOG_LIMIT ?= 20000000
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+CHECK_CELL_LIBERTY = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECK_OPENROAD ?= openroad -no_init -exit
+
+# Layouts: the final one once it exists, else the clock tree stage, else placement
+CHECK_FINAL_DEF ?= build/flow/final.def
+CHECK_CTS_ODB ?= build/flow/cts.odb
+CHECK_PLACED_DEF ?= build/flow/place_detail.def
+CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_FINAL_DEF) $(CHECK_CTS_ODB)) $(CHECK_PLACED_DEF))
+CHECK_SPEF ?= $(if $(filter $(CHECK_FINAL_DEF),$(CHECK_LAYOUT)),$(wildcard build/signoff/channel_estimator/parasitics/slow_1p08V_125C.spef))
+
+# A database from the router's own format opens only in the router; a DEF opens in OpenROAD
+check_layout_env = $(if $(filter %.odb,$(1)),CHECK_ODB=$(1),CHECK_DEF=$(1))
+check_layout_run = $(if $(filter %.odb,$(1)),$(PNR_RUN),$(CHECK_OPENROAD)) -threads $(CHECK_THREADS)
+
+# Run a layout check script on $(1) into the folder $(2), keeping the lines that start with $(3)
+define check_layout
+	@mkdir -p $(CHECK_DIR)/$(2)
+	@status=0; $(call check_layout_env,$(1)) CHECK_SPEF="$(CHECK_SPEF)" CHECK_OUT=$(CHECK_DIR)/$(2) \
+	    $(call check_layout_run,$(1)) scripts/check_$(2).tcl 2>&1 | head -c $(CHECK_LOG_LIMIT) \
+	    > $(CHECK_DIR)/$(2)/run.log || status=$$?; \
+	grep -E '^($(3)|Error)' $(CHECK_DIR)/$(2)/run.log || true; \
+	exit $$status
+endef
+
+.PHONY: check-scan check-x check-clock check-util check-current check-current-case checks
+
+# Scan shift through every chain
+SCAN_NETLIST ?= $(firstword $(wildcard build/flow/final.v) build/flow/place_detail.v)
+CHECK_CELL_MODELS := $(CHECK_DIR)/models/cells.v
+
+$(CHECK_CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(CHECK_CELL_LIBERTY) $@
+
+check-scan: $(CHECK_CELL_MODELS)
+	python3 scripts/check_scan.py $(SCAN_NETLIST) --liberty $(CHECK_CELL_LIBERTY) \
+	    --models $(CHECK_CELL_MODELS) $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(CHECK_KIT)/sg13g2_sram/verilog/$(CHECK_MACRO).v \
+	    --threads $(CHECK_THREADS) --out $(CHECK_DIR)/scan
+
+# Control outputs from power-up in four states
+XCHECK_NETLIST ?= build/synth/channel_estimator.v
+XCHECK_SIM ?= bash tools/xcheck.sh
+
+check-x:
+	THREADS=$(CHECK_THREADS) XCHECK_LOG_LIMIT=$(CHECK_LOG_LIMIT) python3 scripts/check_x.py $(XCHECK_NETLIST) \
+	    --simulate "$(XCHECK_SIM)" --out $(CHECK_DIR)/xcheck
+
+# Clock insertion and skew after the tree
+check-clock:
+	$(call check_layout,$(CHECK_LAYOUT),clock,clock:)
+
+# Utilization against the plan
+check-util:
+	$(call check_layout,$(CHECK_LAYOUT),utilization,utilization:)
+
+# Supply current density from the drop analysis
+CURRENT_IR_DIR ?= build/signoff/channel_estimator/ir
+CURRENT_DEF ?= $(CHECK_FINAL_DEF)
+CURRENT_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_PLATFORM)/lef/$(CHECK_MACRO).lef
+current_check = python3 scripts/check_current.py --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef --lef $(CURRENT_LEFS)
+
+check-current:
+	$(current_check) --ir $(CURRENT_IR_DIR) --def $(CURRENT_DEF) --report $(CHECK_DIR)/current/worst.rpt
+
+# Run the hand-written cases, of which one must pass and one must fail
+check-current-case:
+	$(current_check) --ir tests/cases/current_density/pass --def tests/cases/current_density/grid.def \
+	    --report $(CHECK_DIR)/current_case/pass.rpt
+	! $(current_check) --ir tests/cases/current_density/over --def tests/cases/current_density/grid.def \
+	    --report $(CHECK_DIR)/current_case/over.rpt
+	@echo "check-current-case: the passing case passed and the failing case failed"
+
+checks: check-scan check-x check-clock check-util check-current
