@@ -102,3 +102,235 @@ set place_density 0.55
 set place_timing_driven 0
 set place_repair_setup 1
 set timing_derate 0.05
+
+# Corners
+set fast_libs [list \
+  [file join $kit_dir sg13g2_stdcell lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
+  [file join $kit_dir sg13g2_sram lib ${macro_master}_fast_1p32V_m55C.lib]]
+
+# Clock tree
+set apb_clock_pin pclk
+set trunk_buffer sg13g2_buf_16
+set trunk_step 300.0
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set clock_max_fanout 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.15
+set insertion_limit 3.0
+set skew_limit 0.6
+set sram_lead_limit 0.15
+set sram_lead_aim -0.075
+set sram_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set macro_clock_pin A_CLK
+set sram_stage_delay 0.18
+set hold_margin 0.1
+
+# Routing
+# Leave more of Metal2 to Metal4 to global routing than before placement. The mouths of the 30 um channels
+# overflow at 0.65, 0.5 and 0.15 although their tracks are free.
+set detail_route_adjustments {Metal1 0.65 Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.1}
+set diode_cell sg13g2_antennanp
+set antenna_margin 20
+set route_setup_floor -0.1
+# Accept a few gcell edges over the adjusted capacity. At this level each is one track over, on an edge that
+# a macro half covers, the router still finds free tracks there, and the edges move from run to run.
+set route_overflow_limit 5
+set route_threads 8
+
+# Finishing
+# Fill with fill cells alone, since decap cells break rule M1.b.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules [file join $platform_dir rcx_patterns.rules]
+
+# Open a stage with the slow and the fast corner
+proc open_corners {name} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db [file join $::build_dir $name.odb]
+  puts "Opened stage $name at the slow and fast corners"
+}
+
+# Measure a clock's arrivals at the slow corner: {pin early late} of its registers and of its SRAM clock pins
+proc clock_arrivals {clock} {
+  set arrivals [dict create register {} macro {}]
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      continue
+    }
+    set kind [expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? "macro" : "register"}]
+    dict lappend arrivals $kind [list [get_full_name $pin] $early $late]
+  }
+  return $arrivals
+}
+
+# Take the mean of the registers' midpoints between early and late arrival, which the port budgets count from
+proc arrival_mean {registers} {
+  set sum 0.0
+  foreach item $registers {
+    set sum [expr {$sum + ([lindex $item 1] + [lindex $item 2]) / 2.0}]
+  }
+  return [expr {$sum / max(1, [llength $registers])}]
+}
+
+# Report insertion, spread and the SRAM clocks' offset from the registers' mean
+proc report_clock_tree {name} {
+  set file [open [file join $::build_dir ${name}_clock.rpt] w]
+  foreach clock [list $::clock_pin $::apb_clock_pin] {
+    set arrivals [clock_arrivals $clock]
+    set registers [dict get $arrivals register]
+    set macros [dict get $arrivals macro]
+    if {![llength $registers]} {
+      puts "Clock $clock has no propagated arrival"
+      continue
+    }
+    set mean [arrival_mean $registers]
+    set register_late [lmap item $registers {lindex $item 2}]
+    set late [concat $register_late [lmap item $macros {lindex $item 2}]]
+    set insertion [tcl::mathfunc::max {*}$late]
+    set skew [expr {$insertion - [tcl::mathfunc::min {*}$late]}]
+    set lines {}
+    lappend lines [format "Clock %s: %d registers, late arrival %.3f to %.3f ns, spread %.3f ns, mean %.3f ns" \
+      $clock [llength $registers] [tcl::mathfunc::min {*}$register_late] [tcl::mathfunc::max {*}$register_late] \
+      [expr {[tcl::mathfunc::max {*}$register_late] - [tcl::mathfunc::min {*}$register_late]}] $mean]
+    if {[llength $macros]} {
+      set offsets {}
+      foreach item [lsort -index 0 $macros] {
+        lassign $item pin early late
+        set offset [expr {($early + $late) / 2.0 - $mean}]
+        lappend offsets $offset
+        puts $file [format "  %-40s late %.3f ns, %+.3f ns from the mean" $pin $late $offset]
+      }
+      set macro_late [lmap item $macros {lindex $item 2}]
+      lappend lines [format "Clock %s: %d SRAM clocks, late arrival %.3f to %.3f ns, %+.3f to %+.3f ns from the mean" \
+        $clock [llength $macros] [tcl::mathfunc::min {*}$macro_late] [tcl::mathfunc::max {*}$macro_late] \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+      set within [expr {$insertion <= $::insertion_limit && $skew <= $::skew_limit \
+        && [tcl::mathfunc::min {*}$offsets] >= -$::sram_lead_limit && [tcl::mathfunc::max {*}$offsets] <= 0.0}]
+      lappend lines [format "Clock %s: insertion %.3f ns, skew %.3f ns over registers and SRAMs, %s" $clock \
+        $insertion $skew [expr {$within ? "within limits" : "OVER LIMITS"}]]
+    }
+    foreach line $lines {
+      puts $line
+      puts $file $line
+    }
+
+    # List the earliest and latest registers
+    set sorted [lsort -real -index 2 $registers]
+    foreach item [concat [lrange $sorted 0 4] [lrange $sorted end-4 end]] {
+      puts $file [format "  %-60s late %.3f ns" [lindex $item 0] [lindex $item 2]]
+    }
+  }
+  close $file
+}
+
+# Size the buffers that drive an SRAM clock pin and nothing else, up to two in a row, so that the pin arrives
+# nearest the aim before the registers' mean
+proc sram_offset {pin mean} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  regexp "\\($::clock_pin \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
+  return [expr {($early + $late) / 2.0 - $mean}]
+}
+
+# Follow an SRAM clock pin back through the buffers that drive it alone, up to two
+proc sram_clock_chain {pin} {
+  set chain {}
+  set load $pin
+  while {[llength $chain] < 2} {
+    set net [get_nets -of_objects $load]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+      break
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[llength $driver] != 1 || [[sta::sta_to_db_inst $driver] isDoNotTouch]
+        || [get_property $driver ref_name] ni $::sram_clock_buffers} {
+      break
+    }
+    lappend chain $driver
+    set load [get_pins -of_objects $driver -filter "direction == input"]
+  }
+  return $chain
+}
+
+# Try every size of each buffer in the chain and keep the sizes that land the pin nearest the aim
+proc size_sram_clock_chain {pin chain mean} {
+  set choices {{}}
+  foreach driver $chain {
+    set longer {}
+    foreach choice $choices {
+      foreach size $::sram_clock_buffers {
+        lappend longer [concat $choice $size]
+      }
+    }
+    set choices $longer
+  }
+  set best {}
+  foreach choice $choices {
+    foreach driver $chain size $choice {
+      replace_cell $driver $size
+    }
+    set offset [sram_offset $pin $mean]
+    if {![llength $best] || abs($offset - $::sram_lead_aim) < abs([lindex $best 1] - $::sram_lead_aim)} {
+      set best [list $choice $offset]
+    }
+  }
+  foreach driver $chain size [lindex $best 0] {
+    replace_cell $driver $size
+  }
+  return $best
+}
+
+proc trim_sram_clocks {} {
+  set arrivals [clock_arrivals $::clock_pin]
+  set mean [arrival_mean [dict get $arrivals register]]
+  set pins [lmap item [dict get $arrivals macro] {get_pins [lindex $item 0]}]
+
+  # Size twice, since the SRAMs of a column share the buffers above their chains
+  foreach pass {1 2} {
+    foreach pin $pins {
+      set chain [sram_clock_chain $pin]
+      if {![llength $chain]} {
+        continue
+      }
+      size_sram_clock_chain $pin $chain $mean
+    }
+  }
+  foreach pin $pins {
+    puts [format "SRAM clock %s at %+.3f ns, driven by %s" [get_full_name $pin] [sram_offset $pin $mean] \
+      [join [lmap driver [sram_clock_chain $pin] {get_property $driver ref_name}] " after "]]
+  }
+}
+
+# Report setup and hold at both corners
+proc report_stage_timing {name} {
+  set file [file join $::build_dir ${name}_timing.rpt]
+  set report [open $file w]
+  foreach scene {slow fast} {
+    set line [format "Timing %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+    puts $line
+    puts $report $line
+  }
+  set line [format "Limits: %d slew, %d capacitance, %d fanout violations" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  puts $line
+  puts $report $line
+  close $report
+  foreach scene {slow fast} {
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -sort_by_slack -format end >> $file
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -sort_by_slack -format end >> $file
+  }
+  report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack -fields {slew cap fanout} \
+    -digits 3 >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 3 -sort_by_slack -fields {slew cap fanout} \
+    -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}

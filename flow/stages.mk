@@ -19,6 +19,10 @@ LAYOUT_CHECK_TARGET := floorplan-check
 floorplan: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/place_detail.odb
 groute: $(FLOW_DIR)/route_global.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # Run one stage when the content of its inputs changes, not their dates
 # $(1): stage, $(2): its inputs besides the scripts and settings
@@ -32,7 +36,7 @@ $$(FLOW_DIR)/$(1).odb: $$(FLOW_DIR)/$(1).sum
 	@echo "flow: $(1)"
 	@$$(PNR_RUN) -threads $$(FLOW_THREADS) flow/$(1).tcl > $$(FLOW_DIR)/$(1).log 2>&1 \
 	    || { tail -30 $$(FLOW_DIR)/$(1).log; exit 1; }
-	@grep -E '^(Core|Center|Worst|Chain|Overflow|Metal5 tracks|Pins by side|Every|TopMetal1)' $$(FLOW_DIR)/$(1).log || true
+	@grep -E '^(Core|Center|Worst|Chain|Overflow|Metal5 tracks|Pins by side|Every|TopMetal1|Clock|Timing|Limits|Global route|Antenna|Design area|Violations left)' $$(FLOW_DIR)/$(1).log || true
 endef
 
 $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST)))
@@ -43,8 +47,34 @@ $(eval $(call flow_stage,place_global,$(FLOW_DIR)/grid.odb))
 $(eval $(call flow_stage,scan_stitch,$(FLOW_DIR)/place_global.odb))
 $(eval $(call flow_stage,place_detail,$(FLOW_DIR)/scan_stitch.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
 $(eval $(call flow_stage,route_global,$(FLOW_DIR)/place_detail.odb))
+$(eval $(call flow_stage,cts,$(FLOW_DIR)/place_detail.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_DIR)/place_detail.odb
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
+
+# Merge the kit's cell and macro layouts into the routed block, and draw it
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+LAYOUT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+PYTHON_EXE ?= python3
+IMAGE_RUN ?= openroad -no_init -exit
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
+	@echo "flow: gds"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS)) \
+	    --map $(LAYER_MAP) --top channel_estimator --out $@ > $(FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep '^merge_gds' $(FLOW_DIR)/gds.log
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_image.tcl
+	@echo "flow: picture"
+	@IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    $(IMAGE_RUN) scripts/layout_image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
 
 # Hold the placed design and the settings to the floorplan and scan plan
 floorplan-check: $(PLACED_DEF)
