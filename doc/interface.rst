@@ -256,7 +256,7 @@ Software writes a loading bank only while its busy bit reads 0 after it has swit
 Resets
 ------
 
-``rst_n`` alone resets the ``clk`` domain. While it is asserted, ``fft_ready``, ``dec_ready``, ``eq_valid`` and ``tm_valid`` are 0, and an access marked "core" completes at once with ``apb_pslverr`` = 1 (a read returns 0). When it ends, the core clears the carrier tables in a 512-cycle sweep: estimate 0, variance 0x7FFF, SNR 0, both loading banks 0, notch 0. The receive buffers, pending updates and the symbol queue are emptied. The register file then replays every configuration register into the core and sets ``STATUS.tables_cleared``. The core takes no FFT beat until the replay has ended. A core access that arrives during the sweep or the replay waits for them.
+``rst_n`` alone resets the ``clk`` domain. While it is asserted, ``fft_ready``, ``dec_ready``, ``eq_valid`` and ``tm_valid`` are 0, and an access marked "core" completes at once with ``apb_pslverr`` = 1 (a read returns 0). The register file learns of the reset through a synchronizer followed by a guard of 16 core cycles, so that even a short pulse is seen. An access marked "core" that starts within that guard and three ``pclk`` cycles after the release, such as one in the first cycle after the reset ends, still completes at once with ``apb_pslverr`` = 1 and changes nothing. A later one waits for the sweep and the replay. When the reset ends, the core clears the carrier tables in a 512-cycle sweep: estimate 0, variance 0x7FFF, SNR 0, both loading banks 0, notch 0. The receive buffers, pending updates and the symbol queue are emptied. The register file then replays every configuration register into the core and sets ``STATUS.tables_cleared``. The core takes no FFT beat until the replay has ended. A core access that arrives during the sweep or the replay waits for them.
 
 ``presetn`` alone resets the ``pclk`` domain. The configuration registers and ``WIN_ADDR`` return to their reset values, and ``tables_cleared`` clears. The core keeps running on the configuration it last took. A core access that was cut by the reset completes in the core or is dropped, and so leaves the old or the new value, never another. After the reset ends, the register file holds ``apb_pready`` low until the core reports no access pending, then replays its configuration registers into the core, so that the core and the register file agree again. The carrier tables are not touched.
 
