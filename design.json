@@ -63,7 +63,11 @@
       "+test=apb_reset",
       "+test=pacing",
       "+test=backpressure",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
