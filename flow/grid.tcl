@@ -282,6 +282,183 @@ dict for {name inst} $macros {
 
 pdngen
 
+# Place a via's Metal5 shape at the via's origin
+proc metal5_box {box} {
+  lassign [$box getViaXY] x y
+  foreach shape [[$box getBlockVia] getBoxes] {
+    if {[[$shape getTechLayer] getName] eq "Metal5"} {
+      return [list [to_um [expr {$x + [$shape xMin]}]] [to_um [expr {$y + [$shape yMin]}]] \
+        [to_um [expr {$x + [$shape xMax]}]] [to_um [expr {$y + [$shape yMax]}]]]
+    }
+  }
+  return {}
+}
+
+proc gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}]
+}
+
+proc net_wires {net layer} {
+  return [expr {[dict exists $::grid_wires "$net $layer"] ? [dict get $::grid_wires "$net $layer"] : {}}]
+}
+
+# Index the Metal5 and TopMetal1 wires, the rail stacks' Metal5 pads and the TopVia1 arrays, which are told
+# apart by the height of their Metal5 shape
+set grid_wires [dict create]
+set stack_pads [dict create]
+set rail_vias {}
+set strap_vias {}
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend grid_wires "$net [[$box getTechLayer] getName]" [box_um $box]
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      switch [[$via getBottomLayer] getName] {
+        Metal4 {
+          dict set stack_pads [list $net {*}[$box getViaXY]] [metal5_box $box]
+        }
+        Metal5 {
+          lassign [metal5_box $box] - y0 - y1
+          lappend [expr {$y1 - $y0 > 2 * $rail_width ? "strap_vias" : "rail_vias"}] [list $net $box [box_um $box]]
+        }
+      }
+    }
+  }
+}
+
+# End the rail stacks at Metal5 where a strap of their net lies on or beside the rail. The strap's own
+# TopVia1 array joins it to TopMetal1 there, and the stack's array beside it left cut shorts and spacings.
+set tech [[ord::get_db] getTech]
+set ended 0
+set bridged 0
+foreach item $rail_vias {
+  lassign $item net box bounds
+  set key [list $net {*}[$box getViaXY]]
+  if {![dict exists $stack_pads $key]} {
+    continue
+  }
+  set pad [dict get $stack_pads $key]
+  lassign $pad px0 py0 px1 py1
+  lassign $bounds vx0 - vx1 -
+  foreach strap [net_wires $net Metal5] {
+    if {[gap $pad $strap] > $rail_stack_reach} {
+      continue
+    }
+
+    # Keep the stack unless the strap has its own array under the same TopMetal1 shape
+    set fed 0
+    foreach other $strap_vias {
+      lassign $other other_net - other_bounds
+      if {$other_net eq $net && [gap $other_bounds $strap] < 0 && [gap $other_bounds [list $vx0 -1e9 $vx1 1e9]] < 0} {
+        set fed 1
+        break
+      }
+    }
+    if {!$fed} {
+      continue
+    }
+
+    # Join a pad beside the strap to it by a patch as wide as the pad
+    lassign $strap sx0 sy0 sx1 sy1
+    set patch {}
+    if {[gap $pad $strap] >= 0} {
+      if {min($px1, $sx1) > max($px0, $sx0)} {
+        set patch [list $px0 [expr {min($py0, $sy1 - ($py1 - $py0))}] $px1 [expr {max($py1, $sy0 + ($py1 - $py0))}]]
+      } elseif {min($py1, $sy1) > max($py0, $sy0)} {
+        set patch [list [expr {min($px0, $sx1 - ($px1 - $px0))}] $py0 [expr {max($px1, $sx0 + ($px1 - $px0))}] $py1]
+      } else {
+        continue
+      }
+    }
+    set swire [$box getSWire]
+    odb::dbSBox_destroy $box
+    incr ended
+    if {[llength $patch]} {
+      odb::dbSBox_create $swire [$tech findLayer Metal5] {*}[lmap value $patch {to_dbu $value}] STRIPE
+      incr bridged
+    }
+    break
+  }
+}
+puts "Rail stacks ended on Metal5: $ended, $bridged of them joined to a strap beside the rail"
+
+# Refill each strap crossing with the largest TopVia1 array that both straps hold. pdngen keeps the
+# TopMetal1 enclosure inside the Metal5 strap too, which costs a row of cuts on every strap.
+set cut_layer [$tech findLayer TopVia1]
+set cut [to_um [$cut_layer getWidth]]
+set pitch [expr {$cut + [to_um [$cut_layer getSpacing]]}]
+lassign $topvia1_enclosure below above
+set arrays [dict create]
+set refilled 0
+foreach item $strap_vias {
+  lassign $item net box
+  lassign [$box getViaXY] via_x via_y
+  set x [to_um $via_x]
+  set y [to_um $via_y]
+  set best {0 0}
+  foreach top [net_wires $net TopMetal1] {
+    lassign $top tx0 ty0 tx1 ty1
+    if {$x <= $tx0 || $x >= $tx1 || $y <= $ty0 || $y >= $ty1} {
+      continue
+    }
+    foreach bottom [net_wires $net Metal5] {
+      lassign $bottom bx0 by0 bx1 by1
+      if {$x <= $bx0 || $x >= $bx1 || $y <= $by0 || $y >= $by1} {
+        continue
+      }
+      set half_x [expr {min($x - $tx0 - $above, $tx1 - $x - $above, $x - $bx0 - $below, $bx1 - $x - $below)}]
+      set half_y [expr {min($y - $ty0 - $above, $ty1 - $y - $above, $y - $by0 - $below, $by1 - $y - $below)}]
+      set cut_columns [expr {int(floor((2 * $half_x + $pitch - $cut) / $pitch + 1e-6))}]
+      set cut_rows [expr {int(floor((2 * $half_y + $pitch - $cut) / $pitch + 1e-6))}]
+      if {$cut_rows * $cut_columns > [lindex $best 0] * [lindex $best 1]} {
+        set best [list $cut_rows $cut_columns]
+      }
+    }
+  }
+  lassign $best cut_rows cut_columns
+  set params [[$box getBlockVia] getViaParams]
+  if {$cut_rows * $cut_columns <= [$params getNumCutRows] * [$params getNumCutCols]} {
+    continue
+  }
+  set name topvia1_${cut_rows}x${cut_columns}
+  if {![dict exists $arrays $name]} {
+    $params setNumCutRows $cut_rows
+    $params setNumCutCols $cut_columns
+    $params setXBottomEnclosure [to_dbu $below]
+    $params setYBottomEnclosure [to_dbu $below]
+    $params setXTopEnclosure [to_dbu $above]
+    $params setYTopEnclosure [to_dbu $above]
+    set via [odb::dbVia_create [block] $name]
+    $via setViaGenerateRule [$tech findViaGenerateRule viagen56]
+    $via setViaParams $params
+    dict set arrays $name $via
+  }
+  set swire [$box getSWire]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire [dict get $arrays $name] $via_x $via_y STRIPE
+  incr refilled
+}
+puts "TopVia1 arrays refilled: $refilled of [llength $strap_vias]"
+
+# Check the supply shapes against the design rules before any cell is placed
+set drc_report [file join $build_dir grid_drc.rpt]
+drt::check_drc -output_file $drc_report
+set file [open $drc_report]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+if {$markers > 0} {
+  error "$markers design rule violations in the grid, listed in $drc_report"
+}
+puts "Every supply shape passes the design rule check"
+
 # Collect the supply shapes by layer
 set supply_shapes [dict create]
 foreach net {VDD VSS} {

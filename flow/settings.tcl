@@ -80,6 +80,10 @@ set m5_pitch 52.92
 set m5_macro_width 4.0
 set m5_macro_pitch 44.96
 set rail_via_columns 4
+# Enclose TopVia1 by the kit's minimums on Metal5 and TopMetal1 (TV1.c, TV1.d), not by the via rule's
+# 0.61 um, and end a rail stack on a Metal5 strap of its net that lies within the reach.
+set topvia1_enclosure {0.1 0.42}
+set rail_stack_reach 1.0
 
 # Scan
 set flop_scan_twins {

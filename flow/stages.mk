@@ -76,6 +76,14 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_image.tcl
 	@IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    $(IMAGE_RUN) scripts/layout_image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
 
+# Small picture of the routed block for the README
+picture: doc/images/layout.png
+
+doc/images/layout.png: $(FLOW_DIR)/final.def scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	@IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	    $(IMAGE_RUN) scripts/layout_image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
 # Hold the placed design and the settings to the floorplan and scan plan
 floorplan-check: $(PLACED_DEF)
 	@echo "flow: floorplan check"
