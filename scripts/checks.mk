@@ -14,7 +14,7 @@ CHECK_FINAL_DEF ?= build/flow/final.def
 CHECK_CTS_ODB ?= build/flow/cts.odb
 CHECK_PLACED_DEF ?= build/flow/place_detail.def
 CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_FINAL_DEF) $(CHECK_CTS_ODB)) $(CHECK_PLACED_DEF))
-CHECK_SPEF ?= $(if $(filter $(CHECK_FINAL_DEF),$(CHECK_LAYOUT)),$(wildcard build/signoff/channel_estimator/parasitics/slow_1p08V_125C.spef))
+CHECK_SPEF ?= $(if $(filter $(CHECK_FINAL_DEF),$(CHECK_LAYOUT)),build/flow/final.spef)
 
 # A database from the router's own format opens only in the router; a DEF opens in OpenROAD
 check_layout_env = $(if $(filter %.odb,$(1)),CHECK_ODB=$(1),CHECK_DEF=$(1))
