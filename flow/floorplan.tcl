@@ -26,6 +26,13 @@ foreach inst [[block] getInsts] {
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
 set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
+
+# Take the frozen outline once there is one
+if {[info exists frozen_core_width]} {
+  set core_width $frozen_core_width
+  set core_height $frozen_core_height
+  puts "Outline frozen at RTL freeze"
+}
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 puts [format "Cell area %.0f um2 (%.0f with growth), macro area %.0f um2" \

@@ -37,6 +37,10 @@ set aspect_ratio [expr {4.0 / 3.0}]
 # Keep the margins in the outline's ratio, on the track grid, so that the die stays 4:3.
 set die_margin_x 20.16
 set die_margin_y 15.12
+# Freeze the core at RTL freeze from the routed cell area of run r03 (599,478 um2 with scan, tree and repair):
+# (599,478 + 1,801,229) / 0.53 = 4,529,636 um2, rounded up to whole sites and rows at 4:3.
+set frozen_core_width 2459.52
+set frozen_core_height 1844.64
 set macro_name_pattern {u_memories[./]([A-Za-z0-9_]+)[./]u_macro$}
 set west_columns {{u_rx3 u_rx2} {u_rx1 u_rx0} {u_var u_tone}}
 set east_columns {{u_pend3 u_pend2} {u_pend1 u_pend0} {u_est1 u_est0}}

@@ -60,8 +60,8 @@ scheme = "qualified"
 from = ["u_crossing.held_code", "u_crossing.held_data", "u_crossing.held_window", "u_crossing.result"]
 reason = "held stable from request to acknowledge, and taken only under the synchronized request or acknowledge"
 
-# Supply taps on the TopMetal1 spine ends, north and south, at 1/6, 1/2 and 5/6 of the 2457.60 x 1844.64 um die,
+# Supply taps on the TopMetal1 spine ends, north and south, at 1/6, 1/2 and 5/6 of the frozen 2499.84 x 1874.88 um die,
 # VDD 20 um west and VSS 20 um east of each tap
 [power]
-sources.VDD = [["TopMetal1", 389.60, 5.00], ["TopMetal1", 389.60, 1839.64], ["TopMetal1", 1208.80, 5.00], ["TopMetal1", 1208.80, 1839.64], ["TopMetal1", 2028.00, 5.00], ["TopMetal1", 2028.00, 1839.64]]
-sources.VSS = [["TopMetal1", 429.60, 5.00], ["TopMetal1", 429.60, 1839.64], ["TopMetal1", 1248.80, 5.00], ["TopMetal1", 1248.80, 1839.64], ["TopMetal1", 2068.00, 5.00], ["TopMetal1", 2068.00, 1839.64]]
+sources.VDD = [["TopMetal1", 396.64, 5.00], ["TopMetal1", 396.64, 1869.88], ["TopMetal1", 1229.92, 5.00], ["TopMetal1", 1229.92, 1869.88], ["TopMetal1", 2063.20, 5.00], ["TopMetal1", 2063.20, 1869.88]]
+sources.VSS = [["TopMetal1", 436.64, 5.00], ["TopMetal1", 436.64, 1869.88], ["TopMetal1", 1269.92, 5.00], ["TopMetal1", 1269.92, 1869.88], ["TopMetal1", 2103.20, 5.00], ["TopMetal1", 2103.20, 1869.88]]
