@@ -14,23 +14,23 @@ Before design work the plan of the channel estimator was checked by working conc
    * - After reset the sweep left every estimate and variance at 0. The first channel-estimation symbol then had an error on every carrier larger than k/4 times a variance of 0, all 2,048 carriers were flagged and the symbol was masked. Each later symbol was masked the same way, so the block did not train.
      - high
      - Fixed. The sweep writes the variance code 0x7FFF, and a carrier at that code is never flagged. Channel-estimation symbols are judged by the count limit like data symbols, with this reset-code exemption only (see the row on an impulse during a channel-estimation symbol).
-     - Bench run (to be named): from reset with ``count_limit`` at 64, a channel-estimation symbol and then data symbols, each export beat checked and the masked status read.
+     - ``test=training``: from reset with ``count_limit`` at 64, a channel-estimation symbol and then data symbols, each export beat checked and the masked status read.
    * - Software rewrote a loading through the window while the remapper was unpacking a symbol with that table, so part of the symbol used the old loadings. The remapper then expected 384 beats where the decoder sent 352, took beats of the next symbol, and the later symbols stayed out of step.
      - high
      - Fixed. Each carrier has two loading banks, and the FFT's type tag selects one for each symbol. ``dec_last`` ends each symbol's decisions. A stream of the wrong length masks its symbol, sets ``STATUS.length_error`` and realigns at ``dec_last``. The notch bit moved into the variance word.
-     - Bench run (to be named) that rewrites the idle bank and switches banks while symbols flow. Bench run (to be named) with decision streams one beat short and one beat long.
+     - ``test=banks``, which rewrites the idle bank and switches banks while symbols flow, and sends decision streams one beat short, one long and two long.
    * - ``rst_n`` alone returned the core's copies of the configuration to their reset values and cleared the carrier tables, while the register file still read back the programmed values and nothing sent them again.
      - high
      - Fixed. After the sweep the register file replays every configuration register into the core and sets ``STATUS.tables_cleared``. The core takes no FFT beat until both have ended.
-     - Bench run (to be named): ``rst_n`` alone in mid-traffic after programming, then an APB access and an FFT beat in the first cycle after the reset ends, with export and register reads checked.
+     - ``test=core_reset``: ``rst_n`` alone in mid-traffic after programming, then an APB access and an FFT beat in the first cycle after the reset ends, with export and register reads checked.
    * - ``presetn`` asserted one core cycle after a configuration write had raised its request cleared the held address and data, and the core then wrote 0 to address 0.
      - medium
      - Fixed. ``presetn`` clears only the crossing's request, not its held address and data, so a cut access leaves the old or the new value.
-     - Bench run (to be named): ``presetn`` 0 to 3 core cycles after configuration and window writes, the core holding the old or the new value.
+     - ``test=apb_reset``: ``presetn`` 0 to 3 core cycles after configuration and window writes, the core holding the old or the new value.
    * - The 12-cycle bound from decision to pending write did not hold for the last carrier of a beat. Two lanes wrote the last of six 4096-QAM carriers after 14 cycles, a 1-bit beat of 64 carriers took 43, and the first beat of a symbol waited about 25 cycles for commit.
      - high
      - Fixed. The pipeline is ten cycles a carrier, so every carrier of a 4096-QAM beat is written within 12 cycles at two lanes, and a lane group is issued partly filled. The lane-slot wait of low-loading beats is stated apart. At a symbol boundary ``dec_ready`` stays low until the next symbol's first receive and state reads have returned.
-     - RTL assertion on each carrier's latency. Bench run (to be named) at loadings of 1, 2 and 12 bits. ``test=sustained`` at its symbol boundaries.
+     - RTL assertion on each carrier's latency, in every run. ``test=training`` at loadings of 1, 2 and 12 bits, and ``test=sustained`` at its symbol boundaries.
    * - After a masked symbol commit wrote no state, so the rule that the next update reads a carrier only after commit has written it did not release. ``dec_ready`` and then ``fft_ready`` stayed low for good.
      - high
      - Fixed. Ordering rule 1 lets the update of symbol k+1 start at the mask decision when k is masked.
@@ -38,7 +38,7 @@ Before design work the plan of the channel estimator was checked by working conc
    * - The rules that a write is never delayed and that the older symbol goes first conflicted on ``u_pend``. A lane write that lost to a commit read would have been dropped, and with writes first, commit fell far behind.
      - medium
      - Fixed. Writes beat reads whatever symbol they belong to. The lanes' distance from state read to pending write is odd, so at two lanes their writes and commit's reads fall on opposite ``u_pend`` pairs.
-     - ``test=sustained``, with a collision count per macro and a check of the pending contents. RTL assertion of one write request a macro a cycle.
+     - RTL assertions that every write request is granted in its cycle, in every run. Every export beat of an accepted symbol carries its pending word, so ``test=sustained`` checks the pending contents through the export. No collision count per macro is reported, since the testbench does not reach inside the block.
    * - SRAM clock pins 0.3 ns early used half of the 0.6 ns skew limit, while gated and free branches alone spread about 0.3 ns on a block of this size. The read path closes without the early clock.
      - medium
      - Fixed. The SRAM clock pins arrive at most 0.15 ns before the registers' mean. Hold into the SRAM inputs is met by delay on the data side.
@@ -54,24 +54,24 @@ Before design work the plan of the channel estimator was checked by working conc
    * - ``rst_n`` alone pulses while a symbol is buffered and the decoder still holds its decisions, and the FFT and decoder keep running. After the sweep and replay the next symbol is captured, and the remapper takes the lost symbol's decisions for it. Each later symbol is then paired with the decisions of the one before. Once software has reloaded the loading tables the lengths match and no error is raised, so data symbols are masked for good or corrupt the estimates.
      - high
      - Open, with no fix yet. Decisions of a symbol lost to ``rst_n`` must be discarded. One way is a short symbol number on the FFT and decoder ports, kept with each receive buffer, with decisions dropped through ``dec_last`` when no buffered symbol has their number. That changes the ports and is not yet in the specification.
-     - Bench run (to be named), to be written with the fix: ``rst_n`` alone while the decoder model still holds a buffered symbol's decisions.
+     - Not written yet; to come with the fix: ``rst_n`` alone while the decoder model still holds a buffered symbol's decisions.
    * - An impulse hit a channel-estimation symbol of a trained block, with ``count_limit`` at 100 and about 1,500 carriers flagged. Channel-estimation symbols were never masked, so all 2,048 updates were committed, and damaged estimates and variances went to the equalizer and stayed in state.
      - high
-     - Fixed in the specification. The count limit applies to channel-estimation symbols too, keeping only the reset-code exemption, which is enough for training. To retrain after a change of channel, software raises ``count_limit`` to 2,048.
-     - Bench run (to be named): a trained block with ``count_limit`` at 100 and an impulse on a channel-estimation symbol, which must be masked.
+     - Fixed in the specification and the RTL. The count limit applies to channel-estimation symbols too, keeping only the reset-code exemption, which is enough for training. To retrain after a change of channel, software raises ``count_limit`` to 2,048.
+     - ``test=pacing`` and ``test=random +seed=1`` each mask channel-estimation symbols whose impulses flag more carriers than ``count_limit``, and check the unchanged state on export.
    * - No rule kept the update from reading a receive word before capture had written it. A channel-estimation symbol has no decisions to hold its update back. With FFT beats about five cycles apart, the lanes overtook capture within a few cycles, read carriers of an older symbol, and the result was committed. Early reads for the next data symbol had the same hazard.
      - high
      - Fixed by ordering rule 4, under which the update of a symbol reads its receive buffer only after capture has written all 1,024 beats of it.
-     - RTL assertion of rule 4. Bench run (to be named) with FFT beats five cycles apart.
+     - RTL assertion of rule 4, in every run. ``test=pacing`` with FFT beats 4 to 6 cycles apart.
    * - Carriers went to the lanes ``LANES`` at a time, so a carrier completed by one beat waited for its partner in the next. At 4096-QAM with two lanes the first beat completes carriers 0 to 4, and carrier 5 needs the second beat. At 384 beats in 5,200 cycles that beat comes about 13 cycles later, and carrier 4 is written about 23 cycles after its beat. One lane, which sizing could choose, writes the last of six carriers after 15.
      - high
      - Fixed. A lane group is issued partly filled as soon as its first carrier has its bits, with a valid bit for each lane. ``LANES`` is limited to 2 or 4.
-     - RTL assertion on each carrier's latency. Bench run (to be named) with decoder beats 13 cycles apart at loadings of 1, 2 and 12 bits.
+     - RTL assertion on each carrier's latency, in every run. ``test=pacing`` with decoder beats 13 cycles apart, and ``test=training`` at loadings of 1, 2 and 12 bits.
    * - Symbol 20 used loading bank 0 and symbol 21 bank 1. Once the switch was seen at the FFT, software took bank 0 as idle and rewrote it while symbol 20 was still buffered, with its decisions up to 5,200 cycles away. The remapper then read a mixture of old and new loadings. When two carriers' loadings are swapped the beat count still matches, so no length error showed and wrong updates could be committed.
      - medium
      - Fixed. ``STATUS.bank0_busy`` and ``STATUS.bank1_busy`` are set from the capture of a data symbol's first beat on that bank until its update ends. Software rewrites a bank only after switching away from it and reading its busy bit as 0.
-     - Bench run (to be named): a bank switch while symbols flow, the idle bank rewritten once its busy bit reads 0, and the bit checked against the model.
+     - ``test=banks``: a bank switch while symbols flow, the idle bank rewritten once its busy bit reads 0, and the bit checked against the model.
    * - A window write waited in the core for an idle ``u_tone`` cycle, which can take hundreds of cycles while commit and update overlap. ``presetn`` then cleared only the request, and the first access after it overwrote the held address and data. The core either completed the old write and acknowledged it as the new one, which was lost, or read the held registers while they changed and wrote a wrong carrier.
      - medium
-     - Fixed in the specification. The core reports a synchronized busy level while an access is pending. After ``presetn`` the register file holds ``apb_pready`` low and leaves the held registers alone until busy and acknowledge are both low, then replays its configuration.
-     - Bench run (to be named): ``presetn`` while a window write waits during an overlap, then a window write in the first cycle after the reset ends.
+     - Fixed in the specification and the RTL. The core reports a synchronized busy level while an access is pending. After ``presetn`` the register file holds ``apb_pready`` low and leaves the held registers alone until busy and acknowledge are both low, then replays its configuration.
+     - ``test=apb_reset``: ``presetn`` into a window write and 0 to 3 core cycles after writes, then an access in the first cycle after the reset ends.
