@@ -37,7 +37,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # Layout stages up to global routing
 ifneq ($(wildcard flow/stages.mk),)

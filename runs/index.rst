@@ -33,3 +33,21 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 48 tracks on 38 gcells
      - 
      - 452,950 (netlist), 557,928 placed
+   * - `r03 <r03_first_signoff.rst>`_
+     - 5722f6a
+     - routed, GDS, whole sign-off run
+     - +0.230
+     - 0.000
+     - +0.085 (fast)
+     - 1 edge
+     - 0 router, 1,927 deck
+     - 599,478
+   * - `r04 <r04_grid_and_freeze.rst>`_
+     - 8149f19
+     - routed, GDS, whole sign-off run on the frozen outline
+     - see record
+     - 0.000
+     - see record
+     - 4 edges
+     - 0 router
+     - see record
