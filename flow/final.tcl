@@ -1,7 +1,7 @@
 # Finishing
 
 source [file join [file dirname [info script]] load.tcl]
-open_corners route
+open_corners antenna_eco
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]

@@ -147,6 +147,13 @@ set route_setup_floor -0.1
 set route_overflow_limit 5
 set route_threads 8
 
+# Antenna repair after routing
+# The router's own check starts at Metal3 on a macro pin, so the diodes for sign-off's check are added after
+# detailed routing, from the list that OpenROAD writes for the routed layout.
+set antenna_list route_antennas.txt
+set diode_pin A
+set eco_diode_prefix antenna_eco_diode
+
 # Finishing
 # Fill with fill cells alone, since decap cells break rule M1.b.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -14,15 +14,16 @@ PLACED_DEF := $(FLOW_DIR)/place_detail.def
 PLACED_NETLIST := $(FLOW_DIR)/place_detail.v
 LAYOUT_CHECK_TARGET := floorplan-check
 
-.PHONY: floorplan place groute floorplan-check place-check flow-force
+.PHONY: floorplan place groute antenna-eco floorplan-check place-check antenna-check flow-force
 
 floorplan: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/place_detail.odb
 groute: $(FLOW_DIR)/route_global.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+antenna-eco: $(FLOW_DIR)/antenna_eco.odb
 final: $(FLOW_DIR)/final.odb
-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+gds: antenna-check $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # Run one stage when the content of its inputs changes, not their dates
 # $(1): stage, $(2): its inputs besides the scripts and settings
@@ -49,7 +50,8 @@ $(eval $(call flow_stage,place_detail,$(FLOW_DIR)/scan_stitch.odb $(FLOW_SDC) $(
 $(eval $(call flow_stage,route_global,$(FLOW_DIR)/place_detail.odb))
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place_detail.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
-$(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
+$(eval $(call flow_stage,antenna_eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route_antennas.txt))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/antenna_eco.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_DIR)/place_detail.odb
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
@@ -63,6 +65,7 @@ LAYOUT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 PYTHON_EXE ?= python3
 IMAGE_RUN ?= openroad -no_init -exit
+ANTENNA_RUN ?= openroad -no_init -exit
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	@echo "flow: gds"
@@ -75,6 +78,31 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_image.tcl
 	@echo "flow: picture"
 	@IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    $(IMAGE_RUN) scripts/layout_image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
+
+# List the pins that OpenROAD's antenna check finds on the routed layout, for the repair stage
+$(FLOW_DIR)/route.def: $(FLOW_DIR)/route.odb scripts/stage_def.tcl $(FLOW_COMMON)
+	@echo "flow: route DEF"
+	@DEF_STAGE=route $(PNR_RUN) -threads $(FLOW_THREADS) scripts/stage_def.tcl > $(FLOW_DIR)/route_def.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/route_def.log; exit 1; }
+
+$(FLOW_DIR)/route_antennas.txt: $(FLOW_DIR)/route.def scripts/check_antennas.tcl
+	@echo "flow: antenna list"
+	@CHECK_GATE=0 CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$< CHECK_LIST=$@ \
+	    $(ANTENNA_RUN) -threads $(FLOW_THREADS) scripts/check_antennas.tcl 2>&1 | head -c 20M > $(FLOW_DIR)/route_antennas.log \
+	    || { grep -E '^(antenna|Error)' $(FLOW_DIR)/route_antennas.log; exit 1; }
+	@grep -E '^antenna: [0-9]+ pins' $(FLOW_DIR)/route_antennas.log
+
+# Stop where sign-off's antenna check would, since it counts from Metal2 at a macro pin and the router's from Metal3
+antenna-check: $(FLOW_DIR)/antenna_check.done
+
+$(FLOW_DIR)/antenna_check.done: $(FLOW_DIR)/final.def scripts/check_antennas.tcl
+	@echo "flow: antenna check"
+	@rm -f $@
+	@CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$< CHECK_LIST=$(FLOW_DIR)/final_antennas.txt \
+	    $(ANTENNA_RUN) -threads $(FLOW_THREADS) scripts/check_antennas.tcl 2>&1 | head -c 20M > $(FLOW_DIR)/antenna_check.log \
+	    || { grep -E '^(antenna|Error)' $(FLOW_DIR)/antenna_check.log; exit 1; }
+	@grep -E '^(antenna|Error)' $(FLOW_DIR)/antenna_check.log
+	@touch $@
 
 # Small picture of the routed block for the README
 picture: doc/images/layout.png
