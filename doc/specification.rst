@@ -738,25 +738,21 @@ The specification and a bit-exact reference model come before the RTL. The testb
    * - Run
      - Covers
    * - ``test=sustained``
-     - Back-to-back 4096-QAM data symbols after channel-estimation symbols, with update, commit and export overlapping and the equalizer and tone-map generator always ready. One symbol inside the stream is over the impulse limit. A collision count per macro and a check of the pending contents run throughout. It gives the activity for power and prints the two figures below.
-   * - Training from reset
-     - A channel-estimation symbol and then data symbols from reset, with ``count_limit`` at 64, reading the masked status after each symbol.
-   * - Impulse on a channel-estimation symbol
-     - A trained block with ``count_limit`` at 100 and a channel-estimation symbol with most carriers flagged, which must be masked.
-   * - ``rst_n`` alone
-     - ``rst_n`` in mid-traffic after programming, then an APB access and an FFT beat in the first cycle after the reset ends.
-   * - ``presetn`` alone
-     - ``presetn`` in mid-traffic, 0 to 3 core cycles after configuration and window writes, and while a window write waits for an idle cycle, then an APB access in the first cycle after the reset ends.
-   * - Bank switch
-     - A loading bank switch while symbols flow, with the idle bank rewritten once its busy bit reads 0.
-   * - Decision length
-     - Decision streams one beat short and one beat long.
-   * - Latency
-     - Loadings of 1, 2 and 12 bits with decoder beats 13 cycles apart.
-   * - Slow FFT
-     - FFT beats five cycles apart, on channel-estimation and data symbols.
-   * - Backpressure
-     - The equalizer and the tone-map generator holding ready low.
+     - Reset and configuration, four channel-estimation symbols, then 14 back-to-back 4096-QAM data symbols with update, commit and export overlapping and both sinks always ready. One symbol inside the stream is over the impulse limit and ten follow it. It gives the activity for power and prints the figures below.
+   * - ``test=training``
+     - The register map at reset, then training from reset with ``count_limit`` at 64 on loadings of 1, 2 and 12 bits, with ``LAST`` and ``STATUS`` read after each symbol and window reads of the tables.
+   * - ``test=banks``
+     - A rewrite of the idle loading bank and a bank switch while symbols flow, the busy bits checked exactly while symbols of one bank are held, and decision streams one beat short, one long and two long, each followed by a good symbol.
+   * - ``test=core_reset``
+     - ``rst_n`` alone in mid-traffic after programming: core accesses refused during the reset and its guard, an APB access and an FFT beat in the first cycle after it ends, the cleared tables and the replayed configuration. It ends with a reset in scan mode, where ``rst_n`` reaches the core without the synchronizer.
+   * - ``test=apb_reset``
+     - ``presetn`` alone in mid-traffic, 0 to 3 core cycles after configuration and window writes, and into a window write that waits in the core during an update and commit overlap, each followed by an access in the first cycle after the reset ends.
+   * - ``test=pacing``
+     - FFT beats 4 to 6 cycles apart and decision beats 13 cycles apart, a reserved symbol type, cut symbols, extra beats, a symbol with no loadings, saturating impulses that mask channel-estimation symbols, and the largest step shifts.
+   * - ``test=backpressure``
+     - Random ready on both sinks, with the equalizer held for 3,000 cycles and the tone-map generator for 4,500, ending with a masked symbol.
+   * - ``test=random``, seeds 1 to 5
+     - Random configuration, loadings, notches, symbol types, cut symbols, length errors, impulses, pacing, ready levels and bank switches.
 
 You start the sustained run with the plusarg ``+test=sustained``, and it prints two figures:
 
@@ -772,6 +768,9 @@ You start the sustained run with the plusarg ``+test=sustained``, and it prints 
    * - ``FIGURE finish_cycles N``
      - most cycles from a symbol's last decision beat to its last export beat on both streams
      - at most 2,200
+   * - ``FIGURE peak_from_ns N``, ``FIGURE peak_to_ns N``
+     - the span of the back-to-back data symbols, over which the power and the grid are judged
+     - 
 
 Only runs whose outputs are always ready print ``finish_cycles``.
 

@@ -63,5 +63,8 @@ reason = "held stable from request to acknowledge, and taken only under the sync
 # Supply taps on the TopMetal1 spine ends, north and south, at 1/6, 1/2 and 5/6 of the frozen 2499.84 x 1874.88 um die,
 # VDD 20 um west and VSS 20 um east of each tap
 [power]
+# Judge the grid on the back-to-back data symbols of the sustained run, not on its training and idle tail
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal1", 396.64, 5.00], ["TopMetal1", 396.64, 1869.88], ["TopMetal1", 1229.92, 5.00], ["TopMetal1", 1229.92, 1869.88], ["TopMetal1", 2063.20, 5.00], ["TopMetal1", 2063.20, 1869.88]]
 sources.VSS = [["TopMetal1", 436.64, 5.00], ["TopMetal1", 436.64, 1869.88], ["TopMetal1", 1269.92, 5.00], ["TopMetal1", 1269.92, 1869.88], ["TopMetal1", 2103.20, 5.00], ["TopMetal1", 2103.20, 1869.88]]

@@ -57,9 +57,15 @@ module ce_tb;
   logic pclk = 0;
   longint cycle = 0;
 
+  // A stopped clock always rests low
+  bit clk_stopped = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_stopped || clk) clk = ~clk;
+    end
   end
 
   initial begin
@@ -837,6 +843,10 @@ module ce_tb;
     last_data = records.size() - 1;
     wait_idle();
 
+    // bound the back-to-back data symbols for the power analysis
+    $display("FIGURE peak_from_ns %0d", longint'(real'(records[first_steady].start_cycle) * period_ns));
+    $display("FIGURE peak_to_ns %0d", longint'($realtime));
+
     // measure from the third data symbol on
     span = records[last_data].start_cycle - records[first_steady].start_cycle;
     $display("FIGURE symbol_cycles %0d", (span + (last_data - first_steady) / 2) / (last_data - first_steady));
@@ -980,6 +990,19 @@ module ce_tb;
     wait_idle();
     check_last("after long streams");
     check_status("after long streams");
+
+    // hold one bank's symbols with the other bank idle, and read both busy bits
+    for (int bank = 1; bank >= 0; bank--) begin
+      dec_hold_id = next_id;
+      repeat (2) send_symbol(bank);
+      wait_for_start(records[records.size() - 1]);
+      reg_check($sformatf("STATUS with bank %0d alone waiting", bank), STATUS,
+                status_expected() | (32'h100 << bank));
+      dec_hold_id = -1;
+      wait_idle();
+      check_last($sformatf("after the bank %0d hold", bank));
+      check_status($sformatf("after the bank %0d hold", bank));
+    end
     report_finish();
   endtask
 
@@ -1058,6 +1081,51 @@ module ce_tb;
     send_symbol(TYPE_CE);
     repeat (2) send_symbol(TYPE_DATA0);
     wait_idle();
+    check_last("before the scan-mode reset");
+    check_status("before the scan-mode reset");
+
+    // reset the core in scan mode, where rst_n bypasses the synchronizer
+    scan_mode = 1;
+    @(negedge clk);
+    rst_n = 0;
+    model.reset_tables();
+    status_length = 0;
+    status_masked = 0;
+    $display("cycle %0d: rst_n asserted with scan_mode at 1", cycle);
+    repeat (8) @(posedge clk);
+
+    // release with the clock stopped, then give the core 17 edges
+    // The core leaves reset at the release itself, so its 16-cycle guard is over after these edges. A core access
+    // that starts 4 pclk cycles later must wait for the sweep, which cannot end while the clock stays stopped.
+    clk_stopped = 1;
+    #(2 * period_ns);
+    rst_n = 1;
+    #(2 * period_ns);
+    clk_stopped = 0;
+    repeat (17) @(posedge clk);
+    clk_stopped = 1;
+    repeat (4) @(posedge pclk);
+    released = cycle;
+    fork
+      reg_check("LAST after the guard in scan mode", LAST, 0);
+      begin
+        repeat (20) @(posedge pclk);
+        if (!apb_access_phase) fail("core access ended with the core clock stopped after its guard");
+        $display("cycle %0d: core access waits with the clock stopped, restarting the clock", cycle);
+        clk_stopped = 0;
+      end
+    join
+    if (cycle - released < SWEEP_CYCLES)
+      fail($sformatf("core access done %0d cycles after the clock restarted", cycle - released));
+    status_cleared = 1;
+    check_status("after the scan-mode reset");
+    scan_mode = 0;
+
+    // run symbols on the cleared tables, with no loadings left
+    check_configuration();
+    send_symbol(TYPE_CE);
+    send_symbol(TYPE_DATA0);
+    wait_idle();
     check_last("at the end");
     check_status("at the end");
     report_finish();
@@ -1095,6 +1163,56 @@ module ce_tb;
     wait_idle();
     check_status("after the traffic");
     check_last("after the traffic");
+
+    // cut a window write that waits out an update and commit overlap
+    // Only ce_shift differs from its reset value, so the data symbols in flight do not depend on when the replay lands.
+    configure(32'h0000_0405, VAR_STEP_RESET, IMPULSE_RESET);
+    for (int c = 0; c < CARRIERS; c++) loads[c] = (c >= 700 && c < 800) ? 1 + c % 12 : 0;
+    program_loadings(1, loads);
+    carrier = 40;
+    old_value = model.loading[0][carrier];
+    new_value = (old_value + 6) % 13;
+    window_point(0, carrier);
+    send_symbol(TYPE_CE);
+    repeat (3) send_symbol(TYPE_DATA1);
+    wait_for_eq_beats(records[records.size() - 3], 1);
+    fork
+      apb_access(1, WIN_DATA, new_value, read_data, slave_error, cut);
+      begin
+        wait (apb_access_phase);
+        repeat (40) @(posedge clk);
+        if (apb_access_phase) assert_presetn();
+      end
+    join
+    if (presetn) begin
+      fail("window write done within an update and commit overlap");
+      model.loading[0][carrier] = new_value;
+      assert_presetn();
+    end
+    $display("cycle %0d: presetn asserted with a window write waiting", cycle);
+
+    // write the window in the first cycle after the release, which waits for the drain and the replay
+    repeat (3) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1;
+    window_write(0, 0, (model.loading[0][0] + 9) % 13);
+    $display("cycle %0d: first window write after presetn done", cycle);
+    window_read(0, carrier, value);
+    if (value !== 32'(old_value) && value !== 32'(new_value))
+      fail($sformatf("cut window write left %0d on carrier %0d, neither %0d nor %0d",
+                     value, carrier, old_value, new_value));
+    model.loading[0][carrier] = int'(value);
+    window_check(0, 0, 1);
+    check_configuration();
+    wait_idle();
+    check_last("after the cut window write");
+
+    // check that the replay restored ce_shift in the core
+    send_symbol(TYPE_CE);
+    send_symbol(TYPE_DATA1);
+    wait_idle();
+    check_last("after the replay");
+    check_status("after the replay");
 
     // assert presetn 0 to 3 core cycles after a configuration write
     for (int delay = 0; delay < 4; delay++) begin
