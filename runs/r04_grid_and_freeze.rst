@@ -27,3 +27,5 @@ The grid stage now ends a rail stack at Metal5 wherever a strap of its net lies 
 The outline was then frozen from r03's routed cell area with scan, tree and repair, 599,478 um2: (599,478 + 1,801,229) / 0.53 = 4,529,636 um2 of core, rounded up to whole sites and rows at 4:3, gives a core of 2,459.52 x 1,844.64 um and a die of 2,499.84 x 1,874.88 um. The supply taps move with it, to x = 416.64, 1,249.92 and 2,083.20 um. On the frozen outline the flow's final stage gives 53% utilization, setup +0.178 ns at the slow corner and hold +0.075 ns at the fast corner, insertion 2.088 ns and skew 0.239 ns.
 
 Still open: the rail via stacks' current density, which more cuts would lower only by taking signal tracks (eight columns gave eight congested edges in global routing, and detailed routing did not start).
+
+The whole sign-off run on this layout gave SIGNOFF FAIL with 27 checks passed, among them drc with 0 markers. Three failed. The bench caught 23 of the 30 drawn mutants, under the 26 required. One antenna net remained, ``u_memories.u_rx1.u_macro/A_ADDR[2]`` at a ratio of 238 against 200: the sign-off check counts the Metal2 at that pin, which the router's own check starts to count only at Metal3, so the flow's repair never saw it. The record was not yet written. The next run, r05, answers each of the three.
