@@ -13,7 +13,7 @@ HEADER = ['Node0 Layer', 'Node0 X location', 'Node0 Y location',
           'Node1 Layer', 'Node1 X location', 'Node1 Y location', 'Current']
 BUCKET = 10.0
 TOLERANCE = 0.01
-VIA_RADIUS = 5.0
+VIA_REACH = 5.0
 
 # Cut limits are read per um2 of cut, which is how the LEF reference defines DCCURRENTDENSITY on a cut
 # layer. The kit's process specification gives the same numbers per via, up to 28 times looser.
@@ -445,23 +445,11 @@ class Index:
     def add(self, box, item):
         number = len(self.items)
         self.items.append((box, item))
-        for bx in range(math.floor(box[0] / BUCKET), math.floor(box[2] / BUCKET) + 1):
-            for by in range(math.floor(box[1] / BUCKET), math.floor(box[3] / BUCKET) + 1):
+        x0, y0, x1, y1 = (math.floor((value + offset) / BUCKET)
+                          for value, offset in zip(box, (-TOLERANCE, -TOLERANCE, TOLERANCE, TOLERANCE)))
+        for bx in range(x0, x1 + 1):
+            for by in range(y0, y1 + 1):
                 self.buckets[(bx, by)].append(number)
-
-    def near(self, x, y, radius):
-        """Return the items within radius of a point, with their distance."""
-        found = {}
-        for bx in range(math.floor((x - radius) / BUCKET), math.floor((x + radius) / BUCKET) + 1):
-            for by in range(math.floor((y - radius) / BUCKET), math.floor((y + radius) / BUCKET) + 1):
-                for number in self.buckets.get((bx, by), []):
-                    box, _ = self.items[number]
-                    dx = max(box[0] - x, 0.0, x - box[2])
-                    dy = max(box[1] - y, 0.0, y - box[3])
-                    distance = math.hypot(dx, dy)
-                    if distance <= radius:
-                        found[number] = distance
-        return found
 
     def at(self, x, y):
         found = []
@@ -489,6 +477,36 @@ def segment_width(index, x0, y0, x1, y1):
     if first and second:
         return min(width_of(first), width_of(second))
     return None
+
+
+def landing_gap(index, metal, x, y):
+    """Return how far a node lies from a via's metal along a shape that both touch, or None."""
+    best = None
+    for box, _ in index.at(x, y):
+        if box[0] > metal[2] + TOLERANCE or box[2] < metal[0] - TOLERANCE \
+                or box[1] > metal[3] + TOLERANCE or box[3] < metal[1] - TOLERANCE:
+            continue
+        dx = max(metal[0] - x, 0.0, x - metal[2])
+        dy = max(metal[1] - y, 0.0, y - metal[3])
+        along, across = (dx, dy) if box[2] - box[0] >= box[3] - box[1] else (dy, dx)
+        if across > min(box[2] - box[0], box[3] - box[1]) / 2 + TOLERANCE or along > VIA_REACH:
+            continue
+        if best is None or along < best:
+            best = along
+    return best
+
+
+def match_via(index, wires, row):
+    """Return the via that carries a row of the analysis, or None."""
+    layer0, x0, y0, layer1, x1, y1, _ = row
+    found = []
+    for x, y, far_layer, far_x, far_y in ((x0, y0, layer1, x1, y1), (x1, y1, layer0, x0, y0)):
+        for _, via in index.at(x, y):
+            metal = via['metal'].get(far_layer)
+            gap = None if metal is None else landing_gap(wires[far_layer], metal, far_x, far_y)
+            if gap is not None:
+                found.append((gap, id(via), via))
+    return min(found)[2] if found else None
 
 
 # Currents
@@ -574,15 +592,15 @@ def main():
                 if layers.get(layer, {}).get('type') == 'ROUTING':
                     wires[layer].add(box, source)
             via_index = defaultdict(Index)
-            for number, (name, boxes) in enumerate(placed_vias[net]):
+            for name, boxes in placed_vias[net]:
                 cuts = [box for layer, box in boxes if layers.get(layer, {}).get('type') == 'CUT']
                 if not cuts:
                     continue
                 cut_layer = next(layer for layer, box in boxes if layers.get(layer, {}).get('type') == 'CUT')
-                metal = [box for layer, box in boxes]
-                bound = (min(b[0] for b in metal), min(b[1] for b in metal), max(b[2] for b in metal),
-                         max(b[3] for b in metal))
-                via_index[cut_layer].add(bound, {'name': name, 'cuts': cuts, 'rows': []})
+                metal = {layer: box for layer, box in boxes if layers.get(layer, {}).get('type') == 'ROUTING'}
+                bound = (min(b[0] for b in cuts), min(b[1] for b in cuts), max(b[2] for b in cuts),
+                         max(b[3] for b in cuts))
+                via_index[cut_layer].add(bound, {'name': name, 'cuts': cuts, 'metal': metal, 'rows': []})
             print(f'current: {net}: {len(rows)} segments and vias, {len(shapes[net])} shapes, '
                   f'{len(placed_vias[net])} vias in the layout')
 
@@ -615,15 +633,15 @@ def main():
                     cut = cut_between.get((layer0, layer1))
                     if cut is None:
                         raise CheckError(f'{path}: no cut layer between {layer0} and {layer1}')
-                    # The analysis can place a via's nodes off its cuts, so take the nearest via to both nodes
-                    first = via_index[cut].near(x0, y0, VIA_RADIUS)
-                    second = via_index[cut].near(x1, y1, VIA_RADIUS)
-                    common = [(first[n] + second[n], n) for n in first if n in second]
-                    if not common:
+                    # A via's row has one node inside its cut array. The analysis ties the other end to
+                    # a node of the shape that the via lands on, which on a wide strap lies on the centre
+                    # line. So that node must lie on a shape of its layer that touches the via's metal,
+                    # no farther across it than the centre line and within VIA_REACH along it.
+                    via = match_via(via_index[cut], wires, row)
+                    if via is None:
                         if milliamps > 0:
                             unmatched.append(f'{cut} ({x0}, {y0}) to ({x1}, {y1})')
                         continue
-                    via = via_index[cut].items[min(common)[1]][1]
                     via['rows'].append((milliamps, x1, y1))
 
             # Share each via's rows over its cuts

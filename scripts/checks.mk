@@ -70,12 +70,20 @@ current_check = python3 scripts/check_current.py --tech-lef $(CHECK_PLATFORM)/le
 check-current:
 	$(current_check) --ir $(CURRENT_IR_DIR) --def $(CURRENT_DEF) --report $(CHECK_DIR)/current/worst.rpt
 
-# Run the hand-written cases, of which one must pass and one must fail
+# Run the hand-written cases, each of the failing ones for its own reason
+CURRENT_CASES := tests/cases/current_density
+current_case = $(current_check) --ir $(CURRENT_CASES)/$(1) --def $(CURRENT_CASES)/grid.def \
+    --report $(CHECK_DIR)/current_case/$(1).rpt > $(CHECK_DIR)/current_case/$(1).log || status=$$?; \
+    cat $(CHECK_DIR)/current_case/$(1).log; \
+    test "$${status:-0}" -eq 1 && grep -q '$(2)' $(CHECK_DIR)/current_case/$(1).log
+
 check-current-case:
-	$(current_check) --ir tests/cases/current_density/pass --def tests/cases/current_density/grid.def \
+	@mkdir -p $(CHECK_DIR)/current_case
+	$(current_check) --ir $(CURRENT_CASES)/pass --def $(CURRENT_CASES)/grid.def \
 	    --report $(CHECK_DIR)/current_case/pass.rpt
-	! $(current_check) --ir tests/cases/current_density/over --def tests/cases/current_density/grid.def \
-	    --report $(CHECK_DIR)/current_case/over.rpt
-	@echo "check-current-case: the passing case passed and the failing case failed"
+	$(call current_case,over,over 70% of the limit)
+	$(call current_case,far_node,match no shape)
+	$(call current_case,no_shape,match no shape)
+	@echo "check-current-case: the passing case passed and each failing case failed for its own reason"
 
 checks: check-scan check-x check-clock check-util check-current

@@ -26,6 +26,7 @@ SPECIALNETS 2 ;
       NEW Metal5 4000 + SHAPE STRIPE ( 0 50000 ) ( 100000 50000 )
       NEW Metal4 2000 + SHAPE STRIPE ( 60000 0 ) ( 60000 100000 )
       NEW Metal5 0 + SHAPE STRIPE ( 20000 50000 ) via5_6_case
+      NEW Metal5 0 + SHAPE STRIPE ( 23500 50000 ) via5_6_case
       NEW Metal4 0 + SHAPE STRIPE ( 60000 50000 ) via4_5_case ;
     - VSS ( PIN VSS ) + USE GROUND
       + ROUTED TopMetal1 10000 + SHAPE STRIPE ( 80000 0 ) ( 80000 100000 )
