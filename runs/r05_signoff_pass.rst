@@ -51,4 +51,25 @@ Verdict: SIGNOFF PASS, 29 checks passed, with frozen, rebuilt, levels, faults an
    * - Router violations, kit DRC, antennas, LVS
      - 0, 0, 0, clean
 
-The project's own scripts on the same layout: the scan shift through all eight chains of the final netlist, the four-state check of the control outputs, clock insertion and skew, and utilization pass. The current-density script fails. On this layout's drop analysis it cannot place one TopVia1 segment of VDD and two of VSS, each between a Metal5 node and a spine's centre line, on any via of the DEF, so it gives no figure. On r03's layout, at the whole run's lower power, the rail via stacks were 1.68 to 2.99 times over 70% of the technology LEF's per-area cut limit. The grid margins are therefore not shown to be met, and the block is not accepted yet.
+The project's own scripts on the same layout: the scan shift through all eight chains of the final netlist, the four-state check of the control outputs, clock insertion and skew, and utilization pass. The current-density script fails. Its first version could not place three TopVia1 rows at the spines on any via, since the drop analysis ties a wide strap's far node to its centre line; the matching rule was corrected and shown on a case of its own. At 1.25 times the power of the back-to-back span, as a ratio to 70% of the technology LEF's limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - VDD
+     - VSS
+   * - Metal1, Metal4, Metal5
+     - 0.75, 0.53, 0.53
+     - 0.67, 0.31, 0.65
+   * - TopVia1, TopMetal1
+     - 0.79, 0.06
+     - 0.80, 0.06
+   * - Via1 to Via3 (rail stacks under the spines)
+     - 4.29
+     - 4.22
+   * - Via4
+     - 4.29
+     - 4.82
+
+The vias are read per square micron of cut, the LEF's unit; read per via, as the kit's process specification gives the same numbers, every via passes (worst 0.17). The worst rail stacks are the 1x4 arrays where the rails meet the spines next to the supply taps. The grid margins are therefore not met under the LEF's reading, and the block is not accepted yet.

@@ -25,7 +25,7 @@ Figures come from run r05 on commit `21a3050`, the last whole sign-off run, unle
 | Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run | r05 |
 | Power, back-to-back data symbols of the sustained run | | 89.9 mW, 51.5 mW of it in the macros | r05 |
 | Static IR drop at that power, VDD / VSS | <= 1.6% (2% at 1.25 times) | 0.67% / 0.91% | r05 |
-| Current density at 1.25 times the power | < 70% of the LEF's DC limits | no figure on r05 (script fails); rail via stacks 1.7 to 3.0 times over on r03 | r03, r05, own script |
+| Current density at 1.25 times the power, VDD / VSS | < 70% of the LEF's DC limits | metal 0.75 / 0.67, TopVia1 0.79 / 0.80, rail via stacks 4.3 / 4.8 times over | r05, own script |
 | Line and branch coverage | >= 90% | 98.3%, 97.8% | r05 |
 | Mutants caught, all and control | >= 85%, >= 70% | 86.7%, 80% | r05 |
 | Routing, antennas, kit DRC, LVS | clean | clean | r05 |
