@@ -62,8 +62,9 @@ early: $(EARLY_INPUT)
 FINAL_DEF ?= build/flow/final.def
 FINAL_GDS ?= build/flow/final.gds
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(SYNTH_NETLIST) gds
 	$(SIGNOFF)
+	$(MAKE) --no-print-directory checks
 
 # Continuous integration
 CI_STEPS := lock function synth place equiv early layout-check
