@@ -52,4 +52,4 @@ You need the `signoff` command, which is the project's sign-off, the four tools 
 | `make checks` | The project's own checks: scan shift, four-state outputs, clock, utilization, current density |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command |
 
-Documents are in `doc/` (specification, interface, design review), run records in `runs/`, and tool notes in `tools/README.rst`.
+Documents are in `doc/` (specification, interface, design review, grid note), run records in `runs/`, and tool notes in `tools/README.rst`.
