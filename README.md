@@ -36,7 +36,7 @@ RTL freeze is declared at commit `6abaa5d`, the last change to `rtl/`. The measu
 
 Closed: the trial netlist (specification, model, RTL, testbench, constraints, flow through placement), the first full pass to GDS with sign-off in both modes and RTL freeze, and the cases of the second review of the plan, of which one (decisions paired with the wrong symbols after a core reset alone) stays open in `doc/design_review.rst`.
 
-Open: the current density of the grid's rail via stacks, and the script that must measure it on the frozen layout; the LEF abstract, Liberty views and grid note for hand-off; the case above.
+Open: the current density of the grid's rail via stacks under the spines; the LEF abstract and Liberty views for hand-off; the case above.
 
 ## Using the repository
 
