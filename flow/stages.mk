@@ -133,3 +133,12 @@ $(FLOW_DIR)/place_check.done: $(FLOW_DIR)/place_detail.odb flow/place_check.tcl 
 	@touch $@
 
 flow-force:
+
+# Hand-off views: abstract with the supply taps, timing view per corner, constraints
+views: $(FLOW_DIR)/views/channel_estimator_slow.lib $(FLOW_DIR)/views/channel_estimator_fast.lib
+
+$(FLOW_DIR)/views/channel_estimator_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON) constraints/channel_estimator.sdc
+	@echo "flow: $* views"
+	@VIEW_CORNER=$* $(PNR_RUN) -threads $(FLOW_THREADS) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/views_$*.log; exit 1; }
+	@grep '^Wrote' $(FLOW_DIR)/views_$*.log

@@ -36,7 +36,7 @@ RTL freeze is declared at commit `6abaa5d`, the last change to `rtl/`. The measu
 
 Closed: the trial netlist (specification, model, RTL, testbench, constraints, flow through placement), the first full pass to GDS with sign-off in both modes and RTL freeze, and the cases of the second review of the plan, of which one (decisions paired with the wrong symbols after a core reset alone) stays open in `doc/design_review.rst`.
 
-Open: the current density of the grid's rail via stacks under the spines; the LEF abstract and Liberty views for hand-off; the case above.
+Open: the current density of the grid's rail via stacks under the spines; a check of the hand-off views (`make views` writes them, and nothing has read them back yet); the case above.
 
 ## Using the repository
 
@@ -48,6 +48,7 @@ You need the `signoff` command, which is the project's sign-off, the four tools 
 | `make synth` | Synthesis to `build/synth/` |
 | `make place` | Floorplan, pins, scan swap, power grid, placement and chain stitching, to `build/flow/` |
 | `make gds` | Clock tree, routing, final database, DEF, netlist and merged GDS |
+| `make views` | Hand-off views in `build/flow/views/`: LEF abstract with the six supply taps a rail, Liberty at the slow and fast corners, constraints (the netlist, SPEF and GDS are in `build/flow/`) |
 | `make bench` | The testbench on the RTL, through the sign-off command |
 | `make checks` | The project's own checks: scan shift, four-state outputs, clock, utilization, current density |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command |
