@@ -96,3 +96,9 @@ max = 5200
 [[goal]]
 figure = "bench_max_finish_cycles"
 max = 2200
+
+# Outline fixed at RTL freeze: a 4:3 die of 2,499.84 x 1,874.88 um, from 53% utilization of cells and macros over the core
+[[goal]]
+figure = "die_area_um2"
+min = 4686400
+max = 4687400
