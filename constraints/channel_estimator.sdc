@@ -80,10 +80,10 @@ if {$::constraint_mode eq "shift"} {
 }
 
 # FFT input, west edge
-set_port_budget $clk_edge $fft_budget {fft_valid fft_ready fft_data[*] fft_type[*] fft_first}
+set_port_budget $clk_edge $fft_budget {fft_valid fft_ready fft_data[*] fft_type[*] fft_symbol[*] fft_first}
 
 # Decoder decisions, west edge
-set_port_budget $clk_edge $dec_budget {dec_valid dec_ready dec_bits[*] dec_last}
+set_port_budget $clk_edge $dec_budget {dec_valid dec_ready dec_bits[*] dec_last dec_symbol[*]}
 
 # Equalizer, east edge
 set_port_budget $clk_edge $eq_budget {eq_valid eq_ready eq_data[*] eq_first}

@@ -53,8 +53,8 @@ Before design work the plan of the channel estimator was checked by working conc
      - Floorplan check script counting free Metal5 tracks over each column. Supply connection check on every macro. Sign-off grid and IR checks.
    * - ``rst_n`` alone pulses while a symbol is buffered and the decoder still holds its decisions, and the FFT and decoder keep running. After the sweep and replay the next symbol is captured, and the remapper takes the lost symbol's decisions for it. Each later symbol is then paired with the decisions of the one before. Once software has reloaded the loading tables the lengths match and no error is raised, so data symbols are masked for good or corrupt the estimates.
      - high
-     - Open, with no fix yet. Decisions of a symbol lost to ``rst_n`` must be discarded. One way is a short symbol number on the FFT and decoder ports, kept with each receive buffer, with decisions dropped through ``dec_last`` when no buffered symbol has their number. That changes the ports and is not yet in the specification.
-     - Not written yet; to come with the fix: ``rst_n`` alone while the decoder model still holds a buffered symbol's decisions.
+     - Fixed by a symbol number on both ports. The FFT numbers its symbols modulo 16 on ``fft_symbol``, and capture keeps the number with the receive buffer and its type tag. The decoder names the symbol of each stream on ``dec_symbol``. A stream whose number is not that of the oldest waiting data symbol is taken and dropped through ``dec_last``, the symbol keeps waiting, and ``STATUS.dropped_streams`` counts the stream. The decoder sends each symbol's decisions before the FFT sends the symbol 16 later, so a stale number cannot alias.
+     - ``test=core_reset``: ``rst_n`` alone while the decoder model still holds a buffered symbol's decisions, with the stale stream dropped, the count read and the next symbols' exports checked. RTL assertions on the first beat of each stream, in every run.
    * - An impulse hit a channel-estimation symbol of a trained block, with ``count_limit`` at 100 and about 1,500 carriers flagged. Channel-estimation symbols were never masked, so all 2,048 updates were committed, and damaged estimates and variances went to the equalizer and stayed in state.
      - high
      - Fixed in the specification and the RTL. The count limit applies to channel-estimation symbols too, keeping only the reset-code exemption, which is enough for training. To retrain after a change of channel, software raises ``count_limit`` to 2,048.

@@ -46,6 +46,11 @@ Every streaming transfer happens on a rising edge of ``clk`` where valid and rea
      - 2
      - clk
      - Symbol type, read on the beat with ``fft_first``: 0 data on loading bank 0, 1 data on loading bank 1, 2 channel estimation, 3 reserved
+   * - ``fft_symbol``
+     - in
+     - 4
+     - clk
+     - Symbol number, read on the beat with ``fft_first``: one more, modulo 16, than that of the symbol before
    * - ``fft_first``
      - in
      - 1
@@ -71,6 +76,11 @@ Every streaming transfer happens on a rising edge of ``clk`` where valid and rea
      - 1
      - clk
      - Marks the last beat of a symbol's decisions
+   * - ``dec_symbol``
+     - in
+     - 4
+     - clk
+     - Number of the FFT symbol whose decisions the stream carries, read on the first beat of each stream
    * - ``eq_valid``
      - out
      - 1
@@ -174,10 +184,35 @@ Every streaming transfer happens on a rising edge of ``clk`` where valid and rea
 
 The variance word is ``{notch, variance[14:0]}``. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
 
+Pin order
+---------
+
+Every signal pin lies on the west, east or south edge, in the order below, grouped by interface. A bus written as ``name[0:63]`` runs from bit 0 to bit 63 in the stated direction. The pins of an edge stand next to each other, at least two tracks apart, and the order fixes their sequence, not their exact positions. ``clk`` is fixed at the middle of the south edge. The south pins listed before it lie west of it and those listed after it east of it, each group at least 10 um from it. The north edge has supply pins only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Order
+     - Pins
+   * - West
+     - Metal3
+     - south to north
+     - ``fft_valid``, ``fft_ready``, ``fft_first``, ``fft_type[0:1]``, ``fft_symbol[0:3]``, ``fft_data[0:63]``, ``dec_valid``, ``dec_ready``, ``dec_last``, ``dec_symbol[0:3]``, ``dec_bits[0:63]``
+   * - East
+     - Metal3
+     - south to north
+     - ``eq_valid``, ``eq_ready``, ``eq_first``, ``eq_data[0:95]``
+   * - South
+     - Metal2 or Metal4
+     - west to east
+     - ``tm_valid``, ``tm_ready``, ``tm_first``, ``tm_snr[0:15]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``
+
 FFT input
 ---------
 
-A symbol is 1,024 beats, carriers 0 and 1 first, with ``fft_first`` on its first beat only. Capture writes the beats into a free receive buffer and tags the buffer with ``fft_type``. A beat with ``fft_first`` always starts a new symbol; if the previous symbol had fewer than 1,024 beats, its beats are dropped and its buffer is reused. Beats that arrive after the 1,024th beat and before the next ``fft_first`` are taken and dropped. A symbol of type 3 is taken and dropped, and gets no update and no export.
+A symbol is 1,024 beats, carriers 0 and 1 first, with ``fft_first`` on its first beat only. Capture writes the beats into a free receive buffer and tags the buffer with ``fft_type`` and ``fft_symbol``, which it reads on the beat with ``fft_first``. The FFT numbers every symbol it sends, whatever its type and whether it is sent in full, one more modulo 16 than the symbol before. The number wraps from 15 to 0, needs no particular start value and need not restart when the block is reset. A beat with ``fft_first`` always starts a new symbol; if the previous symbol had fewer than 1,024 beats, its beats are dropped and its buffer is reused. Beats that arrive after the 1,024th beat and before the next ``fft_first`` are taken and dropped. A symbol of type 3 is taken and dropped, and gets no update and no export.
 
 ``fft_ready`` is 0 while both receive buffers hold symbols whose update has not read them, while ``rst_n`` is asserted, and until the table sweep and the configuration replay after it have ended. A receive buffer becomes free when the update of its symbol has read its last word.
 
@@ -186,9 +221,15 @@ Decisions
 
 For each data symbol (type 0 or 1) the decoder sends its re-encoded bits in carrier order. Carrier c takes the next b(c) bits of the stream, where b(c) is its loading (0 to 12) in the symbol's bank. Bits are taken from ``dec_bits`` starting at bit 0, and a carrier's field may span two beats. The symbol has B = max(1, ceil(S / 64)) beats, where S is the sum of the loadings over all 2,048 carriers; the last beat's unused high bits are ignored. ``dec_last`` marks beat B. Channel-estimation symbols have no decisions.
 
-Decisions for a symbol are taken in the order of its capture. If ``dec_last`` comes before beat B, the remaining carriers get no update. If beat B comes without ``dec_last``, the beats that follow it are taken and dropped up to and including the next beat with ``dec_last``. Either case is a length error. The symbol is then masked, and ``STATUS.length_error`` is set.
+Each stream also carries on ``dec_symbol`` the number that the FFT gave its symbol, held from the first beat to the beat with ``dec_last``. The first beat of a stream is the first beat after a beat with ``dec_last``, or the first beat after ``rst_n``.
 
-``dec_ready`` is 0 while ``rst_n`` is asserted, while no data symbol is waiting for decisions, and at a symbol boundary until the first receive and state reads of the next symbol have returned. It also falls while the lanes are full.
+The decoder must send one stream for every data symbol that the FFT sends in full, in the FFT's order, and it must have sent the stream of symbol n before the FFT sends the first beat of symbol n + 16. It thus never holds the decisions of a symbol more than 15 symbols old. A stream that the decoder sends for a symbol that was cut short is dropped as below.
+
+On the first beat of a stream the remapper compares ``dec_symbol`` with the number of the oldest captured data symbol that is waiting for decisions. When they are equal, the stream is that symbol's decisions and is used as described here. When they differ, the stream is stale. Its first beat is taken, and after one cycle with ``dec_ready`` at 0 every further beat up to and including the one with ``dec_last`` is taken at one beat a cycle. All of them are dropped. The waiting symbol keeps waiting for its own stream, the stale stream causes no length error and no mask, and ``STATUS.dropped_streams`` increments. While no data symbol is waiting, a stream waits, and it is compared once one has been captured. Under the decoder's bound above, a stale stream belongs to a symbol 1 to 15 symbols older than the waiting one, so its number can never equal the waiting symbol's. If the decoder skips a symbol that was captured, that symbol waits for good and every later stream is dropped, until ``rst_n``.
+
+If ``dec_last`` comes before beat B, the remaining carriers get no update. If beat B comes without ``dec_last``, the beats that follow it are taken and dropped up to and including the next beat with ``dec_last``. Either case is a length error. The symbol is then masked, and ``STATUS.length_error`` is set.
+
+``dec_ready`` is 0 while ``rst_n`` is asserted, while no data symbol is waiting for decisions, and at a symbol boundary until the first receive and state reads of the next symbol have returned. It also falls while the lanes are full. While the rest of a stale stream is dropped it stays at 1.
 
 Export
 ------
@@ -231,7 +272,7 @@ Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore
    * - 0x010
      - ``STATUS``
      - RW1C, core
-     - [0] ``tables_cleared`` (sticky), [1] ``length_error`` (sticky), [2] ``masked`` (sticky), [8] ``bank0_busy`` (live), [9] ``bank1_busy`` (live)
+     - [0] ``tables_cleared`` (sticky), [1] ``length_error`` (sticky), [2] ``masked`` (sticky), [8] ``bank0_busy`` (live), [9] ``bank1_busy`` (live), [23:16] ``dropped_streams`` (count)
      - 0
    * - 0x014
      - ``LAST``
@@ -249,14 +290,16 @@ Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore
      - [3:0] loading, [0] notch, or [7:0] SNR, by ``WIN_ADDR.field``; the carrier index in ``WIN_ADDR`` then increments, modulo 2,048
      - 
 
-``tables_cleared`` is set when the configuration replay after a core reset has ended; it lives in the ``pclk`` domain. ``length_error`` and ``masked`` live in the core, are set when a symbol is decided with that outcome, and clear when software writes 1 to them. ``bankN_busy`` is 1 from the capture of the first beat of a data symbol on bank N until that symbol's update has ended. A write of ``WIN_DATA`` with field 3 is refused with ``apb_pslverr`` = 1 and changes nothing.
+``tables_cleared`` is set when the configuration replay after a core reset has ended; it lives in the ``pclk`` domain. ``length_error`` and ``masked`` live in the core, are set when a symbol is decided with that outcome, and clear when software writes 1 to them. ``bankN_busy`` is 1 from the capture of the first beat of a data symbol on bank N until that symbol's update has ended. ``dropped_streams`` is the number of stale decision streams dropped since the last core reset, modulo 256. It lives in the core, ignores writes and is cleared only by ``rst_n``. To learn how many streams were dropped over a span, you read it at both ends and take the difference modulo 256. After a core reset it counts the streams that the decoder still held for lost symbols. A rise at any other time means that the FFT and the decoder disagree on symbol numbers. A write of ``WIN_DATA`` with field 3 is refused with ``apb_pslverr`` = 1 and changes nothing.
 
 Software writes a loading bank only while its busy bit reads 0 after it has switched to the other bank. The decoder must switch banks on the same symbol.
 
 Resets
 ------
 
-``rst_n`` alone resets the ``clk`` domain. While it is asserted, ``fft_ready``, ``dec_ready``, ``eq_valid`` and ``tm_valid`` are 0, and an access marked "core" completes at once with ``apb_pslverr`` = 1 (a read returns 0). The register file learns of the reset through a synchronizer followed by a guard of 16 core cycles, so that even a short pulse is seen. An access marked "core" that starts within that guard and three ``pclk`` cycles after the release, such as one in the first cycle after the reset ends, still completes at once with ``apb_pslverr`` = 1 and changes nothing. A later one waits for the sweep and the replay. When the reset ends, the core clears the carrier tables in a 512-cycle sweep: estimate 0, variance 0x7FFF, SNR 0, both loading banks 0, notch 0. The receive buffers, pending updates and the symbol queue are emptied. The register file then replays every configuration register into the core and sets ``STATUS.tables_cleared``. The core takes no FFT beat until the replay has ended. A core access that arrives during the sweep or the replay waits for them.
+``rst_n`` alone resets the ``clk`` domain. While it is asserted, ``fft_ready``, ``dec_ready``, ``eq_valid`` and ``tm_valid`` are 0, and an access marked "core" completes at once with ``apb_pslverr`` = 1 (a read returns 0). The register file learns of the reset through a synchronizer followed by a guard of 16 core cycles, so that even a short pulse is seen. An access marked "core" that starts within that guard and three ``pclk`` cycles after the release, such as one in the first cycle after the reset ends, still completes at once with ``apb_pslverr`` = 1 and changes nothing. A later one waits for the sweep and the replay. When the reset ends, the core clears the carrier tables in a 512-cycle sweep: estimate 0, variance 0x7FFF, SNR 0, both loading banks 0, notch 0. The receive buffers, pending updates and the symbol queue are emptied, and ``STATUS.dropped_streams`` returns to 0. The register file then replays every configuration register into the core and sets ``STATUS.tables_cleared``. The core takes no FFT beat until the replay has ended. A core access that arrives during the sweep or the replay waits for them.
+
+The FFT and the decoder need not be reset with the core. The FFT goes on numbering its symbols. The symbols that were buffered or being captured are lost, but the decoder may still hold their decisions. Each such stream is compared and dropped once the first data symbol after the reset is waiting, so that symbol takes only its own decisions. A stream cut by the reset goes on after it: the remapper takes its next beat as a stream's first, reads the number that the decoder still holds, which is a lost symbol's, and drops the rest through ``dec_last``.
 
 ``presetn`` alone resets the ``pclk`` domain. The configuration registers and ``WIN_ADDR`` return to their reset values, and ``tables_cleared`` clears. The core keeps running on the configuration it last took. A core access that was cut by the reset completes in the core or is dropped, and so leaves the old or the new value, never another. After the reset ends, the register file holds ``apb_pready`` low until the core reports no access pending, then replays its configuration registers into the core, so that the core and the register file agree again. The carrier tables are not touched.
 
@@ -282,3 +325,5 @@ Where requests meet
      - The APB access waits until the replay has ended, then goes to the core, so the core ends with the newest value.
    * - ``STATUS`` write of 1 in the cycle where a symbol sets the same bit
      - The bit stays set.
+   * - ``rst_n`` while the decoder holds decisions of a buffered symbol
+     - The symbol is lost. Its stream is dropped by number when the next data symbol is waiting, and ``STATUS.dropped_streams`` counts it.

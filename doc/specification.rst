@@ -10,8 +10,8 @@ Symbol flow
 
 A symbol passes through four steps.
 
-1. Capture writes its 1,024 FFT beats into a free receive buffer.
-2. The update pass reads the buffer and the carrier state, takes the decisions, and writes one pending word per carrier. It counts flagged carriers.
+1. Capture writes its 1,024 FFT beats into a free receive buffer and keeps the symbol's type and number with it.
+2. The update pass reads the buffer and the carrier state, takes the decision stream that carries the symbol's number, and writes one pending word per carrier. It counts flagged carriers.
 3. At the end of the pass the impulse detector decides: the symbol is masked when it has a length error or more flagged carriers than ``IMPULSE.count_limit``; otherwise it is accepted.
 4. Commit copies the pending words of an accepted symbol into the state, and export streams the result.
 
@@ -64,6 +64,8 @@ Decision remapping
 ------------------
 
 Carrier c of a data symbol takes the next b = b(c) bits of the decision stream as the value w, whose bit 0 came first. The I axis takes mI = ceil(b/2) bits and the Q axis mQ = b − mI bits: wI = w[mI−1:0] and wQ = w[b−1:mI]. Each axis value is Gray-decoded to an index i (i[m−1] = w[m−1], i[j] = i[j+1] xor w[j]), and the point is (2·i − (2^m − 1))·2^(6−m). An axis with m = 0 is 0. A carrier with b = 0 takes no bits.
+
+A data symbol takes only the decision stream whose ``dec_symbol`` equals the number that ``fft_symbol`` gave it. The remapper registers the first beat of a stream together with its number, as it does any beat, and compares the number with that of the symbol in the pass in the next cycle. In that cycle no carrier is taken from the beat. A stream with another number is stale: the remapper returns to the state before the beat and drops the rest of the stream through ``dec_last`` at one beat a cycle, and the pass waits for the next stream. Carriers with b = 0 that were taken before the beat are not affected, since they take no bits. So a symbol lost to a core reset never lends its decisions to a later symbol. The interface page gives the rule and the bound on the decoder that keeps a 4-bit number from aliasing.
 
 On a channel-estimation symbol the point comes from a 15-bit sequence generator with the polynomial x^15 + x^14 + 1. It starts from all ones at the first carrier of each channel-estimation symbol. Each step computes the new bit r = s[14] xor s[13] and shifts it in at s[0]. Carrier c takes the bits of steps 2c and 2c+1 (first and second): xI = −45 if the first is 1, else 45, and xQ likewise from the second.
 
@@ -213,7 +215,7 @@ The at-speed test is launch on capture. The tester shifts a pattern in at 25 MHz
      - slow (1.08 V, 125 C)
      - slow and fast
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a ``reset_sync``, two flops on the domain's clock. The synchronized reset reaches the flops of its domain on a buffer tree, and its release meets recovery and removal at the domain's period. While ``scan_mode`` is 1, each ``reset_sync`` passes its input straight through. The tester then drives the flops' resets directly, and shifting through the synchronizer's flops does not reset the domain. What a reset of one domain alone does is given in the interface page.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released through a ``reset_sync``, two flops on the domain's clock. The synchronized reset reaches the flops of its domain on a buffer tree, and its release meets recovery and removal at the domain's period. While ``scan_mode`` is 1, each ``reset_sync`` passes its input straight through. The tester then drives the flops' resets directly, and shifting through the synchronizer's flops does not reset the domain. What a reset of one domain alone does is given in the interface page. A core reset empties the receive buffers while the FFT and the decoder keep running, and the symbol numbers on both ports keep the decoder's remaining decisions of lost symbols from being paired with the symbols captured after it.
 
 Port budgets
 ------------
@@ -264,7 +266,7 @@ Each port is registered at the block's edge, with nothing but buffers between a 
      - asynchronous
      - at most 8.0 ns to the reset synchronizers
 
-An input path inside holds the wire and buffers from the pin and the register's setup, about 0.32 ns for a scan flop at the slow corner. An output path holds the register's clock-to-output, about 0.5 ns before the derate, then the wire and the output buffer. The tone-map outputs are the tightest, with 3.35 − 1.05 × 0.5 ≈ 2.8 ns left for the wire from register to pin, so their registers are placed next to the south pins. The west and east port registers are placed in the mid-height channel next to their pins. A port register whose clock arrives d after the mean gains d on an input path and loses d on an output path, and sign-off bounds d at the port registers. When you integrate the block, the outside delays are the most that the chip's logic and wiring beyond each pin may take.
+An input path inside holds the wire and buffers from the pin and the register's setup, about 0.32 ns for a scan flop at the slow corner. An output path holds the register's clock-to-output, about 0.5 ns before the derate, then the wire and the output buffer. The tone-map outputs are the tightest, with 3.35 − 1.05 × 0.5 ≈ 2.8 ns left for the wire from register to pin, so their registers are placed next to the south pins. The west and east port registers are placed in the mid-height channel next to their pins. The interface page fixes the order of the pins on each edge. A port register whose clock arrives d after the mean gains d on an input path and loses d on an output path, and sign-off bounds d at the port registers. When you integrate the block, the outside delays are the most that the chip's logic and wiring beyond each pin may take.
 
 Derived sizes and margins
 -------------------------
@@ -613,9 +615,9 @@ The SRAM pins are all on one long edge in Metal2, and the macros block Metal1 to
      - Pins
      - Placement
    * - West
-     - FFT input (69), decoder decisions (67)
-     - 136
-     - within the mid-height channel less 10 um at each end, 160 um, with pins at least two tracks (0.84 um) apart, 114 um in all
+     - FFT input (73), decoder decisions (71)
+     - 144
+     - within the mid-height channel less 10 um at each end, 160 um, with pins at least two tracks (0.84 um) apart, 121 um in all
    * - East
      - equalizer (99)
      - 99
@@ -623,7 +625,7 @@ The SRAM pins are all on one long edge in Metal2, and the macros block Metal1 to
    * - South
      - tone-map (19), APB3 (81), clocks, resets and test (22)
      - 122
-     - within the center's width less 10 um at each end, with ``clk`` fixed at the middle and the others placed by their connections
+     - within the center's width less 10 um at each end, with ``clk`` fixed at the middle and the other pins on either side of it, at least 10 um away
    * - North
      - none
      - 0
@@ -742,9 +744,9 @@ The specification and a bit-exact reference model come before the RTL. The testb
    * - ``test=training``
      - The register map at reset, then training from reset with ``count_limit`` at 64 on loadings of 1, 2 and 12 bits, with ``LAST`` and ``STATUS`` read after each symbol and window reads of the tables.
    * - ``test=banks``
-     - A rewrite of the idle loading bank and a bank switch while symbols flow, the busy bits checked exactly while symbols of one bank are held, and decision streams one beat short, one long and two long, each followed by a good symbol.
+     - A rewrite of the idle loading bank and a bank switch while symbols flow, the busy bits checked exactly while symbols of one bank are held, decision streams one beat short, one long and two long, each followed by a good symbol, and a stream sent twice, whose copy matches no waiting symbol and is dropped and counted.
    * - ``test=core_reset``
-     - ``rst_n`` alone in mid-traffic after programming: core accesses refused during the reset and its guard, an APB access and an FFT beat in the first cycle after it ends, the cleared tables and the replayed configuration. It ends with a reset in scan mode, where ``rst_n`` reaches the core without the synchronizer.
+     - ``rst_n`` alone in mid-traffic after programming: core accesses refused during the reset and its guard, an APB access and an FFT beat in the first cycle after it ends, the cleared tables and the replayed configuration. The decoder still holds the decisions of a symbol lost to the reset, which must be dropped by number and counted in ``STATUS.dropped_streams`` while the next symbols' exports stay correct. It ends with a reset in scan mode, where ``rst_n`` reaches the core without the synchronizer.
    * - ``test=apb_reset``
      - ``presetn`` alone in mid-traffic, 0 to 3 core cycles after configuration and window writes, and into a window write that waits in the core during an update and commit overlap, each followed by an access in the first cycle after the reset ends.
    * - ``test=pacing``
@@ -778,6 +780,7 @@ Assertions in the RTL check:
 
 - each carrier's pending write within 10 + G − 1 cycles of its beat's entry while no sink or ordering rule holds the pass, at loadings of 1, 2 and 12 bits;
 - ordering rules 1 to 4;
+- the first beat of a decision stream arrives at a fresh bit position, and a stale stream is found only in a data pass that has taken no bit;
 - a write by capture, the lanes or commit is granted in the cycle it is requested;
 - no transfer on a port while the logic behind it is in reset.
 

@@ -11,6 +11,7 @@ package ce_model_pkg;
   localparam int TYPE_CE = 2;
   localparam int TYPE_RESERVED = 3;
   localparam int VARIANCE_MAX = 32767;
+  localparam int SYMBOL_NUMBERS = 16;
 
   localparam int LOG_TABLE[32] = '{
     0, 1, 3, 4, 5, 7, 8, 9, 10, 11, 13, 14, 15, 16, 17, 18,
@@ -131,6 +132,9 @@ package ce_model_pkg;
     int updated;
     int decided;
 
+    // decision streams dropped as stale, modulo 256
+    int dropped;
+
     bit [95:0] eq_beat[BEATS];
     bit [15:0] tm_beat[BEATS];
 
@@ -171,6 +175,7 @@ package ce_model_pkg;
         loading[1][c] = 0;
       end
       decided = 0;
+      dropped = 0;
       masked = 0;
       length_error = 0;
       flagged = 0;
@@ -302,6 +307,24 @@ package ce_model_pkg;
         eq_beat[n] = {eq_carrier(2 * n + 1), eq_carrier(2 * n)};
         tm_beat[n] = {8'(snr[2 * n + 1]), 8'(snr[2 * n])};
       end
+    endfunction
+
+    function int next_number(int number);
+      return (number + 1) % SYMBOL_NUMBERS;
+    endfunction
+
+    // Judge a stream's first beat against the oldest captured data symbol that waits for decisions
+    // A stream with another number is dropped whole through dec_last and counted, and the symbol keeps waiting.
+    // The decoder sends a symbol's stream before the FFT sends the symbol 16 later, so a stale stream is 1 to 15
+    // symbols old and its number never equals the waiting one.
+    function bit take_stream(int stream_number, int waiting_number);
+      if ((stream_number % SYMBOL_NUMBERS) == (waiting_number % SYMBOL_NUMBERS)) return 1;
+      dropped = (dropped + 1) % 256;
+      return 0;
+    endfunction
+
+    function bit [31:0] status_count();
+      return {8'd0, 8'(dropped), 16'd0};
     endfunction
 
     function bit [31:0] last_register();

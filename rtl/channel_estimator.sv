@@ -11,6 +11,7 @@ module channel_estimator #(
   output logic        fft_ready,
   input  logic [63:0] fft_data,
   input  logic [1:0]  fft_type,
+  input  logic [3:0]  fft_symbol,
   input  logic        fft_first,
 
   // Decisions
@@ -18,6 +19,7 @@ module channel_estimator #(
   output logic        dec_ready,
   input  logic [63:0] dec_bits,
   input  logic        dec_last,
+  input  logic [3:0]  dec_symbol,
 
   // Equalizer
   output logic        eq_valid,
@@ -95,6 +97,7 @@ module channel_estimator #(
   logic        symbol_captured;
   logic        captured_buffer;
   logic [1:0]  captured_type;
+  logic [3:0]  captured_symbol;
   logic [1:0]  buffer_full;
   logic        buffer_release;
   logic        release_buffer;
@@ -109,6 +112,7 @@ module channel_estimator #(
     .fft_ready      (fft_ready),
     .fft_data       (fft_data),
     .fft_type       (fft_type),
+    .fft_symbol     (fft_symbol),
     .fft_first      (fft_first),
     .replay_done    (replay_done),
     .capture_req    (capture_req),
@@ -118,6 +122,7 @@ module channel_estimator #(
     .symbol_captured(symbol_captured),
     .captured_buffer(captured_buffer),
     .captured_type  (captured_type),
+    .captured_symbol(captured_symbol),
     .buffer_full    (buffer_full),
     .buffer_release (buffer_release),
     .release_buffer (release_buffer),
@@ -133,6 +138,7 @@ module channel_estimator #(
   logic                   pass_start;
   logic                   pass_data;
   logic                   pass_ce;
+  logic [3:0]             pass_symbol;
   logic [11:0]            window_carrier;
   logic [2*LANES:0][3:0]  window_loading;
   logic [2*LANES:0]       window_available;
@@ -143,6 +149,7 @@ module channel_estimator #(
   logic [LANES-1:0][6:0]  group_x_q;
   logic [10:0]            group_start;
   logic                   length_error;
+  logic                   stream_dropped;
 
   decision_remapper #(
     .LANES(LANES)
@@ -154,9 +161,11 @@ module channel_estimator #(
     .dec_ready       (dec_ready),
     .dec_bits        (dec_bits),
     .dec_last        (dec_last),
+    .dec_symbol      (dec_symbol),
     .pass_start      (pass_start),
     .pass_data       (pass_data),
     .pass_ce         (pass_ce),
+    .pass_symbol     (pass_symbol),
     .window_carrier  (window_carrier),
     .window_loading  (window_loading),
     .window_available(window_available),
@@ -166,7 +175,8 @@ module channel_estimator #(
     .group_x_i       (group_x_i),
     .group_x_q       (group_x_q),
     .group_start     (group_start),
-    .length_error    (length_error)
+    .length_error    (length_error),
+    .stream_dropped  (stream_dropped)
   );
 
   // Update control
@@ -224,6 +234,7 @@ module channel_estimator #(
     .symbol_captured (symbol_captured),
     .captured_buffer (captured_buffer),
     .captured_type   (captured_type),
+    .captured_symbol (captured_symbol),
     .buffer_full     (buffer_full),
     .buffer_release  (buffer_release),
     .release_buffer  (release_buffer),
@@ -247,6 +258,7 @@ module channel_estimator #(
     .pass_start      (pass_start),
     .pass_data       (pass_data),
     .pass_ce         (pass_ce),
+    .pass_symbol     (pass_symbol),
     .window_carrier  (window_carrier),
     .window_loading  (window_loading),
     .window_available(window_available),
@@ -551,6 +563,7 @@ module channel_estimator #(
     .symbol_masked      (masked),
     .symbol_length_error(length_error),
     .symbol_count       (flag_count),
+    .stream_dropped     (stream_dropped),
     .bank0_busy         (bank0_busy),
     .bank1_busy         (bank1_busy),
     .win_tone_req       (win_tone_req),

@@ -28,6 +28,7 @@ module core_registers (
   input  logic        symbol_masked,
   input  logic        symbol_length_error,
   input  logic [11:0] symbol_count,
+  input  logic        stream_dropped,
   input  logic        bank0_busy,
   input  logic        bank1_busy,
 
@@ -78,6 +79,7 @@ module core_registers (
   logic [11:0] last_count;
   logic        last_masked;
   logic [7:0]  decided_count;
+  logic [7:0]  dropped_count;
 
   logic [1:0]  window_field;
   logic [1:0]  window_lane;
@@ -157,7 +159,7 @@ module core_registers (
     end
   end
 
-  // Record the sticky status and the last symbol
+  // Record the sticky status, the last symbol and the dropped streams
   // A set in the same cycle as a clear wins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,7 +168,11 @@ module core_registers (
       last_count    <= 12'd0;
       last_masked   <= 1'b0;
       decided_count <= 8'd0;
+      dropped_count <= 8'd0;
     end else begin
+      if (stream_dropped) begin
+        dropped_count <= dropped_count + 8'd1;
+      end
       length_error <= (length_error & ~(status_clear & command_data[1])) | (symbol_decided & symbol_length_error);
       masked       <= (masked & ~(status_clear & command_data[2])) | (symbol_decided & symbol_masked);
       if (symbol_decided) begin
@@ -233,7 +239,7 @@ module core_registers (
   always_comb begin
     case (command_code)
       CODE_REPLAY_END:  command_result = {31'd0, replay_accept};
-      CODE_STATUS_READ: command_result = {22'd0, bank1_busy, bank0_busy, 5'd0, masked, length_error, 1'b0};
+      CODE_STATUS_READ: command_result = {8'd0, dropped_count, 6'd0, bank1_busy, bank0_busy, 5'd0, masked, length_error, 1'b0};
       CODE_LAST_READ:   command_result = {decided_count, 7'd0, last_masked, 4'd0, last_count};
       CODE_WINDOW_READ: command_result = window_value;
       default:          command_result = 32'd0;

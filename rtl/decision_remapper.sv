@@ -12,11 +12,13 @@ module decision_remapper #(
   output logic                          dec_ready,
   input  logic [63:0]                   dec_bits,
   input  logic                          dec_last,
+  input  logic [3:0]                    dec_symbol,
 
   // Pass and carrier window from update control
   input  logic                          pass_start,
   input  logic                          pass_data,
   input  logic                          pass_ce,
+  input  logic [3:0]                    pass_symbol,
   input  logic [11:0]                   window_carrier,
   input  logic [2*LANES:0][3:0]         window_loading,
   input  logic [2*LANES:0]              window_available,
@@ -28,7 +30,8 @@ module decision_remapper #(
   output logic [LANES-1:0][6:0]         group_x_i,
   output logic [LANES-1:0][6:0]         group_x_q,
   output logic [10:0]                   group_start,
-  output logic                          length_error
+  output logic                          length_error,
+  output logic                          stream_dropped
 );
 
   localparam int WINDOW = 2 * LANES + 1;
@@ -53,6 +56,10 @@ module decision_remapper #(
   logic              clk_beat;
   logic [63:0]       beat_bits;
   logic [10:0]       carry_bits;
+  logic [3:0]        beat_symbol;
+  logic              beat_first;
+  logic              stream_start;
+  logic              stale;
   logic [6:0]        read_position;
   logic [6:0]        position_after;
   logic              beat_seen;
@@ -94,7 +101,7 @@ module decision_remapper #(
   // Decide what the window can give this cycle
   // Each running sum of loadings is its own adder tree, which keeps the window shallow.
   assign uses_bits = pass_data & ~short_seen;
-  assign extract_enable = ((pass_data & ~dropping) | pass_ce) & ~pass_done;
+  assign extract_enable = ((pass_data & ~dropping & ~stale) | pass_ce) & ~pass_done;
   assign bits_available = 7'd75 - read_position;
 
   always_comb begin
@@ -160,13 +167,33 @@ module decision_remapper #(
 
   always_ff @(posedge clk_beat or negedge rst_n) begin
     if (!rst_n) begin
-      beat_bits  <= '0;
-      carry_bits <= '0;
+      beat_bits   <= '0;
+      carry_bits  <= '0;
+      beat_symbol <= '0;
     end else begin
-      beat_bits  <= dec_bits;
-      carry_bits <= beat_bits[63:53];
+      beat_bits   <= dec_bits;
+      carry_bits  <= beat_bits[63:53];
+      beat_symbol <= dec_symbol;
     end
   end
+
+  // Find the first beat of each stream
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_start <= 1'b1;
+      beat_first <= 1'b0;
+    end else begin
+      if (dec_valid && dec_ready) begin
+        stream_start <= dec_last;
+      end
+      beat_first <= beat_load & stream_start;
+    end
+  end
+
+  // Judge the stream by its number in the cycle after its first beat
+  // The number is compared from registers, so that dec_symbol goes straight from its pin to a flop. No carrier is
+  // taken in that cycle, and a stale beat is undone by returning to the state of a fresh pass.
+  assign stale = beat_first & (beat_symbol != pass_symbol);
 
   // Track the bit position and the length rules
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,6 +216,10 @@ module decision_remapper #(
         read_position <= position_after - 7'd64;
         beat_seen <= 1'b1;
         beat_last <= dec_last;
+      end else if (stale) begin
+        read_position <= 7'd75;
+        beat_seen <= 1'b0;
+        beat_last <= 1'b0;
       end else begin
         read_position <= position_after;
       end
@@ -204,14 +235,16 @@ module decision_remapper #(
     end
   end
 
-  // Drop beats after beat B up to the one with dec_last
-  assign dropping_next = (dropping & ~(dec_valid & dec_ready & dec_last)) | long_now;
+  // Drop beats after beat B, or after a stale first beat, up to the one with dec_last
+  assign dropping_next = (dropping & ~(dec_valid & dec_ready & dec_last)) | long_now | (stale & ~beat_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropping <= 1'b0;
+      stream_dropped <= 1'b0;
     end else begin
       dropping <= dropping_next;
+      stream_dropped <= stale;
     end
   end
 
@@ -342,6 +375,8 @@ module decision_remapper #(
       beat_carriers <= '0;
       last_extraction_age <= 12'd2;
       beat_held <= 1'b0;
+    end else if (stale) begin
+      beat_open <= 1'b0;
     end else if (beat_open) begin
       beat_open <= ~beat_finishing;
       beat_age <= beat_age + 12'(beat_age != '1);
@@ -362,5 +397,9 @@ module decision_remapper #(
     !(pass_ce && take[0]) || (&take));
   no_load_at_pass_start: assert property (@(posedge clk) disable iff (!rst_n)
     !pass_start || !beat_load);
+  first_beat_fresh: assert property (@(posedge clk) disable iff (!rst_n)
+    !(beat_load && stream_start) || ((read_position == 7'd75) && !beat_seen && !short_seen && pass_data));
+  stale_before_any_bit: assert property (@(posedge clk) disable iff (!rst_n)
+    !stale || (pass_data && !pass_done && !dropping && !beat_load && (take == '0)));
 
 endmodule

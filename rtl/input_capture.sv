@@ -10,6 +10,7 @@ module input_capture (
   output logic        fft_ready,
   input  logic [63:0] fft_data,
   input  logic [1:0]  fft_type,
+  input  logic [3:0]  fft_symbol,
   input  logic        fft_first,
   input  logic        replay_done,
 
@@ -23,6 +24,7 @@ module input_capture (
   output logic        symbol_captured,
   output logic        captured_buffer,
   output logic [1:0]  captured_type,
+  output logic [3:0]  captured_symbol,
   output logic [1:0]  buffer_full,
   input  logic        buffer_release,
   input  logic        release_buffer,
@@ -39,6 +41,7 @@ module input_capture (
   logic            capturing;
   logic            capture_buffer;
   logic [1:0]      capture_type;
+  logic [3:0]      capture_symbol;
   logic [9:0]      beat_index;
   logic [1:0][1:0] buffer_type;
 
@@ -67,12 +70,14 @@ module input_capture (
       capturing <= 1'b0;
       capture_buffer <= 1'b0;
       capture_type <= 2'd0;
+      capture_symbol <= 4'd0;
       beat_index <= '0;
     end else if (transfer) begin
       if (fft_first) begin
         capturing <= keep;
         capture_buffer <= target_buffer;
         capture_type <= fft_type;
+        capture_symbol <= fft_symbol;
         beat_index <= 10'd1;
       end else if (capturing) begin
         capturing <= ~completes;
@@ -128,11 +133,13 @@ module input_capture (
       symbol_captured <= 1'b0;
       captured_buffer <= 1'b0;
       captured_type <= 2'd0;
+      captured_symbol <= 4'd0;
     end else begin
       capture_req <= transfer & keep;
       symbol_captured <= completes;
       captured_buffer <= beat_buffer;
       captured_type <= capture_type;
+      captured_symbol <= capture_symbol;
     end
   end
 

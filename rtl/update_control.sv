@@ -12,6 +12,7 @@ module update_control #(
   input  logic                          symbol_captured,
   input  logic                          captured_buffer,
   input  logic [1:0]                    captured_type,
+  input  logic [3:0]                    captured_symbol,
   input  logic [1:0]                    buffer_full,
   output logic                          buffer_release,
   output logic                          release_buffer,
@@ -41,6 +42,7 @@ module update_control #(
   output logic                          pass_start,
   output logic                          pass_data,
   output logic                          pass_ce,
+  output logic [3:0]                    pass_symbol,
   output logic [11:0]                   window_carrier,
   output logic [2*LANES:0][3:0]         window_loading,
   output logic [2*LANES:0]              window_available,
@@ -91,20 +93,24 @@ module update_control #(
   logic [1:0]      queue_count;
   logic [1:0]      queue_buffer;
   logic [1:0][1:0] queue_type;
+  logic [1:0][3:0] queue_symbol;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
       queue_buffer <= '0;
       queue_type <= '0;
+      queue_symbol <= '0;
     end else begin
       if (pass_start) begin
         queue_buffer[0] <= queue_buffer[1];
         queue_type[0] <= queue_type[1];
+        queue_symbol[0] <= queue_symbol[1];
       end
       if (symbol_captured) begin
         queue_buffer[1'(queue_count - 2'(pass_start))] <= captured_buffer;
         queue_type[1'(queue_count - 2'(pass_start))] <= captured_type;
+        queue_symbol[1'(queue_count - 2'(pass_start))] <= captured_symbol;
       end
       queue_count <= queue_count + 2'(symbol_captured) - 2'(pass_start);
     end
@@ -122,10 +128,12 @@ module update_control #(
       pass_active <= 1'b0;
       pass_buffer <= 1'b0;
       pass_type <= 2'd0;
+      pass_symbol <= 4'd0;
     end else if (pass_start) begin
       pass_active <= 1'b1;
       pass_buffer <= queue_buffer[0];
       pass_type <= queue_type[0];
+      pass_symbol <= queue_symbol[0];
     end else if (decided) begin
       pass_active <= 1'b0;
     end
