@@ -33,8 +33,11 @@ module ce_tb;
 
   class symbol_record;
     int id;
+    int number;
     int kind;
     bit decided;
+    bit lost;
+    bit stale;
     bit [63:0] fft[$];
     bit [63:0] dec[$];
     bit [95:0] eq[BEATS];
@@ -44,6 +47,7 @@ module ce_tb;
     int flagged;
     bit [31:0] last_value;
     longint start_cycle = -1;
+    longint end_cycle = -1;
     longint dec_done_cycle = -1;
     longint eq_done_cycle = -1;
     longint tm_done_cycle = -1;
@@ -82,11 +86,13 @@ module ce_tb;
   wire fft_ready;
   logic [63:0] fft_data = '0;
   logic [1:0] fft_type = '0;
+  logic [3:0] fft_symbol = '0;
   logic fft_first = 0;
   logic dec_valid = 0;
   wire dec_ready;
   logic [63:0] dec_bits = '0;
   logic dec_last = 0;
+  logic [3:0] dec_symbol = '0;
   wire eq_valid;
   logic eq_ready = 0;
   wire [95:0] eq_data;
@@ -115,11 +121,13 @@ module ce_tb;
     .fft_ready(fft_ready),
     .fft_data(fft_data),
     .fft_type(fft_type),
+    .fft_symbol(fft_symbol),
     .fft_first(fft_first),
     .dec_valid(dec_valid),
     .dec_ready(dec_ready),
     .dec_bits(dec_bits),
     .dec_last(dec_last),
+    .dec_symbol(dec_symbol),
     .eq_valid(eq_valid),
     .eq_ready(eq_ready),
     .eq_data(eq_data),
@@ -181,10 +189,16 @@ module ce_tb;
   int fft_gap_max = 0;
   int dec_gap = 0;
   int dec_hold_id = -1;
+  int dec_pause_id = -1;
+  int dec_pause_beat = 0;
   int eq_ready_percent = 100;
   int tm_ready_percent = 100;
   bit eq_block = 0;
   bit tm_block = 0;
+
+  // number the symbols, and reset the FFT and the decoder with the core unless a test lets them run on
+  int symbol_base = 0;
+  bit sources_reset = 1;
 
   int unsigned generator_random;
   int unsigned fft_random;
@@ -221,8 +235,8 @@ module ce_tb;
   int fft_wait = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      if (checks_on && reset_cycles >= 2 && fft_ready !== 1'b0) fail("fft_ready is not 0 in core reset");
+    if (!rst_n && checks_on && reset_cycles >= 2 && fft_ready !== 1'b0) fail("fft_ready is not 0 in core reset");
+    if (!rst_n && sources_reset) begin
       fft_valid <= 0;
       fft_current = null;
       fft_wait = 0;
@@ -233,7 +247,10 @@ module ce_tb;
         fft_index++;
         last_progress = cycle;
         fft_wait = pick(fft_random, fft_gap_min, fft_gap_max);
-        if (fft_index == fft_current.fft.size()) fft_current = null;
+        if (fft_index == fft_current.fft.size()) begin
+          fft_current.end_cycle = cycle;
+          fft_current = null;
+        end
       end
       if (fft_current == null && fft_queue.size() != 0) begin
         fft_current = fft_queue.pop_front();
@@ -244,12 +261,14 @@ module ce_tb;
         fft_data <= fft_current.fft[fft_index];
         fft_first <= (fft_index == 0);
         fft_type <= (fft_index == 0) ? 2'(fft_current.kind) : 2'(next_random(fft_random));
+        fft_symbol <= (fft_index == 0) ? 4'(fft_current.number) : 4'(next_random(fft_random));
       end else begin
         if (fft_wait > 0) fft_wait--;
         fft_valid <= 0;
         fft_data <= {next_random(fft_random), next_random(fft_random)};
         fft_first <= 1'(next_random(fft_random));
         fft_type <= 2'(next_random(fft_random));
+        fft_symbol <= 4'(next_random(fft_random));
       end
     end
   end
@@ -258,16 +277,26 @@ module ce_tb;
   symbol_record dec_current;
   int dec_index = 0;
   int dec_wait = 0;
+  bit dec_send;
+  int stream_beat = 0;
+  longint stream_cycle = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      if (checks_on && reset_cycles >= 2 && dec_ready !== 1'b0) fail("dec_ready is not 0 in core reset");
+    if (!rst_n && checks_on && reset_cycles >= 2 && dec_ready !== 1'b0) fail("dec_ready is not 0 in core reset");
+    if (!rst_n) stream_beat = 0;
+    if (!rst_n && sources_reset) begin
       dec_valid <= 0;
       dec_current = null;
       dec_wait = 0;
     end else begin
       if (checks_on && dec_ready !== 1'b0 && dec_ready !== 1'b1) fail("dec_ready is unknown");
       if (dec_valid && dec_ready === 1'b1) begin
+        // check that a stale stream is dropped at a beat a cycle after the one idle cycle behind its first beat
+        if (stream_beat == 0) stream_cycle = cycle;
+        else if (dec_current.stale && dec_gap == 0 && cycle != stream_cycle + stream_beat + 1)
+          fail($sformatf("beat %0d of the stale stream of symbol %0d taken %0d cycles after its first",
+                         stream_beat, dec_current.id, cycle - stream_cycle));
+        stream_beat = dec_last ? 0 : stream_beat + 1;
         dec_index++;
         last_progress = cycle;
         dec_wait = dec_gap;
@@ -281,7 +310,10 @@ module ce_tb;
         dec_current = dec_queue.pop_front();
         dec_index = 0;
       end
-      if (dec_current != null && dec_wait == 0) begin
+      dec_send = 0;
+      if (dec_current != null)
+        dec_send = dec_wait == 0 && !(dec_current.id == dec_pause_id && dec_index == dec_pause_beat);
+      if (dec_send) begin
         dec_valid <= 1;
         dec_bits <= dec_current.dec[dec_index];
         dec_last <= (dec_index == dec_current.dec.size() - 1);
@@ -291,6 +323,10 @@ module ce_tb;
         dec_bits <= {next_random(dec_random), next_random(dec_random)};
         dec_last <= 1'(next_random(dec_random));
       end
+
+      // hold the number over the whole stream, gaps included
+      if (dec_current != null) dec_symbol <= 4'(dec_current.number);
+      else dec_symbol <= 4'(next_random(dec_random));
     end
   end
 
@@ -543,7 +579,7 @@ module ce_tb;
 
   // check STATUS and LAST
   function automatic bit [31:0] status_expected();
-    return {29'd0, status_masked, status_length, status_cleared};
+    return model.status_count() | {29'd0, status_masked, status_length, status_cleared};
   endfunction
 
   // A data symbol cut short stays in capture until the next fft_first, so its busy bit is left open
@@ -585,7 +621,8 @@ module ce_tb;
 
   // Build a symbol, run it through the model and queue it
   task automatic send_symbol(int kind, int fft_beats = BEATS, int length_change = 0,
-                             int impulse_carriers = 0, int impulse_amplitude = 20000, int impulse_first = -1);
+                             int impulse_carriers = 0, int impulse_amplitude = 20000, int impulse_first = -1,
+                             bit lost = 0);
     symbol_record record = new();
     int xi[CARRIERS];
     int xq[CARRIERS];
@@ -601,7 +638,9 @@ module ce_tb;
     string verdict;
 
     record.id = next_id++;
+    record.number = (record.id + symbol_base) % 16;
     record.kind = kind;
+    record.lost = lost;
 
     // choose the transmitted points
     if (kind == TYPE_CE) begin
@@ -659,7 +698,8 @@ module ce_tb;
     end
 
     // predict the outcome
-    record.decided = (kind != TYPE_RESERVED) && (fft_beats >= BEATS);
+    // A symbol that a core reset will drop leaves the model alone, though the decoder still sends its stream.
+    record.decided = (kind != TYPE_RESERVED) && (fft_beats >= BEATS) && !lost;
     if (record.decided) begin
       model.symbol(kind, yi, yq, record.dec);
       record.eq = model.eq_beat;
@@ -672,19 +712,36 @@ module ce_tb;
       status_masked |= model.masked;
       verdict = $sformatf("%0d carriers updated, %0d flagged, %s%s", model.updated, model.flagged,
                           model.masked ? "masked" : "accepted", model.length_error ? " (length error)" : "");
+    end else if (lost) begin
+      verdict = "to be lost in a core reset";
     end else begin
       verdict = (fft_beats < BEATS) ? $sformatf("cut at %0d beats", fft_beats) : "reserved type";
     end
 
     fft_queue.push_back(record);
-    if (record.decided && record.dec.size() != 0) dec_queue.push_back(record);
+    if ((record.decided || lost) && record.dec.size() != 0) dec_queue.push_back(record);
     if (record.decided) begin
       eq_queue.push_back(record);
       tm_queue.push_back(record);
     end
     records.push_back(record);
-    $display("cycle %0d: symbol %0d, type %0d, %0d FFT beats, %0d decision beats: %s",
-             cycle, record.id, kind, fft_beats, record.dec.size(), verdict);
+    $display("cycle %0d: symbol %0d (number %0d), type %0d, %0d FFT beats, %0d decision beats: %s",
+             cycle, record.id, record.number, kind, fft_beats, record.dec.size(), verdict);
+  endtask
+
+  // Queue a copy of a symbol's decisions, which the next data symbol must not take
+  task automatic send_repeated_stream(symbol_record source);
+    symbol_record record = new();
+    record.id = source.id;
+    record.number = source.number;
+    record.kind = source.kind;
+    record.stale = 1;
+    record.dec = source.dec;
+    dec_queue.push_back(record);
+    if (model.take_stream(record.number, (next_id + symbol_base) % 16))
+      fail($sformatf("the repeated stream of symbol %0d matches the next symbol's number", source.id));
+    $display("cycle %0d: stream of symbol %0d (number %0d) repeated, %0d beats", cycle, source.id, source.number,
+             record.dec.size());
   endtask
 
   function automatic bit idle();
@@ -991,6 +1048,16 @@ module ce_tb;
     check_last("after long streams");
     check_status("after long streams");
 
+    // repeat a stream, which is dropped by its number and counted, and write the count, which ignores writes
+    send_symbol(TYPE_DATA1);
+    send_repeated_stream(records[records.size() - 1]);
+    send_symbol(TYPE_DATA0);
+    wait_idle();
+    check_last("after a repeated stream");
+    check_status("after a repeated stream");
+    clear_status(32'h00FF_0000);
+    check_status("after writing the dropped count");
+
     // hold one bank's symbols with the other bank idle, and read both busy bits
     for (int bank = 1; bank >= 0; bank--) begin
       dec_hold_id = next_id;
@@ -1014,6 +1081,9 @@ module ce_tb;
     longint released;
     symbol_record attempt;
     symbol_record victim;
+    symbol_record first_lost;
+    symbol_record second_lost;
+    int waits;
 
     configure(32'h0000_0301, 32'h0000_0001, 32'h0190_0030);
     program_notches(101, 7);
@@ -1081,8 +1151,74 @@ module ce_tb;
     send_symbol(TYPE_CE);
     repeat (2) send_symbol(TYPE_DATA0);
     wait_idle();
-    check_last("before the scan-mode reset");
-    check_status("before the scan-mode reset");
+    check_last("before the reset with the sources running");
+    check_status("before the reset with the sources running");
+
+    // reset the core alone while the FFT and the decoder run on
+    // The decoder has sent 20 of the 48 beats of one lost symbol and holds the stream of the next, and the FFT waits to
+    // send a third symbol. Both streams reach the block after the reset and must be dropped by their numbers.
+    clear_status(32'h0000_0001);
+    sources_reset = 0;
+    dec_pause_id = next_id;
+    dec_pause_beat = 20;
+    repeat (2) send_symbol(TYPE_DATA0, BEATS, 0, 0, 20000, -1, 1);
+    first_lost = records[records.size() - 2];
+    second_lost = records[records.size() - 1];
+    model.reset_tables();
+    status_length = 0;
+    status_masked = 0;
+    send_symbol(TYPE_CE);
+    attempt = records[records.size() - 1];
+
+    // wait until both lost symbols are in the block and the FFT is held
+    waits = 0;
+    while ((second_lost.end_cycle < 0 || dec_current != first_lost || dec_index != dec_pause_beat) &&
+           waits < 20000) begin
+      @(posedge clk);
+      waits++;
+    end
+    repeat (100) @(posedge clk);
+    if (second_lost.end_cycle < 0 || fft_current != attempt || !fft_valid || fft_ready !== 1'b0 ||
+        attempt.start_cycle >= 0 || dec_current != first_lost || dec_index != dec_pause_beat)
+      fail("the lost symbols are not both held in the block with the FFT waiting");
+
+    @(negedge clk);
+    rst_n = 0;
+    first_lost.stale = 1;
+    second_lost.stale = 1;
+    $display("cycle %0d: rst_n asserted with symbols %0d and %0d buffered and the decoder holding their decisions",
+             cycle, first_lost.id, second_lost.id);
+    repeat (4) @(posedge clk);
+    dec_pause_id = -1;
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+
+    // hold the stale streams while only a channel-estimation symbol is in the block
+    repeat (RESET_GUARD_CYCLES) @(posedge clk);
+    wait_tables_cleared();
+    status_cleared = 1;
+    while (attempt.eq_done_cycle < 0 || attempt.tm_done_cycle < 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    if (dec_current != first_lost || dec_index != dec_pause_beat || !dec_valid)
+      fail("a decision beat was taken with no data symbol waiting");
+    check_last("after the symbol that followed the reset");
+    check_status("with the stale streams waiting");
+
+    // restore a tone map and send six data symbols behind the two stale streams
+    for (int c = 0; c < CARRIERS; c++) loads[c] = (c >= 600 && c < 856) ? 1 + c % 12 : 0;
+    program_loadings(0, loads);
+    program_notches(97, 5);
+    foreach (records[n])
+      if (records[n].lost)
+        if (model.take_stream(records[n].number, (next_id + symbol_base) % 16))
+          fail($sformatf("the stream of lost symbol %0d matches the next symbol's number", records[n].id));
+    repeat (6) send_symbol(TYPE_DATA0);
+    wait_idle();
+    sources_reset = 1;
+    check_last("after the stale streams");
+    check_status("after the stale streams");
+    window_check(3, 600, 4);
 
     // reset the core in scan mode, where rst_n bypasses the synchronizer
     scan_mode = 1;
@@ -1447,6 +1583,7 @@ module ce_tb;
     eq_random = generator_random ^ 32'h4444_5555;
     tm_random = generator_random ^ 32'h6666_7777;
     apb_random = generator_random ^ 32'h8888_9999;
+    symbol_base = int'((seed * 7) % 16);
     model = new();
     $display("ce_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
