@@ -65,6 +65,23 @@ set west_pins {fft_* dec_*}
 set east_pins {eq_*}
 set south_pins {tm_* apb_* rst_n pclk presetn scan_*}
 set clock_pin clk
+# Order the signal pins of each edge, south to north on the west and east edges and west to east on the south
+# edge. name[0:63] stands for bit 0 up to bit 63. clk stays at the middle of the south edge, with the pins listed
+# before it to its west and those after it to its east.
+set pin_order {
+  west {
+    fft_valid fft_ready fft_first fft_type[0:1] fft_symbol[0:3] fft_data[0:63]
+    dec_valid dec_ready dec_last dec_symbol[0:3] dec_bits[0:63]
+  }
+  east {
+    eq_valid eq_ready eq_first eq_data[0:95]
+  }
+  south {
+    tm_valid tm_ready tm_first tm_snr[0:15]
+    apb_psel apb_penable apb_pwrite apb_paddr[0:11] apb_pwdata[0:31] apb_prdata[0:31] apb_pready apb_pslverr
+    clk pclk rst_n presetn scan_en scan_mode scan_in[0:7] scan_out[0:7]
+  }
+}
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_min_distance 2
