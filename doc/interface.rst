@@ -187,7 +187,7 @@ The variance word is ``{notch, variance[14:0]}``. In functional mode ``scan_en``
 Pin order
 ---------
 
-Every signal pin lies on the west, east or south edge, in the order below, grouped by interface. A bus written as ``name[0:63]`` runs from bit 0 to bit 63 in the stated direction. The pins of an edge stand next to each other, at least two tracks apart, and the order fixes their sequence, not their exact positions. ``clk`` is fixed at the middle of the south edge. The south pins listed before it lie west of it and those listed after it east of it, each group at least 10 um from it. The north edge has supply pins only.
+Every signal pin lies on the west, east or south edge, in the order below, grouped by interface, with the APB toward the register file west of ``clk`` and the tone-map outputs toward export east of it. A bus written as ``name[0:63]`` runs from bit 0 to bit 63 in the stated direction. The pins of an edge stand next to each other, at least two tracks apart, and the order fixes their sequence, not their exact positions. ``clk`` is fixed at the middle of the south edge. The south pins listed before it lie west of it and those listed after it east of it, each group at least 10 um from it. The north edge has supply pins only.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,7 @@ Every signal pin lies on the west, east or south edge, in the order below, group
    * - South
      - Metal2 or Metal4
      - west to east
-     - ``tm_valid``, ``tm_ready``, ``tm_first``, ``tm_snr[0:15]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``, ``tm_valid``, ``tm_ready``, ``tm_first``, ``tm_snr[0:15]``
 
 FFT input
 ---------

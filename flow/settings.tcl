@@ -77,9 +77,9 @@ set pin_order {
     eq_valid eq_ready eq_first eq_data[0:95]
   }
   south {
-    tm_valid tm_ready tm_first tm_snr[0:15]
     apb_psel apb_penable apb_pwrite apb_paddr[0:11] apb_pwdata[0:31] apb_prdata[0:31] apb_pready apb_pslverr
-    clk pclk rst_n presetn scan_en scan_mode scan_in[0:7] scan_out[0:7]
+    pclk presetn clk rst_n scan_en scan_mode scan_in[0:7] scan_out[0:7]
+    tm_valid tm_ready tm_first tm_snr[0:15]
   }
 }
 set pin_layers_horizontal {Metal3}
