@@ -104,13 +104,18 @@ $(FLOW_DIR)/antenna_check.done: $(FLOW_DIR)/final.def scripts/check_antennas.tcl
 	@grep -E '^(antenna|Error)' $(FLOW_DIR)/antenna_check.log
 	@touch $@
 
-# Small picture of the routed block for the README
+# Floorplan picture for the README: macros, cells, supply spines and pin groups
+PICTURE_DEF ?= $(FLOW_DIR)/final.def
+PICTURE_LOG = $(dir $(PICTURE_DEF))picture.log
+
 picture: doc/images/layout.png
 
-doc/images/layout.png: $(FLOW_DIR)/final.def scripts/layout_image.tcl
+doc/images/layout.png: $(PICTURE_DEF) scripts/layout_image.py
+	@echo "flow: picture of $<"
 	@mkdir -p $(@D)
-	@IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
-	    $(IMAGE_RUN) scripts/layout_image.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	@$(PYTHON_EXE) scripts/layout_image.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) --width 1000 --out $@ 2>&1 \
+	    | head -c 1M > $(PICTURE_LOG) || { tail -20 $(PICTURE_LOG); exit 1; }
+	@grep -E '^layout_image: (die|[0-9]+ macros|wrote)' $(PICTURE_LOG)
 
 # Hold the placed design and the settings to the floorplan and scan plan
 floorplan-check: $(PLACED_DEF)

@@ -4,7 +4,7 @@ The channel estimator of a G.hn powerline modem, as one hardened block (`channel
 
 <img src="doc/images/layout.png" width="400" alt="Routed layout of the block">
 
-The picture is the routed block from `make picture` (run r05): receive buffers, variance and tone tables in the three west columns, estimate and pending tables in the three east columns, logic in the center and the mid-height channel, and the six TopMetal1 supply spines.
+The picture is the floorplan of run r05, drawn by `make picture` from the final DEF (`PICTURE_DEF` names another) without the signal routing. It shows the twelve macros by instance name, the standard cells in gray, the TopMetal1 supply spines with their taps marked on the north and south edges (VDD red, VSS blue), and the pin groups of each edge in the color of their names.
 
 ## Targets and results
 
