@@ -14,6 +14,7 @@ HEADER = ['Node0 Layer', 'Node0 X location', 'Node0 Y location',
 BUCKET = 10.0
 TOLERANCE = 0.01
 VIA_REACH = 5.0
+NODE_REACH = 1.5
 
 # Cut limits are read per um2 of cut, which is how the LEF reference defines DCCURRENTDENSITY on a cut
 # layer. The kit's process specification gives the same numbers per via, up to 28 times looser.
@@ -451,11 +452,15 @@ class Index:
             for by in range(y0, y1 + 1):
                 self.buckets[(bx, by)].append(number)
 
-    def at(self, x, y):
+    def at(self, x, y, reach=TOLERANCE):
         found = []
-        for number in self.buckets.get((math.floor(x / BUCKET), math.floor(y / BUCKET)), []):
+        numbers = set()
+        for bx in range(math.floor((x - reach) / BUCKET), math.floor((x + reach) / BUCKET) + 1):
+            for by in range(math.floor((y - reach) / BUCKET), math.floor((y + reach) / BUCKET) + 1):
+                numbers.update(self.buckets.get((bx, by), []))
+        for number in sorted(numbers):
             box, item = self.items[number]
-            if box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE:
+            if box[0] - reach <= x <= box[2] + reach and box[1] - reach <= y <= box[3] + reach:
                 found.append((box, item))
         return found
 
@@ -493,19 +498,46 @@ def landing_gap(index, metal, x, y):
             continue
         if best is None or along < best:
             best = along
+    if best is None:
+        best = bridged_gap(index, metal, x, y)
     return best
+
+
+def bridged_gap(index, metal, x, y):
+    """Return how far a node lies from a via's metal over two shapes that join, or None."""
+    touching = []
+    for bx in range(math.floor((metal[0] - TOLERANCE) / BUCKET), math.floor((metal[2] + TOLERANCE) / BUCKET) + 1):
+        for by in range(math.floor((metal[1] - TOLERANCE) / BUCKET), math.floor((metal[3] + TOLERANCE) / BUCKET) + 1):
+            for number in index.buckets.get((bx, by), []):
+                box = index.items[number][0]
+                if box[0] <= metal[2] + TOLERANCE and box[2] >= metal[0] - TOLERANCE \
+                        and box[1] <= metal[3] + TOLERANCE and box[3] >= metal[1] - TOLERANCE:
+                    touching.append(box)
+    for box, _ in index.at(x, y):
+        for joint in touching:
+            if box[0] <= joint[2] + TOLERANCE and box[2] >= joint[0] - TOLERANCE \
+                    and box[1] <= joint[3] + TOLERANCE and box[3] >= joint[1] - TOLERANCE:
+                distance = max(metal[0] - x, 0.0, x - metal[2]) + max(metal[1] - y, 0.0, y - metal[3])
+                if distance <= VIA_REACH:
+                    return distance
+    return None
 
 
 def match_via(index, wires, row):
     """Return the via that carries a row of the analysis, or None."""
     layer0, x0, y0, layer1, x1, y1, _ = row
     found = []
-    for x, y, far_layer, far_x, far_y in ((x0, y0, layer1, x1, y1), (x1, y1, layer0, x0, y0)):
-        for _, via in index.at(x, y):
-            metal = via['metal'].get(far_layer)
-            gap = None if metal is None else landing_gap(wires[far_layer], metal, far_x, far_y)
-            if gap is not None:
-                found.append((gap, id(via), via))
+    # The analysis may put a via's node at the corner of a strap that merges with the via's pad, just
+    # outside the cuts, so look a little farther when no cut array holds the node
+    for reach in (TOLERANCE, NODE_REACH):
+        for x, y, far_layer, far_x, far_y in ((x0, y0, layer1, x1, y1), (x1, y1, layer0, x0, y0)):
+            for _, via in index.at(x, y, reach):
+                metal = via['metal'].get(far_layer)
+                gap = None if metal is None else landing_gap(wires[far_layer], metal, far_x, far_y)
+                if gap is not None:
+                    found.append((gap, id(via), via))
+        if found:
+            break
     return min(found)[2] if found else None
 
 

@@ -87,3 +87,19 @@ check-current-case:
 	@echo "check-current-case: the passing case passed and each failing case failed for its own reason"
 
 checks: check-scan check-x check-clock check-util check-current
+
+# Drop and segment currents of a layout's grid, and the map of its rail stacks and macro via arrays
+GRID_IR_DEF ?= $(PLACED_DEF)
+GRID_IR_POWER ?= build/signoff/channel_estimator/power/instances.tsv
+GRID_IR_DIR ?= $(CHECK_DIR)/grid_ir
+GRID_IR_MISSING_SHARE ?= 0.02
+
+grid-ir:
+	@mkdir -p $(GRID_IR_DIR)
+	GRID_IR_MISSING_SHARE=$(GRID_IR_MISSING_SHARE) GRID_IR_DEF=$(GRID_IR_DEF) GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_OUT=$(GRID_IR_DIR) \
+	    $(CHECK_OPENROAD) -threads $(CHECK_THREADS) scripts/grid_ir.tcl 2>&1 | head -c $(CHECK_LOG_LIMIT) \
+	    | grep -E '^(grid_ir|Worstcase IR|Percentage|Error)'
+	$(current_check) --ir $(GRID_IR_DIR) --def $(GRID_IR_DEF) --report $(GRID_IR_DIR)/worst.rpt | grep -E 'current: (VDD|VSS|FAIL)' || true
+	python3 scripts/grid_map.py --ir $(GRID_IR_DIR) --power $(GRID_IR_POWER) --def $(GRID_IR_DEF) \
+	    --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef --lef $(CURRENT_LEFS) --report $(GRID_IR_DIR)/map.rpt > /dev/null
+	@echo "grid-ir: map in $(GRID_IR_DIR)/map.rpt"
