@@ -140,10 +140,15 @@ $(FLOW_DIR)/place_check.done: $(FLOW_DIR)/place_detail.odb flow/place_check.tcl 
 flow-force:
 
 # Hand-off views: abstract with the supply taps, timing view per corner, constraints
+VIEW_SDC ?= constraints/channel_estimator.sdc
+
 views: $(FLOW_DIR)/views/channel_estimator_slow.lib $(FLOW_DIR)/views/channel_estimator_fast.lib
 
-$(FLOW_DIR)/views/channel_estimator_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON) constraints/channel_estimator.sdc
+$(FLOW_DIR)/views/channel_estimator_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON) $(VIEW_SDC)
 	@echo "flow: $* views"
-	@VIEW_CORNER=$* $(PNR_RUN) -threads $(FLOW_THREADS) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 \
+	@VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(PNR_RUN) -threads $(FLOW_THREADS) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/views_$*.log; exit 1; }
 	@grep '^Wrote' $(FLOW_DIR)/views_$*.log
+
+# The slow session writes the abstract and the constraints too
+$(FLOW_DIR)/views/channel_estimator.lef $(FLOW_DIR)/views/channel_estimator.sdc: $(FLOW_DIR)/views/channel_estimator_slow.lib ;

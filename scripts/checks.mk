@@ -30,7 +30,7 @@ define check_layout
 	exit $$status
 endef
 
-.PHONY: check-scan check-x check-clock check-util check-current check-current-case checks
+.PHONY: check-scan check-x check-clock check-util check-current check-current-case check-views check-views-case checks
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(firstword $(wildcard build/flow/final.v) build/flow/place_detail.v)
@@ -85,6 +85,42 @@ check-current-case:
 	$(call current_case,far_node,match no shape)
 	$(call current_case,no_shape,match no shape)
 	@echo "check-current-case: the passing case passed and each failing case failed for its own reason"
+
+# Hand-off views read back and compared with the routed design
+VIEWS_FLOW ?= $(or $(FLOW_DIR),build/flow)
+VIEWS_DIR ?= $(VIEWS_FLOW)/views
+VIEWS_SDC ?= constraints/channel_estimator.sdc
+VIEWS_INTERFACE ?= doc/interface.rst
+VIEWS_OUT ?= $(CHECK_DIR)/views
+VIEWS_CHIP_DERATE ?=
+VIEWS_CORNER_LIBS = $(addprefix --slow-lib ,$(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        $(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_MACRO)_slow_1p08V_125C.lib) \
+    $(addprefix --fast-lib ,$(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_MACRO)_fast_1p32V_m55C.lib)
+views_check = $(PYTHON_EXE) scripts/check_views.py --lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef \
+    --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(CHECK_PLATFORM)/lef/$(CHECK_MACRO).lef \
+    --openroad "$(firstword $(CHECK_OPENROAD))" --jobs $(CHECK_THREADS)
+
+check-views:
+	$(views_check) $(VIEWS_CORNER_LIBS) --flow $(VIEWS_FLOW) --views $(VIEWS_DIR) --constraints $(VIEWS_SDC) \
+	    --interface $(VIEWS_INTERFACE) --out $(VIEWS_OUT) $(if $(VIEWS_CHIP_DERATE),--chip-derate $(VIEWS_CHIP_DERATE))
+
+# Run the abstract's hand-written cases, each of the failing ones for its own reason
+VIEWS_CASES := tests/cases/views
+views_case_run = $(views_check) --only lef --flow $(VIEWS_CASES) --def $(VIEWS_CASES)/block.def \
+    --abstract $(VIEWS_CASES)/$(2).lef --interface $(VIEWS_CASES)/$(3).rst --out $(CHECK_DIR)/views_case/$(1)
+views_case = $(call views_case_run,$(1),$(2),$(3)) > $(CHECK_DIR)/views_case/$(1).log || status=$$?; \
+    cat $(CHECK_DIR)/views_case/$(1).log; \
+    test "$${status:-0}" -eq 1 && grep -q '$(4)' $(CHECK_DIR)/views_case/$(1).log
+
+check-views-case:
+	@mkdir -p $(CHECK_DIR)/views_case
+	$(call views_case_run,pass,block,interface)
+	$(call views_case,pin_moved,pin_moved,interface,data_out\[1\] on the south edge)
+	$(call views_case,tap_missing,tap_missing,interface,VSS GROUND. 5 of 6)
+	$(call views_case,reversed,block,interface_reversed,west: 3 pairs out of order)
+	$(call views_case,no_table,block,interface_no_table,has no Pin order section)
+	@echo "check-views-case: the passing case passed and each failing case failed for its own reason"
 
 checks: check-scan check-x check-clock check-util check-current
 
