@@ -220,7 +220,7 @@ The at-speed test is launch on capture. The tester shifts a pattern in at 25 MHz
 Port budgets
 ------------
 
-Each port is registered at the block's edge, with nothing but buffers between a pin and its register. Inputs are driven by sg13g2_buf_4 and outputs see 20 fF. An interface's delay applies to its signals in both directions and counts from the mean clock arrival at the block's registers, since the FFT and the equalizer are balanced to the same clock root. What is left inside the block is the period less the setup uncertainty and the delay outside.
+Each streaming port is registered at the block's edge, with nothing but buffers between a pin and its register. The APB is the exception: a read of a register that lives in the ``pclk`` domain returns ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` in the access phase, through the address decode and read multiplexer from ``apb_paddr``, ``apb_psel``, ``apb_penable`` and ``apb_pwrite``, so those paths pass through the block from pin to pin within the ``pclk`` period less both 40% budgets. Inputs are driven by sg13g2_buf_4 and outputs see 20 fF. An interface's delay applies to its signals in both directions and counts from the mean clock arrival at the block's registers, since the FFT and the equalizer are balanced to the same clock root. What is left inside the block is the period less the setup uncertainty and the delay outside.
 
 .. list-table::
    :header-rows: 1
