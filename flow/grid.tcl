@@ -448,6 +448,134 @@ foreach item $strap_vias {
 }
 puts "TopVia1 arrays refilled: $refilled of [llength $strap_vias]"
 
+# Tell whether one of the pieces covers the gap between a piece and a shape that run side by side
+proc gap_filled {piece shape pieces} {
+  lassign $piece ax0 ay0 ax1 ay1
+  lassign $shape bx0 by0 bx1 by1
+  if {min($ay1, $by1) > max($ay0, $by0)} {
+    set region [list [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}] [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}]]
+  } elseif {min($ax1, $bx1) > max($ax0, $bx0)} {
+    set region [list [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}] [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}]]
+  } else {
+    return 0
+  }
+  lassign $region rx0 ry0 rx1 ry1
+  foreach other $pieces {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$ox0 <= $rx0 && $ox1 >= $rx1 && $oy0 <= $ry0 && $oy1 >= $ry1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Join the macro straps of neighbouring columns across the channel between them, since each column's
+# straps otherwise reach the spines only over the channels' rails and core straps. In the channel a
+# bridge runs on the nearest rail of its own net, like the core straps, and jogs to the macro strap
+# inside the halo.
+set metal5_shapes [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set shape [metal5_box $box]
+        if {$shape ne {}} {
+          dict lappend metal5_shapes $net $shape
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal5"} {
+        dict lappend metal5_shapes $net [box_um $box]
+      }
+    }
+  }
+}
+set rail_ys [dict create VDD {} VSS {}]
+foreach row [[block] getRows] {
+  lassign [$row getOrigin] - origin_y
+  set y0 [to_um $origin_y]
+  set top [expr {$y0 + $row_height}]
+  set power_y [expr {[$row getOrient] eq "R0" ? $top : $y0}]
+  set ground_y [expr {[$row getOrient] eq "R0" ? $y0 : $top}]
+  dict lappend rail_ys VDD $power_y
+  dict lappend rail_ys VSS $ground_y
+}
+set neighbours {}
+dict for {name inst} $macros {
+  lassign [box_um [$inst getBBox]] ax0 ay0 ax1 ay1
+  dict for {other other_inst} $macros {
+    lassign [box_um [$other_inst getBBox]] bx0 by0 bx1 by1
+    if {$bx0 > $ax1 && $bx0 - $ax1 < 2 * $column_channel && abs($by0 - $ay0) < 0.01} {
+      lappend neighbours [list $name $other $ax1 $bx0]
+    }
+  }
+}
+set bridges 0
+set skipped 0
+set metal5 [$tech findLayer Metal5]
+foreach pair $neighbours {
+  lassign $pair left right x0 x1
+  foreach strap [dict get $macro_straps $left] {
+    lassign $strap net y
+    if {[lsearch -exact [dict get $macro_straps $right] [list $net $y]] < 0} {
+      continue
+    }
+
+    # Take the nearest rail of the net whose bridge clears the other net
+    set half [expr {$m5_macro_width / 2.0}]
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    set candidates [lsort -real -index 0 [lmap rail_y [dict get $rail_ys $net] {
+      expr {abs($rail_y - $y) < $bridge_reach ? [list [expr {abs($rail_y - $y)}] $rail_y] : [continue]}
+    }]]
+    set clear 0
+    foreach candidate $candidates {
+      set rail_y [lindex $candidate 1]
+      set low [expr {min($y - $half, $rail_y - $m5_width / 2.0)}]
+      set high [expr {max($y + $half, $rail_y + $m5_width / 2.0)}]
+      set pieces [list \
+        [list [expr {$x0 - $bridge_overlap}] $low [expr {$x0 + $macro_halo}] $high] \
+        [list $x0 [expr {$rail_y - $m5_width / 2.0}] $x1 [expr {$rail_y + $m5_width / 2.0}]] \
+        [list [expr {$x1 - $macro_halo}] $low [expr {$x1 + $bridge_overlap}] $high]]
+      set clear 1
+      foreach piece $pieces {
+        foreach shape [dict get $metal5_shapes $other] {
+          if {[gap $piece $shape] < $bridge_clearance} {
+            set clear 0
+            break
+          }
+        }
+      }
+
+      # Touch or clear each shape of the bridge's own net, unless another piece fills the gap
+      foreach shape [dict get $metal5_shapes $net] {
+        foreach piece $pieces {
+          set spacing [gap $piece $shape]
+          if {$spacing <= 0 || $spacing >= $bridge_clearance || [gap_filled $piece $shape $pieces]} {
+            continue
+          }
+          set clear 0
+          break
+        }
+        if {!$clear} {
+          break
+        }
+      }
+      if {$clear} {
+        break
+      }
+    }
+    if {!$clear} {
+      incr skipped
+      continue
+    }
+    set swire [lindex [[[block] findNet $net] getSWires] 0]
+    foreach piece $pieces {
+      odb::dbSBox_create $swire $metal5 {*}[lmap value $piece {to_dbu [on_grid $value]}] STRIPE
+      dict lappend metal5_shapes $net $piece
+    }
+    incr bridges
+  }
+}
+puts "Macro straps joined across channels: $bridges bridges, $skipped left out beside the other net"
+
 # Check the supply shapes against the design rules before any cell is placed
 set drc_report [file join $build_dir grid_drc.rpt]
 drt::check_drc -output_file $drc_report

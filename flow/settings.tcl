@@ -101,6 +101,10 @@ set m5_pitch 52.92
 set m5_macro_width 4.0
 set m5_macro_pitch 44.96
 set rail_via_columns 4
+# Join macro straps across the channels on a rail within reach, at the core straps' Metal5 spacing
+set bridge_clearance 0.48
+set bridge_reach 12.0
+set bridge_overlap 1.0
 # Enclose TopVia1 by the kit's minimums on Metal5 and TopMetal1 (TV1.c, TV1.d), not by the via rule's
 # 0.61 um, and end a rail stack on a Metal5 strap of its net that lies within the reach.
 set topvia1_enclosure {0.1 0.42}
@@ -159,9 +163,10 @@ set detail_route_adjustments {Metal1 0.65 Metal2 0.3 Metal3 0.3 Metal4 0.05 Meta
 set diode_cell sg13g2_antennanp
 set antenna_margin 20
 set route_setup_floor -0.1
-# Accept a few gcell edges over the adjusted capacity. At this level each is one track over, on an edge that
-# a macro half covers, the router still finds free tracks there, and the edges move from run to run.
-set route_overflow_limit 5
+# Accept a few gcell edges over the adjusted capacity. At this level each is one or two tracks over, at the
+# mouths of the west channels where a macro half covers the edge, the router still finds free tracks there,
+# and the edges move from run to run (5 to 7 with the symbol-number pins).
+set route_overflow_limit 8
 set route_threads 8
 
 # Antenna repair after routing
