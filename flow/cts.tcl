@@ -180,6 +180,11 @@ foreach pin $sram_clocks {
     } else {
       break
     }
+
+    # Keep the last chain when every try misses, so that the pin never stays on the trunk itself
+    if {$try == 4} {
+      break
+    }
     remove_buffers $buffers
     incr stages $step
   }
