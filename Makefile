@@ -64,7 +64,8 @@ FINAL_GDS ?= build/flow/final.gds
 
 signoff: $(SYNTH_NETLIST) gds
 	$(SIGNOFF)
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -k checks
 
 # Continuous integration
 CI_STEPS := lock function synth place equiv early layout-check

@@ -92,7 +92,8 @@ VIEWS_DIR ?= $(VIEWS_FLOW)/views
 VIEWS_SDC ?= constraints/channel_estimator.sdc
 VIEWS_INTERFACE ?= doc/interface.rst
 VIEWS_OUT ?= $(CHECK_DIR)/views
-VIEWS_CHIP_DERATE ?=
+# The timing views leave the 5% derate out of their clock-to-output arcs, so the chip puts it on the instance
+VIEWS_CHIP_DERATE ?= 0.95 1.05
 VIEWS_CORNER_LIBS = $(addprefix --slow-lib ,$(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
         $(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_MACRO)_slow_1p08V_125C.lib) \
     $(addprefix --fast-lib ,$(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -122,7 +123,7 @@ check-views-case:
 	$(call views_case,no_table,block,interface_no_table,has no Pin order section)
 	@echo "check-views-case: the passing case passed and each failing case failed for its own reason"
 
-checks: check-scan check-x check-clock check-util check-current
+checks: check-scan check-x check-clock check-util check-current check-views
 
 # Drop and segment currents of a layout's grid, and the map of its rail stacks and macro via arrays
 GRID_IR_DEF ?= $(PLACED_DEF)
