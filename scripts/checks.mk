@@ -140,3 +140,10 @@ grid-ir:
 	python3 scripts/grid_map.py --ir $(GRID_IR_DIR) --power $(GRID_IR_POWER) --def $(GRID_IR_DEF) \
 	    --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef --lef $(CURRENT_LEFS) --report $(GRID_IR_DIR)/map.rpt > /dev/null
 	@echo "grid-ir: map in $(GRID_IR_DIR)/map.rpt"
+
+# Clock arrival at the streaming ports' registers at each corner, for the chip's clock balance
+clock-corners:
+	@for corner in slow typ fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_FINAL_DEF) CLOCK_SPEF=build/flow/final.spef \
+	    $(CHECK_OPENROAD) -threads $(CHECK_THREADS) scripts/clock_corners.tcl 2>&1 | grep -E '^(clock_corners|Error)'; \
+	done
