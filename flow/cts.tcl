@@ -202,6 +202,9 @@ repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
+# Buffer again the inputs whose port buffer the repairs took away
+buffer_bare_inputs
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

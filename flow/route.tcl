@@ -41,6 +41,7 @@ foreach round {1 2} {
   repair_design
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
+  buffer_bare_inputs
   detailed_placement
   puts "Global route after repair $round: [route_globally -end_incremental] congested gcell edges"
 }

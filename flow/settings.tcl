@@ -140,6 +140,7 @@ set fast_libs [list \
 # Clock tree
 set apb_clock_pin pclk
 set trunk_buffer sg13g2_buf_16
+set port_buffer sg13g2_buf_1
 set trunk_step 300.0
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
@@ -342,6 +343,28 @@ proc trim_sram_clocks {} {
   foreach pin $pins {
     puts [format "SRAM clock %s at %+.3f ns, driven by %s" [get_full_name $pin] [sram_offset $pin $mean] \
       [join [lmap driver [sram_clock_chain $pin] {get_property $driver ref_name}] " after "]]
+  }
+}
+
+# Buffer each functional input whose port buffer a repair took away. In one run setup repair removed the buffer of
+# presetn, whose only path is its 8 ns bound to the reset synchronizer.
+proc buffer_bare_inputs {} {
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name]} {
+      continue
+    }
+    set logic 0
+    foreach load [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+      if {![regexp {^sg13g2_(buf|dlygate)} [get_property [get_cells -of_objects $load] ref_name]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    insert_buffer -net $name -buffer_cell $::port_buffer -buffer_name input_$name -net_name ${name}_buffered
+    puts "Buffered input $name"
   }
 }
 
