@@ -147,3 +147,12 @@ clock-corners:
 	    CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_FINAL_DEF) CLOCK_SPEF=build/flow/final.spef \
 	    $(CHECK_OPENROAD) -threads $(CHECK_THREADS) scripts/clock_corners.tcl 2>&1 | grep -E '^(clock_corners|Error)'; \
 	done
+
+# Drop maps of both rails for the grid note, from the sign-off command's drop analysis
+DROP_IR_DIR ?= $(CURRENT_IR_DIR)
+
+drop-maps:
+	python3 scripts/drop_map.py --voltage $(DROP_IR_DIR)/VDD.voltage.csv --def $(CHECK_FINAL_DEF) --supply 1.2 \
+	    --out doc/images/drop_vdd.png
+	python3 scripts/drop_map.py --voltage $(DROP_IR_DIR)/VSS.voltage.csv --def $(CHECK_FINAL_DEF) --supply 0 \
+	    --out doc/images/drop_vss.png
