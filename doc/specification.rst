@@ -677,13 +677,19 @@ Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 
      - east-west
      - via stacks to every fourth VSS! and VDDARRAY! stripe, and to the TopMetal1 shapes above
    * - Metal5
+     - bridges across the 30 um channels between columns
+     - 3.3 um in the channel
+     - on the macro straps of both columns
+     - east-west
+     - join each column group's macro straps, on a rail of their own net in the channel
+   * - Metal5
      - VDD/VSS strap pairs over the center
      - about 4 um
      - about 50 um
      - east-west
      - the spines and TopMetal1 straps, and the Metal1 rails below
 
-The macros' supply stripes are at an 11.24 um pitch and run east-west once the macros are rotated, so the Metal5 straps over a column group lie along every fourth stripe and the via stacks land on them. VDD! has only four full-length stripes, and the strap over each pin band reaches its 64 short stripes.
+The macros' supply stripes are at an 11.24 um pitch and run east-west once the macros are rotated, so the Metal5 straps over a column group lie along every fourth stripe and the via stacks land on them. VDD! has only four full-length stripes, and the strap over each pin band reaches its 64 short stripes. Only the middle column of each group lies under a spine, so the macro straps of neighbouring columns are joined across the channel by Metal5 bridges, and the outer and inner columns draw their current along Metal5 from the spine. Without them that current came through the rows above, below and between the macros, where the Metal1 rails beside the core straps carried half of it in and out of their via stacks. In the channel a bridge lies on a rail of its own net, as the core straps do, and jogs to the macro strap inside the halo, and a bridge that would come within 0.48 um of the other net is left out.
 
 Each rail has six taps, where you connect the chip's TopMetal2 grid, three on the north edge and three on the south, at one-sixth, one-half and five-sixths of the die's width W. The VDD spine is centered 20 um west of the tap position and the VSS spine 20 um east, which leaves 10 um between them. In the table x is measured from the die's west edge.
 
