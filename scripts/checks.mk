@@ -156,3 +156,10 @@ drop-maps:
 	    --out doc/images/drop_vdd.png
 	python3 scripts/drop_map.py --voltage $(DROP_IR_DIR)/VSS.voltage.csv --def $(CHECK_FINAL_DEF) --supply 0 \
 	    --out doc/images/drop_vss.png
+
+# Endpoints of the paths from each timing exception's start, in each mode, for the run record
+exception-cover:
+	@for mode in func shift; do \
+	    EXCEPTION_MODE=$$mode EXCEPTION_DEF=$(CHECK_FINAL_DEF) \
+	    $(CHECK_OPENROAD) -threads $(CHECK_THREADS) scripts/exception_cover.tcl 2>&1 | grep -E '^(exception_cover|Error)'; \
+	done
