@@ -60,6 +60,69 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 4 edges
      - 0 router, 0 deck
      - 597,821
+   * - `r06 <r06_core_reset_symbols.rst>`_
+     - 95f641f
+     - testbench on the RTL, before and after the symbol numbers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r07 <r07_grid_current_map.rst>`_
+     - d667fd6
+     - drop analysis of r05's layout, current map
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r08 <r08_grid_more_cuts.rst>`_
+     - d667fd6
+     - placement, global route; more cuts in every rail stack, rejected
+     - 
+     - 
+     - 
+     - 3,156 tracks on 1,765 edges
+     - 
+     - 
+   * - `r09 <r09_grid_spine_stacks_off.rst>`_
+     - d667fd6
+     - placement, global route; no rail stacks under the spines, rejected
+     - 
+     - 
+     - 
+     - 41 tracks on 29 edges
+     - 
+     - 
+   * - `r10 <r10_grid_bridges.rst>`_
+     - b7192be
+     - placement, global route; macro straps bridged across the channels, kept
+     - 
+     - 
+     - 
+     - 43 tracks on 32 edges
+     - 
+     - 
+   * - `r11 <r11_grid_longer_stacks.rst>`_
+     - ef4b17a
+     - placement, global route, one routed; longer rail stacks, rejected
+     - 
+     - 
+     - 
+     - 7 edges at route (variant D)
+     - 0 router
+     - 
+   * - `r12 <r12_final_signoff.rst>`_
+     - ac28a31
+     - clean checkout to GDS, SIGNOFF PASS; current-density script fails
+     - +0.215
+     - 0.000
+     - +0.097 (fast)
+     - 7 edges
+     - 0 router, 0 deck
+     - 602,811
 
 RTL freeze
 ----------

@@ -1,0 +1,345 @@
+Channel estimator integration notes
+===================================
+
+The channel estimator, ``channel_estimator``, is a hard block in IHP SG13G2 that sits between the FFT and the equalizer. It runs on the core clock ``clk`` at 125 MHz and has an APB3 register file on its own clock ``pclk`` at 50 MHz. Twelve 512x64 SRAMs stand in six north-south columns, three at the west edge and three at the east, with the logic in the center and in a channel at mid-height. Signals use Metal1 to Metal5, the block's supply grid uses Metal5 and TopMetal1, and TopMetal2 is yours.
+
+Figures come from run r12 (commit ``ac28a31``, *r12: Sign-off of the final layout from a clean checkout*) unless the text names another run. The sign-off command passes every check of that layout, but the block is not accepted yet, because the current density of the grid's vias does not meet the technology LEF's per-area limit (see What was not checked).
+
+Outline and orientation
+-----------------------
+
+The outline was frozen at RTL freeze (run r04) and is held by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,499.84 x 1,874.88 um (4,686,900 um²), 4:3, wider east-west
+   * - Core
+     - 2,459.52 x 1,844.64 um, from (20.16, 15.12) to (2,479.68, 1,859.76) um
+   * - Origin
+     - the die's south-west corner, at (0, 0)
+   * - Orientation
+     - R0, north up, which every position on this page assumes
+   * - West edge
+     - FFT input and decoder decisions
+   * - East edge
+     - equalizer
+   * - South edge
+     - tone-map generator, APB3, clocks, resets and test ports, and the south supply taps
+   * - North edge
+     - the north supply taps only
+
+If you place the block rotated or mirrored, the edges and the x positions on this page turn with it. The block leaves no room for chip wiring on Metal1 to TopMetal1, and its abstract is written to block every layer it occupies over the whole outline.
+
+Pins
+----
+
+Every streaming port is registered at the block's edge, with only buffers between a pin and its register. The APB read response of a register in the ``pclk`` domain is combinational from the address phase (``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` to ``apb_prdata``, ``apb_pready``, ``apb_pslverr``), and the timing views carry those arcs. The table gives each edge's interfaces in their order along the edge, with the layer and the span that the pins may take. The exact sequence of the pins and bits is given in *Channel estimator interface*, Pin order. Spans are measured from the die's origin on the layout of run r12, and the pins' exact positions are in the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces, in order
+     - Pins
+     - Layer
+     - Span
+   * - West
+     - south to north: FFT input (``fft_*``, 73 with ``fft_symbol[3:0]``), decoder decisions (``dec_*``, 71 with ``dec_symbol[3:0]``)
+     - 144
+     - Metal3
+     - y = 865.20 to 985.32 um, inside the mid-height channel
+   * - East
+     - south to north: equalizer (``eq_*``)
+     - 99
+     - Metal3
+     - y = 911.40 to 993.72 um
+   * - South
+     - west to east: APB3 (``apb_*``, 81), ``pclk``, ``presetn``, ``clk``, ``rst_n``, scan (``scan_*``, 18), tone-map (``tm_*``, 19)
+     - 122
+     - Metal2 or Metal4, ``clk`` on Metal2
+     - x = 1,047.36 to 1,506.24 um, with ``clk`` fixed at x = 1,249.92 um and the other pins at least 10 um from it
+   * - North
+     - none, supply taps only
+     - 0
+     - 
+     - 
+
+Inputs are timed as driven by sg13g2_buf_4, and outputs into 20 fF. The chip's logic and wiring beyond each pin may take at most the delay below, counted from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay, functional mode
+   * - FFT input
+     - 3.6 ns
+   * - Decoder decisions
+     - 4.0 ns
+   * - Equalizer
+     - 3.2 ns
+   * - Tone-map generator
+     - 4.4 ns
+   * - APB3
+     - 8.0 ns, 40% of the 20.0 ns ``pclk`` period
+   * - Scan ports, chains 0 to 6 and chain 7
+     - 3.2 ns and 8.0 ns, 40% of their clock's period
+   * - ``rst_n``, ``presetn``
+     - asynchronous, at most 8.0 ns from the pin to the reset synchronizers inside
+
+In the shift mode every port has 16.0 ns, 40% of the 40.0 ns period.
+
+Supply taps
+-----------
+
+Each rail has six taps, three on the north edge and three on the south, at one-sixth, one-half and five-sixths of the die's width. A tap is the end of a 30 um TopMetal1 spine that runs from the south edge to the north edge. The VDD spine is centered 20 um west of the tap position and the VSS spine 20 um east, so 10 um separates them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap position
+     - x
+     - VDD spine
+     - VSS spine
+   * - W/6
+     - 416.64 um
+     - x = 381.64 to 411.64 um
+     - x = 421.64 to 451.64 um
+   * - W/2
+     - 1,249.92 um
+     - x = 1,214.92 to 1,244.92 um
+     - x = 1,254.92 to 1,284.92 um
+   * - 5W/6
+     - 2,083.20 um
+     - x = 2,048.20 to 2,078.20 um
+     - x = 2,088.20 to 2,118.20 um
+
+Your TopMetal2 grid reaches the block through TopVia2 arrays on the ends of the 30 um spines, at the north and the south edge of every spine, twelve arrays in all. Sign-off feeds the drop analysis at y = 5.00 and 1,869.88 um on each spine, so the block's drop figures hold when your vias land there. The block draws nothing on TopMetal2, so you can run straps and signals anywhere on that layer over the block. The block's TopMetal1 is full of spines and straps, so no chip wiring may use TopMetal1 over it.
+
+At the workload's power of run r12 (90.2 mW at 1.20 V) a rail carries about 75 mA, and about 94 mA at 1.25 times that power. The most loaded spine end carries 13.6 mA of VDD and 15.6 mA of VSS at the workload's power, so the taps do not share the current evenly.
+
+IR-drop budget
+--------------
+
+Drop is held at 2% a rail at 1.25 times the peak workload's power, the back-to-back 4096-QAM data symbols of the testbench's sustained run. That 2% is the block's share of the chip's limit. Sign-off judges it at the workload's power as 1.6%, and the 1.25 times column below is scaled from the measured drop, which is proportional to the current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop at the workload's power
+     - At 1.25 times that power
+     - Limit at 1.25 times
+     - Run
+   * - VDD
+     - 0.44% (5.3 mV)
+     - 0.55% (6.6 mV)
+     - 2% (24 mV)
+     - r12
+   * - VSS
+     - 0.46% (5.5 mV)
+     - 0.58% (6.9 mV)
+     - 2% (24 mV)
+     - r12
+
+The drop of your grid down to the taps adds to the block's own. Your grid therefore has the chip's limit less the block's 2% share. The analysis holds all six taps of a rail at the same voltage, so a feed that favours the north or the south taps moves current between the spines in a way that these figures do not cover.
+
+Clock insertion delay
+---------------------
+
+The port budgets count from the mean clock arrival at the block's registers, and the FFT and the equalizer are balanced to the same clock root. You balance their clock trees to the mean arrival at the block's port registers at each corner you sign off, measured from the ``clk`` pin with extracted parasitics (``make clock-corners``, one corner a session).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the 248 port registers
+     - Their spread
+     - Latest arrival, all registers and SRAM clock pins
+     - Run
+   * - Slow (1.08 V, 125 C)
+     - 1.848 ns
+     - 1.804 to 1.912 ns
+     - 2.051 ns
+     - r12
+   * - Typical (1.20 V, 25 C)
+     - 1.189 ns
+     - 1.159 to 1.228 ns
+     - 1.330 ns
+     - r12
+   * - Fast (1.32 V, −40 C)
+     - 0.815 ns
+     - 0.792 to 0.841 ns
+     - 0.928 ns
+     - r12
+
+At the slow corner the project's clock script gives an insertion delay of 2.051 ns and a skew of 0.307 ns over every register and all twelve SRAM clock pins, against limits of 3.0 and 0.6 ns, with the SRAM clock pins 0.044 to 0.079 ns before the registers' mean. ``pclk`` has its own small tree, with its 143 registers at 0.703 to 0.745 ns at the slow corner, and the APB budget counts from its mean in the same way.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously, and each is released through a two-flop synchronizer inside the block, so you do not synchronize them in the chip. What each one does alone is specified in *Channel estimator interface*, Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What the block does
+     - What the chip must do
+   * - ``rst_n``
+     - Holds ``fft_ready``, ``dec_ready``, ``eq_valid`` and ``tm_valid`` at 0. Empties the receive buffers, pending updates and symbol queue, so every symbol in the block is lost, and clears ``STATUS.dropped_streams``. After the release it clears the carrier tables in a 512-cycle sweep (both loading banks and the notches to 0), the register file replays the configuration registers and sets ``STATUS.tables_cleared``, and only then does ``fft_ready`` rise.
+     - The FFT and the decoder need not be reset with the core. The FFT goes on numbering its symbols, and the decoder may go on sending the streams it still holds for lost symbols, which the block drops by number (see below). The equalizer and the tone-map generator drop the beats of a symbol whose export the reset cut and wait for ``eq_first`` and ``tm_first``. Software reloads the loading tables and notches once ``STATUS.tables_cleared`` is set.
+   * - ``presetn``
+     - Returns the configuration registers and ``WIN_ADDR`` to their reset values and clears ``tables_cleared``. The core keeps running and the carrier tables are kept. After the release ``apb_pready`` stays low until the core has no access pending, and the register file then replays its configuration, now at reset values, into the core.
+     - The FFT, the decoder and the sinks need do nothing. Software programs the configuration again.
+
+Core accesses during ``rst_n`` are refused, as the APB section below describes.
+
+The FFT numbers every symbol it sends on ``fft_symbol[3:0]``, one more modulo 16 than the symbol before, and the decoder sends that number on ``dec_symbol[3:0]`` with the symbol's decision stream. The block uses a stream only for the symbol whose number it carries, and drops a stale stream through ``dec_last`` and counts it in ``STATUS.dropped_streams``. The decoder must send one stream for every data symbol that the FFT sends in full, in the FFT's order, and must have sent the stream of symbol n before the FFT sends the first beat of symbol n + 16, so that a 4-bit number cannot alias. A decoder that skips a captured symbol leaves it waiting, and every later stream is then dropped until ``rst_n``. After a core reset the count gives the streams the decoder still held, and a rise at any other time means that the FFT and the decoder disagree on symbol numbers. The rules are given in *Channel estimator interface*, Decisions.
+
+Scan
+----
+
+Every flop of the block is a scan flop, stitched by location into eight chains. No chain mixes the two clock domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Length
+     - Run
+   * - 0 to 6
+     - ``clk``
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 614 to 615 flops
+     - r12
+   * - 7
+     - ``pclk`` alone
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 143 flops
+     - r12
+   * - all
+     - 
+     - ``scan_en``, ``scan_mode``
+     - 
+     - 
+
+The project's shift simulation of the final netlist of run r12 passes a pattern through all eight chains.
+
+The tester shifts at 25 MHz (40 ns) on both clocks with ``scan_en`` and ``scan_mode`` at 1. The at-speed test is launch on capture: with ``scan_en`` at 0 the tester gives two ``clk`` pulses at the functional period of 8.0 ns, then sets ``scan_en`` to 1 again to shift the result out. A pattern pulses one clock at a time. ``scan_en`` has a buffer tree timed at the shift period only, so it may change only while the clocks are stopped. ``scan_mode`` at 1 bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` drive the flops' resets directly, and the tester holds them at 1 while it captures. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
+
+In run r12 the shift mode has +1.800 ns of setup slack at the slow corner and +0.097 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
+
+APB
+---
+
+The register file is an APB3 slave on ``pclk``, 50 MHz and asynchronous to ``clk``, with a 12-bit byte address whose bits [1:0] are ignored. The address map and every field are given in *Channel estimator interface*, Registers. An address that is not listed completes with ``apb_pslverr`` at 1 and reads 0.
+
+The configuration registers answer at once. An access marked "core" (``STATUS``, ``LAST``, ``WIN_DATA``) crosses into the ``clk`` domain and holds ``apb_pready`` low until the core answers, which takes about 10 ``pclk`` cycles. A table-window access waits for an idle memory cycle, which can take up to about 1,024 core cycles (about 410 ``pclk`` cycles) while an update overlaps a commit. If your bus has a timeout, set it above that. While ``rst_n`` is asserted, and within its guard of 16 core cycles and three ``pclk`` cycles after the release, a core access completes at once with ``apb_pslverr`` at 1 and changes nothing. A later one waits for the sweep and the replay.
+
+Corners and views
+-----------------
+
+Sign-off times the block at three corners in two modes, ``func`` and ``shift``, on parasitics it extracts from the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAM Liberty that the kit ships
+     - Setup slack, func
+     - Hold slack, func
+     - Run
+   * - Slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - +0.215 ns
+     - +0.338 ns
+     - r12
+   * - Typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - +1.757 ns
+     - +0.195 ns
+     - r12
+   * - Fast
+     - 1.32 V, −40 C
+     - 1.32 V, −55 C
+     - +2.334 ns
+     - +0.097 ns
+     - r12
+
+Power and drop are computed at the typical corner.
+
+The views are built from the final database. ``make gds`` writes the layout files and ``make views`` the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+     - Contents
+   * - LEF abstract
+     - ``build/flow/views/channel_estimator.lef``
+     - ``make views``
+     - the outline and the pins, with every occupied layer blocked over the outline
+   * - Liberty, slow
+     - ``build/flow/views/channel_estimator_slow.lib``
+     - ``make views``
+     - the ``func`` mode at the slow corner, with propagated clocks and extracted parasitics. The ports' driving cell is left out, since the chip's own drivers take its place.
+   * - Liberty, fast
+     - ``build/flow/views/channel_estimator_fast.lib``
+     - ``make views``
+     - as the slow view, at the fast corner
+   * - Constraints, ``func``
+     - ``build/flow/views/channel_estimator.sdc``
+     - ``make views``
+     - the ``func`` constraints as the timer wrote them, with the inputs' drive removed as in the Liberty views
+   * - Constraints, both modes
+     - ``constraints/channel_estimator.sdc``
+     - 
+     - ``constraint_mode`` set to ``func`` or ``shift`` selects the mode
+   * - Netlist
+     - ``build/flow/final.v``
+     - ``make gds``
+     - the routed netlist without fill cells
+   * - SPEF
+     - ``build/flow/final.spef``
+     - ``make gds``
+     - one extraction with the platform's rules, used by both Liberty views
+   * - GDS
+     - ``build/flow/final.gds``
+     - ``make gds``
+     - the routed block merged with the kit's cell and SRAM layouts
+
+No typical Liberty view is written, and the shift mode has no Liberty view. The timing views carry the block's 5% on-chip-variation derate in their setup and hold arcs but not in their clock-to-output arcs, which the timer writes without it. Put the block's derate on the instance in your constraints (``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` on it), which makes its setup and hold arcs slightly pessimistic and its clock-to-output arcs right. ``make check-views`` reads every view back this way and compares it with the block's own timing of the same ports.
+
+What was not checked
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Antennas across the block's edge
+     - An abstract written by OpenROAD carries no antenna figures, so the chip's antenna check does not see the gates behind the block's pins. Nets that cross the edge are not checked by the block's run.
+   * - Current density of the grid
+     - The rail stacks (Via1 to Via3) carry up to 2.47 (VDD) and 2.69 (VSS) times 70% of the technology LEF's per-area cut limit at 1.25 times the power, and single rows of the macros' Via4 arrays up to 5.16. Every via passes (0.19 at worst) when the limit is read per via. The block is not accepted until this is settled (r12, and *Power grid note*, Results).
+   * - SRAM power
+     - The macros' power, 51.5 mW of the 90.2 mW in run r12, comes from the kit's typical SRAM Liberty, whose internal power is one scalar value for each pin and state, plus its cell leakage. Power and drop were computed at the typical corner only, static, without glitches, and the 1.25 times figures are scaled, not analysed.
+   * - Parasitics of the Liberty views
+     - Both views use the one extraction of ``make gds``, where sign-off times the slow corner with maximum RC and the fast corner with minimum RC.
+   * - SRAM views
+     - The kit ships the SRAM's Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, −55 C). The fast view is 15 C colder than the cells' fast corner, and both the flow and sign-off pair the two (read from sign-off's timing scripts of run r12).
+   * - SRAM LVS
+     - The kit's macros are black boxes to sign-off's LVS, which compares their pins and checks spacing and shorts to their metal, not their transistors. The kit's DRC deck reads the merged GDS, SRAM layouts included, and found nothing in run r12.
+   * - SRAM abstract
+     - Routing, the router's checks and the antenna check see each SRAM only through the kit's LEF abstract.
