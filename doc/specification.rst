@@ -750,7 +750,7 @@ The specification and a bit-exact reference model come before the RTL. The testb
    * - ``test=training``
      - The register map at reset, then training from reset with ``count_limit`` at 64 on loadings of 1, 2 and 12 bits, with ``LAST`` and ``STATUS`` read after each symbol and window reads of the tables.
    * - ``test=banks``
-     - A rewrite of the idle loading bank and a bank switch while symbols flow, the busy bits checked exactly while symbols of one bank are held, decision streams one beat short, one long and two long, each followed by a good symbol, and a stream sent twice, whose copy matches no waiting symbol and is dropped and counted.
+     - A rewrite of the idle loading bank and a bank switch while symbols flow, the busy bits checked exactly while symbols of one bank are held, decision streams one beat short, one long and two long, each followed by a good symbol, and a stream sent twice, whose copy matches no waiting symbol and is dropped and counted. Batches of one-beat stale streams, each sent ahead of the stream of a waiting data symbol, then take ``STATUS.dropped_streams`` past 32 and through its wrap at 256, and the count is read exactly after 33, 200 and 260 drops.
    * - ``test=core_reset``
      - ``rst_n`` alone in mid-traffic after programming: core accesses refused during the reset and its guard, an APB access and an FFT beat in the first cycle after it ends, the cleared tables and the replayed configuration. The decoder still holds the decisions of a symbol lost to the reset, which must be dropped by number and counted in ``STATUS.dropped_streams`` while the next symbols' exports stay correct. It ends with a reset in scan mode, where ``rst_n`` reaches the core without the synchronizer.
    * - ``test=apb_reset``

@@ -744,6 +744,24 @@ module ce_tb;
              record.dec.size());
   endtask
 
+  // Queue one-beat streams that carry the numbers of the 15 symbols before the next one, all to be dropped
+  task automatic send_stale_streams(int count);
+    int waiting = (next_id + symbol_base) % 16;
+    for (int n = 0; n < count; n++) begin
+      symbol_record record = new();
+      int age = 1 + n % 15;
+      record.id = next_id - age;
+      record.number = (waiting + 16 - age) % 16;
+      record.kind = TYPE_DATA0;
+      record.stale = 1;
+      record.dec.push_back({next_random(generator_random), next_random(generator_random)});
+      dec_queue.push_back(record);
+      if (model.take_stream(record.number, waiting))
+        fail($sformatf("stale stream %0d matches the waiting number %0d", n, waiting));
+    end
+    $display("cycle %0d: %0d one-beat stale streams queued, %0d dropped in all", cycle, count, model.dropped);
+  endtask
+
   function automatic bit idle();
     return fft_queue.size() == 0 && fft_current == null && dec_queue.size() == 0 &&
            dec_current == null && eq_queue.size() == 0 && tm_queue.size() == 0;
@@ -995,6 +1013,8 @@ module ce_tb;
     int loads[CARRIERS];
     logic [31:0] value;
     int held;
+    int stale_batches[3] = '{32, 167, 60};
+    int stale_total;
 
     configure(32'h0000_0301, 32'h0000_0003, 32'h0064_0030);
     for (int c = 0; c < CARRIERS; c++) loads[c] = (c < 384) ? 6 + c % 7 : 0;
@@ -1057,6 +1077,17 @@ module ce_tb;
     check_status("after a repeated stream");
     clear_status(32'h00FF_0000);
     check_status("after writing the dropped count");
+
+    // drop enough stale streams to set every bit of the count and wrap it, each batch behind one waiting symbol
+    stale_total = 1;
+    foreach (stale_batches[n]) begin
+      send_stale_streams(stale_batches[n]);
+      stale_total += stale_batches[n];
+      send_symbol(TYPE_DATA0);
+      wait_idle();
+      check_last($sformatf("after %0d stale streams", stale_total));
+      check_status($sformatf("after %0d stale streams", stale_total));
+    end
 
     // hold one bank's symbols with the other bank idle, and read both busy bits
     for (int bank = 1; bank >= 0; bank--) begin
