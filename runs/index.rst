@@ -123,6 +123,15 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 7 edges
      - 0 router, 0 deck
      - 602,811
+   * - `r13 <r13_release.rst>`_
+     - db232e5
+     - clean checkout to GDS, release run, SIGNOFF PASS; current-density script fails
+     - +0.215
+     - 0.000
+     - +0.097 (fast)
+     - 7 edges
+     - 0 router, 0 deck
+     - 602,811
 
 RTL freeze
 ----------

@@ -157,3 +157,8 @@ The constraints hold ten exceptions, each with its reason in ``constraints/chann
      - Each mode is timed with its own test controls.
 
 The three timed groups and the scan-enable fan-out give 8,956 endpoints; sign-off's 9,086 includes about 130 more that reach the same exceptions only through arcs that case analysis removes. The crossing's multi-flop synchronizers and the handshake hold are the crossing check's (``crossings``, 84 crossings, passed).
+
+Hand-off views
+--------------
+
+``make views`` wrote the abstract, the Liberty of the slow and fast corners and the constraints from r12's database, and ``make check-views`` read each back against the routed design: size, 365 signal pins on their edges, layers and in the interface page's order, six TopMetal1 taps a rail at the spine ends, obstructions up to TopMetal1, 1,406 setup, hold and clock-to-output values a corner within 0.7 ps on the optimistic side and 38.4 ps on the pessimistic (limits 5 and 50 ps), the netlist's instances and nets, the SPEF, the constraints and the GDS's top cell and box. Every item passed. The check was seen to fail on a hand-written abstract with a moved pin, a missing tap, a reversed bus and a missing pin-order table (``make check-views-case``), and on copies of the real views with ``eq_valid`` moved to the south edge and a VSS tap deleted (``eq_valid on the south edge on Metal2, not east on Metal3``, ``VSS GROUND, 5 of 6``), a slow Liberty without ``eq_valid`` (``356 of 357 ... missing eq_valid``) and constraints naming a port that does not exist. Its first run found the clock-to-output arcs of both Liberty views written without the block's 5% derate, 189 ps optimistic at the slow corner; the integration notes tell the chip to put the derate on the instance, and the check reads the views that way.
