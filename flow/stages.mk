@@ -79,6 +79,12 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_image.tcl
 	@IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    $(IMAGE_RUN) scripts/layout_image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
 
+# The clock tree stage as DEF, for the grid's drop and current analysis
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.odb scripts/stage_def.tcl $(FLOW_COMMON)
+	@echo "flow: clock tree DEF"
+	@DEF_STAGE=cts $(PNR_RUN) -threads $(FLOW_THREADS) scripts/stage_def.tcl > $(FLOW_DIR)/cts_def.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/cts_def.log; exit 1; }
+
 # List the pins that OpenROAD's antenna check finds on the routed layout, for the repair stage
 $(FLOW_DIR)/route.def: $(FLOW_DIR)/route.odb scripts/stage_def.tcl $(FLOW_COMMON)
 	@echo "flow: route DEF"

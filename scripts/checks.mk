@@ -125,15 +125,16 @@ check-views-case:
 
 checks: check-scan check-x check-clock check-util check-current check-views
 
-# Drop and segment currents of a layout's grid, and the map of its rail stacks and macro via arrays
-GRID_IR_DEF ?= $(PLACED_DEF)
+# Drop and segment currents of a layout's grid, and the map of its rail stacks and macro via arrays. The clock
+# tree stage is the first whose power comes within 5% of the routed layout's, with the tree and the hold buffers.
+GRID_IR_DEF ?= $(FLOW_DIR)/cts.def
 GRID_IR_POWER ?= build/signoff/channel_estimator/power/instances.tsv
 GRID_IR_DIR ?= $(CHECK_DIR)/grid_ir
-GRID_IR_MISSING_SHARE ?= 0.02
+GRID_IR_POWER_SHARE ?= 0.05
 
-grid-ir:
+grid-ir: $(GRID_IR_DEF)
 	@mkdir -p $(GRID_IR_DIR)
-	GRID_IR_MISSING_SHARE=$(GRID_IR_MISSING_SHARE) GRID_IR_DEF=$(GRID_IR_DEF) GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_OUT=$(GRID_IR_DIR) \
+	GRID_IR_POWER_SHARE=$(GRID_IR_POWER_SHARE) GRID_IR_DEF=$(GRID_IR_DEF) GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_OUT=$(GRID_IR_DIR) \
 	    $(CHECK_OPENROAD) -threads $(CHECK_THREADS) scripts/grid_ir.tcl 2>&1 | head -c $(CHECK_LOG_LIMIT) \
 	    | grep -E '^(grid_ir|Worstcase IR|Percentage|Error)'
 	$(current_check) --ir $(GRID_IR_DIR) --def $(GRID_IR_DEF) --report $(GRID_IR_DIR)/worst.rpt | grep -E 'current: (VDD|VSS|FAIL)' || true

@@ -21,36 +21,59 @@ foreach {layer ohms} {Metal1 0.135 Via1 20.0 Metal2 0.103 Via2 20.0 Metal3 0.103
 # Load each instance's power from the power analysis' table
 set file [open $power_file]
 gets $file header
-if {[lrange [split $header \t] 0 0] ne "instance" || [lindex [split $header \t] end] ne "total_w"} {
+set columns [split $header \t]
+if {[lindex $columns 0] ne "instance" || [lindex $columns 1] ne "cell" || [lindex $columns end] ne "total_w"} {
   error "$power_file: unexpected header $header"
 }
 set power [dict create]
+set cell_power [dict create]
+set table_total 0.0
 while {[gets $file line] >= 0} {
   set fields [split $line \t]
-  dict set power [string map {\\ {}} [lindex $fields 0]] [lindex $fields end]
+  set watts [lindex $fields end]
+  set cell [lindex $fields 1]
+  dict set power [string map {\\ {}} [lindex $fields 0]] $watts
+  dict lappend cell_power $cell $watts
+  set table_total [expr {$table_total + $watts}]
 }
 close $file
+
+# Give an instance that the table lacks the median power of its cell in the table. A stage before routing
+# names its repair and tree buffers differently from the routed layout that the table comes from, and the
+# median keeps a data buffer from taking the power of the clock tree's buffers of the same cell.
+dict for {cell values} $cell_power {
+  set values [lsort -real $values]
+  dict set cell_power $cell [lindex $values [expr {[llength $values] / 2}]]
+}
 set matched 0
+set guessed 0
 set total 0.0
+set guessed_total 0.0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
+  set cell [[$inst getMaster] getName]
   if {[dict exists $power $name]} {
-    psm::set_inst_power $inst [sta::cmd_scene] [dict get $power $name]
-    set total [expr {$total + [dict get $power $name]}]
-    dict unset power $name
+    set watts [dict get $power $name]
     incr matched
+  } elseif {[dict exists $cell_power $cell]} {
+    set watts [dict get $cell_power $cell]
+    set guessed_total [expr {$guessed_total + $watts}]
+    incr guessed
+  } else {
+    continue
   }
+  psm::set_inst_power $inst [sta::cmd_scene] $watts
+  set total [expr {$total + $watts}]
 }
-set missed 0.0
-dict for {name watts} $power {
-  set missed [expr {$missed + $watts}]
-}
-puts [format "grid_ir: %d instances with power, %.2f mW, %.3f mW of the table on no instance" \
-  $matched [expr {$total * 1e3}] [expr {$missed * 1e3}]]
-# A layout before the clock tree lacks the tree's buffers, whose power is then left out
-set missing_share [expr {[info exists ::env(GRID_IR_MISSING_SHARE)] ? $::env(GRID_IR_MISSING_SHARE) : 0.02}]
-if {$missed > $missing_share * ($total + $missed)} {
-  error "more than [expr {100 * $missing_share}]% of the power belongs to instances that are not in the layout"
+puts [format "grid_ir: %d instances with their own power and %d with their cell's median, %.2f mW (%.2f mW by the median)" \
+  $matched $guessed [expr {$total * 1e3}] [expr {$guessed_total * 1e3}]]
+puts [format "grid_ir: the table holds %.2f mW, the layout draws %.1f%% of it" [expr {$table_total * 1e3}] \
+  [expr {100.0 * $total / $table_total}]]
+
+# Judge a layout only at a power within the share of the table's, so that its currents are those of the routed run
+set power_share [expr {[info exists ::env(GRID_IR_POWER_SHARE)] ? $::env(GRID_IR_POWER_SHARE) : 0.05}]
+if {abs($total - $table_total) > $power_share * $table_total} {
+  error "the layout's power differs from the table's by more than [expr {100 * $power_share}]%"
 }
 
 # Feed each rail at its six taps, the spine ends on the die edge
