@@ -127,7 +127,7 @@ checks: check-scan check-x check-clock check-util check-current check-views
 
 # Drop and segment currents of a layout's grid, and the map of its rail stacks and macro via arrays. The clock
 # tree stage is the first whose power comes within 5% of the routed layout's, with the tree and the hold buffers.
-GRID_IR_DEF ?= $(FLOW_DIR)/cts.def
+GRID_IR_DEF ?= build/flow/cts.def
 GRID_IR_POWER ?= build/signoff/channel_estimator/power/instances.tsv
 GRID_IR_DIR ?= $(CHECK_DIR)/grid_ir
 GRID_IR_POWER_SHARE ?= 0.05
