@@ -319,6 +319,8 @@ The views are built from the final database. ``make gds`` writes the layout file
      - ``make gds``
      - the routed block merged with the kit's cell and SRAM layouts
 
+Every signal pin of the abstract carries the antenna figures of the routed cells on its net, on the layer of the pin's shape (Metal2 or Metal3), so your antenna check sees the gates and drivers behind the block's edge. An input has ``ANTENNAGATEAREA``, the summed gate area of the cells it drives, and also ``ANTENNADIFFAREA`` where an antenna diode sits on its net. An output has ``ANTENNADIFFAREA``, the diffusion area of its driver. Inputs that reach no cell, such as ``apb_paddr[1:0]``, carry none. ``make check-views`` recomputes every figure from the layout and the cells' LEF and compares it with the abstract.
+
 No typical Liberty view is written, and the shift mode has no Liberty view. The timing views carry the block's 5% on-chip-variation derate in their setup and hold arcs but not in their clock-to-output arcs, which the timer writes without it. Put the block's derate on the instance in your constraints (``set_timing_derate -early 0.95 -late 1.05 -cell_delay`` on it), which makes its setup and hold arcs slightly pessimistic and its clock-to-output arcs right. ``make check-views`` reads every view back this way and compares it with the block's own timing of the same ports.
 
 What was not checked
@@ -329,8 +331,6 @@ What was not checked
 
    * - Item
      - State
-   * - Antennas across the block's edge
-     - An abstract written by OpenROAD carries no antenna figures, so the chip's antenna check does not see the gates behind the block's pins. Nets that cross the edge are not checked by the block's run.
    * - Current density of the grid
      - The rail stacks (Via1 to Via3) carry up to 2.47 (VDD) and 2.69 (VSS) times 70% of the technology LEF's per-area cut limit at 1.25 times the power, and single rows of the macros' Via4 arrays up to 5.16. Every via passes (0.19 at worst) when the limit is read per via. The block is not accepted until this is settled (r12, and *Power grid note*, Results).
    * - SRAM power

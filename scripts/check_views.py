@@ -18,6 +18,8 @@ TAP_LAYER = "TopMetal1"
 OBSTRUCTED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 FREE = ("TopMetal2",)
 GRID = 0.0005
+ANTENNA_KINDS = ("ANTENNAGATEAREA", "ANTENNADIFFAREA")
+AREA_GRID = 1e-6
 
 READ_KIT = """
 foreach lef $::env(VIEWS_LEFS) { read_lef $lef }
@@ -34,6 +36,13 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
       puts "@pin\\t[$bterm getName]\\t[[$shape getTechLayer] getName]\\t[box $shape]"
+    }
+  }
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      set mterm [$iterm getMTerm]
+      set master [[$mterm getMaster] getName]
+      puts "@cellpin\\t[$bterm getName]\\t$master\\t[$mterm getName]\\t[$mterm getIoType]\\t[[$iterm getInst] getName]"
     }
   }
 }
@@ -315,6 +324,31 @@ def read_pin_order(path):
     return edges
 
 
+def cell_antennas(paths):
+    # Take a pin's largest figure where its LEF repeats it for each layer
+    figures = defaultdict(dict)
+    macro = pin = None
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:1] and words[0] in ANTENNA_KINDS:
+                figures[macro, pin][words[0]] = max(figures[macro, pin].get(words[0], 0.0), float(words[1]))
+    return figures
+
+
+def abstract_antennas(path):
+    found = defaultdict(list)
+    for match in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", Path(path).read_text(), re.M | re.S):
+        for kind, value, layer in re.findall(r"^\s*(ANTENNA(?:GATE|DIFF)AREA)\s+(\S+)(?:\s+LAYER\s+(\S+))?\s*;",
+                                             match.group(2), re.M):
+            found[match.group(1)].append((kind, float(value), layer or "no layer"))
+    return found
+
+
 def spef_nets(path):
     names, nets, in_map = {}, set(), False
     with open(require(path, "SPEF")) as handle:
@@ -389,6 +423,77 @@ def check_lef_pins(report, name, layout):
                 (("missing", missing), ("not in the layout", extra), ("differ from the layout", wrong)) if pins]
     report.item(name, not problems, f"{len(signal)} signal pins in the layout, {len(lef_terms)} pins in the LEF"
                 + ("; " + "; ".join(problems) if problems else ", each with the layout's direction and shapes"))
+
+
+def expected_antennas(layout, cells):
+    def_pins = shapes(layout, "pin")
+    behind = defaultdict(list)
+    for port, master, mterm, direction, inst in layout.get("cellpin", []):
+        behind[port].append((master, mterm, direction, inst))
+    expected, unconnected = {}, []
+    for fields in layout["term"]:
+        port, use, direction = fields
+        if use != "SIGNAL":
+            continue
+        if not behind[port] and direction == "INPUT":
+            unconnected.append(port)
+            expected[port] = {}
+            continue
+        if direction not in ("INPUT", "OUTPUT"):
+            raise CheckError(f"{port} is neither an input nor an output")
+        sums = dict.fromkeys(ANTENNA_KINDS, 0.0)
+        gates = drivers = 0
+        for master, mterm, cell_direction, inst in behind[port]:
+            figures = cells.get((master, mterm))
+            if not figures:
+                raise CheckError(f"{port} reaches {master}/{mterm} ({inst}), whose LEF has no antenna figure")
+            for kind, value in figures.items():
+                sums[kind] += value
+            gates += cell_direction == "INPUT" and "ANTENNAGATEAREA" in figures
+            drivers += cell_direction == "OUTPUT"
+        if direction == "INPUT" and not gates:
+            raise CheckError(f"input {port} reaches no gate")
+        if direction == "OUTPUT" and not drivers:
+            raise CheckError(f"output {port} has no driver")
+        layers = sorted({layer for layer, _ in def_pins[port]})
+        if len(layers) != 1:
+            raise CheckError(f"{port} has shapes on {len(layers)} layers in the layout")
+        expected[port] = {kind: (value, layers[0]) for kind, value in sums.items() if value > 0}
+    return expected, unconnected
+
+
+def check_lef_antennas(report, name, layout, cell_lefs, abstract):
+    expected, unconnected = expected_antennas(layout, cell_antennas(cell_lefs))
+    found = abstract_antennas(abstract)
+    faults = []
+    for port, figures in sorted(expected.items()):
+        for kind in ANTENNA_KINDS:
+            statements = [(value, layer) for other, value, layer in found[port] if other == kind]
+            want = figures.get(kind)
+            if len(statements) > 1:
+                faults.append(f"{port} has {len(statements)} {kind} statements")
+            elif want and not statements:
+                faults.append(f"{port} has no {kind} where the cells give {want[0]:.6f} on {want[1]}")
+            elif statements and not want:
+                faults.append(f"{port} has {kind} {statements[0][0]:.6f} on {statements[0][1]} where the cells "
+                              "give none")
+            elif want and (abs(statements[0][0] - want[0]) > AREA_GRID or statements[0][1] != want[1]):
+                faults.append(f"{port} has {kind} {statements[0][0]:.6f} on {statements[0][1]} where the cells "
+                              f"give {want[0]:.6f} on {want[1]}")
+    if faults:
+        report.item(name, False, f"{len(faults)} wrong or missing: {'; '.join(faults[:3])}"
+                    + ("; ..." if len(faults) > 3 else ""))
+        return
+
+    def summary(kind, label):
+        values = [figures[kind][0] for figures in expected.values() if kind in figures]
+        return f"{label} on {len(values)} pins" + (f" ({min(values):.4f} to {max(values):.4f} um2)" if values else "")
+
+    carried = sum(1 for figures in expected.values() if figures)
+    report.item(name, True, f"{carried} pins carry the figures of the cells on their nets, on the pin's layer: "
+                f"{summary('ANTENNAGATEAREA', 'gate area')}, {summary('ANTENNADIFFAREA', 'diffusion area')}; "
+                f"inputs that reach no cell carry none ({len(unconnected)}"
+                + (f": {', '.join(unconnected[:4])}{', ...' if len(unconnected) > 4 else ''})" if unconnected else ")"))
 
 
 def check_lef_placement(report, name, layout, order):
@@ -708,6 +813,7 @@ def main():
     if "lef" in only and layout:
         report.run("LEF size", check_lef_size, layout)
         report.run("LEF signal pins", check_lef_pins, layout)
+        report.run("LEF antenna figures", check_lef_antennas, layout, lefs, abstract)
         try:
             order = read_pin_order(args.interface)
             report.run("LEF pin edges and layers", check_lef_placement, layout, order)

@@ -121,6 +121,9 @@ check-views-case:
 	$(call views_case,tap_missing,tap_missing,interface,VSS GROUND. 5 of 6)
 	$(call views_case,reversed,block,interface_reversed,west: 3 pairs out of order)
 	$(call views_case,no_table,block,interface_no_table,has no Pin order section)
+	$(call views_case,antenna_value,antenna_value,interface,data_in\[1\] has ANTENNAGATEAREA 0.213200 on Metal3 where the cells give 0.393900 on Metal3)
+	$(call views_case,antenna_layer,antenna_layer,interface,data_out\[1\] has ANTENNADIFFAREA 3.429000 on Metal2 where the cells give 3.429000 on Metal3)
+	$(call views_case,antenna_missing,antenna_missing,interface,data_in\[2\] has no ANTENNADIFFAREA where the cells give 2.015400 on Metal3)
 	@echo "check-views-case: the passing case passed and each failing case failed for its own reason"
 
 checks: check-scan check-x check-clock check-util check-current check-views

@@ -4,7 +4,21 @@ BUSBITCHARS "[]" ;
 DESIGN views_case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 600000 450000 ) ;
-COMPONENTS 0 ;
+COMPONENTS 14 ;
+    - u_valid sg13g2_buf_1 + PLACED ( 20000 200000 ) N ;
+    - u_in0 sg13g2_sdfbbp_1 + PLACED ( 20000 202000 ) N ;
+    - u_in1_a sg13g2_buf_1 + PLACED ( 20000 204000 ) N ;
+    - u_in1_b sg13g2_buf_2 + PLACED ( 30000 204000 ) N ;
+    - u_in2 sg13g2_buf_1 + PLACED ( 20000 206000 ) N ;
+    - u_in2_diode sg13g2_antennanp + PLACED ( 30000 206000 ) N ;
+    - u_out_valid sg13g2_buf_2 + PLACED ( 580000 220000 ) N ;
+    - u_out0 sg13g2_buf_1 + PLACED ( 580000 222000 ) N ;
+    - u_out1 sg13g2_buf_4 + PLACED ( 580000 224000 ) N ;
+    - u_out1_diode sg13g2_antennanp + PLACED ( 570000 224000 ) N ;
+    - u_rst_sync0 sg13g2_dfrbp_1 + PLACED ( 290000 20000 ) N ;
+    - u_rst_sync1 sg13g2_dfrbp_1 + PLACED ( 290000 30000 ) N ;
+    - u_clk sg13g2_buf_8 + PLACED ( 300000 20000 ) N ;
+    - u_scan_en sg13g2_buf_4 + PLACED ( 310000 20000 ) N ;
 END COMPONENTS
 PINS 13 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
@@ -101,16 +115,16 @@ SPECIALNETS 2 ;
       NEW TopMetal1 30000 + SHAPE STRIPE ( 520000 0 ) ( 520000 450000 ) ;
 END SPECIALNETS
 NETS 11 ;
-    - data_valid ( PIN data_valid ) + USE SIGNAL ;
-    - data_in[0] ( PIN data_in[0] ) + USE SIGNAL ;
-    - data_in[1] ( PIN data_in[1] ) + USE SIGNAL ;
-    - data_in[2] ( PIN data_in[2] ) + USE SIGNAL ;
+    - data_valid ( PIN data_valid ) ( u_valid A ) + USE SIGNAL ;
+    - data_in[0] ( PIN data_in[0] ) ( u_in0 D ) + USE SIGNAL ;
+    - data_in[1] ( PIN data_in[1] ) ( u_in1_a A ) ( u_in1_b A ) + USE SIGNAL ;
+    - data_in[2] ( PIN data_in[2] ) ( u_in2 A ) ( u_in2_diode A ) + USE SIGNAL ;
     - data_in[3] ( PIN data_in[3] ) + USE SIGNAL ;
-    - out_valid ( PIN out_valid ) + USE SIGNAL ;
-    - data_out[0] ( PIN data_out[0] ) + USE SIGNAL ;
-    - data_out[1] ( PIN data_out[1] ) + USE SIGNAL ;
-    - rst_n ( PIN rst_n ) + USE SIGNAL ;
-    - clk ( PIN clk ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) + USE SIGNAL ;
+    - out_valid ( PIN out_valid ) ( u_out_valid X ) + USE SIGNAL ;
+    - data_out[0] ( PIN data_out[0] ) ( u_out0 X ) + USE SIGNAL ;
+    - data_out[1] ( PIN data_out[1] ) ( u_out1 X ) ( u_out1_diode A ) + USE SIGNAL ;
+    - rst_n ( PIN rst_n ) ( u_rst_sync0 RESET_B ) ( u_rst_sync1 RESET_B ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( u_clk A ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_scan_en A ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -16,6 +16,7 @@ MACRO views_case
       LAYER Metal3 ;
         RECT  0 199.9 0.72 200.1 ;
     END
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
   END data_valid
   PIN data_in[0]
     DIRECTION INPUT ;
@@ -24,6 +25,7 @@ MACRO views_case
       LAYER Metal3 ;
         RECT  0 201.9 0.72 202.1 ;
     END
+    ANTENNAGATEAREA 0.137800 LAYER Metal3 ;
   END data_in[0]
   PIN data_in[1]
     DIRECTION INPUT ;
@@ -32,6 +34,7 @@ MACRO views_case
       LAYER Metal3 ;
         RECT  0 203.9 0.72 204.1 ;
     END
+    ANTENNAGATEAREA 0.393900 LAYER Metal3 ;
   END data_in[1]
   PIN data_in[2]
     DIRECTION INPUT ;
@@ -40,6 +43,8 @@ MACRO views_case
       LAYER Metal3 ;
         RECT  0 205.9 0.72 206.1 ;
     END
+    ANTENNAGATEAREA 0.180700 LAYER Metal3 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
   END data_in[2]
   PIN data_in[3]
     DIRECTION INPUT ;
@@ -56,6 +61,7 @@ MACRO views_case
       LAYER Metal3 ;
         RECT  599.28 219.9 600 220.1 ;
     END
+    ANTENNADIFFAREA 0.706800 LAYER Metal3 ;
   END out_valid
   PIN data_out[0]
     DIRECTION OUTPUT ;
@@ -64,6 +70,7 @@ MACRO views_case
       LAYER Metal3 ;
         RECT  599.28 221.9 600 222.1 ;
     END
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
   END data_out[0]
   PIN data_out[1]
     DIRECTION OUTPUT ;
@@ -72,6 +79,7 @@ MACRO views_case
       LAYER Metal3 ;
         RECT  599.28 223.9 600 224.1 ;
     END
+    ANTENNADIFFAREA 3.429000 LAYER Metal3 ;
   END data_out[1]
   PIN rst_n
     DIRECTION INPUT ;
@@ -80,6 +88,7 @@ MACRO views_case
       LAYER Metal2 ;
         RECT  289.9 0 290.1 0.72 ;
     END
+    ANTENNAGATEAREA 0.655200 LAYER Metal2 ;
   END rst_n
   PIN clk
     DIRECTION INPUT ;
@@ -88,6 +97,7 @@ MACRO views_case
       LAYER Metal2 ;
         RECT  299.9 0 300.1 0.72 ;
     END
+    ANTENNAGATEAREA 0.725400 LAYER Metal2 ;
   END clk
   PIN scan_en
     DIRECTION INPUT ;
@@ -96,6 +106,7 @@ MACRO views_case
       LAYER Metal4 ;
         RECT  309.9 0 310.1 0.72 ;
     END
+    ANTENNAGATEAREA 0.314600 LAYER Metal4 ;
   END scan_en
   PIN VDD
     DIRECTION INOUT ;
