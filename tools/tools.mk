@@ -36,3 +36,13 @@ SIM_RUN := $(SIM_TOOL) sim
 # Equivalence of the last layout netlist with the RTL: netlist, synthesis stages, work folder
 EQUIV_TOOL := eqcheck
 EQUIV_RUN := THREADS=$(THREADS) bash tools/equiv.sh
+
+# Equivalence of every register, on the inputs that the equiv target leaves in build/equiv
+EQUIV_REGISTERS_RUN := THREADS=$(THREADS) bash tools/equiv_registers.sh
+
+.PHONY: equiv-registers
+equiv-registers: equiv
+	$(EQUIV_REGISTERS_RUN) build/equiv build/equiv-registers
+
+# Give the default goal back to the rules that follow, since this file is included first
+.DEFAULT_GOAL :=
