@@ -20,7 +20,8 @@ SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
 
 .PHONY: all synth lint bench function floorplan place groute equiv early signoff ci
 
-all: synth
+.DEFAULT_GOAL := all
+all: gds views
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -68,7 +69,7 @@ signoff: $(SYNTH_NETLIST) gds
 	$(MAKE) --no-print-directory -k checks
 
 # Continuous integration
-CI_STEPS := lock function synth place equiv early layout-check
+CI_STEPS := lock function synth place equiv equiv-registers early layout-check
 
 ci:
 	@passed=0; failed=0; blocked=""; \
@@ -88,7 +89,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: ci-lock ci-function ci-synth ci-place ci-equiv ci-early ci-layout-check
+.PHONY: ci-lock ci-function ci-synth ci-place ci-equiv ci-equiv-registers ci-early ci-layout-check
 
 ci-lock:
 	signoff lock
@@ -100,6 +101,8 @@ ci-synth: synth
 ci-place: place place-check
 
 ci-equiv: equiv
+
+ci-equiv-registers: equiv-registers
 
 ci-early: early
 
