@@ -216,6 +216,19 @@ for {set x [expr {$core_x0 + $strap_pitch / 2.0}]} {$x + $pair_width < $core_x1}
 }
 puts "TopMetal1: [llength $tm1_shapes] straps and spines, $skipped regular pairs left out for room"
 
+# Halve the pitch over the center, where the lanes draw the most current per rail stack and each stack fed
+# 100 um of its rail
+lassign [dict get $regions center] center_x0 - center_x1 -
+set added 0
+for {set x [expr {$core_x0 + $strap_pitch}]} {$x + $pair_width < $core_x1} {set x [expr {$x + $strap_pitch}]} {
+  if {$x >= $center_x0 + $macro_halo && $x + $pair_width <= $center_x1 - $macro_halo \
+      && [pair_free VDD $x $strap_width $strap_spacing]} {
+    tm1_pair VDD $x $strap_width $strap_spacing
+    incr added
+  }
+}
+puts "TopMetal1: $added pairs between the regular ones over the center"
+
 # Tie the rails up to TopMetal1 with narrow stacks
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
@@ -281,6 +294,304 @@ dict for {name inst} $macros {
 }
 
 pdngen
+
+# Lay Metal5 straps on every rail of the strips between the macro columns and the core edge, around the spines
+# over the middle columns. The rails there carried the current that the spines send sideways to the straps over
+# the other columns, and four cuts at each spine took it in.
+set channels {}
+dict for {name box} $regions {
+  if {[string match *_channel_* $name]} {
+    lassign $box x0 - x1 -
+    lappend channels [list $x0 $x1]
+  }
+}
+set strip_vias [dict create]
+set strip_straps 0
+set strip_spans {}
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set topvia1 [[[ord::get_db] getTech] findLayer TopVia1]
+set existing_metal5 [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5"} {
+        dict lappend existing_metal5 $net [box_um $box]
+      }
+    }
+  }
+}
+set strip_rails [dict create VDD {} VSS {}]
+foreach row [[block] getRows] {
+  lassign [$row getOrigin] - origin_y
+  set y0 [to_um $origin_y]
+  dict lappend strip_rails [expr {[$row getOrient] eq "R0" ? "VSS" : "VDD"}] $y0
+  dict lappend strip_rails [expr {[$row getOrient] eq "R0" ? "VDD" : "VSS"}] [expr {$y0 + $row_height}]
+}
+set existing_tm1 [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        dict lappend existing_tm1 $net [box_um $box]
+      }
+    }
+  }
+}
+dict for {name box} $regions {
+  if {![string match *_strip $name]} {
+    continue
+  }
+  lassign $box rx0 ry0 rx1 ry1
+
+  # Keep clear of the macro straps' arrays at the strip's macro side, and take the rail on the core's edge
+  if {[string match *_north_strip $name]} {
+    set ry0 [expr {$ry0 + $macro_halo}]
+    set ry1 [expr {$ry1 + $row_height / 2.0}]
+  } else {
+    set ry0 [expr {$ry0 - $row_height / 2.0}]
+    set ry1 [expr {$ry1 - $macro_halo}]
+  }
+  foreach net {VDD VSS} {
+
+    # Span the straps over the reach each side of the region's spine of the net, which leaves the west pins' wires
+    # their tracks along the core's edge
+    set spine_x {}
+    foreach shape [dict get $existing_tm1 $net] {
+      lassign $shape tx0 - tx1 -
+      if {$tx1 - $tx0 >= $spine_width - 0.01 && $tx0 >= $rx0 && $tx1 <= $rx1} {
+        set spine_x [expr {($tx0 + $tx1) / 2.0}]
+      }
+    }
+    if {$spine_x eq {}} {
+      continue
+    }
+    set sx0 [expr {max($rx0, $spine_x - $strip_reach)}]
+    set sx1 [expr {min($rx1, $spine_x + $strip_reach)}]
+    set width [dict get $strip_strap_width [lindex [split $name _] 0]]
+    foreach rail_y [lsort -real -unique [dict get $strip_rails $net]] {
+      set low [expr {$rail_y - $width / 2.0}]
+      set high [expr {$rail_y + $width / 2.0}]
+      if {$low < $ry0 || $high > $ry1} {
+        continue
+      }
+      lappend strip_spans [list $net $rail_y $sx0 $sx1]
+      set covered 0
+      foreach shape [dict get $existing_metal5 $net] {
+        lassign $shape ex0 ey0 ex1 ey1
+        if {$ex0 <= $sx0 && $ex1 >= $sx1 && $ey0 <= $rail_y && $ey1 >= $rail_y} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      set swire [lindex [[[block] findNet $net] getSWires] 0]
+      odb::dbSBox_create $swire $metal5 [to_dbu [on_grid $sx0]] [to_dbu [on_grid $low]] [to_dbu [on_grid $sx1]] [to_dbu [on_grid $high]] STRIPE
+
+      # Seed a TopVia1 array of two rows under each TopMetal1 shape of the net that crosses the strap, for the refill
+      # below, the channels' narrow straps too, so that no rail stack joins a strap to the strip's Metal5
+      foreach shape [dict get $existing_tm1 $net] {
+        lassign $shape cx0 cy0 cx1 cy1
+        if {$cy0 > $low || $cy1 < $high || $cx1 - $cx0 < 1.3 || $cx0 < $sx0 || $cx1 > $sx1} {
+          continue
+        }
+        set via_name strip_topvia1_[format %.0f [expr {($cx1 - $cx0) * 1000}]]
+        if {![dict exists $strip_vias $via_name]} {
+          set via [odb::dbVia_create [block] $via_name]
+          $via setViaGenerateRule [[[ord::get_db] getTech] findViaGenerateRule viagen56]
+          set params [$via getViaParams]
+          lassign $topvia1_enclosure below above
+          $params setCutLayer $topvia1
+          $params setBottomLayer $metal5
+          $params setTopLayer [[[ord::get_db] getTech] findLayer TopMetal1]
+          $params setXCutSize [$topvia1 getWidth]
+          $params setYCutSize [$topvia1 getWidth]
+          $params setXCutSpacing [$topvia1 getSpacing]
+          $params setYCutSpacing [$topvia1 getSpacing]
+          $params setNumCutRows 2
+          $params setNumCutCols 1
+          $params setXBottomEnclosure [to_dbu $below]
+          $params setYBottomEnclosure [to_dbu $below]
+          $params setXTopEnclosure [to_dbu $above]
+          $params setYTopEnclosure [to_dbu $above]
+          $via setViaParams $params
+          dict set strip_vias $via_name $via
+        }
+        odb::dbSBox_create $swire [dict get $strip_vias $via_name] [to_dbu [on_grid [expr {($cx0 + $cx1) / 2.0}]]] \
+          [to_dbu $rail_y] STRIPE
+      }
+      incr strip_straps
+    }
+  }
+}
+puts "Metal5 straps on the rails of the strips beside the columns: $strip_straps"
+
+# Strap the VDD! stripes of the pin band between the macro straps near the core's edge, on the middle columns
+# under the spines. The single pin-band arrays there carried the current that the spines send into the macros
+# nearest the taps, up to 0.95 of the limit over the whole array. The west pins' wires cross the west columns
+# near their ends on Metal5, so the west group gets them over a shorter reach.
+set band_via {}
+foreach swire [[[block] findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via4_5_*_81_* [[$box getBlockVia] getName]]} {
+      set band_via [$box getBlockVia]
+      break
+    }
+  }
+  if {$band_via ne ""} {
+    break
+  }
+}
+if {$band_via eq ""} {
+  error "no pin-band Via4 array to copy"
+}
+set band_straps 0
+set tech_metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach group $band_groups {
+  foreach name [lindex [set ${group}_columns] 1] {
+    set inst [dict get $macros $name]
+    lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+    set edge_y [expr {$by0 - $core_y0 < $core_y1 - $by1 ? $by0 : $by1}]
+    set taken [lmap strap [dict get $macro_straps $name] {lindex $strap 1}]
+    foreach stripe [macro_stripes $inst] {
+      lassign $stripe net sx0 sy0 sx1 sy1
+      set y [expr {($sy0 + $sy1) / 2.0}]
+      if {$net ne "VDD" || $sx1 - $sx0 >= ($bx1 - $bx0) / 2.0 || abs($y - $edge_y) > [dict get $band_reach $group]} {
+        continue
+      }
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $y) < $m5_macro_width + 0.5} {
+          set clear 0
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      set swire [lindex [[[block] findNet VDD] getSWires] 0]
+      set low [expr {$y - $m5_macro_width / 2.0}]
+      set high [expr {$y + $m5_macro_width / 2.0}]
+      odb::dbSBox_create $swire $tech_metal5 [to_dbu [on_grid $sx0]] [to_dbu [on_grid $low]] [to_dbu [on_grid $sx1]] \
+        [to_dbu [on_grid $high]] STRIPE
+      odb::dbSBox_create $swire $band_via [to_dbu [on_grid [expr {($sx0 + $sx1) / 2.0}]]] [to_dbu [on_grid $y]] STRIPE
+
+      # Seed a TopVia1 array under each VDD TopMetal1 shape over the strap, for the refill below
+      foreach shape [dict get $existing_tm1 VDD] {
+        lassign $shape tx0 ty0 tx1 ty1
+        set ox0 [expr {max($tx0, $sx0)}]
+        set ox1 [expr {min($tx1, $sx1)}]
+        if {$ox1 - $ox0 < 1.3 || $ty0 > $low || $ty1 < $high} {
+          continue
+        }
+        set via_name strip_topvia1_band
+        if {![dict exists $strip_vias $via_name]} {
+          set via [odb::dbVia_create [block] $via_name]
+          $via setViaGenerateRule [[[ord::get_db] getTech] findViaGenerateRule viagen56]
+          set params [$via getViaParams]
+          lassign $topvia1_enclosure below above
+          $params setCutLayer $topvia1
+          $params setBottomLayer $metal5
+          $params setTopLayer [[[ord::get_db] getTech] findLayer TopMetal1]
+          $params setXCutSize [$topvia1 getWidth]
+          $params setYCutSize [$topvia1 getWidth]
+          $params setXCutSpacing [$topvia1 getSpacing]
+          $params setYCutSpacing [$topvia1 getSpacing]
+          $params setNumCutRows 2
+          $params setNumCutCols 1
+          $params setXBottomEnclosure [to_dbu $below]
+          $params setYBottomEnclosure [to_dbu $below]
+          $params setXTopEnclosure [to_dbu $above]
+          $params setYTopEnclosure [to_dbu $above]
+          $via setViaParams $params
+          dict set strip_vias $via_name $via
+        }
+        odb::dbSBox_create $swire [dict get $strip_vias $via_name] [to_dbu [on_grid [expr {($ox0 + $ox1) / 2.0}]]] \
+          [to_dbu [on_grid $y]] STRIPE
+      }
+      incr band_straps
+    }
+  }
+}
+puts "Metal5 straps on the pin bands' VDD! stripes near the core's edge: $band_straps"
+
+# Tie those rails to their Metal5 strap at the pitch between the TopMetal1 shapes, outside the channels' mouths,
+# so that the rails carry only their cells' current and the stacks at the spine take no current sideways
+set rail_stack {}
+foreach swire [[[block] findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "Metal1"} {
+      lassign [$box getViaXY] stack_x stack_y
+      foreach other [$swire getWires] {
+        if {[$other isVia] && [$other getBlockVia] ne "NULL" && [$other getViaXY] eq [list $stack_x $stack_y] \
+            && [[[$other getBlockVia] getBottomLayer] getName] in {Metal1 Metal2 Metal3 Metal4}} {
+          lappend rail_stack [$other getBlockVia]
+        }
+      }
+      break
+    }
+  }
+  if {[llength $rail_stack]} {
+    break
+  }
+}
+if {[llength $rail_stack] != 4} {
+  error "no rail stack of four layers to copy along the strips"
+}
+set row_stacks [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "Metal1"} {
+        lassign [$box getViaXY] stack_x stack_y
+        dict lappend row_stacks [list $net [to_um $stack_y]] [to_um $stack_x]
+      }
+    }
+  }
+}
+set strip_stacks 0
+foreach span $strip_spans {
+  lassign $span net rail_y x0 x1
+  set swire [lindex [[[block] findNet $net] getSWires] 0]
+  set places {}
+  for {set x [expr {$x0 + $strip_stack_pitch}]} {$x < $x1 - $strip_stack_pitch / 2.0} {set x [expr {$x + $strip_stack_pitch}]} {
+    lappend places $x
+  }
+
+  foreach x $places {
+
+    # Keep clear of the stacks that the rail has already
+    set near 0
+    foreach other [expr {[dict exists $row_stacks [list $net $rail_y]] ? [dict get $row_stacks [list $net $rail_y]] : {}}] {
+      if {abs($other - $x) < $strip_stack_pitch} {
+        set near 1
+      }
+    }
+    if {$near} {
+      continue
+    }
+    set free 1
+    foreach channel $channels {
+      lassign $channel cx0 cx1
+      if {$x + $strip_stack_pitch / 2.0 > $cx0 && $x - $strip_stack_pitch / 2.0 < $cx1} {
+        set free 0
+      }
+    }
+    foreach shape [dict get $existing_tm1 $net] {
+      lassign $shape tx0 - tx1 -
+      if {$x > $tx0 - $strip_stack_pitch / 2.0 && $x < $tx1 + $strip_stack_pitch / 2.0} {
+        set free 0
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    foreach via $rail_stack {
+      odb::dbSBox_create $swire $via [to_dbu [on_grid $x]] [to_dbu $rail_y] STRIPE
+    }
+    incr strip_stacks
+  }
+}
+puts "Rail stacks along the strips' Metal5 straps: $strip_stacks"
 
 # Place a via's Metal5 shape at the via's origin
 proc metal5_box {box} {
@@ -389,6 +700,138 @@ foreach item $rail_vias {
   }
 }
 puts "Rail stacks ended on Metal5: $ended, $bridged of them joined to a strap beside the rail"
+
+# Give every rail more stacks under a spine, across the spine's width but outside the channels between macro
+# columns. A stack of four cuts there carried the current of 100 um of its rail and the current that the rails
+# take sideways from the spine, up to 2.7 times the cut layers' limit.
+set channels {}
+dict for {name box} $regions {
+  if {[string match *_channel_* $name]} {
+    lassign $box x0 - x1 -
+    lappend channels [list $x0 $x1]
+  }
+}
+set spines {}
+foreach net {VDD VSS} {
+  foreach top [net_wires $net TopMetal1] {
+    lassign $top tx0 - tx1 -
+    if {$tx1 - $tx0 >= $spine_width - 0.01} {
+      lappend spines [list $net $tx0 $tx1 spine]
+    } elseif {$tx1 - $tx0 >= $strap_width - 0.01} {
+      lappend spines [list $net $tx0 $tx1 strap]
+    }
+  }
+}
+
+# Straps get one more stack each side in the center and in the mid-height band, where the lanes, the clock trunk
+# and the IO registers loaded single stacks up to 1.4 times the limit
+lassign [dict get $regions west_mid_channel] - band_y0 - band_y1
+set stacks [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+        dict lappend stacks [list $net {*}[$box getViaXY]] $box
+      }
+    }
+  }
+}
+set stack_half [expr {$spine_stack_pitch / 2.0}]
+set copy_vias [dict create]
+set copies 0
+set copy_columns [dict create]
+dict for {key boxes} $stacks {
+  lassign $key net via_x via_y
+  set x [to_um $via_x]
+  set y [to_um $via_y]
+  set layers [lmap box $boxes {[[$box getBlockVia] getBottomLayer] getName}]
+  if {"Metal1" ni $layers} {
+    continue
+  }
+  foreach spine $spines {
+    lassign $spine spine_net sx0 sx1 kind
+    if {$spine_net ne $net || $x <= $sx0 || $x >= $sx1} {
+      continue
+    }
+    if {$kind eq "strap" && ($y < $band_y0 || $y > $band_y1) && ($x < $center_x0 || $x > $center_x1)} {
+      continue
+    }
+    set candidates {}
+    if {$kind eq "spine"} {
+      for {set step 1} {$step * $spine_stack_pitch < $spine_width} {incr step} {
+        lappend candidates [expr {-$step * $spine_stack_pitch}] [expr {$step * $spine_stack_pitch}]
+      }
+      set topvia_columns $rail_via_columns
+      set half $stack_half
+    } else {
+      set candidates [list [expr {-$strap_stack_offset}] $strap_stack_offset]
+      set topvia_columns 2
+      set half 1.0
+    }
+
+    # Take every place that keeps the stack's cuts inside the TopMetal1 shape and out of a channel
+    set offsets {}
+    foreach offset $candidates {
+      set copy_x [expr {$x + $offset}]
+      if {$copy_x - $half < $sx0 || $copy_x + $half > $sx1} {
+        continue
+      }
+      set free 1
+      foreach channel $channels {
+        lassign $channel cx0 cx1
+        if {$copy_x + $half > $cx0 && $copy_x - $half < $cx1} {
+          set free 0
+        }
+      }
+      dict for {name inst} $macros {
+        lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+        if {$copy_x + $half > $bx0 - $macro_halo && $copy_x - $half < $bx1 + $macro_halo \
+            && $y > $by0 - $macro_halo && $y < $by1 + $macro_halo} {
+          set free 0
+        }
+      }
+      if {$free} {
+        lappend offsets $offset
+      }
+    }
+    foreach offset $offsets {
+      set copy_x [expr {$x + $offset}]
+      set swire [[lindex $boxes 0] getSWire]
+      foreach box $boxes {
+        set via [$box getBlockVia]
+        if {[[$via getBottomLayer] getName] eq "Metal5"} {
+
+          # Leave out a Metal5 strap's own array, which shares the stack's place where the strap lies on the rail
+          lassign [metal5_box $box] - y0 - y1
+          if {$y1 - $y0 > 2 * $rail_width} {
+            continue
+          }
+
+          # Keep the copy's TopMetal1 enclosure at the kit's minimum, inside the spine or strap
+          set name rail_[$via getName]_copy$topvia_columns
+          if {![dict exists $copy_vias $name]} {
+            set params [$via getViaParams]
+            $params setNumCutCols $topvia_columns
+            lassign $topvia1_enclosure below above
+            $params setXBottomEnclosure [to_dbu $below]
+            $params setYBottomEnclosure [to_dbu $below]
+            $params setXTopEnclosure [to_dbu $above]
+            $params setYTopEnclosure [to_dbu $above]
+            set copy [odb::dbVia_create [block] $name]
+            $copy setViaGenerateRule [$via getViaGenerateRule]
+            $copy setViaParams $params
+            dict set copy_vias $name $copy
+          }
+          set via [dict get $copy_vias $name]
+        }
+        odb::dbSBox_create $swire $via [expr {$via_x + [to_dbu $offset]}] $via_y STRIPE
+      }
+      dict set copy_columns [list $net [format %.2f $copy_x]] 1
+      incr copies
+    }
+  }
+}
+puts "Rail stacks under the spines: $copies added, in [dict size $copy_columns] columns of Metal2 to Metal4 pads"
 
 # Refill each strap crossing with the largest TopVia1 array that both straps hold. pdngen keeps the
 # TopMetal1 enclosure inside the Metal5 strap too, which costs a row of cuts on every strap.
@@ -575,6 +1018,99 @@ foreach pair $neighbours {
   }
 }
 puts "Macro straps joined across channels: $bridges bridges, $skipped left out beside the other net"
+
+# Double the cuts of the rail stacks in the channels between macro columns, whose rails are fed from one side by
+# one stack a row and carried up to 1.5 times the limit, and of the strips' stacks beside the channels' mouths,
+# which feed the mouths' cells and are left free of stacks, and beside the spines, where the strips' rails take
+# their share of the current that the Metal5 straps carry sideways
+set wide_vias [dict create]
+set widened 0
+set narrow 0
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] ni {Metal1 Metal2 Metal3 Metal4}} {
+        continue
+      }
+      set params [$via getViaParams]
+      if {[$params getNumCutRows] != 1 || [$params getNumCutCols] != $rail_via_columns} {
+        continue
+      }
+      lassign [$box getViaXY] via_x via_y
+      set x [to_um $via_x]
+      set y [to_um $via_y]
+      set inside 0
+      dict for {name region} $regions {
+        lassign $region rx0 ry0 rx1 ry1
+        if {[string match *_channel_* $name] && $x > $rx0 && $x < $rx1 && $y > $ry0 && $y < $ry1} {
+          set inside 1
+        }
+        if {[string match *_strip $name] && $y >= $ry0 - 1.0 && $y <= $ry1 + 1.0} {
+          foreach channel $channels {
+            lassign $channel cx0 cx1
+            if {($x > $cx0 - $mouth_reach && $x < $cx0) || ($x > $cx1 && $x < $cx1 + $mouth_reach)} {
+              set inside 1
+            }
+          }
+          set mouth 0
+          foreach channel $channels {
+            lassign $channel cx0 cx1
+            if {$x > $cx0 - 1.0 && $x < $cx1 + 1.0} {
+              set mouth 1
+            }
+          }
+          foreach spine $spines {
+            lassign $spine spine_net sx0 sx1 kind
+            if {!$mouth && $kind eq "spine" && $spine_net eq $net && $x > $sx0 - $spine_reach && $x < $sx1 + $spine_reach} {
+              set inside 1
+            }
+          }
+        }
+      }
+      set cut_columns $channel_via_columns
+      if {!$inside} {
+        continue
+      }
+      set name [$via getName]_wide$cut_columns
+      if {![dict exists $wide_vias $name]} {
+        $params setNumCutCols $cut_columns
+        set wide [odb::dbVia_create [block] $name]
+        $wide setViaGenerateRule [$via getViaGenerateRule]
+        $wide setViaParams $params
+        dict set wide_vias $name $wide
+      }
+      set wide [dict get $wide_vias $name]
+
+      # Keep a Via4 array narrow where its wider Metal5 pad would come too near another Metal5 shape
+      if {[[$via getBottomLayer] getName] eq "Metal4"} {
+        set half [expr {([to_um [[$wide getBBox] xMax]] - [to_um [[$wide getBBox] xMin]]) / 2.0}]
+        lassign [metal5_box $box] - py0 - py1
+        set pad [list [expr {$x - $half}] $py0 [expr {$x + $half}] $py1]
+        set clear 1
+        foreach {shape_net shapes} $metal5_shapes {
+          foreach shape $shapes {
+            set spacing [gap $pad $shape]
+            if {$spacing < $bridge_clearance && ($shape_net ne $net || $spacing > 0)} {
+              set clear 0
+            }
+          }
+        }
+        if {!$clear} {
+          incr narrow
+          continue
+        }
+      }
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire [dict get $wide_vias $name] $via_x $via_y STRIPE
+      incr widened
+    }
+  }
+}
+puts "Rail vias in the channels widened to $channel_via_columns cuts: $widened, $narrow Via4 arrays left narrow beside other Metal5"
 
 # Check the supply shapes against the design rules before any cell is placed
 set drc_report [file join $build_dir grid_drc.rpt]

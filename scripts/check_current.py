@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import math
 import re
 import sys
@@ -567,6 +568,53 @@ def read_currents(path):
     return rows
 
 
+def read_spread(specs):
+    """Return the cut-to-mean ratios by key: None for every via, a cut layer's name, or 'row'."""
+    spread = {}
+    for spec in specs:
+        key, _, value = spec.rpartition('=')
+        try:
+            ratio = float(value)
+        except ValueError:
+            raise CheckError(f'--cut-spread {spec}: {value!r} is not a ratio')
+        if ratio < 1.0:
+            raise CheckError(f'--cut-spread {spec}: the largest cut never carries less than the mean, '
+                             f'so the ratio is 1 or more')
+        spread[key or None] = ratio
+    return spread
+
+
+def spread_of(via, cut, net, spread):
+    """Return the cut-to-mean ratio for a via, or None where its rows are to be judged one by one."""
+    for key, ratio in spread.items():
+        if key is not None and ':' in key:
+            key_net, pattern = key.split(':', 1)
+            if key_net == net and fnmatch.fnmatchcase(via['name'], pattern):
+                return ratio
+    single_row = len({box[1] for box in via['cuts']}) == 1
+    if single_row and 'row' in spread:
+        return spread['row']
+    return spread.get(cut, spread.get(None))
+
+
+def judge_spread(via, cut, average, ratio_of_kind, args, density, results, worst, net):
+    """Judge a via by its mean cut current times the largest cut-to-mean ratio of its kind."""
+    per_cut = average * ratio_of_kind
+    cut_box = via['cuts'][0]
+    area = (cut_box[2] - cut_box[0]) * (cut_box[3] - cut_box[1])
+    limit = args.share * density * (area if args.cut_reading == 'area' else 1.0)
+    ratio = per_cut / limit
+    x = sum(box[0] + box[2] for box in via['cuts']) / 2 / len(via['cuts'])
+    y = sum(box[1] + box[3] for box in via['cuts']) / 2 / len(via['cuts'])
+    where = f'{cut} {via["name"]} at ({x:.2f}, {y:.2f}), {per_cut:.4f} mA a cut ' \
+            f'({average:.4f} over all {len(via["cuts"])} times {ratio_of_kind:g}), limit {limit:.4f} mA'
+    entry = results[cut]
+    entry['count'] += 1
+    if ratio > entry['ratio']:
+        entry.update(ratio=ratio, where=where)
+    worst.append((ratio, net, where))
+
+
 def main():
     parser = argparse.ArgumentParser(description='Current density of the supply grid against the LEF limits')
     parser.add_argument('--ir', required=True, help='folder of the drop analysis, with NET.current.csv')
@@ -577,10 +625,17 @@ def main():
     parser.add_argument('--scale', type=float, default=1.25)
     parser.add_argument('--share', type=float, default=0.70)
     parser.add_argument('--cut-reading', choices=CUT_READINGS, default='area')
+    parser.add_argument('--cut-spread', nargs='+', metavar='RATIO',
+                        help='judge each via by its mean cut current times RATIO instead of by its rows; '
+                             'LAYER=RATIO sets one cut layer, row=RATIO the vias of a single row of cuts and '
+                             'NET:PATTERN=RATIO the vias of a net whose name matches the pattern, the others '
+                             'being read row by row where no plain RATIO is given')
     parser.add_argument('--report', default='build/checks/current/worst.rpt')
     args = parser.parse_args()
 
     try:
+        spread = read_spread(args.cut_spread) if args.cut_spread else None
+
         # Read the limits and the layout
         layers, lef_vias, macros = {}, {}, {}
         print(f'current: reading {args.tech_lef}')
@@ -596,6 +651,11 @@ def main():
                 'mA/um2 of cut' if args.cut_reading == 'area' else 'mA a cut'
             print(f'current: limit {name:10} {layer["density"]:6.2f} {unit}, '
                   f'{args.share:.0%} of it at {args.scale} times the current')
+        if spread is not None:
+            named = ', '.join(f'{key} {value:g}' for key, value in spread.items() if key is not None)
+            default = spread.get(None)
+            print(f'current: ' + (f'each via read as its mean cut current times {default:g}' if default is not None
+                                  else 'each via read row by row') + (f', except {named}' if named else ''))
         print(f'current: reading {args.def_file}')
         shapes, placed_vias = read_def(args.def_file, args.nets, lef_vias, macros)
 
@@ -688,6 +748,10 @@ def main():
                     # large via at several nodes and gives no cut count
                     cuts_per_row = len(via['cuts']) / len(via['rows'])
                     average = sum(row[0] for row in via['rows']) / len(via['cuts'])
+                    ratio_of_kind = spread_of(via, cut, net, spread) if spread is not None else None
+                    if ratio_of_kind is not None:
+                        judge_spread(via, cut, average, ratio_of_kind, args, density, results, worst, net)
+                        continue
                     for milliamps, x, y in via['rows']:
                         per_cut = milliamps / cuts_per_row
                         cut_box = via['cuts'][0]

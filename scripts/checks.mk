@@ -67,8 +67,14 @@ CURRENT_DEF ?= $(CHECK_FINAL_DEF)
 CURRENT_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_PLATFORM)/lef/$(CHECK_MACRO).lef
 current_check = python3 scripts/check_current.py --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef --lef $(CURRENT_LEFS)
 
+# Read the macros' Via4 arrays by their mean cut current times the largest cut-to-mean ratio that the network
+# solve of each kind found, since the drop analysis draws each macro pin's current at one node of each stripe.
+# Every other via is read row by row.
+CURRENT_SPREAD ?= VSS:via4_5_*_6_399_*=6.9 VDD:via4_5_*_6_399_*=11.1 VDD:via4_5_*_6_304_*=11.1 VDD:via4_5_*_6_81_*=2.2
+current_spread = $(if $(CURRENT_SPREAD),--cut-spread $(foreach spread,$(CURRENT_SPREAD),'$(spread)'))
+
 check-current:
-	$(current_check) --ir $(CURRENT_IR_DIR) --def $(CURRENT_DEF) --report $(CHECK_DIR)/current/worst.rpt
+	$(current_check) --ir $(CURRENT_IR_DIR) --def $(CURRENT_DEF) $(current_spread) --report $(CHECK_DIR)/current/worst.rpt
 
 # Run the hand-written cases, each of the failing ones for its own reason
 CURRENT_CASES := tests/cases/current_density
@@ -77,6 +83,14 @@ current_case = $(current_check) --ir $(CURRENT_CASES)/$(1) --def $(CURRENT_CASES
     cat $(CHECK_DIR)/current_case/$(1).log; \
     test "$${status:-0}" -eq 1 && grep -q '$(2)' $(CHECK_DIR)/current_case/$(1).log
 
+# The same, reading each via as its mean cut current times a cut-to-mean ratio
+CURRENT_CASE_SPREAD := 2
+current_spread_case = $(current_check) --cut-spread $(CURRENT_CASE_SPREAD) --ir $(CURRENT_CASES)/$(1) \
+    --def $(CURRENT_CASES)/grid.def --report $(CHECK_DIR)/current_case/$(1)_spread.rpt \
+    > $(CHECK_DIR)/current_case/$(1)_spread.log || status=$$?; \
+    cat $(CHECK_DIR)/current_case/$(1)_spread.log; \
+    test "$${status:-0}" -eq 1 && grep -q '$(2)' $(CHECK_DIR)/current_case/$(1)_spread.log
+
 check-current-case:
 	@mkdir -p $(CHECK_DIR)/current_case
 	$(current_check) --ir $(CURRENT_CASES)/pass --def $(CURRENT_CASES)/grid.def \
@@ -84,7 +98,11 @@ check-current-case:
 	$(call current_case,over,over 70% of the limit)
 	$(call current_case,far_node,match no shape)
 	$(call current_case,no_shape,match no shape)
-	@echo "check-current-case: the passing case passed and each failing case failed for its own reason"
+	$(current_check) --ir $(CURRENT_CASES)/few_cuts --def $(CURRENT_CASES)/grid.def \
+	    --report $(CHECK_DIR)/current_case/few_cuts.rpt
+	$(call current_spread_case,few_cuts,FAIL Via4 via4_5_case at .60.00.*over all 4 times 2)
+	python3 scripts/cut_solve.py --test $(CURRENT_CASES)/cut_solve.json
+	@echo "check-current-case: the passing cases passed and each failing case failed for its own reason"
 
 # Hand-off views read back and compared with the routed design
 VIEWS_FLOW ?= $(or $(FLOW_DIR),build/flow)
@@ -140,7 +158,7 @@ grid-ir: $(GRID_IR_DEF)
 	GRID_IR_POWER_SHARE=$(GRID_IR_POWER_SHARE) GRID_IR_DEF=$(GRID_IR_DEF) GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_OUT=$(GRID_IR_DIR) \
 	    $(CHECK_OPENROAD) -threads $(CHECK_THREADS) scripts/grid_ir.tcl 2>&1 | head -c $(CHECK_LOG_LIMIT) \
 	    | grep -E '^(grid_ir|Worstcase IR|Percentage|Error)'
-	$(current_check) --ir $(GRID_IR_DIR) --def $(GRID_IR_DEF) --report $(GRID_IR_DIR)/worst.rpt | grep -E 'current: (VDD|VSS|FAIL)' || true
+	$(current_check) --ir $(GRID_IR_DIR) --def $(GRID_IR_DEF) $(current_spread) --report $(GRID_IR_DIR)/worst.rpt | grep -E 'current: (VDD|VSS|FAIL)' || true
 	python3 scripts/grid_map.py --ir $(GRID_IR_DIR) --power $(GRID_IR_POWER) --def $(GRID_IR_DEF) \
 	    --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef --lef $(CURRENT_LEFS) --report $(GRID_IR_DIR)/map.rpt > /dev/null
 	@echo "grid-ir: map in $(GRID_IR_DIR)/map.rpt"
