@@ -3,7 +3,7 @@ Channel estimator integration notes
 
 The channel estimator, ``channel_estimator``, is a hard block in IHP SG13G2 that sits between the FFT and the equalizer. It runs on the core clock ``clk`` at 125 MHz and has an APB3 register file on its own clock ``pclk`` at 50 MHz. Twelve 512x64 SRAMs stand in six north-south columns, three at the west edge and three at the east, with the logic in the center and in a channel at mid-height. Signals use Metal1 to Metal5, the block's supply grid uses Metal5 and TopMetal1, and TopMetal2 is yours.
 
-Figures come from run r12 (commit ``ac28a31``, *r12: Sign-off of the final layout from a clean checkout*) unless the text names another run. The sign-off command passes every check of that layout, but the block is not accepted yet, because the current density of the grid's vias does not meet the technology LEF's per-area limit (see What was not checked).
+Figures come from run r17 (commit ``526e373``, *r17: Release run of release 1.1*) unless the text names another run. The sign-off command passes every check of that layout, but the block is not accepted yet, because three items of the grid's current density stay just over the technology LEF's limit (see What was not checked).
 
 Outline and orientation
 -----------------------
@@ -119,7 +119,7 @@ Each rail has six taps, three on the north edge and three on the south, at one-s
 
 Your TopMetal2 grid reaches the block through TopVia2 arrays on the ends of the 30 um spines, at the north and the south edge of every spine, twelve arrays in all. Sign-off feeds the drop analysis at y = 5.00 and 1,869.88 um on each spine, so the block's drop figures hold when your vias land there. The block draws nothing on TopMetal2, so you can run straps and signals anywhere on that layer over the block. The block's TopMetal1 is full of spines and straps, so no chip wiring may use TopMetal1 over it.
 
-At the workload's power of run r12 (90.2 mW at 1.20 V) a rail carries about 75 mA, and about 94 mA at 1.25 times that power. The most loaded spine end carries 13.6 mA of VDD and 15.6 mA of VSS at the workload's power, so the taps do not share the current evenly.
+At the workload's power of run r17 (90.1 mW at 1.20 V) a rail carries about 75 mA, and about 94 mA at 1.25 times that power. The taps do not share the current evenly: in run r12 the most loaded spine end carried 13.6 mA of VDD and 15.6 mA of VSS at the workload's power.
 
 IR-drop budget
 --------------
@@ -135,15 +135,15 @@ Drop is held at 2% a rail at 1.25 times the peak workload's power, the back-to-b
      - Limit at 1.25 times
      - Run
    * - VDD
-     - 0.44% (5.3 mV)
-     - 0.55% (6.6 mV)
+     - 0.33% (4.0 mV)
+     - 0.42% (5.0 mV)
      - 2% (24 mV)
-     - r12
+     - r17
    * - VSS
-     - 0.46% (5.5 mV)
-     - 0.58% (6.9 mV)
+     - 0.35% (4.2 mV)
+     - 0.44% (5.3 mV)
      - 2% (24 mV)
-     - r12
+     - r17
 
 The drop of your grid down to the taps adds to the block's own. Your grid therefore has the chip's limit less the block's 2% share. The analysis holds all six taps of a rail at the same voltage, so a feed that favours the north or the south taps moves current between the spines in a way that these figures do not cover.
 
@@ -161,22 +161,22 @@ The port budgets count from the mean clock arrival at the block's registers, and
      - Latest arrival, all registers and SRAM clock pins
      - Run
    * - Slow (1.08 V, 125 C)
-     - 1.848 ns
-     - 1.804 to 1.912 ns
-     - 2.051 ns
-     - r12
+     - 1.873 ns
+     - 1.798 to 1.938 ns
+     - 2.073 ns
+     - r17
    * - Typical (1.20 V, 25 C)
-     - 1.189 ns
-     - 1.159 to 1.228 ns
-     - 1.330 ns
-     - r12
+     - 1.199 ns
+     - 1.145 to 1.234 ns
+     - 1.344 ns
+     - r17
    * - Fast (1.32 V, −40 C)
-     - 0.815 ns
-     - 0.792 to 0.841 ns
-     - 0.928 ns
-     - r12
+     - 0.813 ns
+     - 0.776 to 0.833 ns
+     - 0.923 ns
+     - r17
 
-At the slow corner the project's clock script gives an insertion delay of 2.051 ns and a skew of 0.307 ns over every register and all twelve SRAM clock pins, against limits of 3.0 and 0.6 ns, with the SRAM clock pins 0.044 to 0.079 ns before the registers' mean. ``pclk`` has its own small tree, with its 143 registers at 0.703 to 0.745 ns at the slow corner, and the APB budget counts from its mean in the same way.
+At the slow corner the project's clock script gives an insertion delay of 2.073 ns and a skew of 0.321 ns over every register and all twelve SRAM clock pins, against limits of 3.0 and 0.6 ns, with the SRAM clock pins 0.060 to 0.102 ns before the registers' mean. ``pclk`` has its own small tree, with its 143 registers at 0.841 to 0.864 ns at the slow corner by the flow's estimate, and the APB budget counts from its mean in the same way.
 
 Resets
 ------
@@ -217,23 +217,23 @@ Every flop of the block is a scan flop, stitched by location into eight chains. 
      - ``clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - 614 to 615 flops
-     - r12
+     - r17
    * - 7
      - ``pclk`` alone
      - ``scan_in[7]``, ``scan_out[7]``
      - 143 flops
-     - r12
+     - r17
    * - all
      - 
      - ``scan_en``, ``scan_mode``
      - 
      - 
 
-The project's shift simulation of the final netlist of run r12 passes a pattern through all eight chains.
+The project's shift simulation of the final netlist of run r17 passes a pattern through all eight chains.
 
 The tester shifts at 25 MHz (40 ns) on both clocks with ``scan_en`` and ``scan_mode`` at 1. The at-speed test is launch on capture: with ``scan_en`` at 0 the tester gives two ``clk`` pulses at the functional period of 8.0 ns, then sets ``scan_en`` to 1 again to shift the result out. A pattern pulses one clock at a time. ``scan_en`` has a buffer tree timed at the shift period only, so it may change only while the clocks are stopped. ``scan_mode`` at 1 bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` drive the flops' resets directly, and the tester holds them at 1 while it captures. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
 
-In run r12 the shift mode has +1.800 ns of setup slack at the slow corner and +0.097 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
+In run r17 the shift mode has +1.686 ns of setup slack at the slow corner and +0.053 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
 
 APB
 ---
@@ -259,21 +259,21 @@ Sign-off times the block at three corners in two modes, ``func`` and ``shift``, 
    * - Slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
-     - +0.215 ns
-     - +0.338 ns
-     - r12
+     - +0.313 ns
+     - +0.351 ns
+     - r17
    * - Typical
      - 1.20 V, 25 C
      - 1.20 V, 25 C
-     - +1.757 ns
+     - +1.803 ns
      - +0.195 ns
-     - r12
+     - r17
    * - Fast
      - 1.32 V, −40 C
      - 1.32 V, −55 C
-     - +2.334 ns
-     - +0.097 ns
-     - r12
+     - +2.367 ns
+     - +0.053 ns
+     - r17
 
 Power and drop are computed at the typical corner.
 
@@ -332,14 +332,16 @@ What was not checked
    * - Item
      - State
    * - Current density of the grid
-     - The rail stacks (Via1 to Via3) carry up to 2.47 (VDD) and 2.69 (VSS) times 70% of the technology LEF's per-area cut limit at 1.25 times the power, and single rows of the macros' Via4 arrays up to 5.16. Every via passes (0.19 at worst) when the limit is read per via. The block is not accepted until this is settled (r12, and *Power grid note*, Results).
+     - Three items stay just over 70% of the technology LEF's limit at 1.25 times the power in run r17: a Metal1 piece at the mouth of the west middle-inner channel (1.04), one VDDARRAY! Via4 array of ``u_est1`` read as its mean cut current times the largest ratio that the network solve found (1.04), and one pin-band array (1.006). Every rail stack and TopVia1 array passes. The drop analysis' own per-row figures for the SRAM arrays (up to 4.79) are not used, for the reason in ``signoff/pending``. Every via passes (0.17 at worst) when the limit is read per via. The block is not accepted until this is settled (r17, and *Power grid note*, Results).
    * - SRAM power
-     - The macros' power, 51.5 mW of the 90.2 mW in run r12, comes from the kit's typical SRAM Liberty, whose internal power is one scalar value for each pin and state, plus its cell leakage. Power and drop were computed at the typical corner only, static, without glitches, and the 1.25 times figures are scaled, not analysed.
+     - The macros' power, 51.5 mW of the 90.1 mW in run r17, comes from the kit's typical SRAM Liberty, whose internal power is one scalar value for each pin and state, plus its cell leakage. Power and drop were computed at the typical corner only, static, without glitches, and the 1.25 times figures are scaled, not analysed.
    * - Parasitics of the Liberty views
      - Both views use the one extraction of ``make gds``, where sign-off times the slow corner with maximum RC and the fast corner with minimum RC.
    * - SRAM views
      - The kit ships the SRAM's Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, −55 C). The fast view is 15 C colder than the cells' fast corner, and both the flow and sign-off pair the two (read from sign-off's timing scripts of run r12).
    * - SRAM LVS
-     - The kit's macros are black boxes to sign-off's LVS, which compares their pins and checks spacing and shorts to their metal, not their transistors. The kit's DRC deck reads the merged GDS, SRAM layouts included, and found nothing in run r12.
+     - The kit's macros are black boxes to sign-off's LVS, which compares their pins and checks spacing and shorts to their metal, not their transistors. The kit's DRC deck reads the merged GDS, SRAM layouts included, and found nothing in run r17.
    * - SRAM abstract
      - Routing, the router's checks and the antenna check see each SRAM only through the kit's LEF abstract.
+   * - Register compare of the update lanes
+     - The sign-off command's comparison of the RTL with the netlist matches each register's next-state function and decides 4,176 of the 4,447 registers. For the other 271 it relies on 20,000 random cycles: ``stage4_error``, ``stage5_correlation``, ``stage5_energy``, ``stage5_threshold``, ``stage7_power`` and two bits of ``stage6_var`` in both update lanes, whose products synthesis builds as single radix-4 trees, and the remapper's ``dec_ready``. The project's own equivalence run (``make equiv-registers``) proves all 4,447 registers and the 152 outputs equal to the RTL in every cycle from reset, with ``scan_en`` at 0, on the placed netlist. It does not compare next-state functions in states that cannot be reached from reset, and the scan shift is checked by simulation only.

@@ -688,8 +688,22 @@ Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 
      - about 50 um
      - east-west
      - the spines and TopMetal1 straps, and the Metal1 rails below
+   * - Metal5
+     - a strap on every rail of the strips between the column groups and the core's north and south edges
+     - 1.6 um in the west, 3.3 um in the east
+     - every rail
+     - east-west
+     - the TopMetal1 shapes above, and the rail below every 5 um outside the channels' mouths
+   * - Metal5
+     - VDD straps on the pin band's VDD! stripes near the middle columns' ends
+     - 4 um
+     - within 60 um (west) or 100 um (east) of the core's edge
+     - east-west
+     - the short VDD! stripe below and the TopMetal1 shapes above
 
 The macros' supply stripes are at an 11.24 um pitch and run east-west once the macros are rotated, so the Metal5 straps over a column group lie along every fourth stripe and the via stacks land on them. VDD! has only four full-length stripes, and the strap over each pin band reaches its 64 short stripes. Only the middle column of each group lies under a spine, so the macro straps of neighbouring columns are joined across the channel by Metal5 bridges, and the outer and inner columns draw their current along Metal5 from the spine. Without them that current came through the rows above, below and between the macros, where the Metal1 rails beside the core straps carried half of it in and out of their via stacks. In the channel a bridge lies on a rail of its own net, as the core straps do, and jogs to the macro strap inside the halo, and a bridge that would come within 0.48 um of the other net is left out.
+
+The rails reach TopMetal1 through via stacks of four cuts a layer, and a stack may carry about 0.032 mA at the workload's power, so the grid gives each rail enough of them. Over the center the TopMetal1 pairs stand at half the pitch, and each rail has three stacks under a strap. Under a spine a rail has a stack every 5 um across the spine, except over a channel. In the strips between the column groups and the core's edges every rail has a Metal5 strap and a stack down to it every 5 um, because the spines over the middle columns send current sideways through the strips to the straps over the other columns, and a rail alone took about 40% of it in at the spine. The stacks in the channels' rows, which feed each rail from one side, and those of the strips beside a channel's mouth or a spine have eight cuts a layer. The channels' mouths get no stacks, so that their vertical tracks stay free.
 
 Each rail has six taps, where you connect the chip's TopMetal2 grid, three on the north edge and three on the south, at one-sixth, one-half and five-sixths of the die's width W. The VDD spine is centered 20 um west of the tap position and the VSS spine 20 um east, which leaves 10 um between them. In the table x is measured from the die's west edge.
 
@@ -713,7 +727,7 @@ Each rail has six taps, where you connect the chip's TopMetal2 grid, three on th
      - 2,023.60 to 2,053.60 um
      - 2,063.60 to 2,093.60 um
 
-At the planned width the spines at W/6 and 5W/6 stand over the middle columns near their pin bands. There the grid script sets the pin-band strap where it clears the spines, or lets the VDD spine carry the via stacks to the short VDD! stripes beneath it. Sign-off computes the drop at the workload's power from these taps. The project's own script checks the current density of every segment and via from the drop analysis' per-segment currents, scaled to 1.25 times that power.
+At the planned width the spines at W/6 and 5W/6 stand over the middle columns near their pin bands. There the grid script sets the pin-band strap where it clears the spines, or lets the VDD spine carry the via stacks to the short VDD! stripes beneath it. Sign-off computes the drop at the workload's power from these taps. The project's own script checks the current density of every segment and via from the drop analysis' per-segment currents, scaled to 1.25 times that power. The drop analysis draws each SRAM supply pin's current at one node of each Metal4 stripe and joins a Via4 array to its strap in rows, so the script reads the SRAMs' Via4 arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve of each kind found (6.9 for VSS!, 11.1 for the full-length VDD stripes, 2.2 for the pin band's VDD!), and every other via row by row.
 
 Test
 ----

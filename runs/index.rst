@@ -132,6 +132,42 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 7 edges
      - 0 router, 0 deck
      - 602,811
+   * - `r14 <r14_grid_judged_at_cts.rst>`_
+     - 5de75ca
+     - drop analysis of r13's placement, clock tree stage and routed layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r15 <r15_cut_currents.rst>`_
+     - 526e373
+     - resistor-network solve of r13's worst via arrays
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r16 <r16_grid_rail_feeds.rst>`_
+     - 526e373
+     - clock tree stage and routing of nine grid steps; kept
+     - +0.265 (flow, last step)
+     - 0.000
+     - +0.254 (flow, slow)
+     - 7 to 41 edges
+     - 0 router
+     - 
+   * - `r17 <r17_release.rst>`_
+     - 526e373
+     - clean checkout to GDS, SIGNOFF PASS, release run; current-density script fails on three items
+     - +0.313
+     - 0.000
+     - +0.053 (fast)
+     - 41 edges
+     - 0 router, 0 deck
+     - 598,451
 
 RTL freeze
 ----------
