@@ -85,7 +85,7 @@ current_case = $(current_check) --ir $(CURRENT_CASES)/$(1) --def $(CURRENT_CASES
 
 # The same, reading each via as its mean cut current times a cut-to-mean ratio
 CURRENT_CASE_SPREAD := 2
-current_spread_case = $(current_check) --cut-spread $(CURRENT_CASE_SPREAD) --ir $(CURRENT_CASES)/$(1) \
+current_spread_case = $(current_check) --cut-spread $(or $(3),$(CURRENT_CASE_SPREAD)) --ir $(CURRENT_CASES)/$(1) \
     --def $(CURRENT_CASES)/grid.def --report $(CHECK_DIR)/current_case/$(1)_spread.rpt \
     > $(CHECK_DIR)/current_case/$(1)_spread.log || status=$$?; \
     cat $(CHECK_DIR)/current_case/$(1)_spread.log; \
@@ -101,6 +101,9 @@ check-current-case:
 	$(current_check) --ir $(CURRENT_CASES)/few_cuts --def $(CURRENT_CASES)/grid.def \
 	    --report $(CHECK_DIR)/current_case/few_cuts.rpt
 	$(call current_spread_case,few_cuts,FAIL Via4 via4_5_case at .60.00.*over all 4 times 2)
+	$(call current_spread_case,few_cuts,FAIL Via4 via4_5_case at .60.00.*over all 4 times 2,'VDD:via4_5_c*=2')
+	$(current_check) --ir $(CURRENT_CASES)/few_cuts --def $(CURRENT_CASES)/grid.def --cut-spread 'VSS:via4_5_c*=2' \
+	    --report $(CHECK_DIR)/current_case/few_cuts_other_net.rpt
 	python3 scripts/cut_solve.py --test $(CURRENT_CASES)/cut_solve.json
 	@echo "check-current-case: the passing cases passed and each failing case failed for its own reason"
 
