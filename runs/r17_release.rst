@@ -126,7 +126,17 @@ The sign-off command's register compare leaves 271 of 4,447 registers to 20,000 
 Release run
 -----------
 
-RELEASE_RUN
+The sign-off command then ran once in its release mode (``signoff run signoff/channel_estimator.toml -j 8 --release``) on the release commit ``dc29e7a``, which adds only documents and ``runs/signoff.csv`` to ``526e373``, on the layout that the run above built. It took 31 minutes. In release mode the kit's extra DRC rules are not run on a design of over 10,000 cells and density is not checked; the run above ran the deck with its extra rules and found nothing. Last lines::
+
+    PASS  lvs          10 of 10 items passed, 1739 s
+    PASS  mutants      2 of 2 items passed, 1858 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS channel_estimator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check holds every main figure within 2% of ``runs/signoff.csv``. CI on ``dc29e7a`` passed: 8 passed, 0 failed, in 27 minutes, the register equivalence among them (52 s).
 
 Not checked
 -----------

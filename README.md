@@ -45,7 +45,7 @@ The sign-off command's comparison of the RTL with the netlist decides 4,176 of t
 
 ## Release 1.1
 
-Release 1.1 is commit `RELCOMMIT`: the RTL, outline, taps and macro placement of release 1.0 with the grid of run r16. `make signoff` from a clean checkout (run r17) gives SIGNOFF PASS with 29 checks, and the release run of the sign-off command on the release commit gives RELVERDICT. `make signoff` still fails on the project's current-density script, so release 1.1 is **not signed off**.
+Release 1.1 is commit `dc29e7a`: the RTL, outline, taps and macro placement of release 1.0 with the grid of run r16. `make signoff` from a clean checkout (run r17) gives SIGNOFF PASS with 29 checks, and the release run of the sign-off command on the release commit gives SIGNOFF PASS with 30 checks, the record of r17 among them. `make signoff` still fails on the project's current-density script, so release 1.1 is **not signed off**.
 
 Closed in this release: why the placed grid figures missed the routed ones, and the judging of every grid change at the clock-tree stage with the routed run's power (run r14); a resistor-network solve of the worst via arrays, which found the rail stacks' figures real and the SRAM arrays' per-row figures an effect of the drop analysis, with the project's check reading those arrays by mean and spread (run r15, a `tool:` row in `signoff/pending`); the rail stacks, from 2.47 / 2.69 to at most 0.96, and the pin-band arrays, from 0.95 to 0.46 over the whole array (run r16); antenna figures on every signal pin of the abstract, read back against the routed cells; proofs that the control draw's survivors 94, 95, 101 and 103 change no port; and the register equivalence above.
 
