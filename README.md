@@ -49,7 +49,7 @@ Release 1.1 is commit `dc29e7a`: the RTL, outline, taps and macro placement of r
 
 Closed in this release: why the placed grid figures missed the routed ones, and the judging of every grid change at the clock-tree stage with the routed run's power (run r14); a resistor-network solve of the worst via arrays, which found the rail stacks' figures real and the SRAM arrays' per-row figures an effect of the drop analysis, with the project's check reading those arrays by mean and spread (run r15, a `tool:` row in `signoff/pending`); the rail stacks, from 2.47 / 2.69 to at most 0.96, and the pin-band arrays, from 0.95 to 0.46 over the whole array (run r16); antenna figures on every signal pin of the abstract, read back against the routed cells; proofs that the control draw's survivors 94, 95, 101 and 103 change no port; and the register equivalence above.
 
-Open: three current-density items just over the bar (`signoff/pending`: the Metal1 rails crossing the mouth of the west middle-inner channel, 1.04; one VDDARRAY! array under the largest ratio of the solve, 1.04; one pin-band array, 1.006). This job's grid steps took every other item under the bar. Also open: the checks that the integration notes list as not done.
+Open: three current-density items just over the bar (`signoff/pending`: the Metal1 rails crossing the mouth of the west middle-inner channel, 1.04; one VDDARRAY! array under the largest ratio of the solve, 1.04; one pin-band array, 1.006). The grid steps of run r16 took every other item under the bar. Also open: the checks that the integration notes list as not done.
 
 ## Release 1.0
 
