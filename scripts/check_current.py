@@ -16,6 +16,8 @@ BUCKET = 10.0
 TOLERANCE = 0.01
 VIA_REACH = 5.0
 NODE_REACH = 1.5
+JOINT_REACH = 2.5
+JOINT_MATCH = 0.05
 
 # Cut limits are read per um2 of cut, which is how the LEF reference defines DCCURRENTDENSITY on a cut
 # layer. The kit's process specification gives the same numbers per via, up to 28 times looser.
@@ -466,22 +468,91 @@ class Index:
         return found
 
 
-def segment_width(index, x0, y0, x1, y1):
+def sides_at(box, x, y):
+    """Return the long sides of a shape that a node lies on."""
+    sides = set()
+    if box[2] - box[0] <= box[3] - box[1]:
+        sides.update(('x', edge) for edge in (box[0], box[2]) if abs(x - edge) <= TOLERANCE)
+    if box[3] - box[1] <= box[2] - box[0]:
+        sides.update(('y', edge) for edge in (box[1], box[3]) if abs(y - edge) <= TOLERANCE)
+    return sides
+
+
+def leaves(box, x, y, far_x, far_y, found):
+    """Tell whether a segment leaves a shape across a long side at (x, y), into another shape."""
+    sides = sides_at(box, x, y)
+    if not sides or sides & sides_at(box, far_x, far_y):
+        return False
+    return any(other[0] + TOLERANCE < x < other[2] - TOLERANCE and other[1] + TOLERANCE < y < other[3] - TOLERANCE
+               for other, _ in found)
+
+
+def wire_width(index, x0, y0, x1, y1):
     """Return the drawn width of the widest wire that holds both ends of a segment, or None."""
     first = index.at(x0, y0)
-    both = [(box, item) for box, item in first if box[0] - TOLERANCE <= x1 <= box[2] + TOLERANCE
+    second = index.at(x1, y1)
+    both = [box for box, _ in first if box[0] - TOLERANCE <= x1 <= box[2] + TOLERANCE
             and box[1] - TOLERANCE <= y1 <= box[3] + TOLERANCE]
 
-    def width_of(boxes):
+    # Leave out a wire that the segment leaves across a long side into another shape. The drop analysis puts
+    # a rail's nodes on the edges of the fingers that cross it, and a row from such a node into a finger is a joint.
+    held = [box for box in both
+            if not leaves(box, x0, y0, x1, y1, first) and not leaves(box, x1, y1, x0, y0, second)]
+    if held:
+        return max(min(box[2] - box[0], box[3] - box[1]) for box in held)
+    return None
+
+
+def end_width(index, x, y):
+    """Return the width of the widest shape at a node, or None."""
+    boxes = index.at(x, y)
+    if boxes:
         return max(min(box[2] - box[0], box[3] - box[1]) for box, _ in boxes)
+    return None
 
-    if both:
-        return width_of(both)
 
-    # Take the narrower end where the segment joins two wires
-    second = index.at(x1, y1)
-    if first and second:
-        return min(width_of(first), width_of(second))
+# Where no single wire holds both ends, the segment is a joint between two shapes. A row of the same layer and
+# net that shares an end node with the joint, that one wire holds wholly and that carries at least half of the
+# joint's current takes that current on along its wire. The joint is read at the narrowest wire that takes its
+# current on at either end. The analysis' table leaves out some of the rows between overlapping shapes, so that
+# a joint's current can end at a node where no row takes it on. The current then goes on in a row within
+# JOINT_REACH of that end that one wire holds and that carries the joint's current to JOINT_MATCH, and the joint
+# is read at the narrowest such wire. Where neither is found, it is read at its narrower end.
+def segment_width(index, row, rows_at, whole, rows_near=None):
+    """Return the drawn width that carries a segment's current, or None."""
+    layer, x0, y0, _, x1, y1, amperes = row
+    width = whole(row)
+    if width is not None:
+        return width
+
+    # Follow the current on from each end of the joint
+    onward = []
+    for node in ((layer, x0, y0), (layer, x1, y1)):
+        for other in rows_at.get(node, ()):
+            if other is row or abs(other[6]) < abs(amperes) / 2:
+                continue
+            other_width = whole(other)
+            if other_width is not None:
+                onward.append(other_width)
+    if onward:
+        return min(onward)
+
+    # Find where the table takes it on
+    if rows_near is not None and amperes != 0:
+        for x, y in ((x0, y0), (x1, y1)):
+            for other in rows_near(layer, x, y):
+                if other is row or abs(abs(other[6]) - abs(amperes)) > JOINT_MATCH * abs(amperes):
+                    continue
+                other_width = whole(other)
+                if other_width is not None:
+                    onward.append(other_width)
+        if onward:
+            return min(onward)
+
+    first = end_width(index, x0, y0)
+    second = end_width(index, x1, y1)
+    if first is not None and second is not None:
+        return min(first, second)
     return None
 
 
@@ -631,6 +702,7 @@ def main():
                              'NET:PATTERN=RATIO the vias of a net whose name matches the pattern, the others '
                              'being read row by row where no plain RATIO is given')
     parser.add_argument('--report', default='build/checks/current/worst.rpt')
+    parser.add_argument('--segments', help='also write every metal segment with its width and ratio to this table')
     args = parser.parse_args()
 
     try:
@@ -671,6 +743,7 @@ def main():
             cut_between[(above, below)] = name
 
         worst = []
+        segments = []
         failures = 0
         summary = []
         for net in args.nets:
@@ -696,6 +769,36 @@ def main():
             print(f'current: {net}: {len(rows)} segments and vias, {len(shapes[net])} shapes, '
                   f'{len(placed_vias[net])} vias in the layout')
 
+            # Index the segments by their end nodes
+            rows_at = defaultdict(list)
+            for row in rows:
+                if row[0] == row[3]:
+                    rows_at[row[0:3]].append(row)
+                    rows_at[row[3:6]].append(row)
+            held = {}
+
+            # Index the segments by place, for joints whose current the table takes on elsewhere
+            near_buckets = defaultdict(list)
+            for row in rows:
+                if row[0] == row[3]:
+                    for x, y in (row[1:3], row[4:6]):
+                        near_buckets[(row[0], math.floor(x / JOINT_REACH), math.floor(y / JOINT_REACH))].append(row)
+
+            def rows_near(layer, x, y):
+                found = {}
+                for bx in range(math.floor(x / JOINT_REACH) - 1, math.floor(x / JOINT_REACH) + 2):
+                    for by in range(math.floor(y / JOINT_REACH) - 1, math.floor(y / JOINT_REACH) + 2):
+                        for other in near_buckets.get((layer, bx, by), ()):
+                            if min(math.hypot(other[1] - x, other[2] - y),
+                                   math.hypot(other[4] - x, other[5] - y)) <= JOINT_REACH:
+                                found[id(other)] = other
+                return found.values()
+
+            def whole(row):
+                if id(row) not in held:
+                    held[id(row)] = wire_width(wires[row[0]], *row[1:3], *row[4:6])
+                return held[id(row)]
+
             # Judge each wire segment, and give each via its rows
             results = defaultdict(lambda: {'ratio': 0.0, 'count': 0, 'where': ''})
             unmatched = []
@@ -706,7 +809,7 @@ def main():
                     layer = layers.get(layer0)
                     if layer is None or layer['type'] != 'ROUTING':
                         raise CheckError(f'{path}: {layer0} is not a routing layer of the LEF')
-                    width = segment_width(wires[layer0], x0, y0, x1, y1)
+                    width = segment_width(wires[layer0], row, rows_at, whole, rows_near)
                     if width is None:
                         if milliamps > 0:
                             unmatched.append(f'{layer0} ({x0}, {y0}) to ({x1}, {y1})')
@@ -721,6 +824,7 @@ def main():
                     if ratio > entry['ratio']:
                         entry.update(ratio=ratio, where=where)
                     worst.append((ratio, net, where))
+                    segments.append(f'{net}\t{layer0}\t{x0}\t{y0}\t{x1}\t{y1}\t{milliamps:.5f}\t{width:.3f}\t{ratio:.4f}')
                 else:
                     cut = cut_between.get((layer0, layer1))
                     if cut is None:
@@ -788,6 +892,9 @@ def main():
             for ratio, net, where in sorted(worst, reverse=True)[:200]:
                 handle.write(f'{ratio:8.3f} {net} {where}\n')
         print(f'current: the 200 worst items in {report}')
+        if args.segments:
+            Path(args.segments).write_text('net\tlayer\tx0\ty0\tx1\ty1\tmA\twidth\tratio\n' + '\n'.join(segments) + '\n')
+            print(f'current: {len(segments)} metal segments in {args.segments}')
     except StopIteration:
         print('current: a LEF or DEF file ends inside a statement')
         print('current: FAIL')

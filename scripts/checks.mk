@@ -104,6 +104,12 @@ check-current-case:
 	$(call current_spread_case,few_cuts,FAIL Via4 via4_5_case at .60.00.*over all 4 times 2,'VDD:via4_5_c*=2')
 	$(current_check) --ir $(CURRENT_CASES)/few_cuts --def $(CURRENT_CASES)/grid.def --cut-spread 'VSS:via4_5_c*=2' \
 	    --report $(CHECK_DIR)/current_case/few_cuts_other_net.rpt
+	$(current_check) --ir $(CURRENT_CASES)/joint_along_rail --def $(CURRENT_CASES)/grid.def \
+	    --report $(CHECK_DIR)/current_case/joint_along_rail.rpt
+	$(call current_case,joint_along_finger,FAIL Metal1 .439.27. 1856.31. to .439.50. 1855.98.. 0.189 mA on 0.26 um)
+	$(current_check) --ir $(CURRENT_CASES)/joint_gap --def $(CURRENT_CASES)/grid.def \
+	    --report $(CHECK_DIR)/current_case/joint_gap.rpt
+	$(call current_case,joint_gap_far,FAIL Metal1 .439.27. 1856.31. to .439.50. 1855.98.. 0.189 mA on 0.26 um)
 	python3 scripts/cut_solve.py --test $(CURRENT_CASES)/cut_solve.json
 	@echo "check-current-case: the passing cases passed and each failing case failed for its own reason"
 
