@@ -30,7 +30,7 @@ define check_layout
 	exit $$status
 endef
 
-.PHONY: check-scan check-x check-clock check-util check-current check-current-case check-views check-views-case checks
+.PHONY: check-scan check-x check-clock check-util check-current check-current-corner power-corner check-current-case check-views check-views-case checks
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(firstword $(wildcard build/flow/final.v) build/flow/place_detail.v)
@@ -74,7 +74,21 @@ CURRENT_SPREAD ?= VSS:via4_5_*_6_399_*=6.9 VDD:via4_5_*_6_399_*=11.1 VDD:via4_5_
 current_spread = $(if $(CURRENT_SPREAD),--cut-spread $(foreach spread,$(CURRENT_SPREAD),'$(spread)'))
 
 check-current:
-	$(current_check) --ir $(CURRENT_IR_DIR) --def $(CURRENT_DEF) $(current_spread) --report $(CHECK_DIR)/current/worst.rpt
+	$(current_check) --ir $(CURRENT_IR_DIR) --def $(CURRENT_DEF) $(current_spread) --report $(CHECK_DIR)/current/worst.rpt \
+	    --segments $(CHECK_DIR)/current/segments.tsv
+
+# The same at one corner's power and supply, the slow one by default, where the specification's targets hold.
+# The sign-off command runs the workload and the drop analysis again at that corner.
+POWER_CORNER ?= slow_1p08V_125C
+POWER_CORNER_OUT ?= build/signoff/channel_estimator_$(POWER_CORNER)
+
+power-corner:
+	signoff run signoff/channel_estimator_corner.toml -j $(CHECK_THREADS) -D power_corner=$(POWER_CORNER) \
+	    --only power,ir --out $(POWER_CORNER_OUT)
+
+check-current-corner: power-corner
+	$(current_check) --ir $(POWER_CORNER_OUT)/ir --def $(CURRENT_DEF) $(current_spread) \
+	    --report $(CHECK_DIR)/current_$(POWER_CORNER)/worst.rpt
 
 # Run the hand-written cases, each of the failing ones for its own reason
 CURRENT_CASES := tests/cases/current_density
@@ -153,7 +167,7 @@ check-views-case:
 	$(call views_case,antenna_missing,antenna_missing,interface,data_in\[2\] has no ANTENNADIFFAREA where the cells give 2.015400 on Metal3)
 	@echo "check-views-case: the passing case passed and each failing case failed for its own reason"
 
-checks: check-scan check-x check-clock check-util check-current check-views
+checks: check-scan check-x check-clock check-util check-current check-current-corner check-views
 
 # Drop and segment currents of a layout's grid, and the map of its rail stacks and macro via arrays. The clock
 # tree stage is the first whose power comes within 5% of the routed layout's, with the tree and the hold buffers.
@@ -167,7 +181,10 @@ grid-ir: $(GRID_IR_DEF)
 	GRID_IR_POWER_SHARE=$(GRID_IR_POWER_SHARE) GRID_IR_DEF=$(GRID_IR_DEF) GRID_IR_POWER=$(GRID_IR_POWER) GRID_IR_OUT=$(GRID_IR_DIR) \
 	    $(CHECK_OPENROAD) -threads $(CHECK_THREADS) scripts/grid_ir.tcl 2>&1 | head -c $(CHECK_LOG_LIMIT) \
 	    | grep -E '^(grid_ir|Worstcase IR|Percentage|Error)'
-	$(current_check) --ir $(GRID_IR_DIR) --def $(GRID_IR_DEF) $(current_spread) --report $(GRID_IR_DIR)/worst.rpt | grep -E 'current: (VDD|VSS|FAIL)' || true
+	$(current_check) --ir $(GRID_IR_DIR) --def $(GRID_IR_DEF) $(current_spread) --report $(GRID_IR_DIR)/worst.rpt \
+	    --segments $(GRID_IR_DIR)/segments.tsv | grep -E 'current: (VDD|VSS|FAIL)' || true
+	python3 scripts/mouth_map.py --segments layout=$(GRID_IR_DIR)/segments.tsv --def $(GRID_IR_DEF) \
+	    --lef $(CHECK_PLATFORM)/lef/$(CHECK_MACRO).lef > $(GRID_IR_DIR)/mouths.rpt
 	python3 scripts/grid_map.py --ir $(GRID_IR_DIR) --power $(GRID_IR_POWER) --def $(GRID_IR_DEF) \
 	    --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef --lef $(CURRENT_LEFS) --report $(GRID_IR_DIR)/map.rpt > /dev/null
 	@echo "grid-ir: map in $(GRID_IR_DIR)/map.rpt"
