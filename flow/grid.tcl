@@ -229,6 +229,20 @@ for {set x [expr {$core_x0 + $strap_pitch}]} {$x + $pair_width < $core_x1} {set 
 }
 puts "TopMetal1: $added pairs between the regular ones over the center"
 
+# Halve it over the macro columns too, so that every macro strap gets more feeds from TopMetal1 and carries less
+# current sideways past its macro's stripes
+set added 0
+for {set x [expr {$core_x0 + $strap_pitch}]} {$x + $pair_width < $core_x1} {set x [expr {$x + $strap_pitch}]} {
+  dict for {name column} $columns {
+    lassign $column cx0 - cx1 -
+    if {$x >= $cx0 + $macro_halo && $x + $pair_width <= $cx1 - $macro_halo && [pair_free VDD $x $strap_width $strap_spacing]} {
+      tm1_pair VDD $x $strap_width $strap_spacing
+      incr added
+    }
+  }
+}
+puts "TopMetal1: $added pairs between the regular ones over the macro columns"
+
 # Tie the rails up to TopMetal1 with narrow stacks
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
@@ -307,6 +321,7 @@ dict for {name box} $regions {
 }
 set strip_vias [dict create]
 set strip_straps 0
+set mouth_straps 0
 set strip_spans {}
 set metal5 [[[ord::get_db] getTech] findLayer Metal5]
 set topvia1 [[[ord::get_db] getTech] findLayer TopVia1]
@@ -388,6 +403,30 @@ dict for {name box} $regions {
       set swire [lindex [[[block] findNet $net] getSWires] 0]
       odb::dbSBox_create $swire $metal5 [to_dbu [on_grid $sx0]] [to_dbu [on_grid $low]] [to_dbu [on_grid $sx1]] [to_dbu [on_grid $high]] STRIPE
 
+      # Widen the strap across the mouth of each channel beside a spine and the stacks' reach outside it. The
+      # mouths keep no stacks, so the rails alone carried their share of the spine's sideways current across
+      # them, next to the limit. The east strips' straps have that width throughout.
+      if {$width < $mouth_strap_width} {
+        set mouth_low [expr {$rail_y - $mouth_strap_width / 2.0}]
+        set mouth_high [expr {$rail_y + $mouth_strap_width / 2.0}]
+        foreach channel $channels {
+          lassign $channel cx0 cx1
+          set beside 0
+          foreach shape [concat [dict get $existing_tm1 VDD] [dict get $existing_tm1 VSS]] {
+            lassign $shape tx0 - tx1 -
+            if {$tx1 - $tx0 >= $spine_width - 0.01 && $tx1 > $cx0 - $spine_reach && $tx0 < $cx1 + $spine_reach} {
+              set beside 1
+            }
+          }
+          if {!$beside || $cx0 - $mouth_reach < $sx0 || $cx1 + $mouth_reach > $sx1} {
+            continue
+          }
+          odb::dbSBox_create $swire $metal5 [to_dbu [on_grid [expr {$cx0 - $mouth_reach}]]] [to_dbu [on_grid $mouth_low]] \
+            [to_dbu [on_grid [expr {$cx1 + $mouth_reach}]]] [to_dbu [on_grid $mouth_high]] STRIPE
+          incr mouth_straps
+        }
+      }
+
       # Seed a TopVia1 array of two rows under each TopMetal1 shape of the net that crosses the strap, for the refill
       # below, the channels' narrow straps too, so that no rail stack joins a strap to the strip's Metal5
       foreach shape [dict get $existing_tm1 $net] {
@@ -424,7 +463,7 @@ dict for {name box} $regions {
     }
   }
 }
-puts "Metal5 straps on the rails of the strips beside the columns: $strip_straps"
+puts "Metal5 straps on the rails of the strips beside the columns: $strip_straps, widened at $mouth_straps mouth crossings"
 
 # Strap the VDD! stripes of the pin band between the macro straps near the core's edge, on the middle columns
 # under the spines. The single pin-band arrays there carried the current that the spines send into the macros
@@ -961,6 +1000,10 @@ foreach pair $neighbours {
     if {[lsearch -exact [dict get $macro_straps $right] [list $net $y]] < 0} {
       continue
     }
+    # Keep the straps near the taps to their own column
+    if {$y - $core_y0 < $bridge_edge_gap || $core_y1 - $y < $bridge_edge_gap} {
+      continue
+    }
 
     # Take the nearest rail of the net whose bridge clears the other net
     set half [expr {$m5_macro_width / 2.0}]
@@ -1019,13 +1062,33 @@ foreach pair $neighbours {
 }
 puts "Macro straps joined across channels: $bridges bridges, $skipped left out beside the other net"
 
+# Return the box that fills the gap between two boxes that face each other across it, or nothing
+proc gap_filler {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set low [expr {max($ay0, $by0)}]
+  set high [expr {min($ay1, $by1)}]
+  if {$high - $low >= 0.2 && ($bx0 > $ax1 || $ax0 > $bx1)} {
+    return [list [expr {min($ax1, $bx1)}] $low [expr {max($ax0, $bx0)}] $high]
+  }
+  set low [expr {max($ax0, $bx0)}]
+  set high [expr {min($ax1, $bx1)}]
+  if {$high - $low >= 0.2 && ($by0 > $ay1 || $ay0 > $by1)} {
+    return [list $low [expr {min($ay1, $by1)}] $high [expr {max($ay0, $by0)}]]
+  }
+  return {}
+}
+
 # Double the cuts of the rail stacks in the channels between macro columns, whose rails are fed from one side by
-# one stack a row and carried up to 1.5 times the limit, and of the strips' stacks beside the channels' mouths,
-# which feed the mouths' cells and are left free of stacks, and beside the spines, where the strips' rails take
-# their share of the current that the Metal5 straps carry sideways
+# one stack a row and carried up to 1.5 times the limit, and of every stack of the strips but those in the
+# channels' mouths, since the strips' rails take their share of the current that the Metal5 straps carry
+# sideways. A spine's own stacks get them over a mouth too, and the stacks near a strap in the mid-height band,
+# where the worst drop lies.
 set wide_vias [dict create]
 set widened 0
 set narrow 0
+set filled 0
+set tall_arrays 0
 foreach net {VDD VSS} {
   foreach swire [[[block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -1044,12 +1107,23 @@ foreach net {VDD VSS} {
       set x [to_um $via_x]
       set y [to_um $via_y]
       set inside 0
+      set strip 0
+      set mouth 0
       dict for {name region} $regions {
         lassign $region rx0 ry0 rx1 ry1
         if {[string match *_channel_* $name] && $x > $rx0 && $x < $rx1 && $y > $ry0 && $y < $ry1} {
           set inside 1
         }
+        if {[string match *_mid_channel $name] && $x > $rx0 && $x < $rx1 && $y >= $ry0 - 1.0 && $y <= $ry1 + 1.0} {
+          foreach spine $spines {
+            lassign $spine spine_net sx0 sx1 kind
+            if {$spine_net eq $net && $x > $sx0 - $strap_reach && $x < $sx1 + $strap_reach} {
+              set inside 1
+            }
+          }
+        }
         if {[string match *_strip $name] && $y >= $ry0 - 1.0 && $y <= $ry1 + 1.0} {
+          set strip 1
           foreach channel $channels {
             lassign $channel cx0 cx1
             if {($x > $cx0 - $mouth_reach && $x < $cx0) || ($x > $cx1 && $x < $cx1 + $mouth_reach)} {
@@ -1065,14 +1139,17 @@ foreach net {VDD VSS} {
           }
           foreach spine $spines {
             lassign $spine spine_net sx0 sx1 kind
-            if {!$mouth && $kind eq "spine" && $spine_net eq $net && $x > $sx0 - $spine_reach && $x < $sx1 + $spine_reach} {
+            set reach [expr {$kind eq "spine" ? $spine_reach : $strap_reach}]
+            if {($kind eq "spine" || !$mouth) && $spine_net eq $net && $x > $sx0 - $reach && $x < $sx1 + $reach} {
               set inside 1
             }
           }
         }
       }
       set cut_columns $channel_via_columns
-      if {!$inside} {
+      if {!$inside && $strip && !$mouth && $strip_via_columns > $rail_via_columns} {
+        set cut_columns $strip_via_columns
+      } elseif {!$inside} {
         continue
       }
       set name [$via getName]_wide$cut_columns
@@ -1085,7 +1162,9 @@ foreach net {VDD VSS} {
       }
       set wide [dict get $wide_vias $name]
 
-      # Keep a Via4 array narrow where its wider Metal5 pad would come too near another Metal5 shape
+      # Keep a Via4 array narrow where its wider Metal5 pad would come too near another Metal5 shape. Fill the
+      # gap to a shape of its own net where the filler clears the other net.
+      set fillers {}
       if {[[$via getBottomLayer] getName] eq "Metal4"} {
         set half [expr {([to_um [[$wide getBBox] xMax]] - [to_um [[$wide getBBox] xMin]]) / 2.0}]
         lassign [metal5_box $box] - py0 - py1
@@ -1094,15 +1173,64 @@ foreach net {VDD VSS} {
         foreach {shape_net shapes} $metal5_shapes {
           foreach shape $shapes {
             set spacing [gap $pad $shape]
-            if {$spacing < $bridge_clearance && ($shape_net ne $net || $spacing > 0)} {
+            if {$spacing >= $bridge_clearance || ($shape_net eq $net && $spacing <= 0)} {
+              continue
+            }
+            set filler [gap_filler $pad $shape]
+            if {$shape_net ne $net || $filler eq {}} {
+              set clear 0
+            } else {
+              lappend fillers $filler
+            }
+          }
+        }
+        foreach filler $fillers {
+          foreach shape [dict get $metal5_shapes [expr {$net eq "VDD" ? "VSS" : "VDD"}]] {
+            if {[gap $filler $shape] < $bridge_clearance} {
               set clear 0
             }
           }
         }
+        # Or give it a second row of cuts at the array spacing, which keeps the pad's width
         if {!$clear} {
-          incr narrow
+          set tall_name [$via getName]_tall
+          if {![dict exists $wide_vias $tall_name]} {
+            set tall_params [$via getViaParams]
+            $tall_params setNumCutRows 2
+            $tall_params setXCutSpacing [to_dbu $array_cut_spacing]
+            $tall_params setYCutSpacing [to_dbu $array_cut_spacing]
+            set tall [odb::dbVia_create [block] $tall_name]
+            $tall setViaGenerateRule [$via getViaGenerateRule]
+            $tall setViaParams $tall_params
+            dict set wide_vias $tall_name $tall
+          }
+          set tall [dict get $wide_vias $tall_name]
+          set bbox [$tall getBBox]
+          set pad [list [expr {$x + [to_um [$bbox xMin]]}] [expr {$y + [to_um [$bbox yMin]]}] \
+            [expr {$x + [to_um [$bbox xMax]]}] [expr {$y + [to_um [$bbox yMax]]}]]
+          foreach {shape_net shapes} $metal5_shapes {
+            foreach shape $shapes {
+              set spacing [gap $pad $shape]
+              if {$spacing < $bridge_clearance && ($shape_net ne $net || $spacing > 0)} {
+                set tall {}
+              }
+            }
+          }
+          if {$tall eq {}} {
+            incr narrow
+          } else {
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $tall $via_x $via_y STRIPE
+            incr tall_arrays
+          }
           continue
         }
+      }
+      foreach filler $fillers {
+        lassign $filler fx0 fy0 fx1 fy1
+        odb::dbSBox_create $swire $metal5 [to_dbu [on_grid $fx0]] [to_dbu [on_grid $fy0]] [to_dbu [on_grid $fx1]] \
+          [to_dbu [on_grid $fy1]] STRIPE
+        incr filled
       }
       odb::dbSBox_destroy $box
       odb::dbSBox_create $swire [dict get $wide_vias $name] $via_x $via_y STRIPE
@@ -1110,7 +1238,7 @@ foreach net {VDD VSS} {
     }
   }
 }
-puts "Rail vias in the channels widened to $channel_via_columns cuts: $widened, $narrow Via4 arrays left narrow beside other Metal5"
+puts "Rail vias in the channels and strips widened: $widened, $filled gaps filled, $tall_arrays Via4 arrays given a second row, $narrow left narrow"
 
 # Check the supply shapes against the design rules before any cell is placed
 set drc_report [file join $build_dir grid_drc.rpt]

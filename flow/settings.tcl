@@ -101,6 +101,8 @@ set m5_pitch 52.92
 set m5_macro_width 4.0
 set m5_macro_pitch 44.96
 set rail_via_columns 4
+# Space the cuts of a via array with more than one row and column by this
+set array_cut_spacing 0.29
 # Lay more rail stacks under each spine at this pitch from the first, as many as the spine holds
 set spine_stack_pitch 5.0
 # and one more each side of a strap's stack in the mid-height band, this far from it
@@ -109,22 +111,30 @@ set strap_stack_offset 3.5
 # their tracks for the wires of the west pins; the east strips carry almost no Metal5 wires and get the core
 # straps' width.
 set strip_strap_width {west 1.6 east 3.3}
+# but the core straps' width across the mouths of the channels beside the spines
+set mouth_strap_width 3.3
 # over this reach each side of the spine
 set strip_reach 700.0
-# Strap the pin band's VDD! stripes of the middle columns within this reach of the core's edge
-set band_reach {west 60.0 east 100.0}
+# Strap the pin band's VDD! stripes of the middle columns within this reach of the core's edge, further in the
+# east, whose columns carry few Metal5 wires
+set band_reach {west 80.0 east 400.0}
 set band_groups {west east}
 # Tie the strips' rails to those straps at this pitch
 set strip_stack_pitch 5.0
 # Give the rail stacks in the channels between macro columns this many cuts a layer
 set channel_via_columns 8
-# and those of the strips within this reach outside a channel's mouth
+# and those of the strips outside the channels' mouths, and of the mid-height band within reach of a strap
+set strip_via_columns 8
+set strap_reach 6.0
+# Treat this reach outside a channel as its mouth, and this reach around a spine as the spine's
 set mouth_reach 8.0
-# or within this reach of a spine of their net
 set spine_reach 20.0
 # Join macro straps across the channels on a rail within reach, at the core straps' Metal5 spacing
 set bridge_clearance 0.48
 set bridge_reach 12.0
+# but not within this reach of the core's north and south edges. The drop analysis joins all the stripes of a
+# macro pin at one node, so a strap bridged near a tap fed the whole macro through one array, at 1.08 of the limit.
+set bridge_edge_gap 100.0
 set bridge_overlap 1.0
 # Enclose TopVia1 by the kit's minimums on Metal5 and TopMetal1 (TV1.c, TV1.d), not by the via rule's
 # 0.61 um, and end a rail stack on a Metal5 strap of its net that lies within the reach.
@@ -186,10 +196,10 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 20
 set route_setup_floor -0.1
 # Accept the gcell edges over the adjusted capacity that global routing counts at the west pins near the core's
-# corners and at the ends of the west middle-inner channel, where the strips' Metal5 straps take half the tracks.
-# With this grid it counted 13 to 41 from run to run, each one to four tracks over, and the detailed router
-# routed every run with no violation.
-set route_overflow_limit 60
+# corners and at the ends of the west channels, where the strips' Metal5 straps take half the tracks and all of
+# them across the mouths beside the spines. With this grid it counted 59 and 68 in two placements, each one to
+# four tracks over, and the detailed router routed both with no violation.
+set route_overflow_limit 80
 set route_threads 8
 
 # Antenna repair after routing
