@@ -116,12 +116,42 @@ def main():
             # Rails: Metal1 segments by height, and the stacks' Via1 rows on them
             rails = defaultdict(list)
             stacks = {}
+            cut_nodes = {}
             for layer0, x0, y0, layer1, x1, y1, amperes in rows:
                 if layer0 == 'Metal1' and layer1 == 'Metal1' and abs(y0 - y1) < 1e-6:
                     rails[round(y0, 3)].append((min(x0, x1), max(x0, x1), amperes))
                 elif {layer0, layer1} == {'Metal1', 'Metal2'}:
-                    x, y = (x0, y0) if layer0 == 'Metal1' else (x1, y1)
-                    stacks[(round(x, 3), round(y, 3))] = amperes
+                    # Place the row at its Metal2 node, which lies in the stack's cuts, on its Metal1 node's rail
+                    x, cut_y = (x1, y1) if layer0 == 'Metal1' else (x0, y0)
+                    y = y0 if layer0 == 'Metal1' else y1
+                    key = (round(x, 3), round(y, 3))
+                    stacks[key] = stacks.get(key, 0.0) + amperes
+                    cut_nodes[key] = (x, cut_y)
+
+            # Count the Via1 cuts of each stack, since some have more than the rail's four
+            stack_cuts = cc.Index()
+            for name, boxes in placed_vias[net]:
+                cut_boxes = [box for layer, box in boxes if layer == 'Via1']
+                if cut_boxes:
+                    bound = (min(b[0] for b in cut_boxes), min(b[1] for b in cut_boxes),
+                             max(b[2] for b in cut_boxes), max(b[3] for b in cut_boxes))
+                    stack_cuts.add(bound, len(cut_boxes))
+
+            # Add up the rows of each stack, since the analysis joins a wide stack to its rail in more than one row
+            grouped = defaultdict(float)
+            grouped_cuts = {}
+            for (x, y), amperes in stacks.items():
+                found = stack_cuts.at(*cut_nodes[(x, y)], 0.6)
+                cuts = RAIL_STACK_CUTS
+                if found:
+                    box, cuts = found[0]
+                    x = round((box[0] + box[2]) / 2.0, 3)
+                grouped[(x, y)] += amperes
+                grouped_cuts[(x, y)] = cuts
+            stacks = grouped
+
+            def cuts_at(x, y):
+                return grouped_cuts[(x, y)]
 
             # Put each cell's current on the nearest node of the nearest rail
             rail_ys = sorted(rails)
@@ -175,17 +205,18 @@ def main():
                     fed = running[high] - running[low]
                     split[(x, y)] = {'cells': fed, 'west': x - west, 'east': east - x}
 
-            worst = sorted(stacks.items(), key=lambda entry: -entry[1])[:args.top]
+            worst = sorted(stacks.items(), key=lambda entry: -entry[1] / cuts_at(*entry[0]))[:args.top]
             lines.append(f'{net}: the {len(worst)} rail stacks with the most current (mA at 1.0 times the power)')
-            lines.append(f'{"x":>9} {"y":>9} {"under":>16} {"stack":>7} {"ratio":>6} {"cells":>7} {"passed":>7} '
+            lines.append(f'{"x":>9} {"y":>9} {"under":>16} {"cuts":>4} {"stack":>7} {"ratio":>6} {"cells":>7} {"passed":>7} '
                          f'{"to west":>8} {"to east":>8}')
             for (x, y), amperes in worst:
                 item = split[(x, y)]
                 under = [box for box, _ in top.at(x, y)]
                 label = f'{under[0][2] - under[0][0]:.0f} um at {(under[0][0] + under[0][2]) / 2:.0f}' if under else '-'
-                ratio = amperes * 1e3 * args.scale / RAIL_STACK_CUTS / via_limit
+                cuts = cuts_at(x, y)
+                ratio = amperes * 1e3 * args.scale / cuts / via_limit
                 passed = max(0.0, amperes - item['cells'])
-                lines.append(f'{x:9.2f} {y:9.2f} {label:>16} {amperes * 1e3:7.4f} {ratio:6.2f} '
+                lines.append(f'{x:9.2f} {y:9.2f} {label:>16} {cuts:4d} {amperes * 1e3:7.4f} {ratio:6.2f} '
                              f'{item["cells"] * 1e3:7.4f} {passed * 1e3:7.4f} '
                              f'{min(item["west"], 9999):8.1f} {min(item["east"], 9999):8.1f}')
             total_stack = sum(stacks.values())
