@@ -1,7 +1,7 @@
 Power grid note
 ===============
 
-The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of run r17 (see ``runs/r17_release.rst``), commit ``526e373``, on the frozen outline, die 2,499.84 x 1,874.88 um.
+The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of run r20 (see ``runs/r20_release.rst``), commit ``f539a3f``, on the frozen outline, die 2,499.84 x 1,874.88 um.
 
 Shapes
 ------
@@ -20,7 +20,7 @@ Shapes
    * - TopMetal1
      - VDD/VSS strap pairs between the spines, 2 um apart, kept 5 um from the other net
      - 10 um
-     - 100 um, 50 um over the center; pairs that would crowd a spine are left out
+     - 100 um, 50 um over the center and over the macro columns; pairs that would crowd a spine are left out
    * - Metal5
      - VDD/VSS strap pairs east-west across the core, each on a rail of its own net
      - 3.3 um
@@ -32,26 +32,28 @@ Shapes
    * - Metal5
      - Bridges that join the macro straps of neighbouring columns across the 30 um channels, on a rail of their own net
      - 3.3 um in the channel, 4 um at the jogs
-     - 226 of the 272 strap pairs' ends; 46 would come within 0.48 um of the other net
+     - 209 of the 272 strap pairs' ends; 43 would come within 0.48 um of the other net, and the 20 within 100 um of the north and south edges are left out
    * - Metal5
      - A strap on every rail of the strips between the column groups and the core's north and south edges
-     - 1.6 um in the west, 3.3 um in the east
+     - 1.6 um in the west, 3.3 um in the east and across the mouths of the channels beside the spines
      - every rail, 53 straps
    * - Metal5
      - VDD straps on the pin band's short VDD! stripes near the middle columns' ends
      - 4 um
-     - within 60 um (west) and 100 um (east) of the core's edge, 20 straps
+     - within 80 um (west) and 400 um (east) of the core's edge, 59 straps
    * - Metal1
      - Standard-cell rails
      - 0.44 um
      - 3.78 um rows
 
-Rails reach TopMetal1 through stacks of 1 x 4 cuts a layer, which carry about 0.032 mA at the workload's power. Each rail has a stack under every TopMetal1 strap, three under a strap over the center and in the mid-height band, and one every 5 um across a spine except over a channel. In the strips every rail is tied to its Metal5 strap every 5 um outside the channels' mouths. The stacks in the channels' rows, and those of the strips within 8 um of a mouth or 20 um of a spine, have 8 cuts a layer. Where a Metal5 strap of the rail's net lies on the rail, the stack ends at Metal5 and the strap's own TopVia1 array carries the current up. Every macro supply pin (VDD!, VDDARRAY!, VSS!) has a via stack to a Metal5 strap, and each strap-to-stripe overlap holds a full-length Via4 array (6 x 399 cuts on a VSS! or full-length VDD stripe, 6 x 304 on a VDDARRAY! stripe, 6 x 81 on a VDD! stripe of the pin band). Only the middle column of each group lies under a spine, and the bridges carry the other columns' current along Metal5 from it.
+Rails reach TopMetal1 through stacks of 1 x 4 cuts a layer, which carry about 0.032 mA at the workload's power. Each rail has a stack under every TopMetal1 strap, three under a strap over the center and in the mid-height band, and one every 5 um across a spine except over a channel. In the strips every rail is tied to its Metal5 strap every 5 um outside the channels' mouths. The stacks in the channels' rows, every stack of the strips outside the mouths, a spine's own stacks over a mouth and the stacks within 6 um of a strap in the mid-height band have 8 cuts a layer. A Via4 array that cannot widen beside another Metal5 shape gets a second row of four cuts, or a filler to the shape where it is of its own net. Where a Metal5 strap of the rail's net lies on the rail, the stack ends at Metal5 and the strap's own TopVia1 array carries the current up. Every macro supply pin (VDD!, VDDARRAY!, VSS!) has a via stack to a Metal5 strap, and each strap-to-stripe overlap holds a full-length Via4 array (6 x 399 cuts on a VSS! or full-length VDD stripe, 6 x 304 on a VDDARRAY! stripe, 6 x 81 on a VDD! stripe of the pin band). Only the middle column of each group lies under a spine, and the bridges carry the other columns' current along Metal5 from it, except near the taps. There the drop analysis, which joins all the stripes of a macro pin at one node, fed a whole macro through the one array nearest the tap, so those straps take their current from the TopMetal1 straps over their own column.
 
 Results
 -------
 
-The workload is the back-to-back 4096-QAM data symbols of the testbench's sustained run (``test=sustained``, 387.5 to 539.0 us of the run), with update, commit and export overlapping. The drop is computed by the sign-off command from the six taps a rail. The current density comes from the project's own check (``make check-current``) on the drop analysis' per-segment currents, at 1.25 times the workload's power, as a ratio to 70% of the technology LEF's DC limit. Metal, TopVia1 and the rail stacks are read segment by segment and row by row. The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve of each kind found (run r15): 6.9 for VSS!, 11.1 for the VDD stripes, 2.2 for the pin band. The drop analysis draws each SRAM pin's current at one node of each stripe and joins an array to its strap in rows, which the solve showed to put 13 times the array's mean on the cuts at that node, against 3 to 6 times with the current drawn along the stripe; the row reading is given beside it.
+The workload is the back-to-back 4096-QAM data symbols of the testbench's sustained run (``test=sustained``, 387.5 to 539.0 us of the run), with update, commit and export overlapping. The drop is computed by the sign-off command from the six taps a rail. The current density comes from the project's own check (``make check-current``) on the drop analysis' per-segment currents, at 1.25 times the workload's power, as a ratio to 70% of the technology LEF's DC limit. Metal, TopVia1 and the rail stacks are read segment by segment and row by row. The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve of each kind found (run r15): 6.9 for VSS!, 11.1 for the VDD stripes, 2.2 for the pin band. The drop analysis joins all the stripes of an SRAM pin at one node, draws the pin's current there and joins an array to its strap in rows, which the solve showed to put 13 times the array's mean on the cuts at the stripe's centre, against 3 to 6 times with the current drawn along the stripe; the row reading is given beside it. A row that joins a cell's finger to the rail it crosses is read at the wire that takes its current on (run r19).
+
+The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid is judged there and at the typical corner (1.20 V, 25 C), each with the cells' and the SRAMs' Liberty of its corner (``make check-current-corner`` runs the slow one).
 
 .. list-table::
    :header-rows: 1
@@ -60,41 +62,49 @@ The workload is the back-to-back 4096-QAM data symbols of the testbench's sustai
      - VDD
      - VSS
      - Limit
-   * - Power of the workload
-     - 90.1 mW (51.5 mW in the macros)
+   * - Power of the workload, typical / slow corner
+     - 90.3 mW (51.5 mW in the macros) / 73.5 mW (41.0 mW)
      - 
      - 
-   * - Static IR drop at that power
+   * - Static IR drop at that power, typical
+     - 0.38% (4.5 mV)
      - 0.33% (4.0 mV)
-     - 0.35% (4.2 mV)
      - 1.6%, which is 2% at 1.25 times the power
-   * - Metal1
-     - 1.04 (a rail's share of the north strip's current crossing the west middle-inner channel's mouth)
-     - 0.94
+   * - Static IR drop at that power, slow
+     - 0.39% (4.2 mV)
+     - 0.34% (3.7 mV)
+     - 1.6% of 1.08 V
+   * - Metal1, typical
+     - 0.71
+     - 0.73
      - 1
-   * - Metal2 to TopMetal1, worst segment
-     - 0.31 (Metal4 stripe of a pin band)
-     - 0.28
+   * - Metal2 to TopMetal1, worst segment, typical
+     - 0.28 (Metal4 stripe of a pin band)
+     - 0.27
      - 1
-   * - Rail stacks, Via1 to Via4
-     - 0.82
-     - 0.96
+   * - Rail stacks, Via1 to Via4, typical
+     - 0.68
+     - 0.80
      - 1
-   * - TopVia1
-     - 0.69
-     - 0.86
+   * - TopVia1, typical
+     - 0.54
+     - 0.64
      - 1
-   * - SRAM Via4 arrays, mean times the solve's ratio
-     - 1.04 (a VDDARRAY! array of u_est1), pin band 1.006
-     - 0.96 or less
+   * - SRAM Via4 arrays, mean times the solve's ratio, typical
+     - 0.91 (the pin-band array of ``u_pend0`` nearest the south tap)
+     - 0.85 (a VSS! array of ``u_pend0``)
      - 1
-   * - SRAM Via4 arrays, the analysis' worst row
-     - 3.94 (a pin-band array, 0.0042 mA a cut over the array)
-     - 4.79 (u_pend0, its centre row; 0.0013 mA a cut over the array)
+   * - Worst item at the slow corner
+     - 0.82 (the same pin-band array); rail stacks 0.62, TopVia1 0.49, Metal1 0.65
+     - 0.76 (the same VSS! array); rail stacks 0.72, TopVia1 0.58, Metal1 0.66
      - 1
-   * - Every via, per via (the kit's process specification)
-     - 0.14
-     - 0.17
+   * - SRAM Via4 arrays, the analysis' worst row, typical
+     - 3.50 (a pin-band array)
+     - 3.67 (u_pend0)
+     - 1
+   * - Every via, per via (the kit's process specification), typical
+     - 0.13 (a Via4 row)
+     - 0.13 (a Via4 row)
      - 1
 
 .. image:: images/drop_vdd.png
@@ -107,4 +117,4 @@ The workload is the back-to-back 4096-QAM data symbols of the testbench's sustai
 
 The maps give the worst drop of the cell and macro pins in each 10 um square, from no drop (pale) to the rail's worst (dark red), with the macros outlined and the scale bar below. Macro supply pins are single points there.
 
-The drop is a fifth of the limit. Three items stay just over the current-density bar, so the grid margin is not met and the block is not accepted: the Metal1 piece where the rails of the north strip cross the mouth of the west middle-inner channel, which is left free of stacks for its vertical tracks; one VDDARRAY! array read with the largest ratio that the solve found for any VDD array, which came from the end of an array with a mean a third of this one's; and the worst pin-band array, at 1.006. Every rail stack, TopVia1 array and other metal passes. Read per via, as the kit's process specification states the same numbers, every via passes with at least five times to spare.
+The drop is a quarter of the limit. Every item of the grid is within 70% of the LEF's limit at 1.25 times the power at both corners, the worst the pin-band VDD! array of ``u_pend0`` nearest the south tap at 0.91. The fast corner (1.32 V, -40 C) draws the most current, about 89 mA against 75 mA at the typical corner and 68 mA at the slow one, because the cells and the SRAMs switch their loads at the higher supply, and leakage is small at every corner (0.07 mW at 125 C). It is not a target of the grid: at its power (118.0 mW) the drop is 0.38% / 0.33%, and two SRAM arrays of ``u_pend0`` read 1.12 and 1.05 of the bar (run r20, for information). Read per via, as the kit's process specification states the same numbers, every via passes with several times to spare.

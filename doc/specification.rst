@@ -661,7 +661,7 @@ Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 
    * - TopMetal1
      - VDD/VSS strap pairs between the spines
      - about 10 um
-     - about 100 um
+     - about 100 um, 50 um over the center and the columns
      - north-south
      - stacked vias to the Metal1 rails in logic and to the macros' Metal4 stripes over macros
    * - TopMetal1
@@ -679,7 +679,7 @@ Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 
    * - Metal5
      - bridges across the 30 um channels between columns
      - 3.3 um in the channel
-     - on the macro straps of both columns
+     - on the macro straps of both columns, except within 100 um of the north and south edges
      - east-west
      - join each column group's macro straps, on a rail of their own net in the channel
    * - Metal5
@@ -690,20 +690,20 @@ Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 
      - the spines and TopMetal1 straps, and the Metal1 rails below
    * - Metal5
      - a strap on every rail of the strips between the column groups and the core's north and south edges
-     - 1.6 um in the west, 3.3 um in the east
+     - 1.6 um in the west, 3.3 um in the east and across the mouths beside the spines
      - every rail
      - east-west
      - the TopMetal1 shapes above, and the rail below every 5 um outside the channels' mouths
    * - Metal5
      - VDD straps on the pin band's VDD! stripes near the middle columns' ends
      - 4 um
-     - within 60 um (west) or 100 um (east) of the core's edge
+     - within 80 um (west) or 400 um (east) of the core's edge
      - east-west
      - the short VDD! stripe below and the TopMetal1 shapes above
 
-The macros' supply stripes are at an 11.24 um pitch and run east-west once the macros are rotated, so the Metal5 straps over a column group lie along every fourth stripe and the via stacks land on them. VDD! has only four full-length stripes, and the strap over each pin band reaches its 64 short stripes. Only the middle column of each group lies under a spine, so the macro straps of neighbouring columns are joined across the channel by Metal5 bridges, and the outer and inner columns draw their current along Metal5 from the spine. Without them that current came through the rows above, below and between the macros, where the Metal1 rails beside the core straps carried half of it in and out of their via stacks. In the channel a bridge lies on a rail of its own net, as the core straps do, and jogs to the macro strap inside the halo, and a bridge that would come within 0.48 um of the other net is left out.
+The macros' supply stripes are at an 11.24 um pitch and run east-west once the macros are rotated, so the Metal5 straps over a column group lie along every fourth stripe and the via stacks land on them. VDD! has only four full-length stripes, and the strap over each pin band reaches its 64 short stripes. Only the middle column of each group lies under a spine, so the macro straps of neighbouring columns are joined across the channel by Metal5 bridges, and the outer and inner columns draw their current along Metal5 from the spine. Without them that current came through the rows above, below and between the macros, where the Metal1 rails beside the core straps carried half of it in and out of their via stacks. In the channel a bridge lies on a rail of its own net, as the core straps do, and jogs to the macro strap inside the halo, and a bridge that would come within 0.48 um of the other net is left out. The straps within 100 um of the north and south edges get no bridge. The drop analysis joins all the stripes of a macro pin at one node, so a strap bridged near a tap fed the whole macro through its one array, and these straps take their current from the TopMetal1 pairs over their own column, which stand at half the pitch there.
 
-The rails reach TopMetal1 through via stacks of four cuts a layer, and a stack may carry about 0.032 mA at the workload's power, so the grid gives each rail enough of them. Over the center the TopMetal1 pairs stand at half the pitch, and each rail has three stacks under a strap. Under a spine a rail has a stack every 5 um across the spine, except over a channel. In the strips between the column groups and the core's edges every rail has a Metal5 strap and a stack down to it every 5 um, because the spines over the middle columns send current sideways through the strips to the straps over the other columns, and a rail alone took about 40% of it in at the spine. The stacks in the channels' rows, which feed each rail from one side, and those of the strips beside a channel's mouth or a spine have eight cuts a layer. The channels' mouths get no stacks, so that their vertical tracks stay free.
+The rails reach TopMetal1 through via stacks of four cuts a layer, and a stack may carry about 0.032 mA at the workload's power, so the grid gives each rail enough of them. Over the center the TopMetal1 pairs stand at half the pitch, and each rail has three stacks under a strap. Under a spine a rail has a stack every 5 um across the spine, except over a channel. In the strips between the column groups and the core's edges every rail has a Metal5 strap and a stack down to it every 5 um, because the spines over the middle columns send current sideways through the strips to the straps over the other columns, and a rail alone took about 40% of it in at the spine. The stacks in the channels' rows, which feed each rail from one side, every stack of the strips, a spine's own stacks and those near a strap in the mid-height band have eight cuts a layer, and a Via4 array that cannot widen beside another Metal5 shape gets a second row. The channels' mouths get no stacks, so that their vertical tracks stay free. Across the mouths of the channels beside the spines the west strips' straps widen to 3.3 um, so that the rails, whose Metal1 is five times as resistive a micron as a 1.6 um strap, take 9% of the sideways current there instead of 17%.
 
 Each rail has six taps, where you connect the chip's TopMetal2 grid, three on the north edge and three on the south, at one-sixth, one-half and five-sixths of the die's width W. The VDD spine is centered 20 um west of the tap position and the VSS spine 20 um east, which leaves 10 um between them. In the table x is measured from the die's west edge.
 
@@ -727,7 +727,7 @@ Each rail has six taps, where you connect the chip's TopMetal2 grid, three on th
      - 2,023.60 to 2,053.60 um
      - 2,063.60 to 2,093.60 um
 
-At the planned width the spines at W/6 and 5W/6 stand over the middle columns near their pin bands. There the grid script sets the pin-band strap where it clears the spines, or lets the VDD spine carry the via stacks to the short VDD! stripes beneath it. Sign-off computes the drop at the workload's power from these taps. The project's own script checks the current density of every segment and via from the drop analysis' per-segment currents, scaled to 1.25 times that power. The drop analysis draws each SRAM supply pin's current at one node of each Metal4 stripe and joins a Via4 array to its strap in rows, so the script reads the SRAMs' Via4 arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve of each kind found (6.9 for VSS!, 11.1 for the full-length VDD stripes, 2.2 for the pin band's VDD!), and every other via row by row.
+At the planned width the spines at W/6 and 5W/6 stand over the middle columns near their pin bands. There the grid script sets the pin-band strap where it clears the spines, or lets the VDD spine carry the via stacks to the short VDD! stripes beneath it. Sign-off computes the drop at the workload's power from these taps. The project's own script checks the current density of every segment and via from the drop analysis' per-segment currents, scaled to 1.25 times that power. The drop analysis joins all the Metal4 stripes of an SRAM supply pin at one node, draws the pin's current there and joins a Via4 array to its strap in rows, so the script reads the SRAMs' Via4 arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve of each kind found (6.9 for VSS!, 11.1 for the full-length VDD stripes, 2.2 for the pin band's VDD!), and every other via row by row. Sign-off and the script judge the grid at the typical and at the slow corner's power, each with its own Liberty.
 
 Test
 ----

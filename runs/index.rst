@@ -168,6 +168,33 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 41 edges
      - 0 router, 0 deck
      - 598,451
+   * - `r18 <r18_hold_fast_corner.rst>`_
+     - 29852e5
+     - hold paths of r12 and r17 at the fast corner, read again
+     - 
+     - 
+     - +0.097 (r12), +0.053 (r17)
+     - 
+     - 
+     - 
+   * - `r19 <r19_grid_margins.rst>`_
+     - f539a3f
+     - clock tree stage of eleven grid steps, two routed; kept
+     - +0.247 (flow, kept step)
+     - 0.000
+     - +0.096 (flow, fast)
+     - 59 and 68 edges
+     - 0 router
+     - 
+   * - `r20 <r20_release.rst>`_
+     - f539a3f
+     - clean checkout to GDS, SIGNOFF PASS, every script passes at the typical and the slow corner; release run
+     - +0.277
+     - 0.000
+     - +0.090 (fast)
+     - 68 edges
+     - 0 router, 0 deck
+     - 600,704
 
 RTL freeze
 ----------

@@ -3,16 +3,16 @@ channel_estimator,bench_finish_cycles,1039
 channel_estimator,bench_peak_from_ns,387512
 channel_estimator,bench_peak_to_ns,539044
 channel_estimator,bench_symbol_cycles,1391
-channel_estimator,cell_area_um2,598451
+channel_estimator,cell_area_um2,600704
 channel_estimator,core_area_um2,4.53693e+06
 channel_estimator,die_area_um2,4.6869e+06
 channel_estimator,excepted_endpoints,9086
 channel_estimator,exceptions,10
-channel_estimator,hold_slack_ns,0.052656
+channel_estimator,hold_slack_ns,0.090145
 channel_estimator,max_delays_ns,8
 channel_estimator,period_ns,8
-channel_estimator,power_mw,90.0623
-channel_estimator,setup_slack_ns,0.313372
+channel_estimator,power_mw,90.2978
+channel_estimator,setup_slack_ns,0.276554
 channel_estimator,synth_cells,29995
 channel_estimator,timed_endpoints,30245
-channel_estimator,wire_length_um,3.30006e+06
+channel_estimator,wire_length_um,3.30654e+06

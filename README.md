@@ -4,52 +4,58 @@ The channel estimator of a G.hn powerline modem, as one hardened block (`channel
 
 <img src="doc/images/layout.png" width="560" alt="Floorplan of the block: twelve SRAM columns, standard cells, supply spines and pin groups">
 
-The picture is the floorplan of run r17, drawn by `make picture` from the final DEF (`PICTURE_DEF` names another) without the signal routing. It shows the twelve macros by instance name, the standard cells in gray, the TopMetal1 supply spines with their taps marked on the north and south edges (VDD red, VSS blue), and the pin groups of each edge in the color of their names.
+The picture is the floorplan of run r20, drawn by `make picture` from the final DEF (`PICTURE_DEF` names another) without the signal routing. It shows the twelve macros by instance name, the standard cells in gray, the TopMetal1 supply spines with their taps marked on the north and south edges (VDD red, VSS blue), and the pin groups of each edge in the color of their names.
 
 ## Targets and results
 
-Figures come from run r17 on commit `526e373`, a `make signoff` from a clean checkout, unless the row names another run. The sign-off command gives **SIGNOFF PASS** on that layout in both modes, and every project script passes but one: three items of the grid's current density stay just over 70% of the technology LEF's limit, the worst at 1.04. The grid margins are therefore not met, and **the block is not signed off** (see `signoff/pending`, the grid note and runs r14 to r17).
+Figures come from run r20 on commit `f539a3f`, a `make signoff` from a clean checkout, unless the row names another run. The sign-off command gives **SIGNOFF PASS** on that layout in both modes, and every project script passes, the current-density check at the typical and at the slow corner's power among them. **The block is signed off at commit `f539a3f`.** One item stays open in `signoff/pending` as a fault of the drop analysis (`tool:`): it joins all the stripes of an SRAM pin at one node, so its per-row currents of the SRAMs' Via4 arrays are not used, and the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 125 MHz (8.0 ns), setup uncertainty 0.25 ns, hold 0.05 ns | met: setup slack +0.313 ns func at the slow corner (1.08 V, 125 C, 5% OCV, extracted) | r17 |
-| APB clock `pclk`, asynchronous | 50 MHz (20.0 ns) | met; 84 crossings checked | r17 |
-| Scan shift | 25 MHz (40 ns) | met: setup slack +1.686 ns shift at the slow corner | r17 |
-| Setup slack, func, slow / typical / fast | >= 0 | +0.313 / +1.803 / +2.367 ns | r17 |
-| Hold slack, fast corner, func and shift | >= 0 | +0.053 ns (+0.351 ns at the slow corner) | r17 |
-| Modes with full scan and clock gating | func and shift | 4,447 scan flops in 8 chains (7 of 614 to 615 on `clk`, 1 of 143 on `pclk`), 46 clock gates with test enable; the shift simulation passes every chain | r17 |
-| Input delays, FFT / decoder | 3.6 / 4.0 ns | in the constraints, met | r17 |
-| Output delays, equalizer / tone-map | 3.2 / 4.4 ns | in the constraints, met | r17 |
-| APB input and output delays | 40% of the period (8.0 ns) | in the constraints, met | r17 |
-| Clock insertion delay, slow corner | <= 3.0 ns | 2.073 ns over every register and SRAM clock pin (own script) | r17 |
-| Clock skew | <= 0.6 ns | 0.321 ns (own script), 0.311 ns (sign-off); port registers 0.085 ns | r17 |
-| SRAM clock pins before the registers' mean | <= 0.15 ns | 0.060 to 0.102 ns | r17 |
-| Outline | 4:3, wider east-west, 53% utilization, fixed at RTL freeze | die 2,499.84 x 1,874.88 um (4,686,900 um2), core 2,459.52 x 1,844.64 um, 52.9% | r17 |
-| Pin edges | FFT and decoder west, equalizer east, tone-map and APB south | 144 west, 99 east, 122 south on the edges and in the order of the interface page; none north | r17, view check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 the chip's | no signal wire on TopMetal1 or TopMetal2; the abstract blocks Metal1 to TopMetal1 only | r17 |
-| Supply taps | six a rail, north and south, at W/6, W/2, 5W/6 | 6 VDD and 6 VSS TopMetal1 spine ends at x = 396.64, 1,229.92, 2,063.20 (VDD) and 436.64, 1,269.92, 2,103.20 um (VSS) | r17, view check |
-| Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 90.1 mW, 51.5 mW of it in the macros (typical corner, 151.5 us span) | r17 |
-| Static IR drop at 1.25 times that power | <= 2% a rail (1.6% at the power) | 0.33% VDD, 0.35% VSS at the power | r17 |
-| Current density at 1.25 times that power | < 70% of the LEF's DC limits | **not met**: a Metal1 piece 1.04, a VDDARRAY! Via4 array 1.04 and a pin-band array 1.006 times the bar; rail stacks at most 0.96, TopVia1 0.86; per via 0.17 at worst | r17, own script |
-| Cells | about 31,000 | 29,995 after synthesis (LANES = 2), 4,447 registers | r17 |
-| Symbol period, `FIGURE symbol_cycles` | <= 5,200 cycles | 1,391 | r17 |
-| Last decision to last export, `FIGURE finish_cycles` | <= 2,200 cycles | 1,039 in `test=sustained`, 1,904 worst of all runs | r17 |
-| Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run | r17 |
-| Coverage, lines / branches | | 98.3% / 97.9% | r17 |
-| Mutants caught, all / control | | 90% / 80%; every survivor proven to change no port | r17 |
-| Routing, antennas, kit DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | r17 |
+| Core clock `clk` | 125 MHz (8.0 ns), setup uncertainty 0.25 ns, hold 0.05 ns | met: setup slack +0.277 ns func at the slow corner (1.08 V, 125 C, 5% OCV, extracted) | r20 |
+| APB clock `pclk`, asynchronous | 50 MHz (20.0 ns) | met; 84 crossings checked | r20 |
+| Scan shift | 25 MHz (40 ns) | met: setup slack +1.603 ns shift at the slow corner | r20 |
+| Setup slack, func, slow / typical / fast | >= 0 | +0.277 / +1.803 / +2.362 ns | r20 |
+| Hold slack, fast corner, func and shift | >= 0 | +0.090 ns (+0.323 ns at the slow corner) | r20 |
+| Modes with full scan and clock gating | func and shift | 4,447 scan flops in 8 chains (7 of 614 to 615 on `clk`, 1 of 143 on `pclk`), 46 clock gates with test enable; the shift simulation passes every chain | r20 |
+| Input delays, FFT / decoder | 3.6 / 4.0 ns | in the constraints, met | r20 |
+| Output delays, equalizer / tone-map | 3.2 / 4.4 ns | in the constraints, met | r20 |
+| APB input and output delays | 40% of the period (8.0 ns) | in the constraints, met | r20 |
+| Clock insertion delay, slow corner | <= 3.0 ns | 2.017 ns over every register and SRAM clock pin (own script) | r20 |
+| Clock skew | <= 0.6 ns | 0.301 ns (own script), 0.404 ns (sign-off); port registers 0.111 ns | r20 |
+| SRAM clock pins before the registers' mean | <= 0.15 ns | 0.045 to 0.082 ns | r20 |
+| Outline | 4:3, wider east-west, 53% utilization, fixed at RTL freeze | die 2,499.84 x 1,874.88 um (4,686,900 um2), core 2,459.52 x 1,844.64 um, 52.9% | r20 |
+| Pin edges | FFT and decoder west, equalizer east, tone-map and APB south | 144 west, 99 east, 122 south on the edges and in the order of the interface page; none north | r20, view check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 the chip's | no signal wire on TopMetal1 or TopMetal2; the abstract blocks Metal1 to TopMetal1 only | r20 |
+| Supply taps | six a rail, north and south, at W/6, W/2, 5W/6 | 6 VDD and 6 VSS TopMetal1 spine ends at x = 396.64, 1,229.92, 2,063.20 (VDD) and 436.64, 1,269.92, 2,103.20 um (VSS) | r20, view check |
+| Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 90.3 mW at the typical corner (51.5 mW of it in the macros), 73.5 mW at the slow corner (41.0 mW in the macros) | r20 |
+| Static IR drop at 1.25 times that power | <= 2% a rail (1.6% at the power) | typical 0.38% VDD, 0.33% VSS; slow 0.39% VDD, 0.34% VSS, at the power | r20 |
+| Current density at 1.25 times that power | < 70% of the LEF's DC limits | typical 0.914 at worst (a pin-band Via4 array of `u_pend0`), rail stacks 0.80, TopVia1 0.64, Metal1 0.73; slow 0.817 at worst (the same array); per via 0.13 at worst (the kit's per-via reading) | r20, own script |
+| Cells | about 31,000 | 29,995 after synthesis (LANES = 2), 4,447 registers | r20 |
+| Symbol period, `FIGURE symbol_cycles` | <= 5,200 cycles | 1,391 | r20 |
+| Last decision to last export, `FIGURE finish_cycles` | <= 2,200 cycles | 1,039 in `test=sustained`, 1,904 worst of all runs | r20 |
+| Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run | r20 |
+| Coverage, lines / branches | | 98.3% / 97.9% | r20 |
+| Mutants caught, all / control | | 90% / 80%; every survivor proven to change no port | r20 |
+| Routing, antennas, kit DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | r20 |
+
+The fast corner draws the most current, about 89 mA at 118.0 mW and 1.32 V, against 75 mA at the typical corner and 68 mA at the slow one, since the cells and the SRAMs switch their loads at 1.32 V; leakage at 125 C is 0.07 mW of the slow corner's power. The fast corner is not a target of the grid. At its power the worst pin-band array and a VSS! array of `u_pend0` read 1.12 and 1.05 of the bar, and the rest 0.96 at most (run r20, given for information).
 
 RTL freeze is at commit `6abaa5d`. One change came after it, for a case of the second design review: the symbol numbers on the FFT and decoder ports that drop decisions of symbols lost to a core reset (commit `95f641f`, run r06). The outline, the taps and the macro placement are unchanged since freeze.
 
 The sign-off command's comparison of the RTL with the netlist decides 4,176 of the 4,447 registers by proof and leaves 271 to 20,000 random cycles: the products, squares and threshold product of both update lanes, two bits of the variance step, and the remapper's `dec_ready`. `make equiv-registers`, the project's own equivalence run, proves all 4,447 registers and the 152 outputs equal to the RTL in every cycle from reset on the placed netlist, in about 30 s, and runs in CI. It does not compare next-state functions in states that cannot be reached from reset.
 
+## Release 1.2
+
+Release 1.2 is the commit that records run r20: the RTL, outline, taps and macro placement of release 1.0 with the grid of run r19. `make signoff` from a clean checkout at commit `f539a3f` (run r20) gives SIGNOFF PASS with 29 checks, and every project script passes, the current-density check at the typical and the slow corner's power included. **Release 1.2 is signed off.**
+
+Closed in this release: the Metal1 item at the west middle-inner mouth, which the check read on a cell's 0.26 um finger while the current ran along the 0.44 um rail (the check now reads such a joint at the wire that takes its current on, with four new cases), and the rails' share of the strips' current across the mouths beside the spines, taken down by Metal5 widened to 3.3 um there; the VDDARRAY! and pin-band arrays near the taps, whose current came from the drop analysis joining a macro's stripes at one node, by leaving the straps within 100 um of the north and south edges unbridged, TopMetal1 pairs at half pitch over the columns and more pin-band straps (run r19); 8-cut stacks over the strips and near the mid-height band's straps, and a second row of cuts at Via4 pads that cannot widen; power, drop and current density at the slow corner, a configuration of its own run by `make checks`, with the fast corner's figures for information (run r20); and the cause of the smaller fast-corner hold slack of release 1.1, a smaller delay cell chosen by the clock tree stage's repair on its estimate, not a defect (run r18).
+
+Open: the `tool:` row for the drop analysis' per-row SRAM array currents. The pin-band array of `u_pend0` nearest the south tap read 0.90 to 0.91 at the clock tree stage in every grid step, over the 0.90 that the steps aimed at, and 0.914 routed. Global routing counts 68 gcell edges over at the west channels' ends, which the router routes with no violation. Also open: the checks that the integration notes list as not done.
+
 ## Release 1.1
 
-Release 1.1 is commit `dc29e7a`: the RTL, outline, taps and macro placement of release 1.0 with the grid of run r16. `make signoff` from a clean checkout (run r17) gives SIGNOFF PASS with 29 checks, and the release run of the sign-off command on the release commit gives SIGNOFF PASS with 30 checks, the record of r17 among them. `make signoff` still fails on the project's current-density script, so release 1.1 is **not signed off**.
-
-Closed in this release: why the placed grid figures missed the routed ones, and the judging of every grid change at the clock-tree stage with the routed run's power (run r14); a resistor-network solve of the worst via arrays, which found the rail stacks' figures real and the SRAM arrays' per-row figures an effect of the drop analysis, with the project's check reading those arrays by mean and spread (run r15, a `tool:` row in `signoff/pending`); the rail stacks, from 2.47 / 2.69 to at most 0.96, and the pin-band arrays, from 0.95 to 0.46 over the whole array (run r16); antenna figures on every signal pin of the abstract, read back against the routed cells; proofs that the control draw's survivors 94, 95, 101 and 103 change no port; and the register equivalence above.
-
-Open: three current-density items just over the bar (`signoff/pending`: the Metal1 rails crossing the mouth of the west middle-inner channel, 1.04; one VDDARRAY! array under the largest ratio of the solve, 1.04; one pin-band array, 1.006). The grid steps of run r16 took every other item under the bar. Also open: the checks that the integration notes list as not done.
+Release 1.1 is commit `dc29e7a` (run r17): SIGNOFF PASS with 30 checks in release mode, not signed off, with three current-density items at 1.006 to 1.04.
 
 ## Release 1.0
 
@@ -67,7 +73,7 @@ You need the `signoff` command, which is the project's sign-off, the four tools 
 | `make gds` | Clock tree, routing, final database, DEF, netlist and merged GDS |
 | `make views` | Hand-off views in `build/flow/views/`: LEF abstract with the six supply taps a rail, Liberty at the slow and fast corners, constraints (the netlist, SPEF and GDS are in `build/flow/`) |
 | `make bench` | The testbench on the RTL, through the sign-off command |
-| `make checks` | The project's own checks: scan shift, four-state outputs, clock, utilization, current density, hand-off views |
+| `make checks` | The project's own checks: scan shift, four-state outputs, clock, utilization, current density at the typical and the slow corner (`POWER_CORNER`), hand-off views |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command, the views and the project's checks |
 | `make grid-ir` | Drop analysis of the clock-tree stage (or `GRID_IR_DEF`) at the routed run's instance power, the current-density check and the map of rail stacks and macro via arrays |
 | `make equiv`, `make equiv-registers` | Equivalence of the placed netlist with the RTL at the outputs and SRAM pins, then at every register |
