@@ -113,4 +113,9 @@ Not checked
 
 The fast corner's figures come from a sign-off run of its own (``--only power,ir``) on the layout that the same flow built in another folder, and its current density was read for information only. The current density at the slow corner uses the ratios of the network solve, which was made at the typical corner's currents. The drop analysis is static. The per-via reading of the kit's process specification was taken at the typical corner: every via at 0.13 of its limit at most. Density was not checked by the DRC deck, as in earlier runs.
 
-The release run of the sign-off command (``--release``) on the commit that records this run is added below when it has run.
+The release run of the sign-off command (``signoff run signoff/channel_estimator.toml -j 8 --release``) ran on the release commit ``0982a96``, which records this run, in the same clone and build, and took 34 minutes. It passes every check, the record of this run among them. Last lines::
+
+    PASS  mutants      2 of 2 items passed, 2015 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS channel_estimator: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -47,7 +47,7 @@ The sign-off command's comparison of the RTL with the netlist decides 4,176 of t
 
 ## Release 1.2
 
-Release 1.2 is the commit that records run r20: the RTL, outline, taps and macro placement of release 1.0 with the grid of run r19. `make signoff` from a clean checkout at commit `f539a3f` (run r20) gives SIGNOFF PASS with 29 checks, and every project script passes, the current-density check at the typical and the slow corner's power included. **Release 1.2 is signed off.**
+Release 1.2 is commit `0982a96`: the RTL, outline, taps and macro placement of release 1.0 with the grid of run r19. `make signoff` from a clean checkout at commit `f539a3f` (run r20) gives SIGNOFF PASS with 29 checks, and every project script passes, the current-density check at the typical and the slow corner's power included. The release run of the sign-off command on the release commit gives SIGNOFF PASS with 30 checks, the record of r20 among them. **Release 1.2 is signed off.**
 
 Closed in this release: the Metal1 item at the west middle-inner mouth, which the check read on a cell's 0.26 um finger while the current ran along the 0.44 um rail (the check now reads such a joint at the wire that takes its current on, with four new cases), and the rails' share of the strips' current across the mouths beside the spines, taken down by Metal5 widened to 3.3 um there; the VDDARRAY! and pin-band arrays near the taps, whose current came from the drop analysis joining a macro's stripes at one node, by leaving the straps within 100 um of the north and south edges unbridged, TopMetal1 pairs at half pitch over the columns and more pin-band straps (run r19); 8-cut stacks over the strips and near the mid-height band's straps, and a second row of cuts at Via4 pads that cannot widen; power, drop and current density at the slow corner, a configuration of its own run by `make checks`, with the fast corner's figures for information (run r20); and the cause of the smaller fast-corner hold slack of release 1.1, a smaller delay cell chosen by the clock tree stage's repair on its estimate, not a defect (run r18).
 
