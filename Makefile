@@ -49,6 +49,9 @@ floorplan place groute:
 	@exit 1
 endif
 
+# Release 1.3, as a change after sign-off
+include flow/eco.mk
+
 # Equivalence of the last layout netlist with the RTL
 equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIV_RUN) $(PLACED_NETLIST) $(SYNTH_STAGES) build/equiv $(RTL_FILES)
