@@ -8,9 +8,9 @@ MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 SYNTH_TOOL := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
-# Run synthesis of $(RTL_FILES) into the folder $(1)
+# Run synthesis of $(RTL_FILES), or of the files $(2), into the folder $(1)
 define synthesize
-	SYNTH_OUT=$(1) RTL_FILES="$(RTL_FILES)" LANES=$(LANES) THREADS=$(THREADS) \
+	SYNTH_OUT=$(1) RTL_FILES="$(or $(2),$(RTL_FILES))" LANES=$(LANES) THREADS=$(THREADS) \
 	    $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|^cells|^registers|^area|worst slack' $(1)/synth.log
 endef
