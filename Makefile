@@ -21,7 +21,7 @@ SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
 .PHONY: all synth lint bench function floorplan place groute equiv early signoff ci
 
 .DEFAULT_GOAL := all
-all: gds views
+all: gds views eco
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -70,9 +70,10 @@ signoff: $(SYNTH_NETLIST) gds
 	$(SIGNOFF)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k checks
+	$(MAKE) --no-print-directory eco-signoff
 
 # Continuous integration
-CI_STEPS := lock function synth place equiv equiv-registers early layout-check
+CI_STEPS := lock function eco-bench synth place equiv equiv-registers early layout-check
 
 ci:
 	@passed=0; failed=0; blocked=""; \
@@ -92,12 +93,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: ci-lock ci-function ci-synth ci-place ci-equiv ci-equiv-registers ci-early ci-layout-check
+.PHONY: ci-lock ci-function ci-eco-bench ci-synth ci-place ci-equiv ci-equiv-registers ci-early ci-layout-check
 
 ci-lock:
 	signoff lock
 
 ci-function: function
+
+ci-eco-bench: eco-bench
 
 ci-synth: synth
 

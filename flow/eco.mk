@@ -36,7 +36,74 @@ $(ECO_SRC)/design.json: design.json $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PATCHE
 # Synthesize the patched RTL with the frozen design's script
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json constraints/channel_estimator.sdc $(SYNTH_SCRIPT) tools/tools.mk
 	mkdir -p $(ECO_SYNTH_DIR)
-	$(call synthesize,$(ECO_SYNTH_DIR))
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+
+# The layout stages below run in the main build only; the finishing stages run again in a make of the ECO's folder
+ifneq ($(FLOW_DIR),$(ECO_DIR)/flow)
+
+# List the cells and connections that the change needs, from the two syntheses
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py scripts/netlist.py scripts/cell_models.py
+	@echo "eco: comparing the syntheses"
+	@python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	    --out $@ --report $(ECO_DIR)/patch.rpt
+
+# Apply it to the routed layout of the frozen design; the result takes the name of the routed stage, so that the
+# flow's antenna repair and finishing stages follow unchanged
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_START := $(FLOW_DIR)/final.odb
+
+$(ECO_FLOW_DIR)/route.sum: $(ECO_START) $(ECO_PATCH) $(FLOW_COMMON) flow/eco.tcl $(wildcard tools/hooks/eco*.tcl) flow-force
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW_DIR)/route.odb: $(ECO_FLOW_DIR)/route.sum
+	@echo "flow: eco"
+	@ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) FLOW_BUILD=$(ECO_FLOW_DIR) \
+	    $(PNR_RUN) -threads $(FLOW_THREADS) flow/eco.tcl > $(ECO_FLOW_DIR)/eco.log 2>&1 \
+	    || { tail -30 $(ECO_FLOW_DIR)/eco.log; exit 1; }
+	@grep -E '^ECO:' $(ECO_FLOW_DIR)/eco.log | grep -v '^ECO: removed' | head -60
+
+.PHONY: eco eco-route
+eco-route: $(ECO_FLOW_DIR)/route.odb
+
+# Finish the ECO layout with the flow's own stages, and write its views
+eco: eco-route
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) -o $(ECO_FLOW_DIR)/route.odb gds views
+
+endif
+
+# Sign the ECO layout off, and run the project's checks on it
+ECO_CONFIG := signoff/channel_estimator_eco.toml
+ECO_SIGNOFF ?= signoff run $(ECO_CONFIG) -j $(THREADS)
+ECO_LAYOUT_DIR := $(ECO_DIR)/flow
+ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks CHECK_FINAL_DEF=$(ECO_LAYOUT_DIR)/final.def \
+    CHECK_SPEF=$(ECO_LAYOUT_DIR)/final.spef SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) \
+    CURRENT_IR_DIR=build/signoff/channel_estimator_eco/ir CURRENT_DEF=$(ECO_LAYOUT_DIR)/final.def \
+    POWER_CORNER_CONFIG=signoff/channel_estimator_eco_corner.toml \
+    POWER_CORNER_OUT=build/signoff/channel_estimator_eco_$(POWER_CORNER) VIEWS_FLOW=$(ECO_LAYOUT_DIR)
+
+.PHONY: eco-signoff eco-checks eco-equiv eco-equiv-registers eco-bench
+
+eco-signoff: eco eco-synth
+	$(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory -k eco-checks
+
+eco-checks:
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) checks eco-equiv-registers
+
+# Every register of the ECO layout's netlist against the patched RTL
+eco-equiv: $(ECO_SYNTH_NETLIST)
+	$(EQUIV_RUN) $(ECO_LAYOUT_DIR)/final.v $(ECO_SYNTH_DIR)/stages $(ECO_DIR)/equiv $(ECO_RTL_FILES)
+
+eco-equiv-registers: eco-equiv
+	$(EQUIV_REGISTERS_RUN) $(ECO_DIR)/equiv $(ECO_DIR)/equiv-registers
+
+# The patched testbench on the patched RTL
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-eco-bench

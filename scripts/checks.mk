@@ -81,9 +81,10 @@ check-current:
 # The sign-off command runs the workload and the drop analysis again at that corner.
 POWER_CORNER ?= slow_1p08V_125C
 POWER_CORNER_OUT ?= build/signoff/channel_estimator_$(POWER_CORNER)
+POWER_CORNER_CONFIG ?= signoff/channel_estimator_corner.toml
 
 power-corner:
-	signoff run signoff/channel_estimator_corner.toml -j $(CHECK_THREADS) -D power_corner=$(POWER_CORNER) \
+	signoff run $(POWER_CORNER_CONFIG) -j $(CHECK_THREADS) -D power_corner=$(POWER_CORNER) \
 	    --only power,ir --out $(POWER_CORNER_OUT)
 
 check-current-corner: power-corner
