@@ -518,12 +518,14 @@ def end_width(index, x, y):
 # a joint's current can end at a node where no row takes it on. The current then goes on in a row within
 # JOINT_REACH of that end that one wire holds and that carries the joint's current to JOINT_MATCH, and the joint
 # is read at the narrowest such wire. Where neither is found, it is read at its narrower end.
-def segment_width(index, row, rows_at, whole, rows_near=None):
+def segment_width(index, row, rows_at, whole, rows_near=None, onward_reading=True):
     """Return the drawn width that carries a segment's current, or None."""
     layer, x0, y0, _, x1, y1, amperes = row
     width = whole(row)
     if width is not None:
         return width
+    if not onward_reading:
+        return narrower_end(index, x0, y0, x1, y1)
 
     # Follow the current on from each end of the joint
     onward = []
@@ -549,6 +551,10 @@ def segment_width(index, row, rows_at, whole, rows_near=None):
         if onward:
             return min(onward)
 
+    return narrower_end(index, x0, y0, x1, y1)
+
+
+def narrower_end(index, x0, y0, x1, y1):
     first = end_width(index, x0, y0)
     second = end_width(index, x1, y1)
     if first is not None and second is not None:
@@ -701,6 +707,9 @@ def main():
                              'LAYER=RATIO sets one cut layer, row=RATIO the vias of a single row of cuts and '
                              'NET:PATTERN=RATIO the vias of a net whose name matches the pattern, the others '
                              'being read row by row where no plain RATIO is given')
+    parser.add_argument('--joint-reading', choices=('onward', 'narrower'), default='onward',
+                        help="read a joint at the wire that takes its current on, or at its narrower end as "
+                             "release 1.1 did")
     parser.add_argument('--report', default='build/checks/current/worst.rpt')
     parser.add_argument('--segments', help='also write every metal segment with its width and ratio to this table')
     args = parser.parse_args()
@@ -809,7 +818,8 @@ def main():
                     layer = layers.get(layer0)
                     if layer is None or layer['type'] != 'ROUTING':
                         raise CheckError(f'{path}: {layer0} is not a routing layer of the LEF')
-                    width = segment_width(wires[layer0], row, rows_at, whole, rows_near)
+                    width = segment_width(wires[layer0], row, rows_at, whole, rows_near,
+                                          args.joint_reading == 'onward')
                     if width is None:
                         if milliamps > 0:
                             unmatched.append(f'{layer0} ({x0}, {y0}) to ({x1}, {y1})')

@@ -30,7 +30,7 @@ define check_layout
 	exit $$status
 endef
 
-.PHONY: check-scan check-x check-clock check-util check-current check-current-corner power-corner check-current-case check-views check-views-case checks
+.PHONY: check-scan check-x check-clock check-util check-current check-current-joint-ends check-current-corner power-corner check-current-case check-views check-views-case checks
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(firstword $(wildcard build/flow/final.v) build/flow/place_detail.v)
@@ -87,6 +87,11 @@ power-corner:
 	signoff run $(POWER_CORNER_CONFIG) -j $(CHECK_THREADS) -D power_corner=$(POWER_CORNER) \
 	    --only power,ir --out $(POWER_CORNER_OUT)
 
+# Metal joints read at their narrower end, as release 1.1 read them, for the record only
+check-current-joint-ends:
+	$(current_check) --ir $(CURRENT_IR_DIR) --def $(CURRENT_DEF) $(current_spread) --joint-reading narrower \
+	    --report $(CHECK_DIR)/current_joint_ends/worst.rpt
+
 check-current-corner: power-corner
 	$(current_check) --ir $(POWER_CORNER_OUT)/ir --def $(CURRENT_DEF) $(current_spread) \
 	    --report $(CHECK_DIR)/current_$(POWER_CORNER)/worst.rpt
@@ -125,6 +130,11 @@ check-current-case:
 	$(current_check) --ir $(CURRENT_CASES)/joint_gap --def $(CURRENT_CASES)/grid.def \
 	    --report $(CHECK_DIR)/current_case/joint_gap.rpt
 	$(call current_case,joint_gap_far,FAIL Metal1 .439.27. 1856.31. to .439.50. 1855.98.. 0.189 mA on 0.26 um)
+	$(current_check) --ir $(CURRENT_CASES)/joint_along_rail --def $(CURRENT_CASES)/grid.def --joint-reading narrower \
+	    --report $(CHECK_DIR)/current_case/joint_ends.rpt > $(CHECK_DIR)/current_case/joint_ends.log || status=$$?; \
+	    cat $(CHECK_DIR)/current_case/joint_ends.log; \
+	    test "$${status:-0}" -eq 1 && grep -q 'FAIL Metal1 .439.27. 1856.31. to .439.50. 1855.98.. 0.189 mA on 0.26 um' \
+	    $(CHECK_DIR)/current_case/joint_ends.log
 	python3 scripts/cut_solve.py --test $(CURRENT_CASES)/cut_solve.json
 	@echo "check-current-case: the passing cases passed and each failing case failed for its own reason"
 
