@@ -51,6 +51,7 @@ endif
 
 # Release 1.3, as a change after sign-off
 include flow/eco.mk
+include scripts/eco_checks.mk
 
 # Equivalence of the last layout netlist with the RTL
 equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
@@ -66,11 +67,14 @@ early: $(EARLY_INPUT)
 FINAL_DEF ?= build/flow/final.def
 FINAL_GDS ?= build/flow/final.gds
 
-signoff: $(SYNTH_NETLIST) gds
+# The block and its ECO; with make -j2 the ECO's stages and sign-off run beside the block's sign-off
+.PHONY: signoff-block
+signoff: signoff-block eco-signoff
+
+signoff-block: $(SYNTH_NETLIST) gds
 	$(SIGNOFF)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k checks
-	$(MAKE) --no-print-directory eco-signoff
 
 # Continuous integration
 CI_STEPS := lock function eco-bench synth place equiv equiv-registers early layout-check

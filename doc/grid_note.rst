@@ -117,4 +117,4 @@ The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid
 
 The maps give the worst drop of the cell and macro pins in each 10 um square, from no drop (pale) to the rail's worst (dark red), with the macros outlined and the scale bar below. Macro supply pins are single points there.
 
-The drop is a quarter of the limit. Every item of the grid is within 70% of the LEF's limit at 1.25 times the power at both corners, the worst the pin-band VDD! array of ``u_pend0`` nearest the south tap at 0.91. The fast corner (1.32 V, -40 C) draws the most current, about 89 mA against 75 mA at the typical corner and 68 mA at the slow one, because the cells and the SRAMs switch their loads at the higher supply, and leakage is small at every corner (0.07 mW at 125 C). It is not a target of the grid: at its power (118.0 mW) the drop is 0.38% / 0.33%, and two SRAM arrays of ``u_pend0`` read 1.12 and 1.05 of the bar (run r20, for information). Read per via, as the kit's process specification states the same numbers, every via passes with several times to spare.
+The drop is a quarter of the limit. Every item of the grid is within 70% of the LEF's limit at 1.25 times the power at both corners, the worst the pin-band VDD! array of ``u_pend0`` nearest the south tap at 0.91. The fast corner (1.32 V, with the cells' Liberty at -40 C and the SRAM's ``fast_1p32V_m55C`` view at -55 C) draws the most current, about 89 mA against 75 mA at the typical corner and 68 mA at the slow one, because the cells and the SRAMs switch their loads at the higher supply, and leakage is small at every corner (0.07 mW at 125 C). It is not a target of the grid: at its power (118.0 mW) the drop is 0.38% / 0.33%, and two SRAM arrays of ``u_pend0`` read 1.12 and 1.05 of the bar (run r20, for information). Read per via, as the kit's process specification states the same numbers, every via passes with several times to spare.

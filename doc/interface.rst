@@ -272,7 +272,7 @@ Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore
    * - 0x010
      - ``STATUS``
      - RW1C, core
-     - [0] ``tables_cleared`` (sticky), [1] ``length_error`` (sticky), [2] ``masked`` (sticky), [8] ``bank0_busy`` (live), [9] ``bank1_busy`` (live), [23:16] ``dropped_streams`` (count)
+     - [0] ``tables_cleared`` (sticky), [1] ``length_error`` (sticky), [2] ``masked`` (sticky), [8] ``bank0_busy`` (live), [9] ``bank1_busy`` (live), [23:16] ``dropped_streams`` (count), [31:24] ``masked_symbols`` (count, release 1.3)
      - 0
    * - 0x014
      - ``LAST``
@@ -290,18 +290,22 @@ Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore
      - [3:0] loading, [0] notch, or [7:0] SNR, by ``WIN_ADDR.field``; the carrier index in ``WIN_ADDR`` then increments, modulo 2,048
      - 
 
-``tables_cleared`` is set when the configuration replay after a core reset has ended; it lives in the ``pclk`` domain. ``length_error`` and ``masked`` live in the core, are set when a symbol is decided with that outcome, and clear when software writes 1 to them. ``bankN_busy`` is 1 from the capture of the first beat of a data symbol on bank N until that symbol's update has ended. ``dropped_streams`` is the number of stale decision streams dropped since the last core reset, modulo 256. It lives in the core, ignores writes and is cleared only by ``rst_n``. To learn how many streams were dropped over a span, you read it at both ends and take the difference modulo 256. After a core reset it counts the streams that the decoder still held for lost symbols. A rise at any other time means that the FFT and the decoder disagree on symbol numbers. A write of ``WIN_DATA`` with field 3 is refused with ``apb_pslverr`` = 1 and changes nothing.
+``tables_cleared`` is set when the configuration replay after a core reset has ended; it lives in the ``pclk`` domain. ``length_error`` and ``masked`` live in the core, are set when a symbol is decided with that outcome, and clear when software writes 1 to them. ``bankN_busy`` is 1 from the capture of the first beat of a data symbol on bank N until that symbol's update has ended. ``dropped_streams`` is the number of stale decision streams dropped since the last core reset, modulo 256. It lives in the core, ignores writes and is cleared only by ``rst_n``. To learn how many streams were dropped over a span, you read it at both ends and take the difference modulo 256. After a core reset it counts the streams that the decoder still held for lost symbols. A rise at any other time means that the FFT and the decoder disagree on symbol numbers.
+
+``masked_symbols`` is new in release 1.3. It is the number of symbols masked since the last core reset, modulo 256, whether for a length error or for too many flagged carriers. Each masked symbol adds one at the decision that sets ``masked``. Like ``dropped_streams``, it lives in the core, ignores writes and is cleared only by ``rst_n``, so a write of ones to ``STATUS`` clears the sticky bits and leaves both counts. Because ``masked`` is sticky and ``LAST`` shows only the last decided symbol, you read ``masked_symbols`` to learn how many symbols were masked between two reads, as the difference modulo 256, for instance when you adapt ``IMPULSE.k`` and ``IMPULSE.count_limit``. In release 1.2 bits 31:24 read 0.
+
+A write of ``WIN_DATA`` with field 3 is refused with ``apb_pslverr`` = 1 and changes nothing.
 
 Software writes a loading bank only while its busy bit reads 0 after it has switched to the other bank. The decoder must switch banks on the same symbol.
 
 Resets
 ------
 
-``rst_n`` alone resets the ``clk`` domain. While it is asserted, ``fft_ready``, ``dec_ready``, ``eq_valid`` and ``tm_valid`` are 0, and an access marked "core" completes at once with ``apb_pslverr`` = 1 (a read returns 0). The register file learns of the reset through a synchronizer followed by a guard of 16 core cycles, so that even a short pulse is seen. An access marked "core" that starts within that guard and three ``pclk`` cycles after the release, such as one in the first cycle after the reset ends, still completes at once with ``apb_pslverr`` = 1 and changes nothing. A later one waits for the sweep and the replay. When the reset ends, the core clears the carrier tables in a 512-cycle sweep: estimate 0, variance 0x7FFF, SNR 0, both loading banks 0, notch 0. The receive buffers, pending updates and the symbol queue are emptied, and ``STATUS.dropped_streams`` returns to 0. The register file then replays every configuration register into the core and sets ``STATUS.tables_cleared``. The core takes no FFT beat until the replay has ended. A core access that arrives during the sweep or the replay waits for them.
+``rst_n`` alone resets the ``clk`` domain. While it is asserted, ``fft_ready``, ``dec_ready``, ``eq_valid`` and ``tm_valid`` are 0, and an access marked "core" completes at once with ``apb_pslverr`` = 1 (a read returns 0). The register file learns of the reset through a synchronizer followed by a guard of 16 core cycles, so that even a short pulse is seen. An access marked "core" that starts within that guard and three ``pclk`` cycles after the release, such as one in the first cycle after the reset ends, still completes at once with ``apb_pslverr`` = 1 and changes nothing. A later one waits for the sweep and the replay. When the reset ends, the core clears the carrier tables in a 512-cycle sweep: estimate 0, variance 0x7FFF, SNR 0, both loading banks 0, notch 0. The receive buffers, pending updates and the symbol queue are emptied, and ``STATUS.dropped_streams`` and ``STATUS.masked_symbols`` return to 0. The register file then replays every configuration register into the core and sets ``STATUS.tables_cleared``. The core takes no FFT beat until the replay has ended. A core access that arrives during the sweep or the replay waits for them.
 
 The FFT and the decoder need not be reset with the core. The FFT goes on numbering its symbols. The symbols that were buffered or being captured are lost, but the decoder may still hold their decisions. Each such stream is compared and dropped once the first data symbol after the reset is waiting, so that symbol takes only its own decisions. A stream cut by the reset goes on after it: the remapper takes its next beat as a stream's first, reads the number that the decoder still holds, which is a lost symbol's, and drops the rest through ``dec_last``.
 
-``presetn`` alone resets the ``pclk`` domain. The configuration registers and ``WIN_ADDR`` return to their reset values, and ``tables_cleared`` clears. The core keeps running on the configuration it last took. A core access that was cut by the reset completes in the core or is dropped, and so leaves the old or the new value, never another. After the reset ends, the register file holds ``apb_pready`` low until the core reports no access pending, then replays its configuration registers into the core, so that the core and the register file agree again. The carrier tables are not touched.
+``presetn`` alone resets the ``pclk`` domain. The configuration registers and ``WIN_ADDR`` return to their reset values, and ``tables_cleared`` clears. The core keeps running on the configuration it last took. A core access that was cut by the reset completes in the core or is dropped, and so leaves the old or the new value, never another. After the reset ends, the register file holds ``apb_pready`` low until the core reports no access pending, then replays its configuration registers into the core, so that the core and the register file agree again. The carrier tables and the counts in ``STATUS`` are not touched.
 
 No port takes a transfer while the logic behind it is in reset.
 

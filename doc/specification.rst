@@ -72,7 +72,7 @@ On a channel-estimation symbol the point comes from a 15-bit sequence generator 
 Impulse detector and decision
 -----------------------------
 
-The detector counts the flags F of a symbol's carriers. At the end of the update pass the symbol is masked if it had a length error or if the count exceeds ``IMPULSE.count_limit``. Both symbol types are judged alike. Training from reset works because a carrier whose variance is still 32,767 is never flagged. To retrain after a change of channel, software raises ``count_limit`` to 2,048 for a few symbols.
+The detector counts the flags F of a symbol's carriers. At the end of the update pass the symbol is masked if it had a length error or if the count exceeds ``IMPULSE.count_limit``. Both symbol types are judged alike. From release 1.3 the core register file also counts the masked symbols, modulo 256, in ``STATUS.masked_symbols``. The decision that sets ``STATUS.masked`` adds one, whatever the reason, and only ``rst_n`` clears the count. Software that adapts ``IMPULSE.k`` and ``count_limit`` reads it for the rate of masked symbols. In release 1.2 bits 31:24 of ``STATUS`` read 0. Training from reset works because a carrier whose variance is still 32,767 is never flagged. To retrain after a change of channel, software raises ``count_limit`` to 2,048 for a few symbols.
 
 Memories
 --------
@@ -752,7 +752,7 @@ No chain mixes domains, and no chain ends on a synchronizer's first stage. Clock
 Verification
 ------------
 
-The specification and a bit-exact reference model come before the RTL. The testbench is written from the specification, not from the RTL, and checks each export beat and register read against the model. It has at most twelve runs, so each run combines several cases.
+The specification and a bit-exact reference model come before the RTL. The testbench is written from the specification, not from the RTL, and checks each export beat and register read against the model. A ``STATUS`` read while symbols are in flight may see ``masked_symbols`` before the decisions of the symbols still in export, so the testbench accepts a count that lags the model by at most the masked symbols among them. It has at most twelve runs, so each run combines several cases.
 
 .. list-table::
    :header-rows: 1
@@ -762,13 +762,13 @@ The specification and a bit-exact reference model come before the RTL. The testb
    * - ``test=sustained``
      - Reset and configuration, four channel-estimation symbols, then 14 back-to-back 4096-QAM data symbols with update, commit and export overlapping and both sinks always ready. One symbol inside the stream is over the impulse limit and ten follow it. It gives the activity for power and prints the figures below.
    * - ``test=training``
-     - The register map at reset, then training from reset with ``count_limit`` at 64 on loadings of 1, 2 and 12 bits, with ``LAST`` and ``STATUS`` read after each symbol and window reads of the tables.
+     - The register map at reset, then training from reset with ``count_limit`` at 64 on loadings of 1, 2 and 12 bits, with ``LAST`` and ``STATUS`` read after each symbol and window reads of the tables. From release 1.3 it ends with about 300 symbols at ``k`` = 16 and ``count_limit`` = 64, masked by impulses on both symbol types and by length errors between accepted ones, which take ``STATUS.masked_symbols`` through its wrap. The count is read exactly after 255, 256 and 260 masked symbols, and a write of ones to ``STATUS`` at 255 must leave it.
    * - ``test=banks``
      - A rewrite of the idle loading bank and a bank switch while symbols flow, the busy bits checked exactly while symbols of one bank are held, decision streams one beat short, one long and two long, each followed by a good symbol, and a stream sent twice, whose copy matches no waiting symbol and is dropped and counted. Batches of one-beat stale streams, each sent ahead of the stream of a waiting data symbol, then take ``STATUS.dropped_streams`` past 32 and through its wrap at 256, and the count is read exactly after 33, 200 and 260 drops.
    * - ``test=core_reset``
-     - ``rst_n`` alone in mid-traffic after programming: core accesses refused during the reset and its guard, an APB access and an FFT beat in the first cycle after it ends, the cleared tables and the replayed configuration. The decoder still holds the decisions of a symbol lost to the reset, which must be dropped by number and counted in ``STATUS.dropped_streams`` while the next symbols' exports stay correct. It ends with a reset in scan mode, where ``rst_n`` reaches the core without the synchronizer.
+     - ``rst_n`` alone in mid-traffic after programming: core accesses refused during the reset and its guard, an APB access and an FFT beat in the first cycle after it ends, the cleared tables and the replayed configuration. The decoder still holds the decisions of a symbol lost to the reset, which must be dropped by number and counted in ``STATUS.dropped_streams`` while the next symbols' exports stay correct. It ends with a reset in scan mode, where ``rst_n`` reaches the core without the synchronizer. From release 1.3 both resets in traffic come while ``STATUS.masked_symbols`` is not 0, and ``STATUS`` is read in the first cycle after the second one ends.
    * - ``test=apb_reset``
-     - ``presetn`` alone in mid-traffic, 0 to 3 core cycles after configuration and window writes, and into a window write that waits in the core during an update and commit overlap, each followed by an access in the first cycle after the reset ends.
+     - ``presetn`` alone in mid-traffic, 0 to 3 core cycles after configuration and window writes, and into a window write that waits in the core during an update and commit overlap, each followed by an access in the first cycle after the reset ends. From release 1.3 a data symbol masked by a length error comes first, and ``STATUS.masked_symbols`` must keep its count through every ``presetn``.
    * - ``test=pacing``
      - FFT beats 4 to 6 cycles apart and decision beats 13 cycles apart, a reserved symbol type, cut symbols, extra beats, a symbol with no loadings, saturating impulses that mask channel-estimation symbols, and the largest step shifts.
    * - ``test=backpressure``

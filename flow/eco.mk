@@ -14,7 +14,7 @@ ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 # Copy the sources, apply the patches and point the copy's design file at the copy
 eco-source: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: design.json $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PATCHES) flow/eco.mk
+$(ECO_SRC)/design.json: design.json $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PATCHES)
 	@echo "eco: patching a copy of the sources"
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
@@ -95,11 +95,11 @@ eco-signoff: eco eco-synth
 	$(MAKE) --no-print-directory -k eco-checks
 
 eco-checks:
-	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) checks eco-equiv-registers
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) checks eco-equiv-registers eco-mutants
 
 # Every register of the ECO layout's netlist against the patched RTL
 eco-equiv: $(ECO_SYNTH_NETLIST)
-	$(EQUIV_RUN) $(ECO_LAYOUT_DIR)/final.v $(ECO_SYNTH_DIR)/stages $(ECO_DIR)/equiv $(ECO_RTL_FILES)
+	$(EQUIV_RUN) $(ECO_LAYOUT_DIR)/final.v $(SYNTH_STAGES) $(ECO_DIR)/equiv $(ECO_RTL_FILES)
 
 eco-equiv-registers: eco-equiv
 	$(EQUIV_REGISTERS_RUN) $(ECO_DIR)/equiv $(ECO_DIR)/equiv-registers

@@ -13,6 +13,26 @@ start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the change adds registers and logic, so the netlist and the logic differ; the new flops are clock sinks and join the tree; release 1.2 has no spare cells, so the new cells take sites of fill cells and the base layers change"
 
+# The ECO's own targets, on the frozen figures. The change needs the 43 gates and 8 flops that the patch finder
+# copies from the patched synthesis and one delay cell for the hold margin of a new scan link; it removes the 9
+# cells of the old cone of STATUS[31:24]; it routes the 52 new nets, the 28 nets whose pins change and the 9 nets
+# that go with the removed cells. No start cell may move.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 52
+
+[[goal]]
+figure = "cells_removed"
+max = 9
+
+[[goal]]
+figure = "nets_rerouted"
+max = 89
+
 # Functional mode, also at-speed capture
 [[mode]]
 name = "func"
