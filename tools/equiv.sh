@@ -42,9 +42,19 @@ if grep -q '^x ' "$work/in/reference.findings"; then
     grep '^x ' "$work/in/reference.findings"
 fi
 
-cp -r "$stages" "$work/in/stages"
+# Copy each folder of synthesis stages as a hint; the first one's ladder pairs the registers.
+# A layout changed by an ECO holds logic of two syntheses, so it takes both, separated by a colon.
+hints=""
+index=0
+IFS=: read -ra stage_dirs <<< "$stages"
+for dir in "${stage_dirs[@]}"; do
+    name=stages$([ $index -eq 0 ] || echo $index)
+    cp -r "$dir" "$work/in/$name"
+    hints="$hints${hints:+, }'in/$name'"
+    index=$((index + 1))
+done
 sed -e "s|@LIBERTY@|'$cells', '$macro'|" -e "s|@THREADS@|${THREADS:-4}|" -e "s|@WALL@|${EQUIV_WALL:-1200}|" \
-    "$root/tools/equiv.yaml" > "$work/job.yaml"
+    -e "s|@HINTS@|$hints|" "$root/tools/equiv.yaml" > "$work/job.yaml"
 
 echo "equiv: proving with scan_en held at 0, from rst_n and presetn asserted"
 cd "$work"

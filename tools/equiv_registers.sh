@@ -24,7 +24,9 @@ mkdir -p "$out"
 work=$(realpath "$out")
 rm -rf "$work/in" "$work/report.json" "$work/equiv.log" "$work/probes.tsv" "$work/job.yaml"
 mkdir -p "$work/in"
-cp -r "$source_dir/in/stages" "$work/in/stages"
+for stages in "$source_dir"/in/stages*; do
+    cp -r "$stages" "$work/in/"
+done
 cp "$source_dir/in/reference.v.boxes" "$work/in/"
 
 echo "equiv_registers: one output for each register, in the reference and in the netlist of $source_dir"
