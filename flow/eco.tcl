@@ -5,11 +5,14 @@ set start [flow_path ECO_START build/flow/final.odb]
 set patch [flow_path ECO_PATCH build/eco/patch.tcl]
 set output [file join $build_dir route.odb]
 
-# Lift the fill cells within this reach of a new cell's position, so that it can be legalized near it
-set eco_fill_window 15.0
+# Lift the fill cells within this reach of a new cell's position, so that it can be legalized near it. A reach of
+# 15 um left one cell 65 um from its place in the crowded rows beside u_crossing, and 30 um at most 28 um.
+set eco_fill_window 30.0
 # Give the changed paths the flow's hold margin, with delay cells
 set eco_delay_cell sg13g2_dlygate4sd3_1
 set eco_hold_rounds 4
+# Ask the router to hold the nets of cells within this reach of the new cells
+set eco_hold_reach 30.0
 
 define_corners slow fast
 foreach lib $slow_libs {
@@ -635,8 +638,40 @@ foreach net [concat $touched_nets [dict values $new_nets]] {
   }
 }
 global_route -end_incremental
+
+# List the unchanged nets of the cells around the new ones. The router's hook has them give way last, so that
+# the router moves as few unchanged wires as it can to make room.
+set box [list 1e9 1e9 -1e9 -1e9]
+foreach inst $added_cells {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
+    [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
+}
+lassign $box box_x0 box_y0 box_x1 box_y1
+set changed_names [lmap net [concat $touched_nets [dict values $new_nets]] {$net getName}]
+set held {}
+foreach inst [[block] getInsts] {
+  lassign [center $inst] x y
+  if {$x < $box_x0 - $eco_hold_reach || $x > $box_x1 + $eco_hold_reach || \
+      $y < $box_y0 - $eco_hold_reach || $y > $box_y1 + $eco_hold_reach} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {$name ni $changed_names && $name ni $held} {
+      lappend held $name
+    }
+  }
+}
+puts "ECO: [llength $held] unchanged nets around the new cells"
+set eco_route_args {}
+source_hook eco_route
 set_thread_count $route_threads
-detailed_route -output_drc [file join $build_dir eco_drc.rpt] -verbose 1
+detailed_route -output_drc [file join $build_dir eco_drc.rpt] -verbose 1 {*}$eco_route_args
 set_thread_count $threads
 set antennas [check_antennas -report_file [file join $build_dir eco_antenna.rpt]]
 
