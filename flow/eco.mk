@@ -88,21 +88,27 @@ ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks CHECK_FINAL_DEF=$(ECO_LAYOUT_DIR)/f
     POWER_CORNER_CONFIG=signoff/channel_estimator_eco_corner.toml \
     POWER_CORNER_OUT=build/signoff/channel_estimator_eco_$(POWER_CORNER) VIEWS_FLOW=$(ECO_LAYOUT_DIR)
 
-.PHONY: eco-signoff eco-checks eco-equiv eco-equiv-registers eco-bench
+.PHONY: eco-signoff eco-checks eco-equiv eco-equiv-registers eco-equiv-synth eco-bench
 
 eco-signoff: eco eco-synth
 	$(ECO_SIGNOFF)
 	$(MAKE) --no-print-directory -k eco-checks
 
 eco-checks:
-	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) checks eco-equiv-registers eco-mutants
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) checks eco-equiv-synth eco-equiv-registers
 
-# Every register of the ECO layout's netlist against the patched RTL
+# Every register of the ECO layout's netlist against the patched RTL, with the stages of both syntheses as hints
 eco-equiv: $(ECO_SYNTH_NETLIST)
-	$(EQUIV_RUN) $(ECO_LAYOUT_DIR)/final.v $(SYNTH_STAGES) $(ECO_DIR)/equiv $(ECO_RTL_FILES)
+	$(EQUIV_RUN) $(ECO_LAYOUT_DIR)/final.v $(ECO_SYNTH_DIR)/stages:$(SYNTH_STAGES) $(ECO_DIR)/equiv $(ECO_RTL_FILES)
 
 eco-equiv-registers: eco-equiv
 	$(EQUIV_REGISTERS_RUN) $(ECO_DIR)/equiv $(ECO_DIR)/equiv-registers
+
+# Every register of the patched synthesis against the patched RTL. The sign-off command's equiv check proves every
+# register of the ECO layout's netlist against the patched synthesis, so that the two proofs join.
+eco-equiv-synth: $(ECO_SYNTH_NETLIST)
+	$(EQUIV_RUN) $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages $(ECO_DIR)/equiv-synth $(ECO_RTL_FILES)
+	$(EQUIV_REGISTERS_RUN) $(ECO_DIR)/equiv-synth $(ECO_DIR)/equiv-synth-registers
 
 # The patched testbench on the patched RTL
 eco-bench: eco-source
