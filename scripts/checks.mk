@@ -201,9 +201,11 @@ grid-ir: $(GRID_IR_DEF)
 	@echo "grid-ir: map in $(GRID_IR_DIR)/map.rpt"
 
 # Clock arrival at the streaming ports' registers at each corner, for the chip's clock balance
+CLOCK_CORNERS_SPEF ?= build/flow/final.spef
+
 clock-corners:
 	@for corner in slow typ fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_FINAL_DEF) CLOCK_SPEF=build/flow/final.spef \
+	    CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_FINAL_DEF) CLOCK_SPEF=$(CLOCK_CORNERS_SPEF) \
 	    $(CHECK_OPENROAD) -threads $(CHECK_THREADS) scripts/clock_corners.tcl 2>&1 | grep -E '^(clock_corners|Error)'; \
 	done
 

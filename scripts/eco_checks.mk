@@ -21,3 +21,14 @@ eco-mutants-case: eco-source
 	cat $(ECO_MUTANT_DIR)/case.log; \
 	test "$${status:-0}" -eq 1 && grep -q 'x01_comment_only: NOT CAUGHT' $(ECO_MUTANT_DIR)/case.log
 	@echo "eco-mutants-case: the comment-only patch was reported as not caught"
+
+# The patch finder must stop on two netlists that are equal at every endpoint
+.PHONY: eco-patch-case
+eco-patch-case: $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_DIR)/patch_case
+	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --new $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	    --out $(ECO_DIR)/patch_case/patch.tcl --report $(ECO_DIR)/patch_case/patch.rpt \
+	    > $(ECO_DIR)/patch_case/run.log 2>&1 || status=$$?; \
+	cat $(ECO_DIR)/patch_case/run.log; \
+	test "$${status:-0}" -eq 1 && grep -q 'FAIL the two netlists are equal at every endpoint' $(ECO_DIR)/patch_case/run.log
+	@echo "eco-patch-case: two equal netlists were refused"
