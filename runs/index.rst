@@ -196,7 +196,28 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 0 router, 0 deck
      - 600,704
 
+   * - `r21 <r21_eco.rst>`_
+     - cfe42b8
+     - ECO stage on r20's final database: 52 cells added, 9 removed, none moved; sign-off of the ECO layout
+     - +0.277
+     - 0.000
+     - +0.090 (fast)
+     - not counted by the incremental route
+     - 0 router, 0 deck
+     - 601,555
+   * - `r22 <r22_release.rst>`_
+     - 05e81f9
+     - clean checkout to GDS for release 1.2 and its ECO: SIGNOFF PASS for the block, SIGNOFF OPEN for the ECO (nets rerouted 103 against 89); release run of the ECO
+     - +0.277
+     - 0.000
+     - +0.090 (fast)
+     - 0 recounted on both final databases
+     - 0 router, 0 deck
+     - 601,555 (ECO), 600,704
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``6abaa5d``, the last change to ``rtl/``. The outline was frozen from run r03's measured standard-cell area with scan flops, clock tree and repair (599,478 um2) and the macro area (1,801,229 um2) at 53% utilization: core 2,459.52 x 1,844.64 um, die 2,499.84 x 1,874.88 um, die_area_um2 4,686,900, 4:3. The supply taps of each rail are on the north and south edges at x = 416.64, 1,249.92 and 2,083.20 um, with the VDD spine 20 um west and the VSS spine 20 um east of each tap. From freeze on, an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
+
+Release 1.3 leaves ``rtl/`` as it is. Its change is the patch ``eco/rtl.patch``, applied to a copy, and reaches the layout through the ECO stage (run r21).

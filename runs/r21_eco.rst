@@ -25,7 +25,7 @@ The stage
 3. Connects each leaf to the register's output net or to a copy of it behind plain buffers, whichever is nearest with fewer than 8 loads, the kit's fanout limit.
 4. Moves the 8 changed data pins to their new nets and removes the logic that then drives nothing: 8 ``sg13g2_and2_1`` and one ``sg13g2_buf_1``.
 5. Hangs each new flop's clock, reset and scan enable on the nearest net of the same tree as the registers of ``u_core_registers`` that share its clock and reset, among those with fewer than 8 loads. The clock pins join the leaf nets ``clknet_leaf_75`` and ``clknet_leaf_76`` of the center's tree, 27 to 86 um from their buffers.
-6. Inserts the 8 flops into the scan link nearest them, between ``u_crossing.result[27]`` and ``u_core_registers.decided_count[3]`` on chain 1, which grows from 615 to 623 flops (the chains stay within 2.3% of each other).
+6. Inserts the 8 flops into the scan link nearest them, between ``u_crossing.result[27]`` and ``u_core_registers.decided_count[3]`` on chain 1, which grows from 615 to 623 flops (the seven chains of clk stay within 1.5% of each other).
 7. Times the changed paths on the placement estimate and puts a delay cell before each end whose hold slack at the fast corner is under the flow's margin of 0.1 ns. One end was short: ``masked_count[1]`` scan input at +0.074 ns, +0.314 ns after one ``sg13g2_dlygate4sd3_1``.
 8. Lifts the fill cells within 30 um of each new cell, legalizes the new cells alone with every other cell locked, and puts back each lifted fill cell that no new cell covers. 967 fill cells were lifted, 878 put back and 89 removed. The new cells landed at most 27.9 um from their positions.
 9. Destroys the wires of the 80 nets whose pins changed and routes them globally and in detail with the flow's settings. The 661 unchanged nets of the cells within 30 um of the new ones are routed first and give way last (a router option, set in its hook). Then checks antennas.
@@ -81,3 +81,40 @@ The sign-off command's ``frozen`` figures count a net as rerouted when its wirin
      - 27.9 um
 
 The router's first pass routes the new wires into conflicts with their neighbours, 82 and 58 violations in the first and the last setting, and its second pass clears them by moving both. The nets it moves are the outputs and scan links of ``u_crossing.result`` and the APB read logic in the crowded rows beside it. ``nets_rerouted`` therefore misses its goal of 89 and stays in ``signoff/pending``. Holding every other net, as special wiring in a routing session of its own whose result is spliced into the layout, was not tried.
+
+Testbench and mutants
+---------------------
+
+The patched bench compares ``STATUS[31:24]`` with the model at every ``STATUS`` read of its 12 runs, which together take 17.4 s against 9.9 s before; ``test=training`` grew from 0.5 s to 7.5 s with about 300 symbols at ``k`` = 16 and ``count_limit`` = 64 that take the count through its wrap. With the model and bench patches but release 1.2's RTL, every run fails, for instance::
+
+    core_reset: ERROR at cycle 13994: STATUS before the core reset reads 00000106, expected 02000006 (mask fffffcff)
+    training: ERROR at cycle 620459: STATUS after 255 masked symbols reads 00000006, expected ff000006
+
+The first sign-off of the ECO layout in this run used the frozen bench on the patched RTL, which failed as it should (``STATUS after the run reads 01000005, expected 00000005``), also on both netlists, so bench, gate simulation and the power of its sustained run were judged again with the patched bench: bench 16 of 16, gate simulation 24 of 24, power and drop passed.
+
+``make eco-mutants`` applies each of 31 hand mutants of the changed lines to a fresh copy (the count's reset value and a lost reset, five enables, four increments, two stuck count bits, the field swapped with ``dropped_streams``, each bit of ``STATUS[31:24]`` stuck at 0 and at 1) and runs ``test=core_reset``, ``test=apb_reset`` and ``test=training`` until one fails: 31 of 31 caught. ``make eco-mutants-case`` gives it a patch that changes only a comment, which it reports as not caught with exit status 1.
+
+A masked symbol takes about 2,100 cycles in ``test=training``, since the update of the next symbol waits for the masked symbol's export, which still reads the state. The specification allows the update to start at the mask decision; the wait is within the 5,200-cycle symbol period and was not changed.
+
+Register proof of the ECO netlist
+---------------------------------
+
+The project's proof of the final netlist against the RTL (``tools/equiv.sh``, then a probe for every register) passes on release 1.2's final netlist against its RTL with its synthesis's stages as hints, in about 4 minutes. On the ECO layout's final netlist against the patched RTL it stays undecided:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hints
+     - Budget
+     - Points not decided
+   * - the patched synthesis's stages
+     - 1,200 s and 3,000 s
+     - 205 and 203, ``g_lane[0].u_lane.stage4_error_i`` and the other lane products
+   * - release 1.2's synthesis's stages
+     - 1,200 s
+     - 203
+   * - both
+     - 1,500 s and 3,600 s
+     - 64 each time
+
+The ECO netlist's lanes are release 1.2's synthesis, whose stages lead from the frozen RTL, while the patched RTL was synthesized anew and its lanes came out differently, so no ladder of stages leads from the patched RTL to them. ``make eco-equiv-synth`` proves every register (4,455) and the 152 outputs of the patched synthesis equal to the patched RTL from reset, and the sign-off command's ``equiv`` check proves every register of the ECO netlist against the patched synthesis, so the two join. The direct proof stays in ``signoff/pending``.
