@@ -80,7 +80,9 @@ The sign-off command's ``frozen`` figures count a net as rerouted when its wirin
      - 14, ``clknet_2_2__f_pclk`` among them
      - 27.9 um
 
-The router's first pass routes the new wires into conflicts with their neighbours, 82 and 58 violations in the first and the last setting, and its second pass clears them by moving both. The nets it moves are the outputs and scan links of ``u_crossing.result`` and the APB read logic in the crowded rows beside it. ``nets_rerouted`` therefore misses its goal of 89 and stays in ``signoff/pending``. Holding every other net, as special wiring in a routing session of its own whose result is spliced into the layout, was not tried.
+The router's first pass routes the new wires into conflicts with their neighbours, 82 and 58 violations in the first and the last setting, and its second pass clears them by moving both. The nets it moves are the outputs and scan links of ``u_crossing.result`` and the APB read logic in the crowded rows beside it. A third attempt held every other net. The ECO stage's database after its global route was written as DEF, and a script turned the 39,154 routed nets that the change does not touch into special nets with their wires and patches as special wiring, each wire drawn half a width longer at each end, which is stricter than the layout's own; the 121 changed or unrouted nets stayed ordinary nets. A routing session of its own read that DEF, routed globally and in detail, and was to have its changed nets' wiring spliced back into the layout. The router's violations stopped at 19 (16 Metal1 and Metal2 spacing, 2 shorts, 1 cut spacing) from its second iteration to its seventh, where it was stopped, so nothing was spliced. With its neighbours fixed the router finds no clean route for the new wires in these rows.
+
+``nets_rerouted`` therefore misses its goal of 89 and stays in ``signoff/pending`` at 103.
 
 Testbench and mutants
 ---------------------
