@@ -97,6 +97,18 @@ Release 1.2's layout against the ECO layout, both from this run; the release 1.2
 
 The global-route counts come from a routing session of its own on each final database with the routing stage's layer adjustments; the flow's gate of 80 edges applies to release 1.2's routing stage, which counted 68, and the ECO's incremental route reports no count. The Metal1 row under release 1.1's reading is over the bar on both layouts, at a VSS joint into a cell's 0.25 um finger at (481.25, 30.24) um in the south strip, far from the ECO's cells; the check's own reading gives 0.73 there.
 
+Release run
+-----------
+
+``signoff run signoff/channel_estimator_eco.toml -j 8 --release`` ran once on commit ``c528f07``, the release commit, with this run's build, in 46 minutes. In release mode an open item fails, so the goal on rerouted nets fails the run; the record of r22 passes, and the kit's extra DRC rules are left out for a release of over 10,000 cells. Last lines::
+
+    PASS  drc          3 of 3 items passed, 2603 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 103 (at most 89) [open: 103 nets rerouted against the 89 that the change needs: ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL channel_estimator_eco (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
 Not run or not checked
 ----------------------
 
