@@ -5,8 +5,8 @@ set start [flow_path ECO_START build/flow/final.odb]
 set patch [flow_path ECO_PATCH build/eco/patch.tcl]
 set output [file join $build_dir route.odb]
 
-# Lift the fill cells within this reach of a new cell's position, so that it can be legalized near it. A reach of
-# 15 um left one cell 65 um from its place in the crowded rows beside u_crossing, and 30 um at most 28 um.
+# Lift the fill cells within this reach of a new cell's position, so that it can be placed near it. A reach of
+# 15 um left one cell 65 um from its place in the crowded rows beside u_crossing.
 set eco_fill_window 30.0
 # Give the changed paths the flow's hold margin, with delay cells
 set eco_delay_cell sg13g2_dlygate4sd3_1
@@ -580,18 +580,160 @@ foreach inst [[block] getInsts] {
 }
 puts "ECO: [llength $fillers] fill cells lifted around the new cells"
 
-set locked {}
-foreach inst [[block] getInsts] {
-  if {$inst ni $added_cells && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Mark the sites that unchanged wires cross. A Metal1 wire or a Via1 over a site would sit on a new cell's pins,
+# and Metal2 over it blocks their access, so the router would move such a wire and its net would count as rerouted.
+set changed_names [lmap net [concat $touched_nets [dict values $new_nets]] {$net getName}]
+set region [list 1e12 1e12 -1e12 -1e12]
+set margin [expr {2 * $eco_fill_window}]
+foreach window $windows {
+  lassign $window x0 y0 x1 y1
+  set region [list [expr {min([lindex $region 0], [to_dbu [expr {$x0 - $margin}]])}] \
+    [expr {min([lindex $region 1], [to_dbu [expr {$y0 - $margin}]])}] \
+    [expr {max([lindex $region 2], [to_dbu [expr {$x1 + $margin}]])}] \
+    [expr {max([lindex $region 3], [to_dbu [expr {$y1 + $margin}]])}]]
+}
+lassign $region region_x0 region_y0 region_x1 region_y1
+set rows {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $region_y0 || [$box yMin] >= $region_y1 || [$box xMax] <= $region_x0 || [$box xMin] >= $region_x1} {
+    continue
+  }
+  lassign [$row getOrigin] row_x row_y
+  lappend rows [list $row_y $row_x [$row getSpacing] [$row getSiteCount] [$row getOrient]]
+}
+set site_width [lindex $rows 0 2]
+set site_height [to_dbu $row_height]
+
+# Mark every site in rows within reach of a box, on the x range given
+proc mark_sites {map_name box_x0 box_y0 box_x1 box_y1 {inset 0}} {
+  upvar $map_name map
+  foreach row $::rows {
+    lassign $row row_y row_x spacing count
+    if {$box_y1 <= $row_y + $inset || $box_y0 >= $row_y + $::site_height - $inset} {
+      continue
+    }
+    set first [expr {max(0, ($box_x0 - $row_x) / $spacing)}]
+    set last [expr {min($count - 1, ($box_x1 - $row_x - 1) / $spacing)}]
+    for {set site $first} {$site <= $last} {incr site} {
+      dict incr map "$row_y,$site"
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+set occupied [dict create]
+foreach inst [[block] getInsts] {
+  if {$inst in $added_cells} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] <= $region_x0 || [$box xMin] >= $region_x1 || [$box yMax] <= $region_y0 || [$box yMin] >= $region_y1} {
+    continue
+  }
+  mark_sites occupied [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+
+# Metal1 shapes block within their spacing; a rail's own edge is kept out by the inset
+set spacing_margin [to_dbu 0.2]
+set rail_inset [to_dbu 0.3]
+set metal1_blocked [dict create]
+set metal2_used [dict create]
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getName] in $changed_names} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    continue
+  }
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    set box [$shape getBox]
+    if {[$box xMax] <= $region_x0 || [$box xMin] >= $region_x1 || [$box yMax] <= $region_y0 || [$box yMin] >= $region_y1} {
+      continue
+    }
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    if {"Metal1" in $layers} {
+      mark_sites metal1_blocked [expr {[$box xMin] - $spacing_margin}] [$box yMin] \
+        [expr {[$box xMax] + $spacing_margin}] [$box yMax] $rail_inset
+    } elseif {"Metal2" in $layers} {
+      mark_sites metal2_used [$box xMin] [$box yMin] [$box xMax] [$box yMax] $rail_inset
+    }
+  }
+}
+puts "ECO: [dict size $metal1_blocked] sites under unchanged Metal1 and [dict size $metal2_used] under unchanged Metal2\
+  near the new cells"
+
+# Place each new cell on the nearest free sites, where a site under Metal2 counts as 10 um further and a site
+# under Metal1 is taken only if no other is within reach. Plain legalization put 20 cells under unchanged wires,
+# and the router then moved 14 unchanged nets (run r22); this choice moved none, with cells up to 50 um (x plus y)
+# from their positions (run r23).
+set metal2_cost 10.0
+set metal1_cost 1000.0
+set crossed 0
 set moved 0
+foreach inst $added_cells {
+  set width [expr {([[$inst getMaster] getWidth] + $site_width - 1) / $site_width}]
+  lassign [dict get $position [$inst getName]] px py
+  set want_x [to_dbu [expr {$px - [to_um [[$inst getMaster] getWidth]] / 2.0}]]
+  set want_y [to_dbu [expr {$py - $row_height / 2.0}]]
+  set reach [to_dbu $eco_fill_window]
+  set best ""
+  set best_cost 1e12
+  foreach row $rows {
+    lassign $row row_y row_x spacing count orient
+    if {abs($row_y - $want_y) > $reach} {
+      continue
+    }
+    set first [expr {max(0, ($want_x - $reach - $row_x) / $spacing)}]
+    set last [expr {min($count - $width, ($want_x + $reach - $row_x) / $spacing)}]
+    for {set site $first} {$site <= $last} {incr site} {
+      set cost [expr {double(abs($row_x + $site * $spacing - $want_x) + abs($row_y - $want_y)) / [to_dbu 1.0]}]
+      if {$cost >= $best_cost} {
+        continue
+      }
+      set free 1
+      for {set k 0} {$k < $width} {incr k} {
+        set key "$row_y,[expr {$site + $k}]"
+        if {[dict exists $occupied $key]} {
+          set free 0
+          break
+        }
+        if {[dict exists $metal1_blocked $key]} {
+          set cost [expr {$cost + $metal1_cost}]
+        }
+        if {[dict exists $metal2_used $key]} {
+          set cost [expr {$cost + $metal2_cost}]
+        }
+      }
+      if {$free && $cost < $best_cost} {
+        set best [list $row_x $row_y $site $orient]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no free sites within $eco_fill_window um of [$inst getName]"
+  }
+  lassign $best row_x row_y site orient
+  $inst setOrient $orient
+  $inst setLocation [expr {$row_x + $site * $site_width}] $row_y
+  $inst setPlacementStatus PLACED
+  for {set k 0} {$k < $width} {incr k} {
+    dict set occupied "$row_y,[expr {$site + $k}]" 1
+    if {[dict exists $metal1_blocked "$row_y,[expr {$site + $k}]"]} {
+      incr crossed
+    }
+  }
+}
+puts "ECO: $crossed sites of new cells lie under unchanged Metal1"
 foreach inst $added_cells {
   lassign [center $inst] x y
   lassign [dict get $position [$inst getName]] px py
@@ -648,7 +790,6 @@ foreach inst $added_cells {
     [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
 }
 lassign $box box_x0 box_y0 box_x1 box_y1
-set changed_names [lmap net [concat $touched_nets [dict values $new_nets]] {$net getName}]
 set held {}
 foreach inst [[block] getInsts] {
   lassign [center $inst] x y
