@@ -40,6 +40,9 @@ EQUIV_RUN := THREADS=$(THREADS) bash tools/equiv.sh
 # Equivalence of every register, on the inputs that the equiv target leaves in build/equiv
 EQUIV_REGISTERS_RUN := THREADS=$(THREADS) bash tools/equiv_registers.sh
 
+# Equivalence of every register of two netlists whose flops share their names: golden netlist, netlist, work folder
+EQUIV_NETLISTS_RUN := THREADS=$(THREADS) bash tools/equiv_netlists.sh
+
 .PHONY: equiv-registers
 equiv-registers: equiv
 	$(EQUIV_REGISTERS_RUN) build/equiv build/equiv-registers
