@@ -88,24 +88,47 @@ ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks CHECK_FINAL_DEF=$(ECO_LAYOUT_DIR)/f
     POWER_CORNER_CONFIG=signoff/channel_estimator_eco_corner.toml \
     POWER_CORNER_OUT=build/signoff/channel_estimator_eco_$(POWER_CORNER) VIEWS_FLOW=$(ECO_LAYOUT_DIR)
 
-.PHONY: eco-signoff eco-checks eco-equiv eco-equiv-registers eco-equiv-synth eco-bench
+.PHONY: eco-signoff eco-checks eco-equiv-direct eco-equiv-registers eco-equiv-netlists eco-equiv-netlists-case \
+    eco-equiv-synth eco-bench
 
 eco-signoff: eco eco-synth
 	$(ECO_SIGNOFF)
 	$(MAKE) --no-print-directory -k eco-checks
 
 eco-checks:
-	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) checks eco-equiv-synth eco-equiv-registers
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) checks eco-equiv-registers eco-equiv-netlists-case
 
-# Every register of the ECO layout's netlist against the patched RTL, with the stages of both syntheses as hints
-eco-equiv: $(ECO_SYNTH_NETLIST)
+# Every register of the ECO layout's netlist against the patched RTL, as two proofs that join at the patched
+# synthesis: the patched synthesis against the patched RTL at every register, and the ECO layout's netlist against
+# the patched synthesis, every flop paired with its namesake and compared in every cycle from reset
+eco-equiv-registers: eco-equiv-synth eco-equiv-netlists
+
+eco-equiv-netlists: $(ECO_SYNTH_NETLIST)
+	$(EQUIV_NETLISTS_RUN) $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/equiv-netlists
+
+# The netlist proof must fail on the ECO layout's netlist with its first new two-input NAND made a NOR
+ECO_EQUIV_CASE_DIR := $(ECO_DIR)/equiv-netlists-case
+eco-equiv-netlists-case: $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(ECO_EQUIV_CASE_DIR)
+	python3 -c 'import re, sys; \
+	    text = open(sys.argv[1]).read(); \
+	    text, count = re.subn(r"\bsg13g2_nand2_1(\s+eco_cell_\d+\s)", r"sg13g2_nor2_1\1", text, count=1); \
+	    count == 1 or sys.exit("eco-equiv-netlists-case: no new NAND in " + sys.argv[1]); \
+	    open(sys.argv[2], "w").write(text)' $(ECO_LAYOUT_DIR)/final.v $(ECO_EQUIV_CASE_DIR)/final_nor.v
+	$(EQUIV_NETLISTS_RUN) $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_CASE_DIR)/final_nor.v $(ECO_EQUIV_CASE_DIR)/run \
+	    > $(ECO_EQUIV_CASE_DIR)/case.log 2>&1 || status=$$?; \
+	tail -3 $(ECO_EQUIV_CASE_DIR)/case.log; \
+	test "$${status:-0}" -eq 1 -o "$${status:-0}" -eq 2 && grep -q 'equiv_netlists: FAIL' $(ECO_EQUIV_CASE_DIR)/case.log
+	@echo "eco-equiv-netlists-case: the netlist with a NAND made a NOR was refused"
+
+# The direct proof of the ECO layout's netlist against the patched RTL, with the stages of both syntheses as hints.
+# It stays undecided on 64 points of the update lanes' products (run r21), so it is kept out of eco-checks and listed
+# as a miss in the README.
+eco-equiv-direct: $(ECO_SYNTH_NETLIST)
 	$(EQUIV_RUN) $(ECO_LAYOUT_DIR)/final.v $(ECO_SYNTH_DIR)/stages:$(SYNTH_STAGES) $(ECO_DIR)/equiv $(ECO_RTL_FILES)
-
-eco-equiv-registers: eco-equiv
 	$(EQUIV_REGISTERS_RUN) $(ECO_DIR)/equiv $(ECO_DIR)/equiv-registers
 
-# Every register of the patched synthesis against the patched RTL. The sign-off command's equiv check proves every
-# register of the ECO layout's netlist against the patched synthesis, so that the two proofs join.
+# Every register of the patched synthesis against the patched RTL, the first half of eco-equiv-registers
 eco-equiv-synth: $(ECO_SYNTH_NETLIST)
 	$(EQUIV_RUN) $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages $(ECO_DIR)/equiv-synth $(ECO_RTL_FILES)
 	$(EQUIV_REGISTERS_RUN) $(ECO_DIR)/equiv-synth $(ECO_DIR)/equiv-synth-registers
