@@ -1,7 +1,7 @@
 Power grid note
 ===============
 
-The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of the ECO layout of release 1.3 in run r22 (see ``runs/r22_release.rst``), commit ``05e81f9``, on the frozen outline, die 2,499.84 x 1,874.88 um, unless a row names run r20, release 1.2's layout. The ECO leaves the grid of release 1.2 (run r19) as it is and adds 52 cells beside ``u_crossing``, 0.05 mW, so every figure measured again is within 0.001 of release 1.2's.
+The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of the ECO layout of release 1.3 in run r23 (*r23: The ECO's cells on free sites, and release run of release 1.3*), commit ``8f2346f``, on the frozen outline, die 2,499.84 x 1,874.88 um, unless a row names run r20, release 1.2's layout. The ECO leaves the grid of release 1.2 (run r19) as it is and adds 52 cells beside ``u_crossing``, 0.05 mW, so every figure measured again is within 0.001 of release 1.2's.
 
 Shapes
 ------
@@ -117,4 +117,4 @@ The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid
 
 The maps, of release 1.2's layout in run r20, give the worst drop of the cell and macro pins in each 10 um square, from no drop (pale) to the rail's worst (dark red), with the macros outlined and the scale bar below. Macro supply pins are single points there.
 
-The drop is a quarter of the limit. Every item of the grid is within 70% of the LEF's limit at 1.25 times the power at both corners, the worst the pin-band VDD! array of ``u_pend0`` nearest the south tap at 0.91. The fast corner (1.32 V, with the cells' Liberty at -40 C and the SRAM's ``fast_1p32V_m55C`` view at -55 C) draws the most current, about 89 mA against 75 mA at the typical corner and 68 mA at the slow one, because the cells and the SRAMs switch their loads at the higher supply, and leakage is small at every corner (0.07 mW at 125 C). It is not a target of the grid: at its power (118.0 mW) the drop is 0.38% / 0.33%, and two SRAM arrays of ``u_pend0`` read 1.12 and 1.05 of the bar (run r20, for information). Read per via, as the kit's process specification states the same numbers, every via passes with several times to spare. Read at the narrower end of every joint, as release 1.1 read them, the worst Metal1 row is a VSS joint into a cell's 0.25 um finger at (481.25, 30.24) um in the south strip, at 1.27 of the bar on both layouts (run r22, ``make check-current-joint-ends``). The check's own reading takes each joint at the wire that carries its current on, and finds the worst Metal1 at 0.73.
+The drop is a quarter of the limit. Every item of the grid is within 70% of the LEF's limit at 1.25 times the power at both corners, the worst the pin-band VDD! array of ``u_pend0`` nearest the south tap at 0.91. The fast corner (1.32 V, with the cells' Liberty at -40 C and the SRAM's ``fast_1p32V_m55C`` view at -55 C) draws the most current, about 89 mA against 75 mA at the typical corner and 68 mA at the slow one, because the cells and the SRAMs switch their loads at the higher supply, and leakage is small at every corner (0.07 mW at 125 C). It is not a target of the grid: at its power (118.0 mW) the drop is 0.38% / 0.33%, and two SRAM arrays of ``u_pend0`` read 1.12 and 1.05 of the bar (run r20, for information). Read per via, as the kit's process specification states the same numbers, every via passes with several times to spare. Read at the narrower end of every joint, as release 1.1 read them, the worst Metal1 row is a VSS joint into a cell's 0.25 um finger at (481.25, 30.24) um in the south strip, at 1.27 of the bar on both layouts (run r23, ``make check-current-joint-ends``). The check's own reading takes each joint at the wire that carries its current on, and finds the worst Metal1 at 0.73.

@@ -3,7 +3,7 @@ Channel estimator integration notes
 
 The channel estimator, ``channel_estimator``, is a hard block in IHP SG13G2 that sits between the FFT and the equalizer. It runs on the core clock ``clk`` at 125 MHz and has an APB3 register file on its own clock ``pclk`` at 50 MHz. Twelve 512x64 SRAMs stand in six north-south columns, three at the west edge and three at the east, with the logic in the center and in a channel at mid-height. Signals use Metal1 to Metal5, the block's supply grid uses Metal5 and TopMetal1, and TopMetal2 is yours.
 
-Figures come from the ECO layout of release 1.3 in run r22 (commit ``05e81f9``, *r22: Release run of release 1.3*) unless the text names another run; where release 1.2's layout differs, the text says so. Release 1.2's layout passes every check of the sign-off command and every project script, so it is signed off. The ECO layout passes every check but the ECO's own goal on rerouted nets, and every project script but the register proof of its own netlist, so it is not signed off (see Release 1.3 below).
+Figures come from the ECO layout of release 1.3 in run r23 (commit ``8f2346f``, *r23: The ECO's cells on free sites, and release run of release 1.3*) unless the text names another run; where release 1.2's layout differs, the text says so. Both layouts pass every check of the sign-off command and every project script, so release 1.2 and the ECO layout of release 1.3 are signed off (see Release 1.3 below).
 
 Outline and orientation
 -----------------------
@@ -119,7 +119,7 @@ Each rail has six taps, three on the north edge and three on the south, at one-s
 
 Your TopMetal2 grid reaches the block through TopVia2 arrays on the ends of the 30 um spines, at the north and the south edge of every spine, twelve arrays in all. Sign-off feeds the drop analysis at y = 5.00 and 1,869.88 um on each spine, so the block's drop figures hold when your vias land there. The block draws nothing on TopMetal2, so you can run straps and signals anywhere on that layer over the block. The block's TopMetal1 is full of spines and straps, so no chip wiring may use TopMetal1 over it.
 
-At the workload's power of run r22 (90.35 mW at 1.20 V, typical corner) a rail carries about 75 mA, and about 94 mA at 1.25 times that power. At the slow corner it carries about 68 mA (73.56 mW at 1.08 V), and at the fast corner, which draws the most, about 89 mA (118.0 mW at 1.32 V, run r20 on release 1.2's layout). The taps do not share the current evenly: in run r12 the most loaded spine end carried 13.6 mA of VDD and 15.6 mA of VSS at the workload's power.
+At the workload's power of run r23 (90.35 mW at 1.20 V, typical corner) a rail carries about 75 mA, and about 94 mA at 1.25 times that power. At the slow corner it carries about 68 mA (73.56 mW at 1.08 V), and at the fast corner, which draws the most, about 89 mA (118.0 mW at 1.32 V, run r20 on release 1.2's layout). The taps do not share the current evenly: in run r12 the most loaded spine end carried 13.6 mA of VDD and 15.6 mA of VSS at the workload's power.
 
 IR-drop budget
 --------------
@@ -138,22 +138,22 @@ Drop is held at 2% a rail at 1.25 times the peak workload's power, the back-to-b
      - 0.38% (4.5 mV)
      - 0.47% (5.6 mV)
      - 2% (24 mV)
-     - r22
+     - r23
    * - VSS, typical corner
      - 0.33% (4.0 mV)
      - 0.41% (5.0 mV)
      - 2% (24 mV)
-     - r22
+     - r23
    * - VDD, slow corner (1.08 V)
      - 0.39% (4.2 mV)
      - 0.48% (5.2 mV)
      - 2% (21.6 mV)
-     - r22
+     - r23
    * - VSS, slow corner
      - 0.34% (3.7 mV)
      - 0.43% (4.6 mV)
      - 2% (21.6 mV)
-     - r22
+     - r23
 
 The drop of your grid down to the taps adds to the block's own. Your grid therefore has the chip's limit less the block's 2% share. The analysis holds all six taps of a rail at the same voltage, so a feed that favours the north or the south taps moves current between the spines in a way that these figures do not cover.
 
@@ -174,17 +174,17 @@ The port budgets count from the mean clock arrival at the block's registers, and
      - 1.809 ns
      - 1.716 to 1.869 ns
      - 2.017 ns
-     - r22
+     - r23
    * - Typical (1.20 V, 25 C)
      - 1.165 ns
      - 1.100 to 1.208 ns
      - 1.324 ns
-     - r22
+     - r23
    * - Fast (1.32 V, −40 C)
      - 0.798 ns
      - 0.753 to 0.828 ns
      - 0.926 ns
-     - r22
+     - r23
 
 At the slow corner the project's clock script gives an insertion delay of 2.017 ns and a skew of 0.301 ns over every register and all twelve SRAM clock pins, against limits of 3.0 and 0.6 ns, with the SRAM clock pins 0.045 to 0.082 ns before the registers' mean. ``pclk`` has its own small tree, with its 143 registers at 0.841 to 0.864 ns at the slow corner by the flow's estimate, and the APB budget counts from its mean in the same way.
 
@@ -227,23 +227,23 @@ Every flop of the block is a scan flop, stitched by location into eight chains. 
      - ``clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - 614 to 623 flops; chain 1 holds the ECO's 8 flops
-     - r22
+     - r23
    * - 7
      - ``pclk`` alone
      - ``scan_in[7]``, ``scan_out[7]``
      - 143 flops
-     - r22
+     - r23
    * - all
      - 
      - ``scan_en``, ``scan_mode``
      - 
      - 
 
-The project's shift simulation of the final netlist of run r22 passes a pattern through all eight chains.
+The project's shift simulation of the final netlist of run r23 passes a pattern through all eight chains.
 
 The tester shifts at 25 MHz (40 ns) on both clocks with ``scan_en`` and ``scan_mode`` at 1. The at-speed test is launch on capture: with ``scan_en`` at 0 the tester gives two ``clk`` pulses at the functional period of 8.0 ns, then sets ``scan_en`` to 1 again to shift the result out. A pattern pulses one clock at a time. ``scan_en`` has a buffer tree timed at the shift period only, so it may change only while the clocks are stopped. ``scan_mode`` at 1 bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` drive the flops' resets directly, and the tester holds them at 1 while it captures. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
 
-In run r22 the shift mode has +1.603 ns of setup slack at the slow corner and +0.090 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
+In run r23 the shift mode has +1.603 ns of setup slack at the slow corner and +0.090 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
 
 APB
 ---
@@ -257,7 +257,7 @@ Release 1.3
 
 Release 1.3 adds ``STATUS[31:24]``, ``masked_symbols``: the count of masked symbols since the last core reset, modulo 256, which ``rst_n`` alone clears and writes leave alone (*Channel estimator interface*, Registers). In release 1.2 these bits read 0. It was made as an ECO on the routed layout of release 1.2, so the rest of the block is the layout that release 1.2 signed off.
 
-- 43 gates, 8 scan flops and one delay cell were added in free sites beside ``u_crossing`` and ``u_core_registers``, and the 9 gates of the old logic of ``STATUS[31:24]`` were removed. No other cell moved, and the pins, the taps, the outline and the grid are unchanged.
+- 43 gates, 8 scan flops and one delay cell were added in free sites beside ``u_crossing`` and ``u_core_registers``, and the 9 gates of the old logic of ``STATUS[31:24]`` were removed. No other cell moved, only the 89 nets that the change touches were routed again, and the pins, the taps, the outline and the grid are unchanged.
 - The LEF abstract is the same file as release 1.2's, with the same pins and antenna figures. The Liberty views, the netlist, the SPEF and the GDS are written again from the ECO layout (``make eco``, in ``build/eco/flow/``), and ``make eco-checks`` reads the views back against it.
 - The eight new flops are in scan chain 1 (``scan_in[1]`` to ``scan_out[1]``), which grows from 615 to 623 flops. Your test patterns for the block must be generated again.
 - The block carries no spare cells, so a change after masks needs new base layers as well as metal. This stays open.
@@ -281,19 +281,19 @@ Sign-off times the block at three corners in two modes, ``func`` and ``shift``, 
      - 1.08 V, 125 C
      - +0.277 ns
      - +0.323 ns
-     - r22
+     - r23
    * - Typical
      - 1.20 V, 25 C
      - 1.20 V, 25 C
      - +1.803 ns
      - +0.185 ns
-     - r22
+     - r23
    * - Fast
      - 1.32 V, −40 C
      - 1.32 V, −55 C
      - +2.362 ns
      - +0.090 ns
-     - r22
+     - r23
 
 Power, drop and current density are judged at the typical and the slow corner, each with the SRAM Liberty of its corner, and given at the fast corner for information (run r20, on release 1.2's layout).
 
@@ -352,20 +352,20 @@ What was not checked
    * - Item
      - State
    * - Current density of the grid
-     - Every item is within 70% of the technology LEF's limit at 1.25 times the power at the typical and at the slow corner in run r22, the worst a pin-band Via4 array of ``u_pend0`` at 0.914 (typical). The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a network solve found for their kind, since the drop analysis joins all the stripes of an SRAM pin at one node and its own per-row figures for those arrays are not used (``signoff/pending``). At the fast corner's power, which is not a target of the grid, two SRAM arrays read 1.12 and 1.05. Every via passes when the limit is read per via (0.13 at most) (*Power grid note*, Results).
+     - Every item is within 70% of the technology LEF's limit at 1.25 times the power at the typical and at the slow corner in run r23, the worst a pin-band Via4 array of ``u_pend0`` at 0.914 (typical). The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a network solve found for their kind, since the drop analysis joins all the stripes of an SRAM pin at one node and its own per-row figures for those arrays are not used (``signoff/pending``). At the fast corner's power, which is not a target of the grid, two SRAM arrays read 1.12 and 1.05. Every via passes when the limit is read per via (0.13 at most) (*Power grid note*, Results).
    * - SRAM power
-     - The macros' power comes from the kit's SRAM Liberty of each corner, whose internal power is one scalar value for each pin and state, plus its cell leakage: 51.46 of 90.35 mW at the typical corner and 40.96 of 73.56 mW at the slow one (run r22), and 71.3 of 118.0 mW at the fast one (run r20). Power and drop are static, without glitches, and the 1.25 times figures are scaled, not analysed.
+     - The macros' power comes from the kit's SRAM Liberty of each corner, whose internal power is one scalar value for each pin and state, plus its cell leakage: 51.46 of 90.35 mW at the typical corner and 40.96 of 73.56 mW at the slow one (run r23), and 71.3 of 118.0 mW at the fast one (run r20). Power and drop are static, without glitches, and the 1.25 times figures are scaled, not analysed.
    * - Parasitics of the Liberty views
      - Both views use the one extraction of ``make gds``, where sign-off times the slow corner with maximum RC and the fast corner with minimum RC.
    * - SRAM views
      - The kit ships the SRAM's Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, −55 C). The fast view is 15 C colder than the cells' fast corner, and both the flow and sign-off pair the two (read from sign-off's timing scripts of run r12).
    * - SRAM LVS
-     - The kit's macros are black boxes to sign-off's LVS, which compares their pins and checks spacing and shorts to their metal, not their transistors. The kit's DRC deck reads the merged GDS, SRAM layouts included, and found nothing in run r20 on release 1.2's layout and in run r22 on the ECO layout.
+     - The kit's macros are black boxes to sign-off's LVS, which compares their pins and checks spacing and shorts to their metal, not their transistors. The kit's DRC deck reads the merged GDS, SRAM layouts included, and found nothing in run r20 on release 1.2's layout and in run r23 on the ECO layout.
    * - SRAM abstract
      - Routing, the router's checks and the antenna check see each SRAM only through the kit's LEF abstract.
    * - Register compare of the update lanes
      - The sign-off command's comparison of the RTL with the netlist matches each register's next-state function and decides 4,176 of the 4,447 registers. For the other 271 it relies on 20,000 random cycles: ``stage4_error``, ``stage5_correlation``, ``stage5_energy``, ``stage5_threshold``, ``stage7_power`` and two bits of ``stage6_var`` in both update lanes, whose products synthesis builds as single radix-4 trees, and the remapper's ``dec_ready``. The project's own equivalence run (``make equiv-registers``) proves all 4,447 registers and the 152 outputs equal to the RTL in every cycle from reset, with ``scan_en`` at 0, on the placed netlist. It does not compare next-state functions in states that cannot be reached from reset, and the scan shift is checked by simulation only.
    * - Register proof of the ECO layout
-     - The project's proof of the ECO layout's netlist against the patched RTL stays undecided on 64 points of the update lanes' products after 1,500 s and again after 3,600 s (run r21): those lanes come from release 1.2's synthesis, whose stages start from the frozen RTL, while the patched synthesis built them differently. The sign-off command's ``equiv`` check proves every register of the ECO layout against the patched synthesis, and ``make eco-equiv-synth`` proves every register of the patched synthesis against the patched RTL.
+     - The project's direct proof of the ECO layout's netlist against the patched RTL stays undecided on 64 points of the update lanes' products (run r21), because those lanes come from release 1.2's synthesis while the patched synthesis built them differently. ``make eco-equiv-registers`` proves the same claim in two steps instead: every register of the patched synthesis against the patched RTL, and every flop of the ECO layout's netlist against its namesake in the patched synthesis, both in every cycle from reset with ``scan_en`` at 0 (run r23). A difference planted in one of the ECO's gates made the second step end without an answer rather than with a counterexample, which the script counts as a failure.
    * - Spare cells
      - The block carries no spare cells, so a change after masks needs new base layers as well as metal.

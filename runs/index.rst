@@ -211,7 +211,16 @@ Every run that decided something is listed here, with a record of its own. Slack
      - +0.277
      - 0.000
      - +0.090 (fast)
-     - 0 recounted on both final databases
+     - 0 recounted on both final databases, withdrawn in r23 (the session routed no net)
+     - 0 router, 0 deck
+     - 601,555 (ECO), 600,704
+   * - `r23 <r23_release.rst>`_
+     - 8f2346f
+     - clean checkout to GDS for release 1.2 and its ECO, with the ECO's cells on free sites: SIGNOFF PASS for both (nets rerouted 89 against 89); release run of the ECO
+     - +0.277
+     - 0.000
+     - +0.090 (fast)
+     - 57 (ECO), 66, on a global route of each final placement
      - 0 router, 0 deck
      - 601,555 (ECO), 600,704
 

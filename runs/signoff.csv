@@ -28,8 +28,8 @@ channel_estimator_eco,exceptions,10
 channel_estimator_eco,hold_slack_ns,0.090145
 channel_estimator_eco,max_delays_ns,8
 channel_estimator_eco,period_ns,8
-channel_estimator_eco,power_mw,90.3475
+channel_estimator_eco,power_mw,90.3471
 channel_estimator_eco,setup_slack_ns,0.276554
 channel_estimator_eco,synth_cells,29987
 channel_estimator_eco,timed_endpoints,30293
-channel_estimator_eco,wire_length_um,3.31031e+06
+channel_estimator_eco,wire_length_um,3.31056e+06
