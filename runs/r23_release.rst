@@ -41,7 +41,7 @@ The direct proof of the ECO netlist against the patched RTL stays undecided on t
     equiv_registers: PASS, 4455 registers and 152 outputs equal to the RTL in every cycle from reset
     equiv_netlists: PASS, 4455 flops and 152 outputs equal in every cycle from reset
 
-The netlist step takes about a minute. ``make eco-equiv-netlists-case`` turns the first new two-input NAND of the ECO netlist (``eco_cell_27``) into a NOR and expects the script to fail. It does, but the checker ends INCONCLUSIVE (exit 2) rather than with a difference (exit 1): it names the data pins of ``masked_count[0]`` to ``[7]`` as differing under a pairing and ``eco_cell_27`` as the cell to mend, and finds no trace from reset within its 600 s search. The script counts exit 2 as a failure, so the case is refused, but a real difference in the ECO's cells may end as no answer rather than as a counterexample.
+The netlist step takes about a minute. ``make eco-equiv-netlists-case`` turns the first new two-input NAND of the ECO netlist (``eco_cell_27``) into a NOR and expects the script to fail. It does, but the checker ends without an answer (exit status 2) rather than with a difference (exit status 1): it names the data pins of ``masked_count[0]`` to ``[7]`` as differing under a pairing and ``eco_cell_27`` as the cell to mend, and finds no trace from reset within its 600 s search. The script counts exit 2 as a failure, so the case is refused, but a real difference in the ECO's cells may end as no answer rather than as a counterexample.
 
 Verdicts
 --------
@@ -139,6 +139,20 @@ The ``tool:`` row for the drop analysis was tried again with this run's analysis
 
     current: VDD  Via4  69151  3.501  FAIL Via4 via4_5_38825_2810_6_81_480_480 at (2085.81, 77.39), 0.0354 mA a cut (0.0037 over all 486), limit 0.0101 mA
     current: VSS  Via4  69901  3.666  FAIL Via4 via4_5_191340_2810_6_399_480_480 at (2162.07, 70.56), 0.0371 mA a cut (0.0012 over all 2394), limit 0.0101 mA
+
+Release run
+-----------
+
+``signoff run signoff/channel_estimator_eco.toml -j 8 --release`` ran once on commit ``ccdf9e5``, the release commit, with this run's build, in 42 minutes. Nothing is open, the record of this run passes, and the kit's extra DRC rules are left out for a release of over 10,000 cells. Last lines::
+
+    PASS  drc          3 of 3 items passed, 2495 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          10 of 10 items passed, 2559 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS channel_estimator_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (``bash .ci/run``) ran on a clean clone of commit ``7be9513`` with an empty home folder: 9 steps passed, 0 failed, in 41 minutes.
 
 Not run or not checked
 ----------------------

@@ -51,9 +51,9 @@ The sign-off command's comparison of the RTL with the netlist decides 4,176 of t
 
 ## Release 1.3
 
-Release 1.3 is the commit that records run r23 and its release run (*r23: The ECO's cells on free sites, and release run of release 1.3*). It adds `STATUS[31:24]`, `masked_symbols`, the count of symbols masked since the last core reset, as a change after sign-off: release 1.2's RTL, bench and scripts stay as they are, and `make` still builds and signs off its layout. The change of the RTL, the model and the testbench is a set of patches in `eco/` that `make eco-source` applies to a copy, and `make eco` applies a scripted stage, `flow/eco.tcl`, to release 1.2's final database (run r21). `scripts/eco_patch.py` finds what to add by comparing every endpoint of the frozen and the patched synthesis on random values: the data pins of `u_crossing.result[31:24]` change and `masked_count[7:0]` is new, so it copies their fan-in cones, 43 gates, from the patched synthesis. The stage places those cells and the 8 scan flops on free sites beside the logic they join that no unchanged net's Metal1 or Via1 crosses, with no start cell moved, hangs the flops on nearby clock leaves, reset and scan-enable nets with room, inserts them into scan chain 1, removes the 9 cells left without load, gives the one short hold path a delay cell, and routes the changed nets (run r23). Antenna repair, finishing and the views then run as in the flow. `signoff/channel_estimator_eco.toml` signs the ECO layout off with the block's limits, a `[frozen]` table that keeps the pins, the pin order and the outline, and goals on the frozen figures.
+Release 1.3 is commit `ccdf9e5` (*r23: The ECO's cells on free sites, and release run of release 1.3*). It adds `STATUS[31:24]`, `masked_symbols`, the count of symbols masked since the last core reset, as a change after sign-off: release 1.2's RTL, bench and scripts stay as they are, and `make` still builds and signs off its layout. The change of the RTL, the model and the testbench is a set of patches in `eco/` that `make eco-source` applies to a copy, and `make eco` applies a scripted stage, `flow/eco.tcl`, to release 1.2's final database (run r21). `scripts/eco_patch.py` finds what to add by comparing every endpoint of the frozen and the patched synthesis on random values: the data pins of `u_crossing.result[31:24]` change and `masked_count[7:0]` is new, so it copies their fan-in cones, 43 gates, from the patched synthesis. The stage places those cells and the 8 scan flops on free sites beside the logic they join that no unchanged net's Metal1 or Via1 crosses, with no start cell moved, hangs the flops on nearby clock leaves, reset and scan-enable nets with room, inserts them into scan chain 1, removes the 9 cells left without load, gives the one short hold path a delay cell, and routes the changed nets (run r23). Antenna repair, finishing and the views then run as in the flow. `signoff/channel_estimator_eco.toml` signs the ECO layout off with the block's limits, a `[frozen]` table that keeps the pins, the pin order and the outline, and goals on the frozen figures.
 
-`make signoff` from a clean checkout (run r23, commit `8f2346f`) gives SIGNOFF PASS for release 1.2's layout and SIGNOFF PASS for the ECO layout, with 52 cells added, 9 removed, none resized or moved and 89 nets rerouted, each at the goal that the change needs. Every project script passes on the ECO layout: scan shift through every chain, the four-state check, the clock script with the new sinks, utilization, current density at the typical and the slow corner, the views' read-back, and the two-step register proof against the patched RTL. **The ECO of release 1.3 is signed off.**
+`make signoff` from a clean checkout (run r23, commit `8f2346f`) gives SIGNOFF PASS for release 1.2's layout and SIGNOFF PASS for the ECO layout, with 52 cells added, 9 removed, none resized or moved and 89 nets rerouted, each at the goal that the change needs. Every project script passes on the ECO layout: scan shift through every chain, the four-state check, the clock script with the new sinks, utilization, current density at the typical and the slow corner, the views' read-back, and the two-step register proof against the patched RTL. The release run of the ECO configuration on the release commit gives SIGNOFF PASS with 31 checks, the record of r23 among them. **The ECO of release 1.3 is signed off.**
 
 Closed in this release: the count itself, stated in the interface page and the specification as a change of release 1.3 and followed by the model; the patched testbench, which checks the count against the model at every `STATUS` read, through its wrap at 256, after a write of ones, across a core reset in mid-count with an access in the first cycle after it, and across `presetn` alone, and whose every run fails on the frozen RTL; 31 hand mutants of the changed lines, all caught (`make eco-mutants`, run r21); the ECO stage and its sign-off configuration; the rerouted nets, down from 103 to the 89 that the change needs once the new cells keep off the sites that unchanged wires cross (run r23); the register proof of the ECO netlist against the patched RTL, in two steps (run r23); the fast corner's two temperatures in the grid note; and release 1.1's reading of Metal1 joints, kept as an option of the current check for the record (the ECO layout's worst Metal1 under that reading is 1.275 of the bar, a VSS finger joint at (481.25, 30.24) um in the south strip far from the ECO's cells, as on release 1.2's layout; the reading of release 1.2 gives 0.73).
 
