@@ -28,7 +28,7 @@ Figures come from run r23 on commit `8f2346f`, a `make signoff` from a clean che
 | Pin edges | FFT and decoder west, equalizer east, tone-map and APB south | 144 west, 99 east, 122 south on the edges and in the order of the interface page; none north | r23, view check |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 the chip's | no signal wire on TopMetal1 or TopMetal2; the abstract blocks Metal1 to TopMetal1 only | r23 |
 | Supply taps | six a rail, north and south, at W/6, W/2, 5W/6 | 6 VDD and 6 VSS TopMetal1 spine ends at x = 396.64, 1,229.92, 2,063.20 (VDD) and 436.64, 1,269.92, 2,103.20 um (VSS) | r23, view check |
-| Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 90.35 mW at the typical corner (51.46 mW of it in the macros), 73.56 mW at the slow corner (40.96 mW in the macros) at the slow corner | r23 |
+| Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 90.35 mW at the typical corner (51.46 mW of it in the macros), 73.56 mW at the slow corner (40.96 mW in the macros) | r23 |
 | Static IR drop at 1.25 times that power | <= 2% a rail (1.6% at the power) | typical 0.38% VDD, 0.33% VSS; slow 0.39% VDD, 0.34% VSS, at the power | r23 |
 | Current density at 1.25 times that power | < 70% of the LEF's DC limits | typical 0.914 at worst (a pin-band Via4 array of `u_pend0`), rail stacks 0.80, TopVia1 0.64, Metal1 0.73; slow 0.817 at worst (the same array); per via 0.13 at worst (the kit's per-via reading, run r20) | r23, own script |
 | Cells | about 31,000 | 29,999 after synthesis of the patched RTL (LANES = 2), 4,455 registers | r23 |
