@@ -17,11 +17,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 FLOW_SDC := constraints/$(TOP)_flow.sdc
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: all synth lint bench function floorplan place groute equiv early signoff ci
 
 .DEFAULT_GOAL := all
-all: gds views eco
+all: gds views $(if $(ECO_PATCHES),eco)
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -49,7 +50,7 @@ floorplan place groute:
 	@exit 1
 endif
 
-# Release 1.3, as a change after sign-off
+# A change after sign-off, when eco/ holds one
 include flow/eco.mk
 include scripts/eco_checks.mk
 
@@ -67,9 +68,9 @@ early: $(EARLY_INPUT)
 FINAL_DEF ?= build/flow/final.def
 FINAL_GDS ?= build/flow/final.gds
 
-# The block and its ECO; with make -j2 the ECO's stages and sign-off run beside the block's sign-off
+# The block, and its ECO when eco/ holds one; with make -j2 the ECO's stages and sign-off run beside the block's
 .PHONY: signoff-block
-signoff: signoff-block eco-signoff
+signoff: signoff-block $(if $(ECO_PATCHES),eco-signoff)
 
 signoff-block: $(SYNTH_NETLIST) gds
 	$(SIGNOFF)
@@ -77,7 +78,8 @@ signoff-block: $(SYNTH_NETLIST) gds
 	$(MAKE) --no-print-directory -k checks
 
 # Continuous integration
-CI_STEPS := lock function eco-bench synth place equiv equiv-registers early layout-check
+# The ECO bench runs only while eco/ holds a change
+CI_STEPS := lock function $(if $(ECO_PATCHES),eco-bench) synth place equiv equiv-registers early layout-check
 
 ci:
 	@passed=0; failed=0; blocked=""; \

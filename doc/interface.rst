@@ -292,7 +292,7 @@ Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore
 
 ``tables_cleared`` is set when the configuration replay after a core reset has ended; it lives in the ``pclk`` domain. ``length_error`` and ``masked`` live in the core, are set when a symbol is decided with that outcome, and clear when software writes 1 to them. ``bankN_busy`` is 1 from the capture of the first beat of a data symbol on bank N until that symbol's update has ended. ``dropped_streams`` is the number of stale decision streams dropped since the last core reset, modulo 256. It lives in the core, ignores writes and is cleared only by ``rst_n``. To learn how many streams were dropped over a span, you read it at both ends and take the difference modulo 256. After a core reset it counts the streams that the decoder still held for lost symbols. A rise at any other time means that the FFT and the decoder disagree on symbol numbers.
 
-``masked_symbols`` is new in release 1.3. It is the number of symbols masked since the last core reset, modulo 256, whether for a length error or for too many flagged carriers. Each masked symbol adds one at the decision that sets ``masked``. Like ``dropped_streams``, it lives in the core, ignores writes and is cleared only by ``rst_n``, so a write of ones to ``STATUS`` clears the sticky bits and leaves both counts. Because ``masked`` is sticky and ``LAST`` shows only the last decided symbol, you read ``masked_symbols`` to learn how many symbols were masked between two reads, as the difference modulo 256, for instance when you adapt ``IMPULSE.k`` and ``IMPULSE.count_limit``. In release 1.2 bits 31:24 read 0.
+``masked_symbols`` came in release 1.3. It is the number of symbols masked since the last core reset, modulo 256, whether for a length error or for too many flagged carriers. Each masked symbol adds one at the decision that sets ``masked``. Like ``dropped_streams``, it lives in the core, ignores writes and is cleared only by ``rst_n``, so a write of ones to ``STATUS`` clears the sticky bits and leaves both counts. Because ``masked`` is sticky and ``LAST`` shows only the last decided symbol, you read ``masked_symbols`` to learn how many symbols were masked between two reads, as the difference modulo 256, for instance when you adapt ``IMPULSE.k`` and ``IMPULSE.count_limit``. In release 1.2 bits 31:24 read 0.
 
 A write of ``WIN_DATA`` with field 3 is refused with ``apb_pslverr`` = 1 and changes nothing.
 

@@ -1,9 +1,8 @@
-# Release 1.3: the change after sign-off, as patches to a copy of the frozen sources and as a stage on the
-# frozen layout
+# A change after sign-off, as patches to a copy of the frozen sources and as a stage on the frozen layout
 
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/channel_estimator.v
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -32,6 +31,8 @@ $(ECO_SRC)/design.json: design.json $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PATCHE
 	    json.dump(design, open(target, "w"), indent=2)' $(ECO_SRC)/design.json.tmp $(ECO_SRC)/design.json $(ECO_SRC)
 	@rm $(ECO_SRC)/design.json.tmp
 	@echo "eco: sources in $(ECO_SRC)"
+
+ifneq ($(ECO_PATCHES),)
 
 # Synthesize the patched RTL with the frozen design's script
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -136,3 +137,15 @@ eco-equiv-synth: $(ECO_SYNTH_NETLIST)
 # The patched testbench on the patched RTL
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-eco-bench
+
+else
+
+# With no patch in eco/ there is no change to apply, build or sign off
+ECO_TARGETS := eco eco-route eco-synth eco-bench eco-signoff eco-checks eco-equiv-direct eco-equiv-registers \
+    eco-equiv-netlists eco-equiv-netlists-case eco-equiv-synth
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS):
+	@echo "$@: eco/ holds no patch, so there is no change after sign-off to apply"
+	@exit 1
+
+endif
