@@ -82,44 +82,28 @@ if {[llength $faults]} {
 puts "Pin order covers all [llength $ports] signal ports"
 
 lassign [box_um [[block] getDieArea]] die_x0 die_y0 die_x1 die_y1
-lassign [floorplan_regions] regions columns
-set clock_x [expr {($die_x0 + $die_x1) / 2.0}]
 
-# Stack the FFT and decoder pins in the west mid-height channel
-lassign [dict get $regions west_mid_channel] - y0 - y1
-set west [dict get $edge_pins west]
-set_io_pin_constraint -pin_names $west -group -order \
-  -region left:[expr {$y0 + $pin_band_margin}]-[expr {$y1 - $pin_band_margin}]
-
-# Stack the equalizer pins in the east mid-height channel
-lassign [dict get $regions east_mid_channel] - y0 - y1
-set east [dict get $edge_pins east]
-set_io_pin_constraint -pin_names $east -group -order \
-  -region right:[expr {$y0 + $pin_band_margin}]-[expr {$y1 - $pin_band_margin}]
-
-# Line up the south pins below the center, those listed before the clock west of it and the rest east of it
-lassign [dict get $regions center] x0 - x1 -
-set south [dict get $edge_pins south]
-set clock_index [lsearch -exact $south $clock_pin]
-set south_west [lrange $south 0 [expr {$clock_index - 1}]]
-set south_east [lrange $south [expr {$clock_index + 1}] end]
-if {[llength $south_west]} {
-  set_io_pin_constraint -pin_names $south_west -group -order \
-    -region bottom:[expr {$x0 + $pin_band_margin}]-[expr {$clock_x - $pin_band_margin}]
+# Place every signal pin where release 1.2 placed it, so that the abstract keeps its pins. The positions were
+# written from release 1.2's layout, whose pins place_pins had spread within each edge's band; with another
+# netlist it spreads them differently.
+set file [open $pin_positions]
+set placed 0
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line "\t"] name layer x y width height
+  if {[[block] findBTerm $name] eq "NULL"} {
+    error "Pin $name of $pin_positions is not a port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
 }
-if {[llength $south_east]} {
-  set_io_pin_constraint -pin_names $south_east -group -order \
-    -region bottom:[expr {$clock_x + $pin_band_margin}]-[expr {$x1 - $pin_band_margin}]
+close $file
+if {$placed != [llength $ports]} {
+  error "$pin_positions places $placed pins, the design has [llength $ports]"
 }
-puts "Pins: [llength $west] west, [llength $east] east, [llength $south_west] south and west of $clock_pin,\
-  [llength $south_east] south and east of it"
-
-# Fix the clock at the middle of the south edge
-place_pin -pin_name $clock_pin -layer [lindex $pin_layers_vertical 0] \
-  -location [list $clock_x $die_y0] -force_to_die_boundary
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance $pin_min_distance -min_distance_in_tracks -exclude top:*
+puts "Placed $placed pins where release 1.2 placed them"
 
 # Report where the pins went
 set sides [dict create]

@@ -82,10 +82,10 @@ set pin_order {
     tm_valid tm_ready tm_first tm_snr[0:15]
   }
 }
+# Release 1.2's pin positions, written by scripts/pin_positions.py from its final DEF
+set pin_positions [file join $flow_root flow pin_positions.tsv]
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
-set pin_min_distance 2
-set pin_band_margin 10.0
 
 # Power grid
 set spine_width 30.0
