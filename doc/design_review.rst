@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan of the channel estimator was checked by working concrete cases through it, and the last six rows come from a second reading of it. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it.
+Before design work the plan of the channel estimator was checked by working concrete cases through it, and six rows come from a second reading of it. The last nine rows come from the review of release 2.0's spare-cell plan, worked from the specification and the plan alone. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +75,39 @@ Before design work the plan of the channel estimator was checked by working conc
      - medium
      - Fixed in the specification and the RTL. The core reports a synchronized busy level while an access is pending. After ``presetn`` the register file holds ``apb_pready`` low and leaves the held registers alone until busy and acknowledge are both low, then replays its configuration.
      - ``test=apb_reset``: ``presetn`` into a window write and 0 to 3 core cycles after writes, then an access in the first cycle after the reset ends.
+   * - A change of release 1.3's size needs four islands (8 flops, 8 AOI22 and 4 XNOR, at 3, 2 and 1 an island), but the reach is stated only to the nearest island. At the ``u_tone`` read-data registers, at (660, 100) um, two islands lie within 433 um and the next is 565 um away.
+     - high
+     - Fixed in the specification and the island's mix. The pool is sized for a change of that size near the register and control logic, where release 1.3 made it, and the mix now holds that change in any three islands (5 inverters, 3 AOI22 and 2 XNOR an island), since the placement moves that logic by some 100 um and a fourth island can fall out of reach. The reach is stated for a fix of a few gates from the nearest island. A change of that size elsewhere takes islands beyond the reach, and its timing decides whether it can be made in metal.
+     - ``make check-spares``: the farthest standard cell from its nearest island, and the cells by kind in the islands within reach of the register and control logic against release 1.3's change (run r25).
+   * - The 433 um reach is a load bound, not a timing budget. A flop and three X1 stages, each into 0.15 pF, take 7.53 ns at the slow corner with the derate, and the wire adds 0.55 ns, past the 7.75 ns that the period leaves.
+     - medium
+     - Fixed in the specification, which calls the reach an electrical bound, gives the stage delays at the slow corner, and sends a fix on a path with less slack to a nearer island or to a spare buf_2 or inv_2. No timing figure is tied to the reach, since a change's paths are not known in advance.
+     - Sign-off timing of each later change. None before one is made.
+   * - The ``pclk`` island had flops only. A new 8-bit ``pclk`` register needs 8 load multiplexers and 8 read terms, and only one or two ``clk`` islands lie within reach of the APB pins, with 2 mux2_1 and 4 a22oi_1 between them.
+     - medium
+     - Fixed. The ``pclk`` island also holds 8 mux2_1, 8 a22oi_1, 4 inv_2, 2 antenna diodes and 10 tie cells, 0.007 points of utilization more.
+     - ``make check-spares`` lists the ``pclk`` island's cells on the final layout (run r25).
+   * - The register proofs pair registers by name. After a change, a register that lives in a spare flop has no namesake in the RTL, so both stay unpaired and the change goes unproven.
+     - medium
+     - Fixed in the specification. A later ECO renames each spare that it uses to the name of the cell that it stands for, as the ECO stage names its new cells, so that the proofs pair it. Renaming changes no mask.
+     - The register proof of the next change. None before one is made.
+   * - ``make check-spares`` fails a spare that is joined to functional logic, so it fails on every layout after a change that uses spares.
+     - medium
+     - Open for the next change. The check holds the base layout, in which every spare is unused. A change that uses spares must give it the list of the cells that it used, which the check does not read yet.
+     - ``make check-spares`` and ``make check-spares-case`` on the base layout (run r25).
+   * - A change's nets reach up to 867 um and end on gate inputs of 0.24 um², and antenna diodes are base-layer cells, so a change in metal could not repair an antenna violation except by jumpers.
+     - medium
+     - Fixed. Each island holds two antenna diodes (sg13g2_antennanp), tied low, which a change can move onto its long nets.
+     - ``make check-spares`` lists them on the final layout (run r25). The antenna check of each later change.
+   * - Nothing kept a spare flop from the last place of a chain. Its output would then drive ``scan_out`` in functional mode with a constant, so the claim that spare outputs reach no output would not hold.
+     - low
+     - Fixed. Stitching keeps spare flops, like synchronizer first stages, off the last place of a chain.
+     - ``make check-scan`` and ``make check-spares``, and the sign-off command's structure check, on the final layout (run r25).
+   * - The spare flops in the north strips are the clock sinks farthest from the ``clk`` pin, about 2,750 um of Manhattan wire against 2,400 um for the farthest ``A_CLK`` pin, so they may set the insertion delay.
+     - low
+     - None to the plan. Release 1.3's tree had 2.017 ns of insertion against the limit of 3.0 ns, and the clock check measures insertion and skew with the spare flops among the sinks.
+     - ``make check-clock`` and the sign-off command's clock check (run r25).
+   * - The island numbers 15 to 28 were given as the regions in the order of their names, which could be read as the table's order or as alphabetical order.
+     - low
+     - Fixed. The specification lists the islands by number.
+     - ``make check-spares`` expects the names in the same order (run r25).

@@ -631,6 +631,124 @@ The SRAM pins are all on one long edge in Metal2, and the macros block Metal1 to
      - 0
      - supply pins only
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the base layers carry a pool of spare cells, so that a later change can be made in metal alone. The pool stands in islands. A ``clk`` island holds the cells below: gates weighted by the kinds that release 1.3's change needed (43 gates, of which 10 inverters, 8 AOI22, 7 XOR and XNOR, 11 NAND and NOR with their inverted-input forms and 5 buffers, and 8 flops), two antenna diodes for the long wires of a change, three scan flops on ``clk``, and the tie cells that hold every input low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In one island
+     - Inputs
+     - Width (um)
+   * - sg13g2_sdfrbpq_1 (scan flop, asynchronous reset)
+     - 3
+     - 3 (``D``)
+     - 50.40
+   * - sg13g2_inv_2
+     - 5
+     - 5
+     - 9.60
+   * - sg13g2_buf_2
+     - 2
+     - 2
+     - 4.80
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 8
+     - 7.68
+   * - sg13g2_and2_1, sg13g2_or2_1
+     - 1 each
+     - 4
+     - 4.80
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1 (AOI21, OAI21)
+     - 1 each
+     - 6
+     - 4.80
+   * - sg13g2_a22oi_1 (AOI22)
+     - 3
+     - 12
+     - 8.64
+   * - sg13g2_xor2_1
+     - 1
+     - 2
+     - 3.84
+   * - sg13g2_xnor2_1
+     - 2
+     - 4
+     - 7.68
+   * - sg13g2_mux2_1
+     - 1
+     - 3
+     - 4.80
+   * - sg13g2_antennanp (antenna diode)
+     - 2
+     - 2
+     - 2.88
+   * - sg13g2_tielo, at most 7 inputs each
+     - 8
+     - 
+     - 15.36
+
+An island thus holds 35 cells on 125.28 um of row, 473.6 um². The counts are set so that any three islands hold release 1.3's change. Inverted-input gates are built from a gate and a spare inverter, a three-input AND from two AND2, and a flop that must reset to 1 from a flop between two inverters.
+
+Eight spare flops on ``pclk`` stand in an island of their own at the middle of the APB pins, 90 um into the core, beside the APB register file. A change of a ``pclk`` register needs flops on that clock near the register file, and the island holds what a new 8-bit register takes besides: a load multiplexer for each bit (8 mux2_1), the terms of its read multiplexer (8 a22oi_1), 4 inverters, 2 antenna diodes and 10 tie cells, 40 cells on 225.60 um of row, 852.8 um².
+
+The farthest a standard cell may stand from its nearest island is set by the load that a spare gate takes on. A gate taken at a distance d from the logic that it joins adds up to 2d of wire, there and back. With 0.173 fF/um of signal wire and half of the 0.3 pF limit of an X1 output left for the wire, 2d ≤ 0.15 pF / 0.173 fF/um ≈ 867 um, so d ≤ 433 um, measured in Manhattan distance from the cell's center to the island's center. This is an electrical bound, not a timing budget. At the slow corner an X1 gate into 0.15 pF takes 1 to 2.3 ns (an AOI22 about 1.85 ns, an XNOR about 2.3 ns), and the wire adds about 0.13 ns. A fix of a few gates on a path with less slack than that takes a nearer island, or drives the long wire from a spare buf_2 or inv_2, whose limit is 0.6 pF. Every change is timed again at sign-off before it is taken.
+
+The islands meet the reach in every region of the floorplan. Coordinates are die coordinates, in which the core starts at (20.16, 15.12) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Islands
+     - Region
+     - Where
+     - Farthest cell (um)
+   * - 00 to 14
+     - Center, 1,189.62 by 1,844.64 um
+     - a grid of 3 columns by 5 rows, at the middle of each cell of the grid (pitch 396.5 by 368.9 um), numbered by rows from the south-west: 00 at (853.3, 199.6), 01 at (1,249.8, 199.6), 03 at (853.3, 568.5)
+     - 198.3 + 184.5 = 382.8
+   * - 15 to 18
+     - East 30 um channels: middle-inner north and south, outer-middle north and south
+     - at the middle of each channel half, in rows of at most 20.5 um
+     - 392.3 + 15.2 = 407.5
+   * - 19, 20, 21
+     - East mid-height channel, east north strip, east south strip
+     - at the middle of each
+     - 317.4 + 91.6 = 409.0 (mid-height channel), 317.4 + 22.7 = 340.1 (strips)
+   * - 22 to 25
+     - West 30 um channels: middle-inner north and south, outer-middle north and south
+     - as 15 to 18
+     - 407.5
+   * - 26, 27, 28
+     - West mid-height channel, west north strip, west south strip
+     - as 19 to 21
+     - 409.0, 340.1
+   * - 29
+     - Center, at the APB pins
+     - the ``pclk`` island
+     - not counted in the reach
+
+The reach covers a fix of a few gates from the nearest island. A change of release 1.3's size is sized near the core's register and control logic, where release 1.3 made it: the register file, ``u_core_registers`` and ``u_crossing`` at the south of the center, around (1,050, 400) um in release 1.3's layout. Once each inverted-input gate is a gate and an inverter and its three-input AND two AND2, release 1.3's change takes 8 flops, 15 inverters, 8 AOI22, 6 NAND2, 5 NOR2, 5 buffers, 4 XNOR, 3 XOR, 3 AND2 and 1 AOI21, which any three islands hold. The four islands 00, 01, 03 and 04 lie within 365 to 400 um of that point, and the placement moves the logic by some 100 um from run to run, so at least three of them stay within reach. Elsewhere a change of that size takes cells from islands beyond the reach, and its timing decides whether it can be made in metal.
+
+The pool holds 29 ``clk`` islands and the ``pclk`` island: 1,055 cells, of which 87 flops on ``clk``, 8 on ``pclk``, 658 gates, 60 antenna diodes and 242 tie cells, on 14,586 um². That is 0.32 points of utilization on the frozen core of 4,536,929 um², within the half point set aside for it, so the utilization check's band of 53 ± 1% keeps its room.
+
+Every spare cell is named ``spare_NN_KIND_I``, where NN is the island of the table above, KIND the cell without its ``sg13g2_`` prefix (or ``flop`` and ``tie``) and I its number in the island. An ECO script finds them by that pattern. Every input is on a tie net, ``spare_NN_tie_I_low``, and every gate output is open. The spare stage of the flow places each island on whole rows around its point before global placement, and locks it. Gates, diodes, ties and tie nets are marked as not to be touched from then on, so that no repair removes, resizes or buffers them.
+
+A spare flop is made usable by metal alone. Its clock pin is a sink of its domain's ungated tree, so the tree is built and balanced with it. Its reset pin is on its domain's synchronized reset, so in scan mode it follows the reset port through the synchronizer's bypass like every other flop. Its scan enable is on ``scan_en``, and its data input on a tie net. Stitching puts it in a chain of its own domain by location, never in the last place of a chain, where it would drive ``scan_out`` with a constant in functional mode. A metal-only change then moves only its data input from the tie to the new logic and adds loads to its output, which keeps driving the chain. The flops are marked as not to be touched once the last repair has run, in the routing stage, because the tree and the repairs must still rewire their clock, reset and scan pins. Until then they are on no path that a repair would resize, and the pool's check confirms their size on the final layout. A ``clk`` spare must never be used on ``pclk``, since that would mix the domains in a chain.
+
+The other checks treat the spare flops as follows.
+
+- The chains count them, so the seven ``clk`` chains hold 628 or 629 flops and the ``pclk`` chain 151, and the shift simulation flushes its patterns through them like any other flop.
+- The four-state check simulates the synthesized netlist, which holds no spare cell. A spare flop is reset by its domain's reset and drives only the next flop's scan input, so it cannot make an output unknown.
+- The register proofs pair the registers of the netlist with those of the RTL by name. Spare flops have no counterpart and are left unpaired. With ``scan_en`` held at 0, their outputs reach no output and no register's next state, so they cannot change a proof's result. A later ECO renames each spare that it uses to the name of the cell that it stands for, as the ECO stage names its new cells, so that the proofs pair it.
+- The clock check counts their clock pins among the sinks of insertion and skew. The islands in the north strips are the sinks farthest from the ``clk`` pin, about 2,750 um of Manhattan wire against 2,400 um for the farthest ``A_CLK`` pin.
+
+A script of the project, ``make check-spares``, lists the pool from the final layout by kind and by island, with the farthest standard cell from its nearest island, the pool's area and the cells by kind in the islands within reach of the register and control logic against release 1.3's change, and fails when a spare cell is missing, resized or joined to functional logic. It holds the base layout, in which every spare is unused. A later change that uses spares gives it the list of the cells that it used.
+
 Clock tree
 ----------
 

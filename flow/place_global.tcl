@@ -1,7 +1,7 @@
 # Global placement
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage grid
+open_stage spares
 if {$place_timing_driven} {
   read_timing
 }

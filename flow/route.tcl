@@ -46,6 +46,16 @@ foreach round {1 2} {
   puts "Global route after repair $round: [route_globally -end_incremental] congested gcell edges"
 }
 
+# Close the spare flops to later changes, now that the last repair has rewired their clock, reset and scan pins
+set spare_flops 0
+foreach inst [[block] getInsts] {
+  if {[string match ${spare_prefix}_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Spare flops kept from change: $spare_flops"
+
 # Protect the gates of long nets with diodes
 global_route -start_incremental
 repair_antennas $diode_cell -ratio_margin $antenna_margin

@@ -130,14 +130,16 @@ foreach {clock indexes} $scan_chains {
     error "No scan flops on $clock"
   }
   foreach index $indexes order [order_chains [dict get $flops $clock] [llength $indexes]] {
-    # Keep a synchronizer's first stage off the end of the chain
+    # Keep a synchronizer's first stage and a spare flop off the end of the chain. A spare flop there would drive
+    # scan_out with a constant in functional mode.
     for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
-      if {![string match $sync_first_stage [[lindex $order $k] getName]]} {
+      set name [[lindex $order $k] getName]
+      if {![string match $sync_first_stage $name] && ![string match ${spare_prefix}_* $name]} {
         break
       }
     }
     if {$k < 0} {
-      error "Chain $index holds nothing but synchronizer first stages"
+      error "Chain $index holds nothing but synchronizer first stages and spare flops"
     }
     set order [concat [lreplace $order $k $k] [list [lindex $order $k]]]
     dict set chain_order $index [list $clock $order]

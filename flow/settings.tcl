@@ -157,6 +157,33 @@ set sync_first_stage {*u_stage1}
 set scan_lane_width 40.0
 set scan_out_buffer sg13g2_buf_2
 
+# Spare cells
+# One island's gates, weighted by the kinds that release 1.3's change took so that any three islands hold that change,
+# and its scan flops on clk. Every input is tied low, at most spare_tie_fanout inputs on each tie cell, within the
+# kit's fanout limit of 8.
+set spare_prefix spare
+set spare_gates {
+  sg13g2_inv_2 5 sg13g2_buf_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
+  sg13g2_a21oi_1 1 sg13g2_a22oi_1 3 sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 2 sg13g2_mux2_1 1
+  sg13g2_antennanp 2
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_island_flops 3
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 7
+# The pclk flops stand in an island of their own at the APB pins, this far into the core, with the gates of a new
+# 8-bit register: a load mux on each bit and the terms of its read mux
+set spare_pclk_flops 8
+set spare_pclk_gates {sg13g2_mux2_1 8 sg13g2_a22oi_1 8 sg13g2_inv_2 4 sg13g2_antennanp 2}
+set spare_pclk_offset 90.0
+# Islands in the center on a grid of columns by rows, and one in each channel half, strip and mid-height channel
+set spare_center_grid {3 5}
+set spare_row_width 36.0
+# Farthest that a standard cell may stand from its nearest island, by the specification's floorplan section
+set spare_reach 433.0
+# The synchronized reset of each clock comes from its reset synchronizer's second stage
+set reset_syncs {clk u_core_reset.u_sync.u_stage2 pclk u_apb_reset.u_sync.u_stage2}
+
 # Placement
 set place_density 0.55
 set place_timing_driven 0

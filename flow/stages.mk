@@ -37,14 +37,15 @@ $$(FLOW_DIR)/$(1).odb: $$(FLOW_DIR)/$(1).sum
 	@echo "flow: $(1)"
 	@$$(PNR_RUN) -threads $$(FLOW_THREADS) flow/$(1).tcl > $$(FLOW_DIR)/$(1).log 2>&1 \
 	    || { tail -30 $$(FLOW_DIR)/$(1).log; exit 1; }
-	@grep -E '^(Core|Center|Worst|Chain|Overflow|Metal5 tracks|Pins by side|Every|TopMetal1|Clock|Timing|Limits|Global route|Antenna|Design area|Violations left)' $$(FLOW_DIR)/$(1).log || true
+	@grep -E '^(Core|Center|Worst|Chain|Overflow|Metal5 tracks|Pins by side|Every|TopMetal1|Clock|Timing|Limits|Global route|Antenna|Design area|Violations left|Spare cells)' $$(FLOW_DIR)/$(1).log || true
 endef
 
 $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST)))
 $(eval $(call flow_stage,pins,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call flow_stage,scan_swap,$(FLOW_DIR)/pins.odb))
 $(eval $(call flow_stage,grid,$(FLOW_DIR)/scan_swap.odb))
-$(eval $(call flow_stage,place_global,$(FLOW_DIR)/grid.odb))
+$(eval $(call flow_stage,spares,$(FLOW_DIR)/grid.odb))
+$(eval $(call flow_stage,place_global,$(FLOW_DIR)/spares.odb))
 $(eval $(call flow_stage,scan_stitch,$(FLOW_DIR)/place_global.odb))
 $(eval $(call flow_stage,place_detail,$(FLOW_DIR)/scan_stitch.odb $(FLOW_SDC) $(wildcard constraints/*.sdc)))
 $(eval $(call flow_stage,route_global,$(FLOW_DIR)/place_detail.odb))

@@ -30,7 +30,7 @@ define check_layout
 	exit $$status
 endef
 
-.PHONY: check-scan check-x check-clock check-util check-current check-current-joint-ends check-current-corner power-corner check-current-case check-views check-views-case checks
+.PHONY: check-scan check-x check-clock check-util check-spares check-spares-case check-current check-current-joint-ends check-current-corner power-corner check-current-case check-views check-views-case checks
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(firstword $(wildcard build/flow/final.v) build/flow/place_detail.v)
@@ -60,6 +60,32 @@ check-clock:
 # Utilization against the plan
 check-util:
 	$(call check_layout,$(CHECK_LAYOUT),utilization,utilization:)
+
+# Spare cells against their plan, kept off the functional logic
+check-spares:
+	$(call check_layout,$(CHECK_LAYOUT),spares,spares:)
+
+# A copy of the layout with a spare gate swapped, a spare cell removed and a spare output on a functional net must
+# be refused for each of the three
+SPARES_CASE_DIR := $(CHECK_DIR)/spares_case
+SPARES_CASE_DEF ?= $(firstword $(wildcard $(CHECK_FINAL_DEF)) $(CHECK_PLACED_DEF))
+SPARES_CASE_SWAP := spare_00_nand2_1_0
+SPARES_CASE_MASTER := sg13g2_nand2_2
+SPARES_CASE_REMOVE := spare_02_xor2_1_0
+SPARES_CASE_JOIN := spare_03_and2_1_0
+
+check-spares-case:
+	@mkdir -p $(SPARES_CASE_DIR)
+	python3 scripts/spares_case.py $(SPARES_CASE_DEF) $(SPARES_CASE_DIR)/broken.def \
+	    --swap $(SPARES_CASE_SWAP)=$(SPARES_CASE_MASTER) --remove $(SPARES_CASE_REMOVE) --join $(SPARES_CASE_JOIN)/X
+	CHECK_DEF=$(SPARES_CASE_DIR)/broken.def CHECK_OUT=$(SPARES_CASE_DIR) $(CHECK_OPENROAD) -threads $(CHECK_THREADS) \
+	    scripts/check_spares.tcl > $(SPARES_CASE_DIR)/run.log 2>&1 || status=$$?; \
+	grep -E '^(spares: FAIL|Error)' $(SPARES_CASE_DIR)/run.log || true; \
+	test "$${status:-0}" -eq 1 \
+	    && grep -q 'FAIL $(SPARES_CASE_SWAP) is a $(SPARES_CASE_MASTER), planned as sg13g2_nand2_1' $(SPARES_CASE_DIR)/run.log \
+	    && grep -q 'FAIL $(SPARES_CASE_REMOVE) is missing' $(SPARES_CASE_DIR)/run.log \
+	    && grep -q 'FAIL $(SPARES_CASE_JOIN) output X is on ' $(SPARES_CASE_DIR)/run.log
+	@echo "check-spares-case: the broken layout was refused for each break"
 
 # Supply current density from the drop analysis
 CURRENT_IR_DIR ?= build/signoff/channel_estimator/ir
@@ -178,7 +204,7 @@ check-views-case:
 	$(call views_case,antenna_missing,antenna_missing,interface,data_in\[2\] has no ANTENNADIFFAREA where the cells give 2.015400 on Metal3)
 	@echo "check-views-case: the passing case passed and each failing case failed for its own reason"
 
-checks: check-scan check-x check-clock check-util check-current check-current-corner check-views
+checks: check-scan check-x check-clock check-util check-spares check-current check-current-corner check-views
 
 # Drop and segment currents of a layout's grid, and the map of its rail stacks and macro via arrays. The clock
 # tree stage is the first whose power comes within 5% of the routed layout's, with the tree and the hold buffers.

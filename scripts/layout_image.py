@@ -30,6 +30,7 @@ PAPER = 0xffffff
 CELL_FILL = 0xb0b0b0
 MACRO_FILL = 0xf4e9c8
 MACRO_EDGE = 0x7a5c1e
+SPARE = 0x1e9e3a
 INK = 0x202020
 
 # Sizes in pixels
@@ -37,6 +38,7 @@ TEXT = 28
 TICK = 10
 GAP = 6
 TAP = 16
+SPARE_MARK = 14
 
 
 def fail(message):
@@ -91,6 +93,7 @@ print(f"layout_image: die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um 
 # Sort the components into macros and standard cells, leaving out fill
 cells = db.Region()
 blocks = []
+islands = {}
 for inst in top.each_inst():
     if inst.property(1) is None:
         continue
@@ -104,7 +107,10 @@ for inst in top.each_inst():
         blocks.append((path[-2] if len(path) > 1 and path[-1] == "u_macro" else path[-1], box))
     elif master["class"] != "CORE SPACER":
         cells.insert(box)
-print(f"layout_image: {len(blocks)} macros, {cells.count()} standard cells")
+        island = re.match(r"spare_(\d+)_", inst.property(1))
+        if island:
+            islands[island.group(1)] = islands.get(island.group(1), db.Box()) + box
+print(f"layout_image: {len(blocks)} macros, {cells.count()} standard cells, {len(islands)} spare islands")
 if len(blocks) != 12:
     fail(f"expected 12 macros, found {len(blocks)}")
 
@@ -238,6 +244,13 @@ for net, color in SUPPLY.items():
         base_y = edge_y + units(TAP) if edge_y == die.top else edge_y - units(TAP)
         points = [db.Point(box.left, base_y), db.Point(box.right, base_y), db.Point(box.center().x, edge_y)]
         canvas.shapes(layer).insert(db.Polygon(points))
+
+# Mark each spare island with a square of at least SPARE_MARK pixels around its cells
+spare_layer = new_layer(SPARE, INK, 1)
+for box in islands.values():
+    reach = max(units(SPARE_MARK) // 2, box.width() // 2, box.height() // 2)
+    center = box.center()
+    canvas.shapes(spare_layer).insert(db.Box(center.x - reach, center.y - reach, center.x + reach, center.y + reach))
 
 # Name the macros in the widest part that no spine covers
 name_layer = new_layer(INK, INK)
