@@ -517,7 +517,10 @@ def end_width(index, x, y):
 # current on at either end. The analysis' table leaves out some of the rows between overlapping shapes, so that
 # a joint's current can end at a node where no row takes it on. The current then goes on in a row within
 # JOINT_REACH of that end that one wire holds and that carries the joint's current to JOINT_MATCH, and the joint
-# is read at the narrowest such wire. Where neither is found, it is read at its narrower end.
+# is read at the narrowest such wire. Failing that, a row within JOINT_REACH that lies wholly on the wider shape
+# at the joint's ends (the rail that a finger crosses) and carries at least half of the joint's current takes it
+# on, as a row that shares the node would. Vias and crossing fingers between the two change the rail's current
+# by more than JOINT_MATCH. Where none is found, the joint is read at its narrower end.
 def segment_width(index, row, rows_at, whole, rows_near=None, onward_reading=True):
     """Return the drawn width that carries a segment's current, or None."""
     layer, x0, y0, _, x1, y1, amperes = row
@@ -551,7 +554,34 @@ def segment_width(index, row, rows_at, whole, rows_near=None, onward_reading=Tru
         if onward:
             return min(onward)
 
+        # Find a row of the rail at the wider end that takes on most of the current
+        wider = wider_shape(index, x0, y0, x1, y1)
+        if wider is not None:
+            for x, y in ((x0, y0), (x1, y1)):
+                for other in rows_near(layer, x, y):
+                    if other is row or abs(other[6]) < abs(amperes) / 2 \
+                            or not all(inside(wider, px, py) for px, py in (other[1:3], other[4:6])):
+                        continue
+                    other_width = whole(other)
+                    if other_width is not None:
+                        onward.append(other_width)
+            if onward:
+                return min(onward)
+
     return narrower_end(index, x0, y0, x1, y1)
+
+
+def wider_shape(index, x0, y0, x1, y1):
+    """Return the widest shape at either end of a joint, the longest of those, or None."""
+    boxes = [box for box, _ in index.at(x0, y0) + index.at(x1, y1)]
+    if not boxes:
+        return None
+    return max(boxes, key=lambda box: (round(min(box[2] - box[0], box[3] - box[1]), 3),
+                                       max(box[2] - box[0], box[3] - box[1])))
+
+
+def inside(box, x, y):
+    return box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE
 
 
 def narrower_end(index, x0, y0, x1, y1):

@@ -156,6 +156,9 @@ check-current-case:
 	$(current_check) --ir $(CURRENT_CASES)/joint_gap --def $(CURRENT_CASES)/grid.def \
 	    --report $(CHECK_DIR)/current_case/joint_gap.rpt
 	$(call current_case,joint_gap_far,FAIL Metal1 .439.27. 1856.31. to .439.50. 1855.98.. 0.189 mA on 0.26 um)
+	$(current_check) --ir $(CURRENT_CASES)/joint_rail_most --def $(CURRENT_CASES)/grid.def \
+	    --report $(CHECK_DIR)/current_case/joint_rail_most.rpt
+	$(call current_case,joint_rail_less,FAIL Metal1 .439.27. 1856.31. to .439.50. 1855.98.. 0.189 mA on 0.26 um)
 	$(current_check) --ir $(CURRENT_CASES)/joint_along_rail --def $(CURRENT_CASES)/grid.def --joint-reading narrower \
 	    --report $(CHECK_DIR)/current_case/joint_ends.rpt > $(CHECK_DIR)/current_case/joint_ends.log || status=$$?; \
 	    cat $(CHECK_DIR)/current_case/joint_ends.log; \
