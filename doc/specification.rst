@@ -865,7 +865,7 @@ The block has full scan. Every flop is a scan flop (sg13g2_sdfrbpq) and the macr
      - ``scan_in[7]``, ``scan_out[7]``
      - the ``pclk`` domain alone
 
-No chain mixes domains, and no chain ends on a synchronizer's first stage. Clock gates pass the clock while ``scan_en`` is 1. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched. Synthesis leaves plain flops, and the flow swaps them for scan flops after the floorplan and stitches the chains by location after the first global placement, before detailed placement. A shift simulation of the final netlist passes a pattern through every chain.
+No chain mixes domains, and no chain ends on a synchronizer's first stage or a spare flop. The spare flops are stitched with the other flops of their domain (see Spare cells). Clock gates pass the clock while ``scan_en`` is 1. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched. Synthesis leaves plain flops, and the flow swaps them for scan flops after the floorplan and stitches the chains by location after the first global placement, before detailed placement. A shift simulation of the final netlist passes a pattern through every chain.
 
 Verification
 ------------
