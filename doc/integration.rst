@@ -3,7 +3,7 @@ Channel estimator integration notes
 
 The channel estimator, ``channel_estimator``, is a hard block in IHP SG13G2 that sits between the FFT and the equalizer. It runs on the core clock ``clk`` at 125 MHz and has an APB3 register file on its own clock ``pclk`` at 50 MHz. Twelve 512x64 SRAMs stand in six north-south columns, three at the west edge and three at the east, with the logic in the center and in a channel at mid-height. Signals use Metal1 to Metal5, the block's supply grid uses Metal5 and TopMetal1, and TopMetal2 is yours.
 
-Figures come from the ECO layout of release 1.3 in run r23 (commit ``8f2346f``, *r23: The ECO's cells on free sites, and release run of release 1.3*) unless the text names another run; where release 1.2's layout differs, the text says so. Both layouts pass every check of the sign-off command and every project script, so release 1.2 and the ECO layout of release 1.3 are signed off (see Release 1.3 below).
+Figures come from release 2.0's layout in run r25 (commit ``d90f32b``, *r25: Release 2.0 from a clean checkout, and its release run*) unless the text names another run. It passes every check of the sign-off command and every project script, so release 2.0 is signed off. Release 2.0 carries release 1.3's count of masked symbols in its sources and a pool of spare cells in its base layers (see Spare cells below), with the outline, the taps, the macro placement and the pins of release 1.2.
 
 Outline and orientation
 -----------------------
@@ -37,7 +37,7 @@ If you place the block rotated or mirrored, the edges and the x positions on thi
 Pins
 ----
 
-Every streaming port is registered at the block's edge, with only buffers between a pin and its register. The APB read response of a register in the ``pclk`` domain is combinational from the address phase (``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` to ``apb_prdata``, ``apb_pready``, ``apb_pslverr``), and the timing views carry those arcs. The table gives each edge's interfaces in their order along the edge, with the layer and the span that the pins may take. The exact sequence of the pins and bits is given in *Channel estimator interface*, Pin order. Spans are measured from the die's origin on the layout of run r12, and the pins' exact positions are in the abstract.
+Every streaming port is registered at the block's edge, with only buffers between a pin and its register. The APB read response of a register in the ``pclk`` domain is combinational from the address phase (``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` to ``apb_prdata``, ``apb_pready``, ``apb_pslverr``), and the timing views carry those arcs. The table gives each edge's interfaces in their order along the edge, with the layer and the span that the pins may take. The exact sequence of the pins and bits is given in *Channel estimator interface*, Pin order. Spans are measured from the die's origin on the layout of run r12, and the pins' exact positions are in the abstract. Every signal pin of release 2.0 stands where release 1.2 placed it.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ Each rail has six taps, three on the north edge and three on the south, at one-s
 
 Your TopMetal2 grid reaches the block through TopVia2 arrays on the ends of the 30 um spines, at the north and the south edge of every spine, twelve arrays in all. Sign-off feeds the drop analysis at y = 5.00 and 1,869.88 um on each spine, so the block's drop figures hold when your vias land there. The block draws nothing on TopMetal2, so you can run straps and signals anywhere on that layer over the block. The block's TopMetal1 is full of spines and straps, so no chip wiring may use TopMetal1 over it.
 
-At the workload's power of run r23 (90.35 mW at 1.20 V, typical corner) a rail carries about 75 mA, and about 94 mA at 1.25 times that power. At the slow corner it carries about 68 mA (73.56 mW at 1.08 V), and at the fast corner, which draws the most, about 89 mA (118.0 mW at 1.32 V, run r20 on release 1.2's layout). The taps do not share the current evenly: in run r12 the most loaded spine end carried 13.6 mA of VDD and 15.6 mA of VSS at the workload's power.
+At the workload's power of run r25 (91.28 mW at 1.20 V, typical corner) a rail carries about 76 mA, and about 95 mA at 1.25 times that power. At the slow corner it carries about 69 mA (74.32 mW at 1.08 V), and at the fast corner, which draws the most, about 90 mA (119.2 mW at 1.32 V). The taps do not share the current evenly: in run r12 the most loaded spine end carried 13.6 mA of VDD and 15.6 mA of VSS at the workload's power.
 
 IR-drop budget
 --------------
@@ -135,25 +135,25 @@ Drop is held at 2% a rail at 1.25 times the peak workload's power, the back-to-b
      - Limit at 1.25 times
      - Run
    * - VDD, typical corner (1.20 V)
-     - 0.38% (4.5 mV)
-     - 0.47% (5.6 mV)
-     - 2% (24 mV)
-     - r23
-   * - VSS, typical corner
      - 0.33% (4.0 mV)
      - 0.41% (5.0 mV)
      - 2% (24 mV)
-     - r23
+     - r25
+   * - VSS, typical corner
+     - 0.34% (4.0 mV)
+     - 0.42% (5.0 mV)
+     - 2% (24 mV)
+     - r25
    * - VDD, slow corner (1.08 V)
-     - 0.39% (4.2 mV)
-     - 0.48% (5.2 mV)
-     - 2% (21.6 mV)
-     - r23
-   * - VSS, slow corner
      - 0.34% (3.7 mV)
      - 0.43% (4.6 mV)
      - 2% (21.6 mV)
-     - r23
+     - r25
+   * - VSS, slow corner
+     - 0.35% (3.7 mV)
+     - 0.43% (4.7 mV)
+     - 2% (21.6 mV)
+     - r25
 
 The drop of your grid down to the taps adds to the block's own. Your grid therefore has the chip's limit less the block's 2% share. The analysis holds all six taps of a rail at the same voltage, so a feed that favours the north or the south taps moves current between the spines in a way that these figures do not cover.
 
@@ -171,22 +171,22 @@ The port budgets count from the mean clock arrival at the block's registers, and
      - Latest arrival, all registers and SRAM clock pins
      - Run
    * - Slow (1.08 V, 125 C)
-     - 1.809 ns
-     - 1.716 to 1.869 ns
-     - 2.017 ns
-     - r23
+     - 1.892 ns
+     - 1.810 to 1.994 ns
+     - 2.105 ns
+     - r25
    * - Typical (1.20 V, 25 C)
-     - 1.165 ns
-     - 1.100 to 1.208 ns
-     - 1.324 ns
-     - r23
+     - 1.216 ns
+     - 1.162 to 1.288 ns
+     - 1.355 ns
+     - r25
    * - Fast (1.32 V, −40 C)
-     - 0.798 ns
-     - 0.753 to 0.828 ns
-     - 0.926 ns
-     - r23
+     - 0.828 ns
+     - 0.789 to 0.883 ns
+     - 0.951 ns
+     - r25
 
-At the slow corner the project's clock script gives an insertion delay of 2.017 ns and a skew of 0.301 ns over every register and all twelve SRAM clock pins, against limits of 3.0 and 0.6 ns, with the SRAM clock pins 0.045 to 0.082 ns before the registers' mean. ``pclk`` has its own small tree, with its 143 registers at 0.841 to 0.864 ns at the slow corner by the flow's estimate, and the APB budget counts from its mean in the same way.
+At the slow corner the project's clock script gives an insertion delay of 2.105 ns and a skew of 0.320 ns over every register, the spare flops included, and all twelve SRAM clock pins, against limits of 3.0 and 0.6 ns, with the SRAM clock pins 0.010 to 0.085 ns before the registers' mean. The latest sink is a spare flop in the west middle-inner channel. ``pclk`` has its own small tree, with its 151 registers at 0.819 to 0.860 ns at the slow corner by the flow's estimate, and the APB budget counts from its mean in the same way.
 
 Resets
 ------
@@ -226,24 +226,24 @@ Every flop of the block is a scan flop, stitched by location into eight chains. 
    * - 0 to 6
      - ``clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - 614 to 623 flops; chain 1 holds the ECO's 8 flops
-     - r23
+     - 628 or 629 flops, 87 spare flops among them
+     - r25
    * - 7
      - ``pclk`` alone
      - ``scan_in[7]``, ``scan_out[7]``
-     - 143 flops
-     - r23
+     - 151 flops, 8 spare flops among them
+     - r25
    * - all
      - 
      - ``scan_en``, ``scan_mode``
      - 
      - 
 
-The project's shift simulation of the final netlist of run r23 passes a pattern through all eight chains.
+The project's shift simulation of the final netlist of run r25 passes a pattern through all eight chains. The chains differ from release 1.3's, so your test patterns for the block must be generated again. A spare flop is never the last of a chain, and a later change that uses spare flops leaves the chains as they are.
 
 The tester shifts at 25 MHz (40 ns) on both clocks with ``scan_en`` and ``scan_mode`` at 1. The at-speed test is launch on capture: with ``scan_en`` at 0 the tester gives two ``clk`` pulses at the functional period of 8.0 ns, then sets ``scan_en`` to 1 again to shift the result out. A pattern pulses one clock at a time. ``scan_en`` has a buffer tree timed at the shift period only, so it may change only while the clocks are stopped. ``scan_mode`` at 1 bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` drive the flops' resets directly, and the tester holds them at 1 while it captures. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
 
-In run r23 the shift mode has +1.603 ns of setup slack at the slow corner and +0.090 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
+In run r25 the shift mode has +2.423 ns of setup slack at the slow corner and +0.066 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
 
 APB
 ---
@@ -255,12 +255,29 @@ The configuration registers answer at once. An access marked "core" (``STATUS``,
 Release 1.3
 -----------
 
-Release 1.3 adds ``STATUS[31:24]``, ``masked_symbols``: the count of masked symbols since the last core reset, modulo 256, which ``rst_n`` alone clears and writes leave alone (*Channel estimator interface*, Registers). In release 1.2 these bits read 0. It was made as an ECO on the routed layout of release 1.2, so the rest of the block is the layout that release 1.2 signed off.
+Release 1.3 added ``STATUS[31:24]``, ``masked_symbols``: the count of masked symbols since the last core reset, modulo 256, which ``rst_n`` alone clears and writes leave alone (*Channel estimator interface*, Registers). In release 1.2 these bits read 0. It was made as an ECO on the routed layout of release 1.2 (commit ``ccdf9e5``). Release 2.0 carries the count in its sources and was placed and routed again, so its netlist, chains, views and GDS differ from release 1.3's, while its abstract keeps release 1.2's outline, taps and pins.
 
-- 43 gates, 8 scan flops and one delay cell were added in free sites beside ``u_crossing`` and ``u_core_registers``, and the 9 gates of the old logic of ``STATUS[31:24]`` were removed. No other cell moved, only the 89 nets that the change touches were routed again, and the pins, the taps, the outline and the grid are unchanged.
-- The LEF abstract is the same file as release 1.2's, with the same pins and antenna figures. The Liberty views, the netlist, the SPEF and the GDS are written again from the ECO layout (``make eco``, in ``build/eco/flow/``), and ``make eco-checks`` reads the views back against it.
-- The eight new flops are in scan chain 1 (``scan_in[1]`` to ``scan_out[1]``), which grows from 615 to 623 flops. Your test patterns for the block must be generated again.
-- The block carries no spare cells, so a change after masks needs new base layers as well as metal. This stays open.
+Spare cells
+-----------
+
+From release 2.0 the base layers carry 1,055 spare cells in 30 islands, so that a later change of the block can be made in metal and vias alone, with the base layers of this release. The plan and its figures are in *Channel estimator specification*, Floorplan, Spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What a metal-only change can use
+     - Where
+     - Connected as
+   * - 29 ``clk`` islands, each with 3 scan flops (sg13g2_sdfrbpq_1), 5 inv_2, 2 buf_2, 2 nand2_1, 2 nor2_1, and2_1, or2_1, a21oi_1, 3 a22oi_1, o21ai_1, xor2_1, 2 xnor2_1, mux2_1 and 2 antenna diodes
+     - a grid of 3 by 5 over the center, one in each half of the four 30 um channels, one in each north and south strip and one in each mid-height channel of the column groups, no standard cell farther than 433 um from one
+     - every input on a tie-low net of its island, gate outputs open, flops clocked by the ungated ``clk`` tree, reset by the synchronized core reset and stitched into chains 0 to 6
+   * - 1 ``pclk`` island with 8 scan flops, 8 mux2_1, 8 a22oi_1, 4 inv_2 and 2 antenna diodes
+     - beside the APB register file, 90 um north of the middle of the APB pins
+     - as above, on the ``pclk`` tree, the synchronized APB reset and chain 7
+
+The cells are named ``spare_NN_KIND_I`` (``spare_04_a22oi_1_2``, ``spare_29_flop_5``) and are marked as not to be touched. A change rewires a spare gate's inputs from its tie net and its output to the logic, and a spare flop's data input from its tie net and loads onto its output, whose scan connection stays. It renames each spare that it uses to the cell that it stands for, so that the register proofs pair it, and lifts the not-to-be-touched mark only on those cells. Because the flops are in the chains, the chains' lengths and order do not change with such a change.
+
+The outline, the supply taps, the macro placement, every signal pin's layer, position and size, and the pin order are those of release 1.2, so the abstract of release 2.0 fits where release 1.3's stood. The pins stage places each pin where release 1.2's layout had it, and ``make check-views`` reads the abstract back against the layout and the pin order of *Channel estimator interface*. Compared line by line with release 1.2's abstract, which release 1.3 kept, release 2.0's differs only in the pins' antenna figures, which follow the cells that the new netlist puts behind each pin, so run your antenna check again with the new abstract. The spare cells take 14,586 um², 0.32 points of utilization.
 
 Corners and views
 -----------------
@@ -279,23 +296,23 @@ Sign-off times the block at three corners in two modes, ``func`` and ``shift``, 
    * - Slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
-     - +0.277 ns
-     - +0.323 ns
-     - r23
+     - +0.271 ns
+     - +0.339 ns
+     - r25
    * - Typical
      - 1.20 V, 25 C
      - 1.20 V, 25 C
-     - +1.803 ns
+     - +1.801 ns
      - +0.185 ns
-     - r23
+     - r25
    * - Fast
      - 1.32 V, −40 C
      - 1.32 V, −55 C
-     - +2.362 ns
-     - +0.090 ns
-     - r23
+     - +2.358 ns
+     - +0.066 ns
+     - r25
 
-Power, drop and current density are judged at the typical and the slow corner, each with the SRAM Liberty of its corner, and given at the fast corner for information (run r20, on release 1.2's layout).
+Power, drop and current density are judged at the typical and the slow corner, each with the SRAM Liberty of its corner, and given at the fast corner for information (run r25).
 
 The views are built from the final database. ``make gds`` writes the layout files and ``make views`` the hand-off views.
 
@@ -352,20 +369,18 @@ What was not checked
    * - Item
      - State
    * - Current density of the grid
-     - Every item is within 70% of the technology LEF's limit at 1.25 times the power at the typical and at the slow corner in run r23, the worst a pin-band Via4 array of ``u_pend0`` at 0.914 (typical). The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a network solve found for their kind, since the drop analysis joins all the stripes of an SRAM pin at one node and its own per-row figures for those arrays are not used (``signoff/pending``). At the fast corner's power, which is not a target of the grid, two SRAM arrays read 1.12 and 1.05. Every via passes when the limit is read per via (0.13 at most) (*Power grid note*, Results).
+     - Every item is within 70% of the technology LEF's limit at 1.25 times the power at the typical and at the slow corner in run r25, the worst a pin-band Via4 array of ``u_pend0`` at 0.926 (typical). The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a network solve found for their kind, since the drop analysis joins all the stripes of an SRAM pin at one node and its own per-row figures for those arrays are not used (``signoff/pending``). A joint into a cell's finger is read on the rail when a rail row within 2.5 um takes on at least half of its current, since the analysis' table leaves out rows there; one VSS joint in the west south strip reads 1.221 at the finger's width and 0.72 at the rail's. At the fast corner's power, which is not a target of the grid, the worst items read 1.13 (the pin-band array), 1.09 (a VSS rail stack) and 1.03 (a VSS finger joint). The per-via reading of run r20 (0.13 at most) was not repeated (*Power grid note*, Results).
    * - SRAM power
-     - The macros' power comes from the kit's SRAM Liberty of each corner, whose internal power is one scalar value for each pin and state, plus its cell leakage: 51.46 of 90.35 mW at the typical corner and 40.96 of 73.56 mW at the slow one (run r23), and 71.3 of 118.0 mW at the fast one (run r20). Power and drop are static, without glitches, and the 1.25 times figures are scaled, not analysed.
+     - The macros' power comes from the kit's SRAM Liberty of each corner, whose internal power is one scalar value for each pin and state, plus its cell leakage: 51.50 of 91.28 mW at the typical corner, 40.99 of 74.32 mW at the slow one and 71.34 of 119.2 mW at the fast one (run r25). Power and drop are static, without glitches, and the 1.25 times figures are scaled, not analysed.
    * - Parasitics of the Liberty views
      - Both views use the one extraction of ``make gds``, where sign-off times the slow corner with maximum RC and the fast corner with minimum RC.
    * - SRAM views
      - The kit ships the SRAM's Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, −55 C). The fast view is 15 C colder than the cells' fast corner, and both the flow and sign-off pair the two (read from sign-off's timing scripts of run r12).
    * - SRAM LVS
-     - The kit's macros are black boxes to sign-off's LVS, which compares their pins and checks spacing and shorts to their metal, not their transistors. The kit's DRC deck reads the merged GDS, SRAM layouts included, and found nothing in run r20 on release 1.2's layout and in run r23 on the ECO layout.
+     - The kit's macros are black boxes to sign-off's LVS, which compares their pins and checks spacing and shorts to their metal, not their transistors. The kit's DRC deck reads the merged GDS, SRAM layouts included, and found nothing in run r25, nor on the earlier releases' layouts (runs r20 and r23).
    * - SRAM abstract
      - Routing, the router's checks and the antenna check see each SRAM only through the kit's LEF abstract.
    * - Register compare of the update lanes
-     - The sign-off command's comparison of the RTL with the netlist matches each register's next-state function and decides 4,176 of the 4,447 registers. For the other 271 it relies on 20,000 random cycles: ``stage4_error``, ``stage5_correlation``, ``stage5_energy``, ``stage5_threshold``, ``stage7_power`` and two bits of ``stage6_var`` in both update lanes, whose products synthesis builds as single radix-4 trees, and the remapper's ``dec_ready``. The project's own equivalence run (``make equiv-registers``) proves all 4,447 registers and the 152 outputs equal to the RTL in every cycle from reset, with ``scan_en`` at 0, on the placed netlist. It does not compare next-state functions in states that cannot be reached from reset, and the scan shift is checked by simulation only.
-   * - Register proof of the ECO layout
-     - The project's direct proof of the ECO layout's netlist against the patched RTL stays undecided on 64 points of the update lanes' products (run r21), because those lanes come from release 1.2's synthesis while the patched synthesis built them differently. ``make eco-equiv-registers`` proves the same claim in two steps instead: every register of the patched synthesis against the patched RTL, and every flop of the ECO layout's netlist against its namesake in the patched synthesis, both in every cycle from reset with ``scan_en`` at 0 (run r23). A difference planted in one of the ECO's gates made the second step end without an answer rather than with a counterexample, which the script counts as a failure.
+     - The sign-off command's comparison of the RTL with the netlist matches each register's next-state function and decides 4,183 of the 4,455 registers. For the other 272 it relies on 20,000 random cycles: ``stage4_error``, ``stage5_correlation``, ``stage5_energy``, ``stage5_threshold``, ``stage7_power`` and two bits of ``stage6_var`` in both update lanes, whose products synthesis builds as single radix-4 trees, and the remapper's ``dec_ready``. The project's own equivalence run (``make equiv-registers``) proves all 4,455 registers and the 152 outputs equal to the RTL in every cycle from reset, with ``scan_en`` at 0, on the placed netlist. The 95 spare flops have no counterpart in the RTL and are left unpaired. It does not compare next-state functions in states that cannot be reached from reset, and the scan shift is checked by simulation only.
    * - Spare cells
-     - The block carries no spare cells, so a change after masks needs new base layers as well as metal.
+     - ``make check-spares`` holds the base layout, in which every spare is unused, and reads no list of the spares that a later change has used, which that change must add. The timing of a change made with spares, its antenna check and its register proof are the change's own work.

@@ -223,10 +223,28 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 57 (ECO), 66, on a global route of each final placement
      - 0 router, 0 deck
      - 601,555 (ECO), 600,704
+   * - `r24 <r24_spare_pool.rst>`_
+     - 891e1c1, d90f32b
+     - development builds of release 2.0: release 1.3's change in the sources, the spare pool, release 1.2's pins placed again; sign-off's logic, layout and timing checks only
+     - +0.271
+     - 0.000
+     - +0.066 (fast)
+     - 16 before detailed routing
+     - 0 router
+     - 617,790
+   * - `r25 <r25_release.rst>`_
+     - d90f32b, e99beb0
+     - clean checkout to GDS for release 2.0, with the spare pool: SIGNOFF PASS and every project script; release run
+     - +0.271
+     - 0.000
+     - +0.066 (fast)
+     - 16 before detailed routing
+     - 0 router, 0 deck
+     - 617,790
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``6abaa5d``, the last change to ``rtl/``. The outline was frozen from run r03's measured standard-cell area with scan flops, clock tree and repair (599,478 um2) and the macro area (1,801,229 um2) at 53% utilization: core 2,459.52 x 1,844.64 um, die 2,499.84 x 1,874.88 um, die_area_um2 4,686,900, 4:3. The supply taps of each rail are on the north and south edges at x = 416.64, 1,249.92 and 2,083.20 um, with the VDD spine 20 um west and the VSS spine 20 um east of each tap. From freeze on, an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
 
-Release 1.3 leaves ``rtl/`` as it is. Its change is the patch ``eco/rtl.patch``, applied to a copy, and reaches the layout through the ECO stage (run r21).
+Release 1.3 left ``rtl/`` as it was, with its change as the patch ``eco/rtl.patch`` applied to a copy and brought to the layout by the ECO stage (run r21). Release 2.0 takes that change into ``rtl/``, ``model/`` and ``tb/`` (commit ``14fc818``), an RTL change after freeze whose reason is release 1.3's change of the specification, and runs the flow again from synthesis with the outline, taps, macro placement and pins of release 1.2 (run r25).
