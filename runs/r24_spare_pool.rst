@@ -3,7 +3,7 @@ r24: Release 1.3's change in the sources, the spare pool, and release 1.2's pins
 
 Development runs for release 2.0 on commits ahead of ``14fc818``, each from synthesis to GDS in a build folder of its own, with the project's checks and the sign-off command's logic, layout and timing checks (``--only``, without power, drop, DRC and LVS). They decided three things before the clean-checkout run r25.
 
-Release 1.3's patches were applied to ``rtl/``, ``model/`` and ``tb/``. Synthesis gives 29,999 cells and 4,455 registers, as the patched synthesis of run r23 did, and the testbench, coverage and mutants pass on the new RTL through the sign-off command (16 runs, mutants 90% of 30 and 80% of 20, the draw and survivors of release 1.2), in 29 minutes.
+Release 1.3's patches were applied to ``rtl/``, ``model/`` and ``tb/``. This is an RTL change after freeze, and its reason is release 1.3's change of the specification, which added ``STATUS.masked_symbols``. Synthesis gives 29,999 cells and 4,455 registers, as the patched synthesis of run r23 did, and the testbench, coverage and mutants pass on the new RTL through the sign-off command (16 runs, mutants 90% of 30 and 80% of 20, the draw and survivors of release 1.2), in 29 minutes.
 
 Pins
 ----

@@ -16,6 +16,15 @@ SIGNOFF PASS with 29 checks, and the rows of ``channel_estimator`` recorded in `
 
 The comparison of the RTL with the netlist proves 4,183 of the 4,455 registers' next states and leaves 272 compare points to 64 random runs of 20,000 cycles, the lanes' products as before. The structure, crossings and register comparison pass with the spare cells in place, because every spare input is tied and every spare output is open or reaches only a scan input.
 
+The abstract
+------------
+
+``make views`` wrote the abstract and the timing views from the final database, and ``check_views`` read every view back against the layout and the interface page's pin order. Compared line by line with release 1.2's abstract of run r23, which release 1.3 kept, the new abstract differs only in the pins' ``ANTENNA`` lines: the outline, every pin's layer, shape and place, the twelve supply taps and the obstructions are the same. ::
+
+    PASS LEF pin order: west: 144 in order; east: 99 in order; south: 122 in order
+    PASS LEF supply taps: VDD POWER, 6 of 6 TopMetal1 taps at x = 396.64N, 396.64S, 1229.92N, 1229.92S, 2063.20N, 2063.20S, 6 on spine ends; ...
+    check_views: every item passed
+
 The current check
 -----------------
 
@@ -137,7 +146,16 @@ The fresh global route removes every signal wire of the final database and route
 Release run
 -----------
 
-``signoff run signoff/channel_estimator.toml --release`` runs once on the release commit, the commit that adds this record, with this run's build. Its last lines are added here when it ends.
+``signoff run signoff/channel_estimator.toml -j 8 --release`` ran once on commit ``da81576``, the release commit, the one that added this record, with this run's build, in 40 minutes. Nothing is open, the record of this run passes, and the kit's extra DRC rules are left out for a release of over 10,000 cells. Last lines::
+
+    PASS  drc          3 of 3 items passed, 2308 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          10 of 10 items passed, 2413 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS channel_estimator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``bash .ci/run``) ran on clean clones with an empty home folder: 8 steps passed, 0 failed, on commit ``d90f32b`` (38 minutes) and on the release commit ``da81576`` (37 minutes). The ECO bench is left out while ``eco/`` holds no patch.
 
 Not run or not checked
 ----------------------
