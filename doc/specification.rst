@@ -745,9 +745,9 @@ The other checks treat the spare flops as follows.
 - The chains count them, so the seven ``clk`` chains hold 628 or 629 flops and the ``pclk`` chain 151, and the shift simulation flushes its patterns through them like any other flop.
 - The four-state check simulates the synthesized netlist, which holds no spare cell. A spare flop is reset by its domain's reset and drives only the next flop's scan input, so it cannot make an output unknown.
 - The register proofs pair the registers of the netlist with those of the RTL by name. Spare flops have no counterpart and are left unpaired. With ``scan_en`` held at 0, their outputs reach no output and no register's next state, so they cannot change a proof's result. A later ECO renames each spare that it uses to the name of the cell that it stands for, as the ECO stage names its new cells, so that the proofs pair it.
-- The clock check counts their clock pins among the sinks of insertion and skew. The islands in the north strips are the sinks farthest from the ``clk`` pin, about 2,750 um of Manhattan wire against 2,400 um for the farthest ``A_CLK`` pin.
+- The clock check counts their clock pins among the sinks of insertion and skew. The islands in the north strips are the sinks farthest from the ``clk`` pin, about 2,750 um of Manhattan wire against 2,400 um for the farthest ``A_CLK`` pin. In run r25 the latest sink was a spare flop of the west middle-inner channel's north island, at 2.105 ns against the limit of 3.0 ns.
 
-A script of the project, ``make check-spares``, lists the pool from the final layout by kind and by island, with the farthest standard cell from its nearest island, the pool's area and the cells by kind in the islands within reach of the register and control logic against release 1.3's change, and fails when a spare cell is missing, resized or joined to functional logic. It holds the base layout, in which every spare is unused. A later change that uses spares gives it the list of the cells that it used.
+A script of the project, ``make check-spares``, lists the pool from the final layout by kind and by island, with the farthest standard cell from its nearest island, the pool's area and the cells by kind in the islands within reach of the register and control logic against release 1.3's change, and fails when a spare cell is missing, resized or joined to functional logic. It holds the base layout, in which every spare is unused. A later change that uses spares must give it the list of the cells that it used, which the check does not read yet.
 
 Clock tree
 ----------
