@@ -241,6 +241,15 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 16 before detailed routing
      - 0 router, 0 deck
      - 617,790
+   * - `r26 <r26_signoff.rst>`_
+     - 0507c10
+     - clean checkout to GDS for release 2.0 in one run: SIGNOFF PASS with 30 checks and every project script
+     - +0.271
+     - 0.000
+     - +0.066 (fast)
+     - 16 before detailed routing
+     - 0 router, 0 deck
+     - 617,790
 
 RTL freeze
 ----------

@@ -8,7 +8,7 @@ The picture is the floorplan of release 2.0's layout in run r25, drawn by `make 
 
 ## Targets and results
 
-Figures come from run r25, a `make signoff` from a clean checkout of commit `d90f32b` with `--record`, whose project checks ran again on the same layout at commit `83b17c8`, after the current check's reading of finger joints was corrected (commit `e99beb0`). The sign-off command gives **SIGNOFF PASS**, and every project script passes: **release 2.0 is signed off** (see Release 2.0 below). One item stays open in `signoff/pending` as a fault of the drop analysis (`tool:`): it joins all the stripes of an SRAM pin at one node, so its per-row currents of the SRAMs' Via4 arrays are not used, and the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r25, the analysis still puts 3.55 (VDD) and 3.72 (VSS) times the bar on single rows of those arrays.
+Figures come from run r25, a `make signoff` from a clean checkout of commit `d90f32b` with `--record`, whose project checks ran again on the same layout at commit `83b17c8`, after the current check's reading of finger joints was corrected (commit `e99beb0`). Run r26 repeated `make signoff` in one piece on a clean checkout of commit `0507c10` with the same figures: SIGNOFF PASS with 30 checks and every project script passing. The sign-off command gives **SIGNOFF PASS**, and every project script passes: **release 2.0 is signed off** (see Release 2.0 below). One item stays open in `signoff/pending` as a fault of the drop analysis (`tool:`): it joins all the stripes of an SRAM pin at one node, so its per-row currents of the SRAMs' Via4 arrays are not used, and the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r25, the analysis still puts 3.55 (VDD) and 3.72 (VSS) times the bar on single rows of those arrays.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,7 +50,7 @@ The sign-off command's comparison of the RTL with the netlist decides most regis
 
 Release 2.0 is commit `da81576` (*Record run r25: release 2.0 from a clean checkout gives SIGNOFF PASS ...*). It takes release 1.3's change into `rtl/`, `model/` and `tb/` (commit `14fc818`) and adds a pool of spare cells to the base layers (commit `d90f32b`), with the plan in the specification's floorplan section and nine faults found by its review in the review table. The flow ran again from synthesis. The outline, the taps, the macro placement, every signal pin and the pin order are release 1.2's (commit `891e1c1`), so the abstract fits where release 1.3's did.
 
-`make signoff` from a clean checkout (run r25, commit `d90f32b`, `--record`) gives SIGNOFF PASS with 29 checks. Its current check failed one finger joint at 1.221 under the check's fallback reading, a joint whose current is the rail's; commit `e99beb0` corrects that reading with two new cases, and `make checks` then passed every project script on the same layout: scan shift through every chain, the four-state check, the clock script with the spare flops among the sinks, utilization, the spare pool's check and its failing case, current density at the typical and the slow corner, and the views' read-back. The release run of the sign-off command on the release commit gives SIGNOFF PASS with 30 checks, the record of r25 among them, and CI passes on it (8 steps, 37 minutes). **Release 2.0 is signed off.**
+`make signoff` from a clean checkout (run r25, commit `d90f32b`, `--record`) gives SIGNOFF PASS with 29 checks. Its current check failed one finger joint at 1.221 under the check's fallback reading, a joint whose current is the rail's; commit `e99beb0` corrects that reading with two new cases, and `make checks` then passed every project script on the same layout: scan shift through every chain, the four-state check, the clock script with the spare flops among the sinks, utilization, the spare pool's check and its failing case, current density at the typical and the slow corner, and the views' read-back. The release run of the sign-off command on the release commit gives SIGNOFF PASS with 30 checks, the record of r25 among them, and CI passes on it (8 steps, 37 minutes). `make signoff` from a clean checkout of commit `0507c10` then ran in one piece (run r26): SIGNOFF PASS with 30 checks, the record of r25 among them, and every project script passes. **Release 2.0 is signed off.**
 
 Closed in this release: release 1.3's change in the sources, stated in the specification and the interface page as part of the design since release 1.3; the spare pool, 29 `clk` islands of 3 scan flops, 22 gates, 2 antenna diodes and 8 tie cells and one `pclk` island for a new APB register, no standard cell farther than 433 um from an island, sized so that any three islands hold release 1.3's change, and checked on the final layout by `make check-spares` (and refused on a broken copy by `make check-spares-case`); the pins placed where release 1.2 placed them; the `clk` chains balanced again at 628 and 629 flops (release 1.3 left one at 623 against 614); the current check's reading of a finger joint whose current a nearby rail row takes on.
 
