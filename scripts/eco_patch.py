@@ -220,6 +220,144 @@ def cone(design, net):
     return gates, leaves
 
 
+class Edit:
+    """A netlist edit: gates and registers of the spare pool's kinds, and pins that move to them."""
+
+    def __init__(self, path):
+        self.gates = []
+        self.registers = []
+        self.moves = []
+        for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+            line = raw.split('#', 1)[0].strip() if raw.lstrip().startswith('#') else raw.strip()
+            if not line:
+                continue
+            words = line.split()
+            where = f'{path}:{number}'
+            if words[0] == 'gate' and len(words) >= 4:
+                self.gates.append((words[1], words[2], self.pins(words[3:], where)))
+            elif words[0] == 'register' and len(words) == 5:
+                pins = self.pins(words[3:], where)
+                if set(pins) != {'D', 'like'}:
+                    fail(f'{where}: a register takes D= and like=')
+                self.registers.append((words[1], words[2], pins))
+            elif words[0] == 'move' and len(words) == 5 and words[3] == 'from':
+                self.moves.append((words[1], words[2], words[4]))
+            else:
+                fail(f'{where}: cannot read the line {raw.strip()!r}')
+        names = [gate[0] for gate in self.gates] + [register[0] for register in self.registers]
+        if len(set(names)) != len(names):
+            fail(f'{path} names a cell twice')
+
+    @staticmethod
+    def pins(words, where):
+        pins = {}
+        for word in words:
+            if '=' not in word:
+                fail(f'{where}: {word!r} is not PIN=SOURCE')
+            pin, source = word.split('=', 1)
+            pins[pin] = source
+        return pins
+
+    def kinds(self):
+        counts = {}
+        for _, cell, _ in self.gates + self.registers:
+            counts[cell] = counts.get(cell, 0) + 1
+        return dict(sorted(counts.items()))
+
+
+def split_reference(text):
+    if '/' not in text:
+        fail(f'{text!r} is not INSTANCE/PIN')
+    name, pin = text.rsplit('/', 1)
+    return name, pin
+
+
+def trace_polarity(design, net, target):
+    """Follow a net up through buffers and inverters to a driver pin; return 0 or 1 inversions, or None."""
+    inversions = 0
+    for _ in range(64):
+        if net not in design.driver:
+            return None
+        name, pin = design.driver[net]
+        if (name, pin) == target:
+            return inversions % 2
+        if name == 'port':
+            return None
+        cell, pins = design.module.instances[name]
+        if re.fullmatch(r'sg13g2_buf_\d+', cell):
+            net = pins['A'][0]
+        elif re.fullmatch(r'sg13g2_inv_\d+', cell):
+            net = pins['A'][0]
+            inversions += 1
+        else:
+            return None
+    return None
+
+
+def apply_edit(design, edit, library):
+    """Add the edit's cells to a design and move its pins; return the moves made."""
+    instances = design.module.instances
+
+    def output_pin(cell):
+        outputs = [pin for pin, attributes in library.cells[cell]['pins'].items()
+                   if attributes.get('direction') == 'output']
+        if len(outputs) != 1:
+            fail(f'{cell} has {len(outputs)} outputs')
+        return outputs[0]
+
+    # Name each new cell's output net after the cell
+    for name, cell, _ in edit.gates + edit.registers:
+        if cell not in library.cells:
+            fail(f'{name}: no cell {cell} in the library')
+        if name in instances:
+            fail(f'{name} already exists in the frozen netlist')
+        pin = 'Q' if (name, cell) in [(r[0], r[1]) for r in edit.registers] else output_pin(cell)
+        instances[name] = (cell, {pin: [f'{name}_net']})
+        design.driver[f'{name}_net'] = (name, pin)
+
+    def source_net(text):
+        name, pin = split_reference(text)
+        if name not in instances:
+            fail(f'{text}: no cell {name}')
+        pins = instances[name][1]
+        if pin not in pins:
+            fail(f'{text}: {name} has no pin {pin} connected')
+        return pins[pin][0]
+
+    for name, cell, pins in edit.gates:
+        for pin, source in pins.items():
+            if library.direction(cell, pin) != 'input':
+                fail(f'{name}: {cell} has no input {pin}')
+            instances[name][1][pin] = [source_net(source)]
+        missing = [pin for pin, attributes in library.cells[cell]['pins'].items()
+                   if attributes.get('direction') == 'input' and pin not in pins]
+        if missing:
+            fail(f'{name}: inputs {missing} of {cell} are not connected')
+    for name, cell, pins in edit.registers:
+        reference = pins['like']
+        if reference not in instances:
+            fail(f'{name}: no reference register {reference}')
+        for pin, nets in instances[reference][1].items():
+            if pin not in ('D', 'Q', 'SCD', 'SCE'):
+                instances[name][1][pin] = list(nets)
+        instances[name][1]['D'] = [source_net(pins['D'])]
+
+    # Move each pin after checking the signal that it reads now
+    moved = []
+    for pin_text, source, was in edit.moves:
+        name, pin = split_reference(pin_text)
+        if name not in instances or pin not in instances[name][1]:
+            fail(f'move {pin_text}: no such pin')
+        inverted = was.startswith('-')
+        was_name, was_pin = split_reference(was.lstrip('-'))
+        polarity = trace_polarity(design, instances[name][1][pin][0], (was_name, was_pin))
+        if polarity is None or polarity != int(inverted):
+            fail(f'move {pin_text}: it does not read {was}')
+        instances[name][1][pin] = [source_net(source)]
+        moved.append(pin_text)
+    return moved
+
+
 def tcl_word(text):
     return '{' + text + '}'
 
@@ -233,6 +371,7 @@ def main():
     parser.add_argument('--seed', default='1')
     parser.add_argument('--out', required=True, help='Tcl file with the patch')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--edit', help='netlist edit to check against the patched netlist, instead of copying cones')
     args = parser.parse_args()
 
     library = Library(args.liberty)
@@ -271,6 +410,9 @@ def main():
             fail(f'output {point[1]} changes; a port change is not an ECO of this kind')
     if not changed and not added:
         fail('the two netlists are equal at every endpoint: there is nothing to patch')
+    if args.edit:
+        check_edit(args, library, base, new, changed, added, new_points)
+        return
 
     # Copy the cone behind each changed or added data pin; other pins of new registers follow a reference register
     targets = []
@@ -391,6 +533,53 @@ def main():
     print(f'eco_patch: {len(changed)} data pins change, {len(new_registers)} registers and {len(gates)} gates are new, '
           f'reading {len(leaves)} leaves')
     print(f'eco_patch: wrote {args.out}')
+
+
+def check_edit(args, library, base, new, changed, added, new_points):
+    """Apply a netlist edit to the frozen synthesis and compare every endpoint with the patched one."""
+    edit = Edit(args.edit)
+    print(f'eco_patch: applying {args.edit}: {len(edit.gates)} gates, {len(edit.registers)} registers, '
+          f'{len(edit.moves)} pins moved')
+    moved = apply_edit(base, edit, library)
+    simulator = Simulator(args.seed)
+    base_points = base.endpoints()
+    base_cache = {}
+    new_cache = {}
+    differ = []
+    for point, net in sorted(new_points.items()):
+        if point not in base_points:
+            differ.append((point, 'missing after the edit'))
+            continue
+        if simulator.evaluate(new, net, new_cache) != simulator.evaluate(base, base_points[point], base_cache):
+            differ.append((point, 'differs'))
+    extra = sorted(point for point in base_points if point not in new_points)
+    for point in extra:
+        differ.append((point, 'not in the patched netlist'))
+    summary = [
+        f'edit: {args.edit}',
+        f'endpoints compared: {len(new_points)} on {PATTERNS} random patterns',
+        f'endpoints that the patch changes: {len(changed)} changed, {len(added)} added',
+        f'endpoints that differ after the edit: {len(differ)}',
+        f'gates: {len(edit.gates)}',
+        f'registers: {len(edit.registers)}',
+        f'pins moved: {len(moved)}',
+        '',
+        'cells by kind:',
+        *[f'  {cell} {count}' for cell, count in edit.kinds().items()],
+        'pins moved:',
+        *[f'  {pin}' for pin in moved],
+        'differences:',
+        *[f'  {point[1]}/{point[2] if len(point) > 2 else ""} {why}' for point, why in differ],
+    ]
+    Path(args.report).write_text('\n'.join(summary) + '\n')
+    for cell, count in edit.kinds().items():
+        print(f'eco_patch: {count} x {cell}')
+    if differ:
+        for point, why in differ[:10]:
+            print(f'eco_patch: {point} {why}')
+        fail(f'{len(differ)} endpoints differ from the patched netlist after the edit')
+    Path(args.out).write_text(f'# Generated by scripts/eco_patch.py; the edit {args.edit} matches the patched netlist\n')
+    print(f'eco_patch: PASS, every one of {len(new_points)} endpoints of the edited netlist equals the patched one')
 
 
 if __name__ == '__main__':
