@@ -44,7 +44,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json constraints/channel_estimator.sdc $
 # The layout stages below run in the main build only; the finishing stages run again in a make of the ECO's folder
 ifneq ($(FLOW_DIR),$(ECO_DIR)/flow)
 
-# List the cells and connections that the change needs, from the two syntheses
+# Size the change: the cells that copying every changed cone from the patched synthesis would take
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
@@ -53,22 +53,48 @@ $(ECO_PATCH): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py scripts
 	@python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
 	    --out $@ --report $(ECO_DIR)/patch.rpt
 
-# Apply it to the routed layout of the frozen design; the result takes the name of the routed stage, so that the
-# flow's antenna repair and finishing stages follow unchanged
+# Check the netlist edit, which the spares carry, against the patched synthesis at every endpoint
+ECO_EDIT := $(wildcard eco/*.edit)
+ECO_MAP := eco/spare_map.tsv
+ECO_EDIT_CHECK := $(ECO_DIR)/edit.ok
+
+$(ECO_EDIT_CHECK): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_EDIT) scripts/eco_patch.py scripts/netlist.py \
+    scripts/cell_models.py
+	@echo "eco: checking $(ECO_EDIT) against the patched synthesis"
+	@test -n "$(ECO_EDIT)"
+	@python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	    --edit $(ECO_EDIT) --out $@ --report $(ECO_DIR)/edit.rpt
+
+# Map the edit's cells to spares of the frozen layout; the map is committed, and eco-map-check redoes it
+SPARE_MAP_RUN = python3 scripts/spare_map.py --edit $(ECO_EDIT) --def $(FLOW_DIR)/final.def --keep-out 29
+
+.PHONY: spare-map eco-map-check
+spare-map: $(FLOW_DIR)/final.def
+	$(SPARE_MAP_RUN) --out $(ECO_MAP)
+
+eco-map-check: $(FLOW_DIR)/final.def
+	@mkdir -p $(ECO_DIR)
+	$(SPARE_MAP_RUN) --out $(ECO_DIR)/spare_map.tsv
+	diff $(ECO_MAP) $(ECO_DIR)/spare_map.tsv
+	@echo "eco-map-check: the committed map is the one that the edit and the frozen layout give"
+
+# Make the change on the routed layout of the frozen design by rewiring spares; the result takes the name of the
+# routed stage, so that the flow's antenna list, antenna repair and finishing stages follow unchanged
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_START := $(FLOW_DIR)/final.odb
 
-$(ECO_FLOW_DIR)/route.sum: $(ECO_START) $(ECO_PATCH) $(FLOW_COMMON) flow/eco.tcl $(wildcard tools/hooks/eco*.tcl) flow-force
+$(ECO_FLOW_DIR)/route.sum: $(ECO_START) $(ECO_EDIT_CHECK) $(ECO_EDIT) $(ECO_MAP) $(FLOW_COMMON) flow/eco.tcl \
+    $(wildcard tools/hooks/eco*.tcl) flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out flow-force,$^) > $@.new
+	@sha256sum $(filter-out flow-force $(ECO_EDIT_CHECK),$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_FLOW_DIR)/route.odb: $(ECO_FLOW_DIR)/route.sum
 	@echo "flow: eco"
-	@ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) FLOW_BUILD=$(ECO_FLOW_DIR) \
+	@ECO_START=$(ECO_START) ECO_EDIT=$(ECO_EDIT) ECO_MAP=$(ECO_MAP) FLOW_BUILD=$(ECO_FLOW_DIR) \
 	    $(PNR_RUN) -threads $(FLOW_THREADS) flow/eco.tcl > $(ECO_FLOW_DIR)/eco.log 2>&1 \
 	    || { tail -30 $(ECO_FLOW_DIR)/eco.log; exit 1; }
-	@grep -E '^ECO:' $(ECO_FLOW_DIR)/eco.log | grep -v '^ECO: removed' | head -60
+	@grep -E '^ECO:' $(ECO_FLOW_DIR)/eco.log | grep -v 'stands for\|moved from' | head -60
 
 .PHONY: eco eco-route
 eco-route: $(ECO_FLOW_DIR)/route.odb
