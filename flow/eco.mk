@@ -113,7 +113,8 @@ ECO_CHECK_VARS = CHECK_DIR=$(ECO_DIR)/checks CHECK_FINAL_DEF=$(ECO_LAYOUT_DIR)/f
     CHECK_SPEF=$(ECO_LAYOUT_DIR)/final.spef SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) \
     CURRENT_IR_DIR=build/signoff/channel_estimator_eco/ir CURRENT_DEF=$(ECO_LAYOUT_DIR)/final.def \
     POWER_CORNER_CONFIG=signoff/channel_estimator_eco_corner.toml \
-    POWER_CORNER_OUT=build/signoff/channel_estimator_eco_$(POWER_CORNER) VIEWS_FLOW=$(ECO_LAYOUT_DIR)
+    POWER_CORNER_OUT=build/signoff/channel_estimator_eco_$(POWER_CORNER) VIEWS_FLOW=$(ECO_LAYOUT_DIR) \
+    SPARES_MAP=$(ECO_MAP) SPARES_EDIT=$(ECO_EDIT)
 
 .PHONY: eco-signoff eco-checks eco-equiv-direct eco-equiv-registers eco-equiv-netlists eco-equiv-netlists-case \
     eco-equiv-synth eco-bench

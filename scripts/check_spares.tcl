@@ -349,6 +349,48 @@ if {[catch {
       set case_y [expr {$case_y + $area * $y}]
     }
   }
+  # Take the spares that a change used under the names of the cells that they stand for
+  set used [dict create]
+  set edit_lines {}
+  if {[info exists ::env(SPARES_MAP)] && $::env(SPARES_MAP) ne ""} {
+    foreach variable {SPARES_MAP SPARES_EDIT} {
+      if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+        finish 0 "cannot read the file that $variable names"
+      }
+    }
+    set file [open $::env(SPARES_MAP)]
+    foreach line [split [read $file] "\n"] {
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      lassign [split $line "\t"] cell kind spare
+      if {![dict exists $expected $spare]} {
+        flag "the used list names $spare, which is not a planned spare cell"
+        continue
+      }
+      if {[dict exists $spares $spare]} {
+        flag "$spare is listed as used for $cell but still stands under its spare name"
+        continue
+      }
+      set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+      if {$inst eq "NULL"} {
+        flag "$spare is listed as used for $cell, and the layout has no $cell"
+        continue
+      }
+      dict set spares $spare $inst
+      dict set used $spare $cell
+    }
+    close $file
+    set file [open $::env(SPARES_EDIT)]
+    foreach line [split [read $file] "\n"] {
+      set line [string trim $line]
+      if {$line ne "" && [string index $line 0] ne "#"} {
+        lappend edit_lines [regexp -all -inline {\S+} $line]
+      }
+    }
+    close $file
+    say "[dict size $used] spares used by the change in $::env(SPARES_MAP)"
+  }
   if {[dict size $spares] == 0} {
     finish 0 "no spare cell in $layout"
   }
@@ -459,7 +501,7 @@ if {[catch {
   # Check that every gate input and flop data input is tied low within its island and every gate output is open
   dict for {name inst} $spares {
     lassign [dict get $expected $name] tag kind
-    if {$kind eq "tie"} {
+    if {$kind eq "tie" || [dict exists $used $name]} {
       continue
     }
     if {$kind eq "gate"} {
@@ -593,7 +635,7 @@ if {[catch {
     }
 
     # Let the chain end at a scan output, and note it, since the flop then drives the port with a constant
-    if {[dict exists $nets Q]} {
+    if {[dict exists $nets Q] && ![dict exists $used $name]} {
       set ends 0
       foreach entry [fanout [dict get $nets Q]] {
         lassign $entry kind load inversions
@@ -621,6 +663,52 @@ if {[catch {
   }
   say "$traced flops traced to their clock, reset, scan enable and chain"
 
+  # Check each used spare's connections against the change's edit
+  proc edit_net {reference} {
+    set separator [string last / $reference]
+    set inst [$::block findInst [string map {[ \\[ ] \\]} [string range $reference 0 [expr {$separator - 1}]]]]
+    if {$inst eq "NULL"} {
+      return NULL
+    }
+    set iterm [$inst findITerm [string range $reference [expr {$separator + 1}] end]]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  }
+  set joined 0
+  foreach words $edit_lines {
+    set kind [lindex $words 0]
+    if {$kind in {gate register}} {
+      set cell [lindex $words 1]
+      set pairs [lmap word [lrange $words 3 end] {split $word =}]
+    } elseif {$kind eq "move"} {
+      set cell [lindex [split [lindex $words 1] /] 0]
+      set pairs [list [list [lindex [split [lindex $words 1] /] end] [lindex $words 2]]]
+    } else {
+      flag "cannot read the edit line [join $words]"
+      continue
+    }
+    foreach pair $pairs {
+      lassign $pair pin source
+      if {$pin eq "like"} {
+        continue
+      }
+      set net [edit_net "$cell/$pin"]
+      set wanted [edit_net $source]
+      if {$net eq "NULL"} {
+        flag "$cell/$pin is open or missing, and the change joins it to $source"
+      } elseif {[regexp "^${spare_prefix}_\\d+_tie_\\d+_low\$" [$net getName]]} {
+        flag "$cell/$pin is still on its tie net [$net getName], and the change joins it to $source"
+      } elseif {$wanted eq "NULL" || $net ne $wanted} {
+        flag "$cell/$pin is on [$net getName], not on the net of $source"
+      } else {
+        incr joined
+      }
+    }
+  }
+  if {[llength $edit_lines]} {
+    say "$joined pins of the change joined as its edit says"
+    say "no cell is freed by the change, so no cell joins the pool"
+  }
+
   # List the cells by master and by island
   set total_area 0.0
   foreach master_name [lsort [dict keys $by_master]] {
@@ -643,8 +731,10 @@ if {[catch {
     }
     dict set by_island $tag x $x
     dict set by_island $tag y $y
-    say [format "island %s %-4s %2d cells %2d flops %2d gates %2d ties %6.1f um2 at %7.1f %7.1f" $tag $kind \
-      [dict get $counts cells] [dict get $counts flop] [dict get $counts gate] [dict get $counts tie] $area $x $y]
+    set taken [llength [lsearch -all -glob [dict keys $used] ${spare_prefix}_${tag}_*]]
+    say [format "island %s %-4s %2d cells %2d flops %2d gates %2d ties %6.1f um2 at %7.1f %7.1f, %2d used, %2d left" \
+      $tag $kind [dict get $counts cells] [dict get $counts flop] [dict get $counts gate] [dict get $counts tie] \
+      $area $x $y $taken [expr {[dict get $counts cells] - $taken}]]
     lappend details [format "island %s %-32s %-4s planned at %7.1f %7.1f" $tag $region $kind $plan_x $plan_y]
   }
   if {[llength $centroids] == 0} {

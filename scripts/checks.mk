@@ -30,7 +30,7 @@ define check_layout
 	exit $$status
 endef
 
-.PHONY: check-scan check-x check-clock check-util check-spares check-spares-case check-current check-current-joint-ends check-current-corner power-corner check-current-case check-views check-views-case checks
+.PHONY: check-scan check-x check-clock check-util check-spares check-spares-case check-spares-used-case check-current check-current-joint-ends check-current-corner power-corner check-current-case check-views check-views-case checks
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(firstword $(wildcard build/flow/final.v) build/flow/place_detail.v)
@@ -61,7 +61,12 @@ check-clock:
 check-util:
 	$(call check_layout,$(CHECK_LAYOUT),utilization,utilization:)
 
-# Spare cells against their plan, kept off the functional logic
+# Spare cells against their plan, kept off the functional logic, and after a change the used spares against its
+# map and edit
+SPARES_MAP ?=
+SPARES_EDIT ?=
+export SPARES_MAP SPARES_EDIT
+
 check-spares:
 	$(call check_layout,$(CHECK_LAYOUT),spares,spares:)
 
@@ -86,6 +91,23 @@ check-spares-case:
 	    && grep -q 'FAIL $(SPARES_CASE_REMOVE) is missing' $(SPARES_CASE_DIR)/run.log \
 	    && grep -q 'FAIL $(SPARES_CASE_JOIN) output X is on ' $(SPARES_CASE_DIR)/run.log
 	@echo "check-spares-case: the broken layout was refused for each break"
+
+# A copy of a changed layout with one used spare's input back on its tie net must be refused
+SPARES_USED_CASE_DIR := $(CHECK_DIR)/spares_used_case
+SPARES_USED_CASE_PIN := eco_skip_masked/A
+SPARES_USED_CASE_TIE := spare_03_tie_0_low
+
+check-spares-used-case:
+	@test -n "$(SPARES_MAP)" -a -n "$(SPARES_EDIT)"
+	@mkdir -p $(SPARES_USED_CASE_DIR)
+	python3 scripts/spares_case.py $(CHECK_FINAL_DEF) $(SPARES_USED_CASE_DIR)/broken.def \
+	    --retie $(SPARES_USED_CASE_PIN)=$(SPARES_USED_CASE_TIE)
+	CHECK_DEF=$(SPARES_USED_CASE_DIR)/broken.def CHECK_OUT=$(SPARES_USED_CASE_DIR) $(CHECK_OPENROAD) \
+	    -threads $(CHECK_THREADS) scripts/check_spares.tcl > $(SPARES_USED_CASE_DIR)/run.log 2>&1 || status=$$?; \
+	grep -E '^(spares: FAIL|Error)' $(SPARES_USED_CASE_DIR)/run.log || true; \
+	test "$${status:-0}" -eq 1 \
+	    && grep -q 'FAIL $(SPARES_USED_CASE_PIN) is still on its tie net $(SPARES_USED_CASE_TIE)' $(SPARES_USED_CASE_DIR)/run.log
+	@echo "check-spares-used-case: the layout with a used spare still on its tie net was refused"
 
 # Supply current density from the drop analysis
 CURRENT_IR_DIR ?= build/signoff/channel_estimator/ir
