@@ -134,20 +134,24 @@ eco-equiv-registers: eco-equiv-synth eco-equiv-netlists
 eco-equiv-netlists: $(ECO_SYNTH_NETLIST)
 	$(EQUIV_NETLISTS_RUN) $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/equiv-netlists
 
-# The netlist proof must fail on the ECO layout's netlist with its first new two-input NAND made a NOR
+# The netlist proof must find a difference, not end without an answer, on the ECO layout's netlist with the inverter
+# before the skip flag's data input made a buffer: the flag then sets in the first cycle after reset
 ECO_EQUIV_CASE_DIR := $(ECO_DIR)/equiv-netlists-case
+ECO_EQUIV_CASE_CELL := eco_skip_held
 eco-equiv-netlists-case: $(ECO_SYNTH_NETLIST)
 	@mkdir -p $(ECO_EQUIV_CASE_DIR)
 	python3 -c 'import re, sys; \
 	    text = open(sys.argv[1]).read(); \
-	    text, count = re.subn(r"\bsg13g2_nand2_1(\s+eco_cell_\d+\s)", r"sg13g2_nor2_1\1", text, count=1); \
-	    count == 1 or sys.exit("eco-equiv-netlists-case: no new NAND in " + sys.argv[1]); \
-	    open(sys.argv[2], "w").write(text)' $(ECO_LAYOUT_DIR)/final.v $(ECO_EQUIV_CASE_DIR)/final_nor.v
-	$(EQUIV_NETLISTS_RUN) $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_CASE_DIR)/final_nor.v $(ECO_EQUIV_CASE_DIR)/run \
+	    pattern = r"\bsg13g2_inv_2(\s+" + re.escape(sys.argv[3]) + r"\s*\((?:[^;]*?))\.Y\("; \
+	    text, count = re.subn(pattern, r"sg13g2_buf_2\1.X(", text, count=1); \
+	    count == 1 or sys.exit("eco-equiv-netlists-case: no inverter " + sys.argv[3] + " in " + sys.argv[1]); \
+	    open(sys.argv[2], "w").write(text)' $(ECO_LAYOUT_DIR)/final.v $(ECO_EQUIV_CASE_DIR)/final_buffer.v \
+	    $(ECO_EQUIV_CASE_CELL)
+	$(EQUIV_NETLISTS_RUN) $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_CASE_DIR)/final_buffer.v $(ECO_EQUIV_CASE_DIR)/run \
 	    > $(ECO_EQUIV_CASE_DIR)/case.log 2>&1 || status=$$?; \
 	tail -3 $(ECO_EQUIV_CASE_DIR)/case.log; \
-	test "$${status:-0}" -eq 1 -o "$${status:-0}" -eq 2 && grep -q 'equiv_netlists: FAIL' $(ECO_EQUIV_CASE_DIR)/case.log
-	@echo "eco-equiv-netlists-case: the netlist with a NAND made a NOR was refused"
+	test "$${status:-0}" -eq 1 && grep -q 'equiv_netlists: FAIL (exit 1)' $(ECO_EQUIV_CASE_DIR)/case.log
+	@echo "eco-equiv-netlists-case: the netlist with $(ECO_EQUIV_CASE_CELL) made a buffer was found different"
 
 # The direct proof of the ECO layout's netlist against the patched RTL, with the stages of both syntheses as hints.
 # It stays undecided on 64 points of the update lanes' products (run r21), so it is kept out of eco-checks and listed
