@@ -65,6 +65,20 @@ $(ECO_EDIT_CHECK): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_EDIT) scripts/eco
 	@python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
 	    --edit $(ECO_EDIT) --out $@ --report $(ECO_DIR)/edit.rpt
 
+# The check must refuse a copy of the edit whose last pin move is left out
+.PHONY: eco-edit-case
+eco-edit-case: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(ECO_DIR)/edit_case
+	@test -n "$(ECO_EDIT)"
+	awk '/^move /{last = NR} {line[NR] = $$0} END {for (i = 1; i <= NR; i++) if (i != last) print line[i]}' \
+	    $(ECO_EDIT) > $(ECO_DIR)/edit_case/short.edit
+	python3 scripts/eco_patch.py --base $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	    --edit $(ECO_DIR)/edit_case/short.edit --out $(ECO_DIR)/edit_case/edit.ok --report $(ECO_DIR)/edit_case/edit.rpt \
+	    > $(ECO_DIR)/edit_case/run.log 2>&1 || status=$$?; \
+	tail -3 $(ECO_DIR)/edit_case/run.log; \
+	test "$${status:-0}" -eq 1 && grep -q 'endpoints differ from the patched netlist after the edit' $(ECO_DIR)/edit_case/run.log
+	@echo "eco-edit-case: the edit without its last move was refused"
+
 # Map the edit's cells to spares of the frozen layout; the map is committed, and eco-map-check redoes it
 SPARE_MAP_RUN = python3 scripts/spare_map.py --edit $(ECO_EDIT) --def $(FLOW_DIR)/final.def --keep-out 29
 
@@ -124,7 +138,13 @@ eco-signoff: eco eco-synth
 	$(MAKE) --no-print-directory -k eco-checks
 
 eco-checks:
-	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) checks eco-equiv-registers eco-equiv-netlists-case
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) checks check-spares-used-case eco-check-x-layout \
+	    eco-equiv-registers eco-equiv-netlists-case eco-edit-case eco-map-check compare-gds compare-gds-case
+
+# The four-state check on the ECO layout's netlist, which holds the used spares, besides the patched synthesis
+.PHONY: eco-check-x-layout
+eco-check-x-layout:
+	$(MAKE) --no-print-directory check-x XCHECK_NETLIST=$(ECO_LAYOUT_DIR)/final.v CHECK_DIR=$(ECO_DIR)/checks-layout
 
 # Every register of the ECO layout's netlist against the patched RTL, as two proofs that join at the patched
 # synthesis: the patched synthesis against the patched RTL at every register, and the ECO layout's netlist against
@@ -173,7 +193,7 @@ else
 
 # With no patch in eco/ there is no change to apply, build or sign off
 ECO_TARGETS := eco eco-route eco-synth eco-bench eco-signoff eco-checks eco-equiv-direct eco-equiv-registers \
-    eco-equiv-netlists eco-equiv-netlists-case eco-equiv-synth
+    eco-equiv-netlists eco-equiv-netlists-case eco-equiv-synth eco-edit-case spare-map eco-map-check eco-check-x-layout
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS):
 	@echo "$@: eco/ holds no patch, so there is no change after sign-off to apply"
