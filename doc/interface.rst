@@ -225,11 +225,23 @@ Each stream also carries on ``dec_symbol`` the number that the FFT gave its symb
 
 The decoder must send one stream for every data symbol that the FFT sends in full, in the FFT's order, and it must have sent the stream of symbol n before the FFT sends the first beat of symbol n + 16. It thus never holds the decisions of a symbol more than 15 symbols old. A stream that the decoder sends for a symbol that was cut short is dropped as below.
 
-On the first beat of a stream the remapper compares ``dec_symbol`` with the number of the oldest captured data symbol that is waiting for decisions. When they are equal, the stream is that symbol's decisions and is used as described here. When they differ, the stream is stale. Its first beat is taken, and after one cycle with ``dec_ready`` at 0 every further beat up to and including the one with ``dec_last`` is taken at one beat a cycle. All of them are dropped. The waiting symbol keeps waiting for its own stream, the stale stream causes no length error and no mask, and ``STATUS.dropped_streams`` increments. While no data symbol is waiting, a stream waits, and it is compared once one has been captured. Under the decoder's bound above, a stale stream belongs to a symbol 1 to 15 symbols older than the waiting one, so its number can never equal the waiting symbol's. If the decoder skips a symbol that was captured, that symbol waits for good and every later stream is dropped, until ``rst_n``.
+On the first beat of a stream the remapper compares ``dec_symbol`` with the number of the oldest captured data symbol that is waiting for decisions. When they are equal, the stream is that symbol's decisions and is used as described here. When they differ, the stream is stale. Its first beat is taken, and after one cycle with ``dec_ready`` at 0 every further beat up to and including the one with ``dec_last`` is taken at one beat a cycle. All of them are dropped. The waiting symbol keeps waiting for its own stream, the stale stream causes no length error and no mask, and ``STATUS.dropped_streams`` increments. While no data symbol is waiting, a stream waits, and it is compared once one has been captured. Under the decoder's bound above, a stale stream belongs to a symbol 1 to 15 symbols older than the waiting one, so its number can never equal the waiting symbol's.
+
+From release 2.1 a stream can also skip the waiting symbol. When the number on its first beat is not the waiting symbol's but equals that of the next captured data symbol in the queue, the decoder has skipped the waiting symbol. The waiting symbol is then ended without an update. Its pass runs to its end without taking bits, it is decided as masked (``STATUS.masked`` and ``STATUS.masked_symbols`` as for any masked symbol, and ``LAST`` shows it masked with 0 flagged carriers), it is exported as a masked symbol, and its receive buffer is freed when the pass has read it. ``STATUS.length_error`` and ``STATUS.dropped_streams`` do not change. The stream's first beat stays in the remapper and becomes the first beat of the next symbol's pass, so none of the stream's beats is lost. ``dec_ready`` stays 0 from the skip until that pass has taken the held beat.
+
+A stale stream can never carry the queued symbol's number. Let the waiting symbol be n and the queued one n'. Capture of n' has ended, so the FFT sent the first beat of n' more than 1,000 cycles before the comparison, and by then the decoder had sent the stream of every symbol n' − 16 or older. A stale stream compared now thus belongs to a symbol from n' − 15 to n − 1, which differs from n' by 1 to 15 and so has another number modulo 16.
+
+Release 2.0 has no skip rule. There a skipped symbol waits for good, the stream that follows is dropped as stale, both receive buffers stay held and ``fft_ready`` stays 0 until ``rst_n``. With the rule, these cases are still not recovered, and end in that stall:
+
+- Two symbols skipped in a row. Both receive buffers hold the skipped symbols, so the stream after them names a symbol that was not captured. It is dropped as stale.
+- A channel-estimation symbol queued between the skipped symbol and the next data symbol. The queue's next symbol is then not a data symbol, and the next data symbol cannot be captured while both buffers are held.
+- A stream that comes before the next data symbol has been captured, for example one that waited through the table sweep after ``rst_n`` and is compared as soon as the first symbol after the reset is captured. The queue is empty at the comparison, so the stream is dropped as stale.
+
+A symbol of type 3 between the two is taken and dropped by capture and never queued, so the skip is recovered. The stale streams of symbols lost to ``rst_n`` are dropped as before, also next to a skip, since their numbers differ from both symbols.
 
 If ``dec_last`` comes before beat B, the remaining carriers get no update. If beat B comes without ``dec_last``, the beats that follow it are taken and dropped up to and including the next beat with ``dec_last``. Either case is a length error. The symbol is then masked, and ``STATUS.length_error`` is set.
 
-``dec_ready`` is 0 while ``rst_n`` is asserted, while no data symbol is waiting for decisions, and at a symbol boundary until the first receive and state reads of the next symbol have returned. It also falls while the lanes are full. While the rest of a stale stream is dropped it stays at 1.
+``dec_ready`` is 0 while ``rst_n`` is asserted, while no data symbol is waiting for decisions, and at a symbol boundary until the first receive and state reads of the next symbol have returned. It also falls while the lanes are full, and from a skip until the next pass has taken the held beat. While the rest of a stale stream is dropped it stays at 1.
 
 Export
 ------
@@ -292,7 +304,7 @@ Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore
 
 ``tables_cleared`` is set when the configuration replay after a core reset has ended; it lives in the ``pclk`` domain. ``length_error`` and ``masked`` live in the core, are set when a symbol is decided with that outcome, and clear when software writes 1 to them. ``bankN_busy`` is 1 from the capture of the first beat of a data symbol on bank N until that symbol's update has ended. ``dropped_streams`` is the number of stale decision streams dropped since the last core reset, modulo 256. It lives in the core, ignores writes and is cleared only by ``rst_n``. To learn how many streams were dropped over a span, you read it at both ends and take the difference modulo 256. After a core reset it counts the streams that the decoder still held for lost symbols. A rise at any other time means that the FFT and the decoder disagree on symbol numbers.
 
-``masked_symbols`` came in release 1.3. It is the number of symbols masked since the last core reset, modulo 256, whether for a length error or for too many flagged carriers. Each masked symbol adds one at the decision that sets ``masked``. Like ``dropped_streams``, it lives in the core, ignores writes and is cleared only by ``rst_n``, so a write of ones to ``STATUS`` clears the sticky bits and leaves both counts. Because ``masked`` is sticky and ``LAST`` shows only the last decided symbol, you read ``masked_symbols`` to learn how many symbols were masked between two reads, as the difference modulo 256, for instance when you adapt ``IMPULSE.k`` and ``IMPULSE.count_limit``. In release 1.2 bits 31:24 read 0.
+``masked_symbols`` came in release 1.3. It is the number of symbols masked since the last core reset, modulo 256, whether for a length error, for too many flagged carriers or, from release 2.1, for a skip. Each masked symbol adds one at the decision that sets ``masked``. Like ``dropped_streams``, it lives in the core, ignores writes and is cleared only by ``rst_n``, so a write of ones to ``STATUS`` clears the sticky bits and leaves both counts. Because ``masked`` is sticky and ``LAST`` shows only the last decided symbol, you read ``masked_symbols`` to learn how many symbols were masked between two reads, as the difference modulo 256, for instance when you adapt ``IMPULSE.k`` and ``IMPULSE.count_limit``. In release 1.2 bits 31:24 read 0.
 
 A write of ``WIN_DATA`` with field 3 is refused with ``apb_pslverr`` = 1 and changes nothing.
 
@@ -329,5 +341,7 @@ Where requests meet
      - The APB access waits until the replay has ended, then goes to the core, so the core ends with the newest value.
    * - ``STATUS`` write of 1 in the cycle where a symbol sets the same bit
      - The bit stays set.
+   * - ``STATUS`` write of 1 to ``masked`` in the cycle of a skip, or in the cycle of the skipped symbol's decision
+     - A skip sets nothing in its own cycle, so the write clears ``masked``. The skipped symbol's decision comes at the end of its pass, about 1,024 cycles later, and sets ``masked`` even if a write of 1 falls in that cycle. ``masked_symbols`` counts the symbol either way.
    * - ``rst_n`` while the decoder holds decisions of a buffered symbol
      - The symbol is lost. Its stream is dropped by number when the next data symbol is waiting, and ``STATUS.dropped_streams`` counts it.

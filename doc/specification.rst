@@ -67,12 +67,14 @@ Carrier c of a data symbol takes the next b = b(c) bits of the decision stream a
 
 A data symbol takes only the decision stream whose ``dec_symbol`` equals the number that ``fft_symbol`` gave it. The remapper registers the first beat of a stream together with its number, as it does any beat, and compares the number with that of the symbol in the pass in the next cycle. In that cycle no carrier is taken from the beat. A stream with another number is stale: the remapper returns to the state before the beat and drops the rest of the stream through ``dec_last`` at one beat a cycle, and the pass waits for the next stream. Carriers with b = 0 that were taken before the beat are not affected, since they take no bits. So a symbol lost to a core reset never lends its decisions to a later symbol. The interface page gives the rule and the bound on the decoder that keeps a 4-bit number from aliasing.
 
+From release 2.1 the same comparison also looks at the data symbol queued behind the pass. When the number differs from the pass's symbol but equals the queued symbol's, the decoder has skipped the pass's symbol. The remapper keeps the beat loaded, takes no bits for the rest of the pass, and holds a skip flag until the next pass starts. That pass then starts from the held beat instead of from an empty one. The skipped pass runs through its carriers with u = 0, so it writes pending words equal to the state, flags nothing, and is masked at its end. Its receive buffer is freed when the pass has read it, as for any pass. The interface page gives the rule, why no stale stream can take it, and the cases that it does not recover.
+
 On a channel-estimation symbol the point comes from a 15-bit sequence generator with the polynomial x^15 + x^14 + 1. It starts from all ones at the first carrier of each channel-estimation symbol. Each step computes the new bit r = s[14] xor s[13] and shifts it in at s[0]. Carrier c takes the bits of steps 2c and 2c+1 (first and second): xI = −45 if the first is 1, else 45, and xQ likewise from the second.
 
 Impulse detector and decision
 -----------------------------
 
-The detector counts the flags F of a symbol's carriers. At the end of the update pass the symbol is masked if it had a length error or if the count exceeds ``IMPULSE.count_limit``. Both symbol types are judged alike. From release 1.3 the core register file also counts the masked symbols, modulo 256, in ``STATUS.masked_symbols``. The decision that sets ``STATUS.masked`` adds one, whatever the reason, and only ``rst_n`` clears the count. Software that adapts ``IMPULSE.k`` and ``count_limit`` reads it for the rate of masked symbols. In release 1.2 bits 31:24 of ``STATUS`` read 0. Training from reset works because a carrier whose variance is still 32,767 is never flagged. To retrain after a change of channel, software raises ``count_limit`` to 2,048 for a few symbols.
+The detector counts the flags F of a symbol's carriers. At the end of the update pass the symbol is masked if it had a length error, if it was skipped (release 2.1) or if the count exceeds ``IMPULSE.count_limit``. Both symbol types are judged alike. From release 1.3 the core register file also counts the masked symbols, modulo 256, in ``STATUS.masked_symbols``. The decision that sets ``STATUS.masked`` adds one, whatever the reason, and only ``rst_n`` clears the count. Software that adapts ``IMPULSE.k`` and ``count_limit`` reads it for the rate of masked symbols. In release 1.2 bits 31:24 of ``STATUS`` read 0. Training from reset works because a carrier whose variance is still 32,767 is never flagged. To retrain after a change of channel, software raises ``count_limit`` to 2,048 for a few symbols.
 
 Memories
 --------
@@ -150,6 +152,8 @@ A carrier takes ten cycles from the cycle its last decision beat enters the west
      - Pending write
 
 Receive and state reads depend only on the carrier index, so they are issued ahead of the decisions. A lane group is issued as soon as its first carrier has all its bits, with a valid bit for each lane; a carrier still waiting for bits goes in a later group. A beat that completes carriers in G lane groups has its last carrier written within 10 + G − 1 cycles, unless a sink or the ordering rules hold the pass (see the pipeline budget below for G). At 4096-QAM every carrier is written within 12 cycles with two lanes.
+
+From release 2.1 the first beat of a stream that skips a symbol waits in the remapper through the skipped symbol's pass. The bound counts such a beat from the cycle in which the next pass takes it, which is when that pass's first receive and state reads have returned, not from the cycle in which it entered the west input register. Every other beat, including the later beats of that stream, keeps the bound as stated.
 
 Throughput
 ----------
@@ -747,7 +751,49 @@ The other checks treat the spare flops as follows.
 - The register proofs pair the registers of the netlist with those of the RTL by name. Spare flops have no counterpart and are left unpaired. With ``scan_en`` held at 0, their outputs reach no output and no register's next state, so they cannot change a proof's result. A later ECO renames each spare that it uses to the name of the cell that it stands for, as the ECO stage names its new cells, so that the proofs pair it.
 - The clock check counts their clock pins among the sinks of insertion and skew. The islands in the north strips are the sinks farthest from the ``clk`` pin, about 2,750 um of Manhattan wire against 2,400 um for the farthest ``A_CLK`` pin. In run r25 the latest sink was a spare flop of the west middle-inner channel's north island, at 2.105 ns against the limit of 3.0 ns.
 
-A script of the project, ``make check-spares``, lists the pool from the final layout by kind and by island, with the farthest standard cell from its nearest island, the pool's area and the cells by kind in the islands within reach of the register and control logic against release 1.3's change, and fails when a spare cell is missing, resized or joined to functional logic. It holds the base layout, in which every spare is unused. A later change that uses spares must give it the list of the cells that it used, which the check does not read yet.
+A script of the project, ``make check-spares``, lists the pool from the final layout by kind and by island, with the farthest standard cell from its nearest island, the pool's area and the cells by kind in the islands within reach of the register and control logic against release 1.3's change, and fails when a spare cell is missing, resized or joined to functional logic. Given a change's map and netlist edit (``SPARES_MAP`` and ``SPARES_EDIT``), it takes each used spare under the name of the cell that it stands for, checks that every pin of the edit is on the net that the edit names and not on a tie net, checks the unused spares as before, and prints how many spares each island has used and left. ``make check-spares-used-case`` shows it refusing a changed layout in which one used spare still has an input on its tie net.
+
+Skip recovery as a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 makes the skip rule of the decision remapper (see Decision remapping) on release 2.0's routed layout in metal and vias alone. The RTL change is a patch in ``eco/``. Copying every changed cone from a synthesis of the patched RTL would take 625 gates, many times what the islands near the remapper hold, so the change is written instead as an edit of release 2.0's netlist, ``eco/skip_recovery.edit``, in the kinds of the pool. The edit adds 22 gates and one flop, and moves nine pins of release 2.0's cells to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - What they do
+   * - Number compare
+     - 2 XNOR2, 1 XOR2, 1 MUX2 with an inverter, 2 NAND2, 2 NOR2, 1 inverter
+     - Compare ``beat_symbol`` with ``queue_symbol`` of the queue's head. Only island 06 lies within reach of the number registers, and it holds two XNOR2, one XOR2 and one MUX2, so bit 3 is compared by the MUX2 choosing the queued bit or its inverse.
+   * - Queued data symbol
+     - 2 NOR2
+     - The queue is not empty and its head is not a channel-estimation symbol.
+   * - Stream follows the queue
+     - 1 AND2, 1 NAND2
+     - Both terms true, and its inverse.
+   * - Stale against skip
+     - 1 AND2, 1 inverter
+     - The new stale flag, release 2.0's stale flag with the stream not following the queue, and its inverse. They take the loads of the old flag that undo the beat, drop the stream and count it. The extraction enable keeps the old flag, so that no carrier is taken in the cycle of a skip.
+   * - Skip flag
+     - 1 AOI22, 1 inverter, 1 scan flop
+     - Set by a skip, cleared at the next pass start. The flop is ``u_remapper.skipped``.
+   * - Held beat
+     - 1 OR2, 1 inverter
+     - The pass start that the read position, ``beat_seen`` and ``beat_last`` see is the real one without a set skip flag.
+   * - No bits in the skipped pass
+     - 1 inverter, 1 OAI21
+     - ``short_seen`` is also set by a skip.
+   * - Mask
+     - 1 OR2
+     - The length error that the impulse detector's mask reads also holds while the skip flag is set. The length error flag itself and its status bit are unchanged.
+
+The patch finder checks the edit: applied to release 2.0's synthesis, it must give the patched synthesis's function at every one of 17,074 endpoints on 4,096 random patterns, and ``make eco-edit-case`` shows it refusing the edit without its last move. The netlist proof then pairs every flop of the ECO layout's netlist with the patched synthesis. No cell of release 2.0 is freed, since the old stale flag, its inverse and the pass-start nets keep other loads.
+
+``scripts/spare_map.py`` maps the edit to spares and writes ``eco/spare_map.tsv``, which is committed with it. A cell may take an island within the pool's reach of 433 um of every release 2.0 cell that it joins, which leaves islands 06 and 03 for this change, and only island 06 for the cells that read the number registers. The script takes the cells with the fewest islands first, each to the island of the least wire, and then moves and swaps cells while that saves wire. It estimates each new net's wire from the island centers and the cells that it joins, and fails when an X1 output would drive more than 0.15 pF of it. Island 06 gives 17 cells, the flop among them, and island 03 gives 6. The longest new net is the new stale flag from island 03 to the stream-drop register at 302 um of height, about 740 um and 0.13 pF. The farthest that a cell stands from a release 2.0 cell that it joins is 421 um.
+
+The ECO stage (``flow/eco.tcl``) opens release 2.0's final database, checks each spare's kind, moves its inputs off their tie nets, renames it after its cell, checks the signal that each moved pin reads before moving it, and checks that the spare flop's clock and reset come from the same roots as those of ``u_remapper.beat_first``. The flop's scan input and output stay in their chain, so the chains and the tree are unchanged. The changed nets alone are routed again, with Metal5 closed to them, so that Metal5, TopMetal1 and their vias keep release 2.0's shapes and the change needs the masks of Metal1 to Metal4 and Via1 to Via3 at most. No cell is added, removed, moved or resized, and the finishing stage places no fill. A hold repair, if one were needed, would use spare buffers or inverter pairs or a longer route.
 
 Clock tree
 ----------
