@@ -114,13 +114,15 @@ $(FLOW_DIR)/antenna_check.done: $(FLOW_DIR)/final.def scripts/check_antennas.tcl
 # Floorplan picture for the README: macros, cells, supply spines and pin groups
 PICTURE_DEF ?= $(FLOW_DIR)/final.def
 PICTURE_LOG = $(dir $(PICTURE_DEF))picture.log
+PICTURE_USED ?=
 
 picture: doc/images/layout.png
 
 doc/images/layout.png: $(PICTURE_DEF) scripts/layout_image.py
 	@echo "flow: picture of $<"
 	@mkdir -p $(@D)
-	@$(PYTHON_EXE) scripts/layout_image.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) --width 1000 --out $@ 2>&1 \
+	@$(PYTHON_EXE) scripts/layout_image.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) --width 1000 --out $@ \
+	    $(if $(PICTURE_USED),--used $(PICTURE_USED)) 2>&1 \
 	    | head -c 1M > $(PICTURE_LOG) || { tail -20 $(PICTURE_LOG); exit 1; }
 	@grep -E '^layout_image: (die|[0-9]+ macros|wrote)' $(PICTURE_LOG)
 

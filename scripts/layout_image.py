@@ -12,6 +12,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1000)
+parser.add_argument("--used", help="spare map of a change, whose used spares are marked apart")
 args = parser.parse_args()
 
 # Port groups by edge, nearest the edge first, and where each name goes
@@ -31,6 +32,7 @@ CELL_FILL = 0xb0b0b0
 MACRO_FILL = 0xf4e9c8
 MACRO_EDGE = 0x7a5c1e
 SPARE = 0x1e9e3a
+USED = 0xe8590c
 INK = 0x202020
 
 # Sizes in pixels
@@ -90,8 +92,18 @@ if "OUTLINE" not in layer_names or top.shapes(layer_names["OUTLINE"]).is_empty()
 die = next(top.shapes(layer_names["OUTLINE"]).each()).bbox()
 print(f"layout_image: die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um from {args.def_file}")
 
+# Read the cells that a change took from the pool, which carry the names of the cells that they stand for
+used_names = {}
+if args.used:
+    with open(args.used) as stream:
+        for line in stream:
+            if line.strip() and not line.startswith("#"):
+                fields = line.rstrip("\n").split("\t")
+                used_names[fields[0]] = fields[3]
+
 # Sort the components into macros and standard cells, leaving out fill
 cells = db.Region()
+used_boxes = []
 blocks = []
 islands = {}
 for inst in top.each_inst():
@@ -110,7 +122,14 @@ for inst in top.each_inst():
         island = re.match(r"spare_(\d+)_", inst.property(1))
         if island:
             islands[island.group(1)] = islands.get(island.group(1), db.Box()) + box
+        name = inst.property(1).replace("\\", "")
+        if name in used_names:
+            used_boxes.append(box)
 print(f"layout_image: {len(blocks)} macros, {cells.count()} standard cells, {len(islands)} spare islands")
+if len(used_boxes) != len(used_names):
+    fail(f"{len(used_names)} used spares listed, {len(used_boxes)} found in the layout")
+if used_names:
+    print(f"layout_image: {len(used_boxes)} used spares marked")
 if len(blocks) != 12:
     fail(f"expected 12 macros, found {len(blocks)}")
 
@@ -251,6 +270,13 @@ for box in islands.values():
     reach = max(units(SPARE_MARK) // 2, box.width() // 2, box.height() // 2)
     center = box.center()
     canvas.shapes(spare_layer).insert(db.Box(center.x - reach, center.y - reach, center.x + reach, center.y + reach))
+
+# Mark each used spare with a filled dot, so that a change's islands stand out from the unused ones
+used_layer = new_layer(USED, USED)
+for box in used_boxes:
+    reach = units(SPARE_MARK) // 4
+    center = box.center()
+    canvas.shapes(used_layer).insert(db.Box(center.x - reach, center.y - reach, center.x + reach, center.y + reach))
 
 # Name the macros in the widest part that no spine covers
 name_layer = new_layer(INK, INK)
