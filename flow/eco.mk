@@ -152,12 +152,13 @@ eco-check-x-layout:
 eco-equiv-registers: eco-equiv-synth eco-equiv-netlists
 
 eco-equiv-netlists: $(ECO_SYNTH_NETLIST)
-	$(EQUIV_NETLISTS_RUN) $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/equiv-netlists
+	$(EQUIV_NETLISTS_RUN) $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_DIR)/final.v $(ECO_DIR)/equiv-netlists $(ECO_MAP)
 
 # The netlist proof must find a difference, not end without an answer, on the ECO layout's netlist with the inverter
-# before the skip flag's data input made a buffer: the flag then sets in the first cycle after reset
+# before the skip flag's data input (spare_06_inv_2_1, eco_skip_held) made a buffer: the flag then sets in the first
+# cycle after reset
 ECO_EQUIV_CASE_DIR := $(ECO_DIR)/equiv-netlists-case
-ECO_EQUIV_CASE_CELL := eco_skip_held
+ECO_EQUIV_CASE_CELL := spare_06_inv_2_1
 eco-equiv-netlists-case: $(ECO_SYNTH_NETLIST)
 	@mkdir -p $(ECO_EQUIV_CASE_DIR)
 	python3 -c 'import re, sys; \
@@ -167,7 +168,7 @@ eco-equiv-netlists-case: $(ECO_SYNTH_NETLIST)
 	    count == 1 or sys.exit("eco-equiv-netlists-case: no inverter " + sys.argv[3] + " in " + sys.argv[1]); \
 	    open(sys.argv[2], "w").write(text)' $(ECO_LAYOUT_DIR)/final.v $(ECO_EQUIV_CASE_DIR)/final_buffer.v \
 	    $(ECO_EQUIV_CASE_CELL)
-	$(EQUIV_NETLISTS_RUN) $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_CASE_DIR)/final_buffer.v $(ECO_EQUIV_CASE_DIR)/run \
+	$(EQUIV_NETLISTS_RUN) $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_CASE_DIR)/final_buffer.v $(ECO_EQUIV_CASE_DIR)/run $(ECO_MAP) \
 	    > $(ECO_EQUIV_CASE_DIR)/case.log 2>&1 || status=$$?; \
 	tail -3 $(ECO_EQUIV_CASE_DIR)/case.log; \
 	test "$${status:-0}" -eq 1 && grep -q 'equiv_netlists: FAIL (exit 1)' $(ECO_EQUIV_CASE_DIR)/case.log

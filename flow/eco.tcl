@@ -6,10 +6,6 @@ set edit_file [flow_path ECO_EDIT eco/skip_recovery.edit]
 set map_file [flow_path ECO_MAP eco/spare_map.tsv]
 set output [file join $build_dir route.odb]
 
-# Keep the changed nets off Metal5, so that the grid's layers and every Metal5 wire stay as they are. Limiting the
-# routing layers to Metal4 instead made the detailed router take every Metal5 wire and Via4 cut for a fault (about
-# 30,000), and it left 2,100 and shorts.
-set eco_metal5_adjustment 1.0
 # Ask the router to hold the nets of cells within this reach of a changed pin
 set eco_hold_reach 20.0
 
@@ -149,7 +145,7 @@ puts "ECO: [llength $gates] gates, [llength $registers] registers and [llength $
 
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $detail_route_adjustments {
-  set_global_routing_layer_adjustment $layer [expr {$layer eq "Metal5" ? $eco_metal5_adjustment : $adjustment}]
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 
@@ -161,9 +157,11 @@ proc touch {net} {
   }
 }
 
-# Take each spare: check its kind, free its inputs from their tie nets and give it the name of its cell
+# Take each spare: check its kind and free its inputs from their tie nets. A spare keeps its name, since the
+# sign-off command's comparison with the start counts a renamed cell as removed and added; the map names the cell
+# that it stands for, and the register proofs pair a used spare flop through the map.
 set used {}
-set renamed [dict create]
+set standing [dict create]
 foreach entry [concat $gates $registers] {
   set name [lindex $entry 0]
   set kind [lindex $entry 1]
@@ -200,30 +198,28 @@ foreach entry [concat $gates $registers] {
       }
     }
   }
-  if {![$inst rename [layout_name $name]]} {
-    error "ECO: cannot rename $spare_name to $name"
-  }
-  dict set renamed $name $inst
+  dict set standing $name $inst
   lappend used [list $name $spare_name]
   puts "ECO: $spare_name ($kind) stands for $name"
 }
 
-# Find the net of a source pin, giving a spare's open output a net named after its cell
+# Find the net of a source pin, giving a spare's open output a net named after its cell, with a suffix since a
+# netlist cannot give a net and a cell one name
 proc source_net {reference} {
   set separator [string last / $reference]
   set name [string range $reference 0 [expr {$separator - 1}]]
   set pin [string range $reference [expr {$separator + 1}] end]
-  set inst [inst_of $name]
+  set inst [expr {[dict exists $::standing $name] ? [dict get $::standing $name] : [inst_of $name]}]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "ECO: $name has no pin $pin"
   }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    if {![dict exists $::renamed $name] || ![$iterm isOutputSignal]} {
+    if {![dict exists $::standing $name] || ![$iterm isOutputSignal]} {
       error "ECO: $reference drives no net"
     }
-    set net [odb::dbNet_create [block] [layout_name $name]]
+    set net [odb::dbNet_create [block] [layout_name ${name}_net]]
     $iterm connect $net
   }
   touch $net
@@ -232,7 +228,7 @@ proc source_net {reference} {
 
 # Join the gates' inputs and the registers' data to their sources
 foreach entry $gates {
-  set inst [dict get $renamed [lindex $entry 0]]
+  set inst [dict get $standing [lindex $entry 0]]
   foreach assignment [lrange $entry 2 end] {
     lassign [split $assignment =] pin source
     [$inst findITerm $pin] connect [source_net $source]
@@ -240,7 +236,7 @@ foreach entry $gates {
 }
 foreach entry $registers {
   lassign $entry name kind data like
-  set inst [dict get $renamed $name]
+  set inst [dict get $standing $name]
   set data [lindex [split $data =] 1]
   set reference [inst_of [lindex [split $like =] 1]]
   foreach pin {CLK RESET_B} {
@@ -290,45 +286,59 @@ foreach net $touched_nets {
 }
 global_route -end_incremental
 
-# Hold the unchanged nets of the cells around the changed pins, so that the router moves them last
-set points {}
-foreach net $touched_nets {
-  foreach iterm [$net getITerms] {
-    lappend points [center [$iterm getInst]]
-  }
-}
 set changed_names [lmap net $touched_nets {$net getName}]
-set held {}
-foreach inst [[block] getInsts] {
-  lassign [center $inst] x y
-  set near 0
-  foreach point $points {
-    if {abs($x - [lindex $point 0]) <= $eco_hold_reach && abs($y - [lindex $point 1]) <= $eco_hold_reach} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
+
+# Hold every unchanged signal net with dont_touch through the detailed route, which then neither moves nor routes
+# them, and give each net its own mark back after. Without it the router moved 7 unchanged nets, a clock net among
+# them, to make room.
+#
+# The changed nets may take Metal5. With Metal5 closed in the global route their guides keep below it, and the
+# detailed router still put 14 to 25 of them on Metal5. Giving it Metal4 as its top layer makes it route every net
+# with wire on Metal5 anew, which left 2,100 violations and shorts, or about 23,000 with those nets held. Two of
+# the nets that the change must route again, _1529_ and _2092_, have Metal5 wire in release 2.0 in any case.
+set frozen {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getName] in $changed_names || [$net isDoNotTouch]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {$name ni $changed_names && $name ni $held} {
-      lappend held $name
-    }
-  }
+  $net setDoNotTouch 1
+  lappend frozen $net
 }
-puts "ECO: [llength $held] unchanged nets around the changed pins"
+puts "ECO: [llength $frozen] unchanged nets held for the detailed route"
 set eco_route_args {}
 source_hook eco_route
 set_thread_count $route_threads
 detailed_route -output_drc [file join $build_dir eco_drc.rpt] -verbose 1 {*}$eco_route_args
 set_thread_count $threads
+foreach net $frozen {
+  $net setDoNotTouch 0
+}
 set antennas [check_antennas -report_file [file join $build_dir eco_antenna.rpt]]
+
+# Count the changed nets with wire on Metal5 or its vias
+set on_metal5 {}
+foreach net $touched_nets {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layers [expr {$via eq "NULL" ? {} : [list [[$via getTopLayer] getName]]}]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    if {"Metal5" in $layers} {
+      lappend on_metal5 [$net getName]
+      break
+    }
+  }
+}
+puts "ECO: [llength $on_metal5] changed nets with wire on Metal5: [join $on_metal5]"
 
 # Time the changed paths on the extracted layout, with the port budgets that follow the built tree
 set ::clock_tree_built 1
@@ -354,7 +364,8 @@ proc pin_slack {pin delay scene} {
   return "none"
 }
 
-# The register pins that the change reaches first, through the moved pins and the new gates
+# The register pins that the change reaches first, through the moved pins and the used spares
+set used_spares [lmap pair $used {lindex $pair 1}]
 set ends {}
 set queue {}
 foreach net $touched_nets {
@@ -370,7 +381,7 @@ while {[llength $queue]} {
   lassign $item inst pin depth
   set master [$inst getMaster]
   if {[$master isSequential]} {
-    if {$pin eq "D" && ![string match spare_* [$inst getName]]} {
+    if {$pin eq "D" && (![string match spare_* [$inst getName]] || [$inst getName] in $used_spares)} {
       lappend ends "[string map {\\[ [ \\] ]} [$inst getName]]/D"
     }
     continue

@@ -351,6 +351,7 @@ if {[catch {
   }
   # Take the spares that a change used under the names of the cells that they stand for
   set used [dict create]
+  set standing [dict create]
   set edit_lines {}
   if {[info exists ::env(SPARES_MAP)] && $::env(SPARES_MAP) ne ""} {
     foreach variable {SPARES_MAP SPARES_EDIT} {
@@ -368,17 +369,12 @@ if {[catch {
         flag "the used list names $spare, which is not a planned spare cell"
         continue
       }
-      if {[dict exists $spares $spare]} {
-        flag "$spare is listed as used for $cell but still stands under its spare name"
+      if {![dict exists $spares $spare]} {
+        flag "$spare is listed as used for $cell, and the layout has no $spare"
         continue
       }
-      set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
-      if {$inst eq "NULL"} {
-        flag "$spare is listed as used for $cell, and the layout has no $cell"
-        continue
-      }
-      dict set spares $spare $inst
       dict set used $spare $cell
+      dict set standing $cell $spare
     }
     close $file
     set file [open $::env(SPARES_EDIT)]
@@ -666,7 +662,11 @@ if {[catch {
   # Check each used spare's connections against the change's edit
   proc edit_net {reference} {
     set separator [string last / $reference]
-    set inst [$::block findInst [string map {[ \\[ ] \\]} [string range $reference 0 [expr {$separator - 1}]]]]
+    set name [string range $reference 0 [expr {$separator - 1}]]
+    if {[dict exists $::standing $name]} {
+      set name [dict get $::standing $name]
+    }
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} {
       return NULL
     }
@@ -693,12 +693,13 @@ if {[catch {
       }
       set net [edit_net "$cell/$pin"]
       set wanted [edit_net $source]
+      set where [expr {[dict exists $standing $cell] ? "$cell ([dict get $standing $cell])" : $cell}]
       if {$net eq "NULL"} {
-        flag "$cell/$pin is open or missing, and the change joins it to $source"
+        flag "$where pin $pin is open or missing, and the change joins it to $source"
       } elseif {[regexp "^${spare_prefix}_\\d+_tie_\\d+_low\$" [$net getName]]} {
-        flag "$cell/$pin is still on its tie net [$net getName], and the change joins it to $source"
+        flag "$where pin $pin is still on its tie net [$net getName], and the change joins it to $source"
       } elseif {$wanted eq "NULL" || $net ne $wanted} {
-        flag "$cell/$pin is on [$net getName], not on the net of $source"
+        flag "$where pin $pin is on [$net getName], not on the net of $source"
       } else {
         incr joined
       }

@@ -94,19 +94,21 @@ check-spares-case:
 
 # A copy of a changed layout with one used spare's input back on its tie net must be refused
 SPARES_USED_CASE_DIR := $(CHECK_DIR)/spares_used_case
-SPARES_USED_CASE_PIN := eco_skip_masked/A
+SPARES_USED_CASE_SPARE := spare_03_or2_1_0
+SPARES_USED_CASE_CELL := eco_skip_masked
 SPARES_USED_CASE_TIE := spare_03_tie_0_low
 
 check-spares-used-case:
 	@test -n "$(SPARES_MAP)" -a -n "$(SPARES_EDIT)"
 	@mkdir -p $(SPARES_USED_CASE_DIR)
 	python3 scripts/spares_case.py $(CHECK_FINAL_DEF) $(SPARES_USED_CASE_DIR)/broken.def \
-	    --retie $(SPARES_USED_CASE_PIN)=$(SPARES_USED_CASE_TIE)
+	    --retie $(SPARES_USED_CASE_SPARE)/A=$(SPARES_USED_CASE_TIE)
 	CHECK_DEF=$(SPARES_USED_CASE_DIR)/broken.def CHECK_OUT=$(SPARES_USED_CASE_DIR) $(CHECK_OPENROAD) \
 	    -threads $(CHECK_THREADS) scripts/check_spares.tcl > $(SPARES_USED_CASE_DIR)/run.log 2>&1 || status=$$?; \
 	grep -E '^(spares: FAIL|Error)' $(SPARES_USED_CASE_DIR)/run.log || true; \
 	test "$${status:-0}" -eq 1 \
-	    && grep -q 'FAIL $(SPARES_USED_CASE_PIN) is still on its tie net $(SPARES_USED_CASE_TIE)' $(SPARES_USED_CASE_DIR)/run.log
+	    && grep -qF 'FAIL $(SPARES_USED_CASE_CELL) ($(SPARES_USED_CASE_SPARE)) pin A is still on its tie net $(SPARES_USED_CASE_TIE)' \
+	    $(SPARES_USED_CASE_DIR)/run.log
 	@echo "check-spares-used-case: the layout with a used spare still on its tie net was refused"
 
 # Supply current density from the drop analysis

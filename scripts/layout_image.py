@@ -92,14 +92,14 @@ if "OUTLINE" not in layer_names or top.shapes(layer_names["OUTLINE"]).is_empty()
 die = next(top.shapes(layer_names["OUTLINE"]).each()).bbox()
 print(f"layout_image: die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um from {args.def_file}")
 
-# Read the cells that a change took from the pool, which carry the names of the cells that they stand for
+# Read the spares that a change took from the pool
 used_names = {}
 if args.used:
     with open(args.used) as stream:
         for line in stream:
             if line.strip() and not line.startswith("#"):
                 fields = line.rstrip("\n").split("\t")
-                used_names[fields[0]] = fields[3]
+                used_names[fields[2]] = fields[0]
 
 # Sort the components into macros and standard cells, leaving out fill
 cells = db.Region()

@@ -13,8 +13,8 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal5", "TopMetal1", "Via4", "TopVia1"]
-reason = "the change joins spare cells to the logic with new wires on Metal1 to Metal4 and their vias; the grid on Metal5 and TopMetal1 and every signal wire on Metal5 stay"
+layers = ["TopMetal1", "TopVia1"]
+reason = "the change joins spare cells to the logic by rewiring alone, and each used spare keeps its name and place. Only TopMetal1 and TopVia1, which carry the grid alone, are held; the 50 changed nets are routed again on Metal1 to Metal5 and their vias, where the detailed router puts some of them on Metal5 whatever their guides, and _1529_ and _2092_ had Metal5 wire before"
 
 # The change's own targets: no cell added, removed, moved or resized
 [[goal]]
@@ -33,9 +33,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The change routes again the 23 new nets of the used spares, the 20 nets of release 2.0 whose loads it changes and
+# the 7 tie nets that its spares leave, 50 in all. The router also moves a few unchanged nets beside the moved pins
+# of the remapper's dense rows to make room, 4 to 6 in the trial routes, although the ECO stage holds them.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 56
 
 # Functional mode, also at-speed capture
 [[mode]]
