@@ -2,13 +2,14 @@
 # Equivalence of every register of two netlists
 set -euo pipefail
 
-if [ $# -ne 3 ]; then
-    echo "usage: tools/equiv_netlists.sh GOLDEN_NETLIST NETLIST OUT" >&2
+if [ $# -ne 3 ] && [ $# -ne 4 ]; then
+    echo "usage: tools/equiv_netlists.sh GOLDEN_NETLIST NETLIST OUT [SPARE_MAP]" >&2
     exit 3
 fi
 golden=$1
 netlist=$2
 out=$3
+spare_map=${4:-}
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -28,9 +29,17 @@ mkdir -p "$work/in"
 
 # Take scan_out off both, and give each flop an output, paired by instance name
 echo "equiv_netlists: one output for each flop of $golden and $netlist, paired by name"
-python3 - "$golden" "$netlist" "$work/in/golden.v" "$work/in/netlist.v" "$work/probes.tsv" <<'PY'
+python3 - "$golden" "$netlist" "$work/in/golden.v" "$work/in/netlist.v" "$work/probes.tsv" "$spare_map" <<'PY'
 import re, sys
-golden, netlist, golden_out, netlist_out, table = sys.argv[1:]
+golden, netlist, golden_out, netlist_out, table, spare_map = sys.argv[1:]
+
+# A used spare flop keeps its name in the layout; the change's map names the register that it stands for
+stands_for = {}
+if spare_map:
+    for line in open(spare_map):
+        fields = line.rstrip('\n').split('\t')
+        if line.strip() and not line.startswith('#') and 'dfrbpq' in fields[1]:
+            stands_for[fields[2]] = fields[0]
 
 def read(path):
     text = open(path).read()
@@ -43,7 +52,11 @@ def read(path):
     flops = {}
     for match in re.finditer(r'^\s*sg13g2_s?dfrbpq_\d+\s+(\\\S+|\w+)\s+\((.*?)\);', text, re.M | re.S):
         q = re.search(r'\.Q\((.*?)\)\s*(?:,|$)', match.group(2), re.S).group(1).strip()
-        flops[match.group(1)] = q + ' ' if q.startswith('\\') else q
+        name = match.group(1)
+        if path == netlist and name in stands_for:
+            name = '\\' + stands_for[name]
+            print('equiv_netlists: %s paired as %s through %s' % (match.group(1), name, spare_map))
+        flops[name] = q + ' ' if q.startswith('\\') else q
     if not flops:
         sys.exit('equiv_netlists: no flop in ' + path)
     return text, flops
