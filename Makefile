@@ -53,6 +53,7 @@ endif
 # A change after sign-off, when eco/ holds one
 include flow/eco.mk
 include scripts/eco_checks.mk
+include scripts/gds_checks.mk
 
 # Equivalence of the last layout netlist with the RTL
 equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
