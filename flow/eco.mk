@@ -86,6 +86,18 @@ SPARE_MAP_RUN = python3 scripts/spare_map.py --edit $(ECO_EDIT) --def $(FLOW_DIR
 spare-map: $(FLOW_DIR)/final.def
 	$(SPARE_MAP_RUN) --out $(ECO_MAP)
 
+# Without island 06, no island within reach of the number registers is left for the comparators, so the map must
+# be refused
+.PHONY: spare-map-case
+spare-map-case: $(FLOW_DIR)/final.def
+	@mkdir -p $(ECO_DIR)/spare_map_case
+	$(SPARE_MAP_RUN) 06 --out $(ECO_DIR)/spare_map_case/map.tsv > $(ECO_DIR)/spare_map_case/run.log 2>&1 \
+	    || status=$$?; \
+	tail -2 $(ECO_DIR)/spare_map_case/run.log; \
+	test "$${status:-0}" -eq 1 && grep -q 'spare_map: FAIL no island within reach has a free ' \
+	    $(ECO_DIR)/spare_map_case/run.log
+	@echo "spare-map-case: the map without island 06 was refused"
+
 eco-map-check: $(FLOW_DIR)/final.def
 	@mkdir -p $(ECO_DIR)
 	$(SPARE_MAP_RUN) --out $(ECO_DIR)/spare_map.tsv
@@ -139,7 +151,7 @@ eco-signoff: eco eco-synth
 
 eco-checks:
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) checks check-spares-used-case eco-check-x-layout \
-	    eco-equiv-registers eco-equiv-netlists-case eco-edit-case eco-map-check compare-gds compare-gds-case
+	    eco-equiv-registers eco-equiv-netlists-case eco-edit-case eco-map-check spare-map-case compare-gds compare-gds-case
 
 # The four-state check on the ECO layout's netlist, which holds the used spares, besides the patched synthesis
 .PHONY: eco-check-x-layout
@@ -194,7 +206,7 @@ else
 
 # With no patch in eco/ there is no change to apply, build or sign off
 ECO_TARGETS := eco eco-route eco-synth eco-bench eco-signoff eco-checks eco-equiv-direct eco-equiv-registers \
-    eco-equiv-netlists eco-equiv-netlists-case eco-equiv-synth eco-edit-case spare-map eco-map-check eco-check-x-layout
+    eco-equiv-netlists eco-equiv-netlists-case eco-equiv-synth eco-edit-case spare-map spare-map-case eco-map-check eco-check-x-layout
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS):
 	@echo "$@: eco/ holds no patch, so there is no change after sign-off to apply"
