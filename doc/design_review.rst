@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan of the channel estimator was checked by working concrete cases through it, and six rows come from a second reading of it. The last nine rows come from the review of release 2.0's spare-cell plan, worked from the specification and the plan alone. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it.
+Before design work the plan of the channel estimator was checked by working concrete cases through it, and six rows come from a second reading of it. Nine rows come from the review of release 2.0's spare-cell plan and the last six from the review of release 2.1's change and its metal-only realisation, each worked from the specification, the interface page and the plan alone. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -89,12 +89,12 @@ Before design work the plan of the channel estimator was checked by working conc
      - ``make check-spares`` lists the ``pclk`` island's cells on the final layout (run r25).
    * - The register proofs pair registers by name. After a change, a register that lives in a spare flop has no namesake in the RTL, so both stay unpaired and the change goes unproven.
      - medium
-     - Fixed in the specification. A later ECO renames each spare that it uses to the name of the cell that it stands for, as the ECO stage names its new cells, so that the proofs pair it. Renaming changes no mask.
-     - The register proof of the next change. None before one is made.
+     - Fixed in release 2.1, in another way than planned. A used spare keeps its name, because the sign-off command's comparison with the start counts a renamed cell as removed and added. The change's map names the register that the spare flop stands for, and the project's netlist proof pairs the two through it.
+     - ``make eco-equiv-netlists`` and its planted case, and the sign-off command's ``equiv`` check, on release 2.1's layout (run r27).
    * - ``make check-spares`` fails a spare that is joined to functional logic, so it fails on every layout after a change that uses spares.
      - medium
-     - Open for the next change. The check holds the base layout, in which every spare is unused. A change that uses spares must give it the list of the cells that it used, which the check does not read yet.
-     - ``make check-spares`` and ``make check-spares-case`` on the base layout (run r25).
+     - Fixed in release 2.1. Given the change's map and edit, the check takes the used spares as used, checks each of their pins against the edit and counts the pool left by island.
+     - ``make check-spares`` and ``make check-spares-used-case`` on release 2.1's layout (run r27).
    * - A change's nets reach up to 867 um and end on gate inputs of 0.24 um², and antenna diodes are base-layer cells, so a change in metal could not repair an antenna violation except by jumpers.
      - medium
      - Fixed. Each island holds two antenna diodes (sg13g2_antennanp), tied low, which a change can move onto its long nets.
@@ -111,3 +111,27 @@ Before design work the plan of the channel estimator was checked by working conc
      - low
      - Fixed. The specification lists the islands by number.
      - ``make check-spares`` expects the names in the same order (run r25).
+   * - Release 2.1. The reach rule gives an X1 output 0.15 pF of wire, but the slow library's transition limit of 2.5074 ns binds first: an OAI21 at the full reach with seven loads of 3.1 fF reaches 2.55 ns, and the map script checked the wire alone.
+     - medium
+     - Fixed. The map script reads each kind's load at the transition limit from the Liberty tables (0.169 pF for OAI21) and checks the wire and the loads against it. The specification gives the figures.
+     - ``make spare-map`` and ``make eco-map-check`` (every output of the change within both limits, run r27).
+   * - Release 2.1. Capture patterns made for release 2.0 expect the spare flop to capture the 0 of its tie net. With the change it captures the skip flag's next state, and its output reaches the remapper's and the impulse detector's registers, so those patterns fail on good silicon.
+     - medium
+     - Stated in the specification and the integration notes: the chains keep their order and length, and capture patterns must be made again from the ECO layout's netlist. The block holds no pattern set of its own.
+     - ``make check-scan`` shifts through every chain of the ECO layout's netlist (run r27). Pattern generation is not run by the project.
+   * - Release 2.1. The map estimated only the new cells' outputs. Sixteen nets of release 2.0 gain loads, such as the old stale flag, whose new branch to island 03 is at least 255 um long.
+     - low
+     - Fixed. The map script estimates the wire that each release 2.0 net gains to its new loads and holds it to its driver's limits. The longest, the old stale flag, gains about 435 um (0.075 pF).
+     - ``make spare-map`` (run r27), and the sign-off command's slew, capacitance and timing checks on the ECO layout.
+   * - Release 2.1. The 2,200-cycle finish bound was not amended for a held beat. A one-beat stream that skips a symbol would end about 3,100 cycles after its beat.
+     - low
+     - Fixed in the specification's throughput section: the held beat counts from the cycle in which the next pass takes it.
+     - ``FIGURE finish_cycles`` of the runs with always-ready outputs, in which no symbol is skipped.
+   * - Release 2.1. The interface page said that a stale stream belongs to a symbol 1 to 15 symbols older than the waiting one. With a skip, the stream of a symbol cut short between the waiting and the queued symbol is newer than the waiting one.
+     - low
+     - Fixed in the interface page. The argument that no stale stream carries the queued symbol's number covers every symbol from n' − 15 to n' − 1 but the waiting one.
+     - The bench's skip cases.
+   * - Release 2.1. The specification's table of the edit's groups gave two NAND2 to the number compare, 23 gates against the edit's 22.
+     - low
+     - Fixed in the table.
+     - Read against ``eco/skip_recovery.edit``.

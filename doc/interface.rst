@@ -225,11 +225,11 @@ Each stream also carries on ``dec_symbol`` the number that the FFT gave its symb
 
 The decoder must send one stream for every data symbol that the FFT sends in full, in the FFT's order, and it must have sent the stream of symbol n before the FFT sends the first beat of symbol n + 16. It thus never holds the decisions of a symbol more than 15 symbols old. A stream that the decoder sends for a symbol that was cut short is dropped as below.
 
-On the first beat of a stream the remapper compares ``dec_symbol`` with the number of the oldest captured data symbol that is waiting for decisions. When they are equal, the stream is that symbol's decisions and is used as described here. When they differ, the stream is stale. Its first beat is taken, and after one cycle with ``dec_ready`` at 0 every further beat up to and including the one with ``dec_last`` is taken at one beat a cycle. All of them are dropped. The waiting symbol keeps waiting for its own stream, the stale stream causes no length error and no mask, and ``STATUS.dropped_streams`` increments. While no data symbol is waiting, a stream waits, and it is compared once one has been captured. Under the decoder's bound above, a stale stream belongs to a symbol 1 to 15 symbols older than the waiting one, so its number can never equal the waiting symbol's.
+On the first beat of a stream the remapper compares ``dec_symbol`` with the number of the oldest captured data symbol that is waiting for decisions. When they are equal, the stream is that symbol's decisions and is used as described here. When they differ, the stream is stale. Its first beat is taken, and after one cycle with ``dec_ready`` at 0 every further beat up to and including the one with ``dec_last`` is taken at one beat a cycle. All of them are dropped. The waiting symbol keeps waiting for its own stream, the stale stream causes no length error and no mask, and ``STATUS.dropped_streams`` increments. While no data symbol is waiting, a stream waits, and it is compared once one has been captured. Under the decoder's bound above, a stale stream belongs to a symbol 1 to 15 symbols older than the waiting one, or, from release 2.1, to a symbol that was cut short between the waiting one and the next captured one, so its number can never equal the waiting symbol's.
 
 From release 2.1 a stream can also skip the waiting symbol. When the number on its first beat is not the waiting symbol's but equals that of the next captured data symbol in the queue, the decoder has skipped the waiting symbol. The waiting symbol is then ended without an update. Its pass runs to its end without taking bits, it is decided as masked (``STATUS.masked`` and ``STATUS.masked_symbols`` as for any masked symbol, and ``LAST`` shows it masked with 0 flagged carriers), it is exported as a masked symbol, and its receive buffer is freed when the pass has read it. ``STATUS.length_error`` and ``STATUS.dropped_streams`` do not change. The stream's first beat stays in the remapper and becomes the first beat of the next symbol's pass, so none of the stream's beats is lost. ``dec_ready`` stays 0 from the skip until that pass has taken the held beat.
 
-A stale stream can never carry the queued symbol's number. Let the waiting symbol be n and the queued one n'. Capture of n' has ended, so the FFT sent the first beat of n' more than 1,000 cycles before the comparison, and by then the decoder had sent the stream of every symbol n' − 16 or older. A stale stream compared now thus belongs to a symbol from n' − 15 to n − 1, which differs from n' by 1 to 15 and so has another number modulo 16.
+A stale stream can never carry the queued symbol's number. Let the waiting symbol be n and the queued one n'. Capture of n' has ended, so the FFT sent the first beat of n' more than 1,000 cycles before the comparison, and by then the decoder had sent the stream of every symbol n' − 16 or older. A stale stream compared now thus belongs to a symbol from n' − 15 to n' − 1 other than n, which differs from n' by 1 to 15 and so has another number modulo 16.
 
 Release 2.0 has no skip rule. There a skipped symbol waits for good, the stream that follows is dropped as stale, both receive buffers stay held and ``fft_ready`` stays 0 until ``rst_n``. With the rule, these cases are still not recovered, and end in that stall:
 

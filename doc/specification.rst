@@ -158,7 +158,7 @@ From release 2.1 the first beat of a stream that skips a symbol waits in the rem
 Throughput
 ----------
 
-With two lanes, capture takes 1,024 cycles for a symbol, the update pass 1,024 cycles plus the pipeline, and commit and export 1,024 cycles, each at one quad every two cycles. Update and commit share the state macros: commit writes and the update reads, each in half of the cycles. The pending macros see one lane write and one commit read every two cycles each. A symbol every 5,200 cycles leaves the block idle most of the time. Update, commit and export end within 2,200 cycles of the last decision beat: the tail of the pass, the pipeline and the 1,024 commit cycles.
+With two lanes, capture takes 1,024 cycles for a symbol, the update pass 1,024 cycles plus the pipeline, and commit and export 1,024 cycles, each at one quad every two cycles. Update and commit share the state macros: commit writes and the update reads, each in half of the cycles. The pending macros see one lane write and one commit read every two cycles each. A symbol every 5,200 cycles leaves the block idle most of the time. Update, commit and export end within 2,200 cycles of the last decision beat: the tail of the pass, the pipeline and the 1,024 commit cycles. From release 2.1 the first beat of a stream that skips a symbol counts from the cycle in which the next pass takes it, as in the latency rule above, since a one-beat stream held through the skipped pass would otherwise end about 3,100 cycles after its beat.
 
 Clocks, resets and modes
 ------------------------
@@ -765,7 +765,7 @@ Release 2.1 makes the skip rule of the decision remapper (see Decision remapping
      - Cells
      - What they do
    * - Number compare
-     - 2 XNOR2, 1 XOR2, 1 MUX2 with an inverter, 2 NAND2, 2 NOR2, 1 inverter
+     - 2 XNOR2, 1 XOR2, 1 MUX2 with an inverter, 1 NAND2, 2 NOR2, 1 inverter
      - Compare ``beat_symbol`` with ``queue_symbol`` of the queue's head. Only island 06 lies within reach of the number registers, and it holds two XNOR2, one XOR2 and one MUX2, so bit 3 is compared by the MUX2 choosing the queued bit or its inverse.
    * - Queued data symbol
      - 2 NOR2
@@ -791,9 +791,11 @@ Release 2.1 makes the skip rule of the decision remapper (see Decision remapping
 
 The patch finder checks the edit: applied to release 2.0's synthesis, it must give the patched synthesis's function at every one of 17,074 endpoints on 4,096 random patterns, and ``make eco-edit-case`` shows it refusing the edit without its last move. The netlist proof then pairs every flop of the ECO layout's netlist with the patched synthesis. No cell of release 2.0 is freed, since the old stale flag, its inverse and the pass-start nets keep other loads.
 
-``scripts/spare_map.py`` maps the edit to spares and writes ``eco/spare_map.tsv``, which is committed with it. A cell may take an island within the pool's reach of 433 um of every release 2.0 cell that it joins, which leaves islands 06 and 03 for this change, and only island 06 for the cells that read the number registers. The script takes the cells with the fewest islands first, each to the island of the least wire, and then moves and swaps cells while that saves wire. It estimates each new net's wire from the island centers and the cells that it joins, and fails when an X1 output would drive more than 0.15 pF of it. Island 06 gives 17 cells, the flop among them, and island 03 gives 6. The longest new net is the new stale flag from island 03 to the stream-drop register at 302 um of height, about 740 um and 0.13 pF. The farthest that a cell stands from a release 2.0 cell that it joins is 421 um.
+``scripts/spare_map.py`` maps the edit to spares and writes ``eco/spare_map.tsv``, which is committed with it. A cell may take an island within the pool's reach of 433 um of every release 2.0 cell that it joins, which leaves islands 06 and 03 for this change, and only island 06 for the cells that read the number registers. The script takes the cells with the fewest islands first, each to the island of the least wire, and then moves and swaps cells while that saves wire. It estimates each new net's wire from the island centers and the cells that it joins, and fails when an X1 output would drive more than 0.15 pF of it, or when the wire and its loads (3.1 fF each) would take the output past the slow library's transition limit of 2.5074 ns at an input slew of 0.3 ns. That load, read from the Liberty tables, is 0.169 pF for an OAI21, 0.195 to 0.199 pF for the other X1 single-stage kinds and 0.277 pF for a NAND2, so for an OAI21 the transition binds before the wire limit. The script also estimates the wire that each release 2.0 net gains to its new loads and holds it to the same limits. Island 06 gives 17 cells, the flop among them, and island 03 gives 6. The longest new net is the new stale flag from island 03 to the stream-drop register at 302 um of height, about 740 um and 0.13 pF. The farthest that a cell stands from a release 2.0 cell that it joins is 421 um.
 
-The ECO stage (``flow/eco.tcl``) opens release 2.0's final database, checks each spare's kind, moves its inputs off their tie nets, renames it after its cell, checks the signal that each moved pin reads before moving it, and checks that the spare flop's clock and reset come from the same roots as those of ``u_remapper.beat_first``. The flop's scan input and output stay in their chain, so the chains and the tree are unchanged. The changed nets alone are routed again, with Metal5 closed to them, so that Metal5, TopMetal1 and their vias keep release 2.0's shapes and the change needs the masks of Metal1 to Metal4 and Via1 to Via3 at most. No cell is added, removed, moved or resized, and the finishing stage places no fill. A hold repair, if one were needed, would use spare buffers or inverter pairs or a longer route.
+The ECO stage (``flow/eco.tcl``) opens release 2.0's final database, checks each spare's kind, moves its inputs off their tie nets, checks the signal that each moved pin reads before moving it, and checks that the spare flop's clock and reset come from the same roots as those of ``u_remapper.beat_first``. A used spare keeps its name and place, because the sign-off command's comparison with the start counts a renamed cell as one removed and one added. The map names the cell that each spare stands for, and the project's netlist proof pairs the spare flop with ``u_remapper.skipped`` through it. The flop's scan input and output stay in their chain, so the chains and the tree are unchanged. The 50 changed nets alone are routed again: the 23 outputs of the used spares, the 20 nets of release 2.0 whose loads change and the 7 tie nets that the spares leave. Every other net is held through the detailed route, and the router still moves a few neighbours beside the remapper's moved pins to make room. The global route keeps the changed nets below Metal5, but the detailed router puts some of them on Metal5 whatever their guides, and two of them (``_1529_`` and ``_2092_``) had Metal5 wire in release 2.0, so the change needs the masks of Metal1 to Metal5 and Via1 to Via4. A top routing layer of Metal4 in the detailed router would route every net with wire on Metal5 anew. TopMetal1 and TopVia1 keep release 2.0's shapes. No cell is added, removed, moved or resized, and the finishing stage places no fill. A hold repair, if one were needed, would use spare buffers or inverter pairs or a longer route.
+
+Note that the scan chains keep their order and length, so shift patterns are unchanged, but the used flop now captures its new logic and its output reaches the remapper's and the impulse detector's registers. Capture patterns made for release 2.0 therefore no longer fit release 2.1 and must be made again from the ECO layout's netlist.
 
 Clock tree
 ----------
