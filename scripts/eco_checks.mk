@@ -3,8 +3,9 @@
 ECO_MUTANT_DIR := build/eco-mutants
 ECO_MUTANT_CASES := tests/cases/eco_mutants
 ECO_MUTANT_SOURCE ?= build/eco/src
-ECO_MUTANT_PATCHES := $(sort $(wildcard $(ECO_MUTANT_CASES)/e*.patch))
-eco_mutants = python3 scripts/eco_mutants.py --source $(ECO_MUTANT_SOURCE) --jobs $(THREADS)
+ECO_MUTANT_PATCHES := $(sort $(wildcard $(ECO_MUTANT_CASES)/e*.patch $(ECO_MUTANT_CASES)/s*.patch))
+ECO_MUTANT_RUNS ?= core_reset,banks,apb_reset,training
+eco_mutants = python3 scripts/eco_mutants.py --source $(ECO_MUTANT_SOURCE) --jobs $(THREADS) --runs $(ECO_MUTANT_RUNS)
 
 .PHONY: eco-mutants eco-mutants-case
 

@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-# Hand mutants of the release 1.3 change
+# Hand mutants of the changes after sign-off
 
 import argparse
 import filecmp
 import json
 import os
+import queue
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -15,9 +17,12 @@ KIT_MEMORY = 'ihp-sg13g2/libs.ref/sg13g2_sram/verilog'
 MEMORY_MODELS = ['RM_IHPSG13_1P_core_behavioral_bm_bist.v', 'RM_IHPSG13_1P_512x64_c2_bm_bist.v']
 CELL_LIBERTY = 'ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib'
 
+print_lock = threading.Lock()
+
 
 def say(text):
-    print(f'eco_mutants: {text}', flush=True)
+    with print_lock:
+        print(f'eco_mutants: {text}', flush=True)
 
 
 def stop(text):
@@ -47,6 +52,19 @@ def read_design(source):
     }
 
 
+def pick_runs(design, names, source):
+    """Find each run of the design file by its test name, with +key=value words to tell apart runs of one test."""
+    runs = []
+    for entry in names.split(','):
+        test, *extra = entry.split('+')
+        wanted = [f'+test={test}'] + [f'+{word}' for word in extra]
+        match = [plusargs for plusargs in design['plusargs'] if all(word in plusargs.split() for word in wanted)]
+        if not match:
+            stop(f'no run {" ".join(wanted)} in {source}/design.json')
+        runs.append(match[0])
+    return runs
+
+
 def copy_source(source, target):
     if target.exists():
         shutil.rmtree(target)
@@ -71,15 +89,13 @@ def apply_patch(patch, tree):
     return None
 
 
-def verilate(design, tree, models, obj, log):
-    obj.mkdir(parents=True, exist_ok=True)
+def verilate_command(design, models, obj):
+    """Name the copy's files relative to the folder that holds it as src, so that every folder gives the same code."""
     command = ['verilator', '--timing', '--timescale', design['timescale'], '-Wno-fatal', '-Wno-lint', '-Wno-style',
                '-Wno-UNOPTFLAT', '-Wno-MODDUP', '-Wno-TIMESCALEMOD', '-Wno-ZERODLY', '--x-initial', 'unique',
                '--x-assign', 'unique', '--cc', '--main', '--exe', '--top-module', design['top'], '-o', 'bench',
-               '--Mdir', str(obj), '--output-groups', '4', '--output-split-cfuncs', '1000']
-    command += [str(model) for model in models] + [str(tree / name) for name in design['files']]
-    with open(log, 'w') as output:
-        return subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode == 0
+               '--Mdir', str(obj.resolve()), '--output-groups', '4', '--output-split-cfuncs', '1000']
+    return command + [str(model.resolve()) for model in models] + [str(Path('src') / name) for name in design['files']]
 
 
 def reuse_objects(reference, obj, start):
@@ -88,8 +104,8 @@ def reuse_objects(reference, obj, start):
     same = {path.name for path in sources
             if (reference / path.name).exists() and filecmp.cmp(path, reference / path.name, shallow=False)}
 
-    # Date the unchanged sources and the products taken over just before Verilator ran, so that only the changed
-    # sources and their dependants are compiled again. Both stay newer than Verilator's own headers.
+    # Date the unchanged sources and the products taken over just before the simulator ran, so that only the
+    # changed sources and their dependants are compiled again. Both stay newer than the simulator's own headers.
     old = (start - 20, start - 20)
     built = (start - 10, start - 10)
     for name in same:
@@ -109,17 +125,25 @@ def reuse_objects(reference, obj, start):
     return len([name for name in cpp if name in same]), len(cpp)
 
 
-def build(design, tree, models, obj, jobs, reference=None):
+def build(design, folder, models, obj, jobs, reference=None):
+    """Build the bench on folder/src into obj, taking what it can from the reference build."""
     log = obj.parent / 'build.log'
-    # Leave a second between the dates given to unchanged files and the files that Verilator writes
+    obj.mkdir(parents=True, exist_ok=True)
+    # Leave a second between the dates given to unchanged files and the files that the simulator writes
     start = time.time()
     time.sleep(1)
-    if not verilate(design, tree, models, obj, log):
-        return False, 0, 0
+    with open(log, 'w') as output:
+        if subprocess.run(verilate_command(design, models, obj), cwd=folder, stdout=output,
+                          stderr=subprocess.STDOUT).returncode != 0:
+            return False, 0, 0
     taken, total = reuse_objects(reference, obj, start) if reference else (0, 0)
+
+    # Compile without optimization. The simulator inlines the design into one large source that every mutant
+    # compiles again, which takes about ten times as long at -O1, while the runs take only five times as long at -O0.
     with open(log, 'a') as output:
         result = subprocess.run(['make', '-s', '-C', str(obj), '-f', f'V{design["top"]}.mk', f'-j{jobs}',
-                                 'OPT_FAST=-O1', 'OPT_GLOBAL=-O1'], stdout=output, stderr=subprocess.STDOUT)
+                                 'OPT_FAST=-O0', 'OPT_SLOW=-O0', 'OPT_GLOBAL=-O0'], stdout=output,
+                                stderr=subprocess.STDOUT)
     return result.returncode == 0 and (obj / 'bench').exists(), taken, total
 
 
@@ -144,15 +168,20 @@ def run(design, obj, plusargs, log, timeout):
     return None, seconds
 
 
+def run_name(plusargs):
+    return plusargs.replace('+', '').replace(' ', ',')
+
+
 def main():
     parser = argparse.ArgumentParser(description='Apply each hand mutant to a copy of the patched sources and run '
                                                  'the bench on it; every mutant must be caught')
     parser.add_argument('patches', nargs='+', type=Path)
     parser.add_argument('--source', type=Path, default=Path('build/eco/src'))
     parser.add_argument('--out', type=Path, default=Path('build/eco-mutants'))
-    parser.add_argument('--runs', default='core_reset,apb_reset,training',
-                        help='runs of the design file, by test name, in the order they are tried')
-    parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--runs', default='core_reset,banks,apb_reset,training',
+                        help='runs of the design file in the order they are tried, by test name, with +key=value '
+                             'to pick one run of a test (random+seed=3)')
+    parser.add_argument('--jobs', type=int, default=4, help='threads in all, shared by the mutants built at once')
     args = parser.parse_args()
 
     # Check the inputs
@@ -162,19 +191,15 @@ def main():
         if not patch.is_file():
             stop(f'{patch} is missing')
     if shutil.which('verilator') is None:
-        stop('verilator is not on the path')
+        stop('the simulator is not on the path')
     kit = Path(os.environ.get('PDK_ROOT', '/opt/pdk'))
     memories = [kit / KIT_MEMORY / name for name in MEMORY_MODELS]
     for path in memories + [kit / CELL_LIBERTY]:
         if not path.is_file():
             stop(f'{path} is missing')
     design = read_design(args.source)
-    runs = []
-    for name in args.runs.split(','):
-        match = [entry for entry in design['plusargs'] if f'+test={name}' in entry.split()]
-        if not match:
-            stop(f'no run +test={name} in {args.source}/design.json')
-        runs.append(match[0])
+    runs = pick_runs(design, args.runs, args.source)
+    say(f'runs, in the order tried: {" ".join(run_name(plusargs) for plusargs in runs)}')
 
     # Model the kit's cells from Liberty
     out = args.out
@@ -187,69 +212,90 @@ def main():
             stop(f'no cell models\n{result.stdout}{result.stderr}')
     models = [cells] + memories
 
-    # Build every copy in one place, because Verilator writes the source paths into the code it generates, and a
-    # path that differs would compile the whole bench again
-    tree = out / 'src'
-
     # Build and run the unmutated copy, which every run must pass
+    # Each copy is built from a folder of its own under the name src, because the simulator writes the source paths
+    # into the code it generates, and a path that differs would compile the whole bench again.
     reference = out / 'reference'
-    if same_tree(args.source, reference / 'src') and (reference / 'obj' / 'bench').is_file():
+    command = ' '.join(verilate_command(design, models, reference / 'obj'))
+    if (same_tree(args.source, reference / 'src') and (reference / 'obj' / 'bench').is_file()
+            and (reference / 'command').is_file() and (reference / 'command').read_text() == command):
         say(f'taking the bench built before on an unmutated copy of {args.source}')
     else:
         say(f'building the bench on an unmutated copy of {args.source}')
         shutil.rmtree(reference, ignore_errors=True)
-        copy_source(args.source, tree)
-        built, _, _ = build(design, tree, models, reference / 'obj', args.jobs)
+        copy_source(args.source, reference / 'src')
+        built, _, _ = build(design, reference, models, reference / 'obj', args.jobs)
         if not built:
             shutil.rmtree(reference / 'obj', ignore_errors=True)
             stop(f'the unmutated bench does not build, see {reference}/build.log')
-        copy_source(tree, reference / 'src')
+        (reference / 'command').write_text(command)
     limits = {}
     for plusargs in runs:
-        name = plusargs.replace('+', '').replace(' ', ',')
-        failure, seconds = run(design, reference / 'obj', plusargs, reference / f'run.{name}.log', 600)
+        failure, seconds = run(design, reference / 'obj', plusargs, reference / f'run.{run_name(plusargs)}.log', 600)
         if failure:
-            stop(f'{name} fails without a mutant: {failure}')
+            stop(f'{run_name(plusargs)} fails without a mutant: {failure}')
         limits[plusargs] = 10 * seconds + 30
-        say(f'{name} passes without a mutant in {seconds:.1f} s')
+        say(f'{run_name(plusargs)} passes without a mutant in {seconds:.1f} s')
 
-    # Apply each mutant to a fresh copy and run until one run fails
-    missed = []
-    broken = []
+    # Apply each mutant to a fresh copy and run until one run fails, several mutants at once
+    workers = max(1, min(args.jobs, len(args.patches)))
+    build_jobs = max(1, args.jobs // workers)
+    say(f'{len(args.patches)} mutants, {workers} at once')
+    pending = queue.Queue()
     for patch in args.patches:
-        name = patch.stem
-        work = out / name
-        shutil.rmtree(work, ignore_errors=True)
-        work.mkdir(parents=True)
-        copy_source(args.source, tree)
-        problem = apply_patch(patch, tree)
-        if problem:
-            say(f'{name}: ERROR, does not apply: {problem.strip()}')
-            broken.append(name)
-            continue
-        copy_source(tree, work / 'src')
-        start = time.monotonic()
-        built, taken, total = build(design, tree, models, work / 'obj', args.jobs, reference / 'obj')
-        if not built:
-            say(f'{name}: ERROR, does not build, see {work}/build.log')
-            broken.append(name)
-            continue
-        say(f'{name}: built in {time.monotonic() - start:.0f} s, {taken} of {total} generated sources unchanged')
-        caught = None
-        for plusargs in runs:
-            run_name = plusargs.replace('+', '').replace(' ', ',')
-            failure, seconds = run(design, work / 'obj', plusargs, work / f'run.{run_name}.log', limits[plusargs])
-            if failure:
-                caught = f'{run_name} fails after {seconds:.1f} s: {failure}'
-                break
-        if caught:
-            say(f'{name}: caught, {caught}')
-        else:
-            say(f'{name}: NOT CAUGHT, every run passes')
-            missed.append(name)
+        pending.put(patch)
+    outcome = {}
+
+    def try_mutants(worker):
+        folder = out / f'worker{worker}'
+        while True:
+            try:
+                patch = pending.get_nowait()
+            except queue.Empty:
+                return
+            name = patch.stem
+            work = out / name
+            shutil.rmtree(work, ignore_errors=True)
+            work.mkdir(parents=True)
+            copy_source(args.source, folder / 'src')
+            problem = apply_patch(patch, folder / 'src')
+            if problem:
+                say(f'{name}: ERROR, does not apply: {problem.strip()}')
+                outcome[name] = 'broken'
+                continue
+            copy_source(folder / 'src', work / 'src')
+            start = time.monotonic()
+            built, taken, total = build(design, folder, models, work / 'obj', build_jobs, reference / 'obj')
+            if not built:
+                say(f'{name}: ERROR, does not build, see {work}/build.log')
+                outcome[name] = 'broken'
+                continue
+            say(f'{name}: built in {time.monotonic() - start:.0f} s, {taken} of {total} generated sources unchanged')
+            caught = None
+            for plusargs in runs:
+                failure, seconds = run(design, work / 'obj', plusargs, work / f'run.{run_name(plusargs)}.log',
+                                       limits[plusargs])
+                if failure:
+                    caught = f'{run_name(plusargs)} fails after {seconds:.1f} s: {failure}'
+                    break
+            if caught:
+                say(f'{name}: caught, {caught}')
+                outcome[name] = 'caught'
+            else:
+                say(f'{name}: NOT CAUGHT, every run passes')
+                outcome[name] = 'missed'
+
+    threads = [threading.Thread(target=try_mutants, args=(worker,)) for worker in range(workers)]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
 
     # Report
-    total = len(args.patches)
+    names = [patch.stem for patch in args.patches]
+    missed = [name for name in names if outcome.get(name) == 'missed']
+    broken = [name for name in names if outcome.get(name, 'broken') == 'broken']
+    total = len(names)
     say(f'{total - len(missed) - len(broken)} of {total} mutants caught')
     if missed:
         say(f'not caught: {" ".join(missed)}')
