@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan of the channel estimator was checked by working concrete cases through it, and six rows come from a second reading of it. Nine rows come from the review of release 2.0's spare-cell plan and the last six from the review of release 2.1's change and its metal-only realisation, each worked from the specification, the interface page and the plan alone. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it.
+Before design work the plan of the channel estimator was checked by working concrete cases through it, and six rows come from a second reading of it. Nine rows come from the review of release 2.0's spare-cell plan, six from the review of release 2.1's change and its metal-only realisation, each worked from the specification, the interface page and the plan alone, and the last from a probe of release 2.1's testbench. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +135,7 @@ Before design work the plan of the channel estimator was checked by working conc
      - low
      - Fixed in the table.
      - Read against ``eco/skip_recovery.edit``.
+   * - Release 2.1. After ``rst_n`` the decoder still holds the stream of a lost data symbol x, ``dec_ready`` stays 0 while 14 channel-estimation symbols pass, and data symbols x + 15 and x + 16 are then captured. The stream of x carries the number of x + 16, the queued symbol, so it is taken as a skip: x + 15 is masked and x + 16 is updated with the decisions of x. The proof that no stale stream carries the queued number assumed that the decoder could send every stream in time.
+     - medium
+     - Fixed in the interface page, not in the RTL: a stream that the decoder could not send in time it must discard once the FFT has sent the first beat of symbol n + 16, and the page states what happens when it does not. The block cannot tell such a stream from a skip by its 4-bit number. Release 2.0 drops it.
+     - A scratch run of the testbench that reproduces the case (not one of the bench's runs, since the bench's decoder keeps the rule). Open as a weakness of the change.

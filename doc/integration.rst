@@ -257,6 +257,41 @@ Release 1.3
 
 Release 1.3 added ``STATUS[31:24]``, ``masked_symbols``: the count of masked symbols since the last core reset, modulo 256, which ``rst_n`` alone clears and writes leave alone (*Channel estimator interface*, Registers). In release 1.2 these bits read 0. It was made as an ECO on the routed layout of release 1.2 (commit ``ccdf9e5``). Release 2.0 carries the count in its sources and was placed and routed again, so its netlist, chains, views and GDS differ from release 1.3's, while its abstract keeps release 1.2's outline, taps and pins.
 
+Release 2.1
+-----------
+
+Release 2.1 recovers from a decision stream that skips a captured data symbol. When the first beat of a stream carries the number of the next captured data symbol, the waiting symbol is masked without an update and exported as masked, its receive buffer is freed, and the stream becomes the next symbol's decisions with none of its beats lost. ``STATUS.masked`` and ``STATUS.masked_symbols`` count the skipped symbol, ``LAST`` shows it masked with 0 flagged carriers, and ``STATUS.length_error`` and ``STATUS.dropped_streams`` do not change. In release 2.0 such a skip held ``fft_ready`` at 0 until ``rst_n``. Two skips in a row, a channel-estimation symbol between the two, and a stream that comes before the next symbol is captured still end in that stall. The rules are in *Channel estimator interface*, Decisions.
+
+The change is made on release 2.0's routed layout in metal and vias alone, with 23 of release 2.0's spare cells: 17 of island 06, the spare flop ``spare_06_flop_1`` among them, and 6 of island 03, both west of the center near the decision remapper. The spare flop holds the skip flag. It stays in its chain, so the chains keep their order and length and shift patterns still fit, but capture patterns made for release 2.0 expect it to capture 0 and must be made again from release 2.1's netlist. No cell is added, removed, moved or resized. The abstract, the pins and the supply taps are release 2.0's. The timing views differ from release 2.0's by at most 38 ps, on the arcs of ``dec_last``, ``dec_valid``, ``dec_ready`` and ``scan_in[1]``, whose paths run through the remapper's moved pins (the setup of ``dec_last`` at the slow corner moves most), and by under 5 ps on every other arc, so use release 2.1's views.
+
+The change needs new masks of the layers below, from a layer-by-layer comparison of the two GDS files (``make compare-gds``). Every front-end layer, the contact layer, TopVia1 and TopMetal1 are release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS number)
+     - Shapes that differ
+   * - Metal1 (8/0)
+     - 83
+   * - Metal2 (10/0)
+     - 213
+   * - Via1 (19/0)
+     - 94
+   * - Via2 (29/0)
+     - 234
+   * - Metal3 (30/0)
+     - 187
+   * - Via3 (49/0)
+     - 144
+   * - Metal4 (50/0)
+     - 134
+   * - Via4 (66/0)
+     - 140
+   * - Metal5 (67/0)
+     - 65
+
+1,032 spares stay unused: 18 of island 06, 29 of island 03 and every cell of the other 28 islands.
+
 Spare cells
 -----------
 
@@ -275,7 +310,7 @@ From release 2.0 the base layers carry 1,055 spare cells in 30 islands, so that 
      - beside the APB register file, 90 um north of the middle of the APB pins
      - as above, on the ``pclk`` tree, the synchronized APB reset and chain 7
 
-The cells are named ``spare_NN_KIND_I`` (``spare_04_a22oi_1_2``, ``spare_29_flop_5``) and are marked as not to be touched. A change rewires a spare gate's inputs from its tie net and its output to the logic, and a spare flop's data input from its tie net and loads onto its output, whose scan connection stays. It renames each spare that it uses to the cell that it stands for, so that the register proofs pair it, and lifts the not-to-be-touched mark only on those cells. Because the flops are in the chains, the chains' lengths and order do not change with such a change.
+The cells are named ``spare_NN_KIND_I`` (``spare_04_a22oi_1_2``, ``spare_29_flop_5``) and are marked as not to be touched. A change rewires a spare gate's inputs from its tie net and its output to the logic, and a spare flop's data input from its tie net and loads onto its output, whose scan connection stays. A used spare keeps its name and place, and the change's map (``eco/spare_map.tsv``) gives the cell that it stands for. The change lifts the not-to-be-touched mark only on the spares that it uses. Because the flops are in the chains, the chains' lengths and order do not change with such a change.
 
 The outline, the supply taps, the macro placement, every signal pin's layer, position and size, and the pin order are those of release 1.2, so the abstract of release 2.0 fits where release 1.3's stood. The pins stage places each pin where release 1.2's layout had it, and ``make check-views`` reads the abstract back against the layout and the pin order of *Channel estimator interface*. Compared line by line with release 1.2's abstract, which release 1.3 kept, release 2.0's differs only in the pins' antenna figures, which follow the cells that the new netlist puts behind each pin, so run your antenna check again with the new abstract. The spare cells take 14,586 um², 0.32 points of utilization.
 

@@ -216,6 +216,8 @@ A symbol is 1,024 beats, carriers 0 and 1 first, with ``fft_first`` on its first
 
 ``fft_ready`` is 0 while both receive buffers hold symbols whose update has not read them, while ``rst_n`` is asserted, and until the table sweep and the configuration replay after it have ended. A receive buffer becomes free when the update of its symbol has read its last word.
 
+From release 2.1, while the decoder keeps its rules or skips single data symbols that the skip rule recovers (see Decisions), ``fft_ready`` is never 0 for more than 2,500 cycles in a row. The count leaves out the cycles in which a sink holds an export beat (``eq_valid`` or ``tm_valid`` at 1 with its ready at 0) and those in which ``dec_ready`` is 1 and the decoder has no beat, since the block cannot go on in them. The testbench measured at most 1,703 such cycles in its runs with skips. In release 2.0 a skip holds ``fft_ready`` at 0 until ``rst_n``.
+
 Decisions
 ---------
 
@@ -223,7 +225,7 @@ For each data symbol (type 0 or 1) the decoder sends its re-encoded bits in carr
 
 Each stream also carries on ``dec_symbol`` the number that the FFT gave its symbol, held from the first beat to the beat with ``dec_last``. The first beat of a stream is the first beat after a beat with ``dec_last``, or the first beat after ``rst_n``.
 
-The decoder must send one stream for every data symbol that the FFT sends in full, in the FFT's order, and it must have sent the stream of symbol n before the FFT sends the first beat of symbol n + 16. It thus never holds the decisions of a symbol more than 15 symbols old. A stream that the decoder sends for a symbol that was cut short is dropped as below.
+The decoder must send one stream for every data symbol that the FFT sends in full, in the FFT's order, and it must have sent the stream of symbol n before the FFT sends the first beat of symbol n + 16. It thus never holds the decisions of a symbol more than 15 symbols old. A stream that it could not send in time, because ``dec_ready`` stayed 0 while no data symbol was waiting (for instance through a run of channel-estimation symbols after ``rst_n``), it must discard once the FFT has sent the first beat of symbol n + 16. A stream that the decoder sends for a symbol that was cut short is dropped as below.
 
 On the first beat of a stream the remapper compares ``dec_symbol`` with the number of the oldest captured data symbol that is waiting for decisions. When they are equal, the stream is that symbol's decisions and is used as described here. When they differ, the stream is stale. Its first beat is taken, and after one cycle with ``dec_ready`` at 0 every further beat up to and including the one with ``dec_last`` is taken at one beat a cycle. All of them are dropped. The waiting symbol keeps waiting for its own stream, the stale stream causes no length error and no mask, and ``STATUS.dropped_streams`` increments. While no data symbol is waiting, a stream waits, and it is compared once one has been captured. Under the decoder's bound above, a stale stream belongs to a symbol 1 to 15 symbols older than the waiting one, or, from release 2.1, to a symbol that was cut short between the waiting one and the next captured one, so its number can never equal the waiting symbol's.
 
@@ -237,7 +239,7 @@ Release 2.0 has no skip rule. There a skipped symbol waits for good, the stream 
 - A channel-estimation symbol queued between the skipped symbol and the next data symbol. The queue's next symbol is then not a data symbol, and the next data symbol cannot be captured while both buffers are held.
 - A stream that comes before the next data symbol has been captured, for example one that waited through the table sweep after ``rst_n`` and is compared as soon as the first symbol after the reset is captured. The queue is empty at the comparison, so the stream is dropped as stale.
 
-A symbol of type 3 between the two is taken and dropped by capture and never queued, so the skip is recovered. The stale streams of symbols lost to ``rst_n`` are dropped as before, also next to a skip, since their numbers differ from both symbols.
+A symbol of type 3 between the two is taken and dropped by capture and never queued, so the skip is recovered. The stale streams of symbols lost to ``rst_n`` are dropped as before, also next to a skip, since their numbers differ from both symbols. A decoder that keeps a lost symbol's stream past symbol n + 16 breaks this: after ``rst_n`` and 15 or more symbols that are not data symbols, that stream can carry the number of the queued data symbol, and it is then taken as a skip, so the waiting symbol is masked and the queued one is updated with the lost symbol's decisions. Release 2.0 drops such a stream.
 
 If ``dec_last`` comes before beat B, the remaining carriers get no update. If beat B comes without ``dec_last``, the beats that follow it are taken and dropped up to and including the next beat with ``dec_last``. Either case is a length error. The symbol is then masked, and ``STATUS.length_error`` is set.
 
