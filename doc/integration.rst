@@ -3,7 +3,7 @@ Channel estimator integration notes
 
 The channel estimator, ``channel_estimator``, is a hard block in IHP SG13G2 that sits between the FFT and the equalizer. It runs on the core clock ``clk`` at 125 MHz and has an APB3 register file on its own clock ``pclk`` at 50 MHz. Twelve 512x64 SRAMs stand in six north-south columns, three at the west edge and three at the east, with the logic in the center and in a channel at mid-height. Signals use Metal1 to Metal5, the block's supply grid uses Metal5 and TopMetal1, and TopMetal2 is yours.
 
-Figures come from release 2.0's layout in run r25 (commit ``d90f32b``, *r25: Release 2.0 from a clean checkout, and its release run*) unless the text names another run. It passes every check of the sign-off command and every project script, so release 2.0 is signed off. Release 2.0 carries release 1.3's count of masked symbols in its sources and a pool of spare cells in its base layers (see Spare cells below), with the outline, the taps, the macro placement and the pins of release 1.2.
+Release 2.1's layout was made and signed off in run r27 (*r27: Release 2.1, skip recovery as a metal-only change on release 2.0's spares*). Figures named for run r25 are release 2.0's, and release 2.1's equal them (the timing, power, drop and clock figures of the sign-off command, to the figures given) except where the Release 2.1 section below gives its own. Both layouts pass every check of the sign-off command and every project script, so both releases are signed off. Release 2.1 is release 2.0's layout with a change in metal and vias alone (see Release 2.1 below). Release 2.0 carries release 1.3's count of masked symbols in its sources and a pool of spare cells in its base layers (see Spare cells below), with the outline, the taps, the macro placement and the pins of release 1.2.
 
 Outline and orientation
 -----------------------
@@ -208,7 +208,7 @@ Both resets are active low and asserted asynchronously, and each is released thr
 
 Core accesses during ``rst_n`` are refused, as the APB section below describes.
 
-The FFT numbers every symbol it sends on ``fft_symbol[3:0]``, one more modulo 16 than the symbol before, and the decoder sends that number on ``dec_symbol[3:0]`` with the symbol's decision stream. The block uses a stream only for the symbol whose number it carries, and drops a stale stream through ``dec_last`` and counts it in ``STATUS.dropped_streams``. The decoder must send one stream for every data symbol that the FFT sends in full, in the FFT's order, and must have sent the stream of symbol n before the FFT sends the first beat of symbol n + 16, so that a 4-bit number cannot alias. A decoder that skips a captured symbol leaves it waiting, and every later stream is then dropped until ``rst_n``. After a core reset the count gives the streams the decoder still held, and a rise at any other time means that the FFT and the decoder disagree on symbol numbers. The rules are given in *Channel estimator interface*, Decisions.
+The FFT numbers every symbol it sends on ``fft_symbol[3:0]``, one more modulo 16 than the symbol before, and the decoder sends that number on ``dec_symbol[3:0]`` with the symbol's decision stream. The block uses a stream only for the symbol whose number it carries, and drops a stale stream through ``dec_last`` and counts it in ``STATUS.dropped_streams``. The decoder must send one stream for every data symbol that the FFT sends in full, in the FFT's order, and must have sent the stream of symbol n before the FFT sends the first beat of symbol n + 16, so that a 4-bit number cannot alias. In release 2.0 a decoder that skips a captured symbol leaves it waiting, and every later stream is then dropped until ``rst_n``. From release 2.1 a single skip is recovered, and the decoder must discard a stream that it could not send before the FFT sent the symbol 16 numbers on, since such a stream can otherwise be taken as a skip (see Release 2.1). After a core reset the count gives the streams the decoder still held, and a rise at any other time means that the FFT and the decoder disagree on symbol numbers. The rules are given in *Channel estimator interface*, Decisions.
 
 Scan
 ----

@@ -1,44 +1,46 @@
 # Tenaya-CE channel estimator
 
-The channel estimator of a G.hn powerline modem, as one hardened block (`channel_estimator`) in IHP SG13G2 at 125 MHz. It sits between the FFT and the equalizer. For each of the 2,048 carriers it keeps a channel estimate, a noise variance and an SNR, updates them by least mean squares from the decoder's decisions or from a regenerated reference, masks symbols hit by impulse noise, and streams the results to the equalizer and the tone-map generator. The block has two update lanes, about 30,000 cells and twelve 512x64 SRAMs, with an APB3 register file on its own clock. Release 2.0 is a base revision: it carries release 1.3's count of masked symbols in its sources and a pool of 1,055 spare cells in its base layers, so that a later change can be made in metal alone.
+The channel estimator of a G.hn powerline modem, as one hardened block (`channel_estimator`) in IHP SG13G2 at 125 MHz. It sits between the FFT and the equalizer. For each of the 2,048 carriers it keeps a channel estimate, a noise variance and an SNR, updates them by least mean squares from the decoder's decisions or from a regenerated reference, masks symbols hit by impulse noise, and streams the results to the equalizer and the tone-map generator. The block has two update lanes, about 30,000 cells and twelve 512x64 SRAMs, with an APB3 register file on its own clock. Release 2.0 is a base revision: it carries release 1.3's count of masked symbols in its sources and a pool of 1,055 spare cells in its base layers, so that a later change can be made in metal alone. Release 2.1 is the first such change: it recovers from a decision stream that skips a captured symbol, made on release 2.0's routed layout with 23 of those spares and new masks of Metal1 to Metal5 and Via1 to Via4 only.
 
-<img src="doc/images/layout.png" width="560" alt="Floorplan of the block: twelve SRAM columns, standard cells, spare-cell islands, supply spines and pin groups">
+<img src="doc/images/layout.png" width="560" alt="Floorplan of the block: twelve SRAM columns, standard cells, spare-cell islands with the used spares marked, supply spines and pin groups">
 
-The picture is the floorplan of release 2.0's layout in run r25, drawn by `make picture` without the signal routing. It shows the twelve macros by instance name, the standard cells in gray, the 30 spare-cell islands as green squares, the TopMetal1 supply spines with their taps marked on the north and south edges (VDD red, VSS blue), and the pin groups of each edge in the color of their names.
+The picture is the floorplan of release 2.1's layout in run r27, drawn by `make picture PICTURE_DEF=build/eco/flow/final.def PICTURE_USED=eco/spare_map.tsv` without the signal routing. It shows the twelve macros by instance name, the standard cells in gray, the 30 spare-cell islands as green squares, the 23 spares that release 2.1 uses as orange dots in islands 06 and 03 west of the center, the TopMetal1 supply spines with their taps marked on the north and south edges (VDD red, VSS blue), and the pin groups of each edge in the color of their names.
 
 ## Targets and results
 
-Figures come from run r25, a `make signoff` from a clean checkout of commit `d90f32b` with `--record`, whose project checks ran again on the same layout at commit `83b17c8`, after the current check's reading of finger joints was corrected (commit `e99beb0`). Run r26 repeated `make signoff` in one piece on a clean checkout of commit `0507c10` with the same figures: SIGNOFF PASS with 30 checks and every project script passing. The sign-off command gives **SIGNOFF PASS**, and every project script passes: **release 2.0 is signed off** (see Release 2.0 below). One item stays open in `signoff/pending` as a fault of the drop analysis (`tool:`): it joins all the stripes of an SRAM pin at one node, so its per-row currents of the SRAMs' Via4 arrays are not used, and the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r25, the analysis still puts 3.55 (VDD) and 3.72 (VSS) times the bar on single rows of those arrays.
+Figures are those of release 2.1's layout, the ECO layout, from run r27: `make signoff` of release 2.0 from a clean checkout of commit `a7e145d`, whose layout equals that of runs r25 and r26 byte for byte, followed in the same clone, at commit `e12e427`, by `make eco-signoff`, which made the change on that layout and signed it off with the ECO's configuration. Both give **SIGNOFF PASS** and every project script passes on both: **release 2.1 is signed off** (see Release 2.1 below). Where release 2.0's figure differs, it is given after a slash. One item stays open in `signoff/pending` as a fault of the drop analysis (`tool:`): it joins all the stripes of an SRAM pin at one node, so its per-row currents of the SRAMs' Via4 arrays are not used, and the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r27, the analysis still puts 3.55 (VDD) and 3.72 (VSS) times the bar on single rows of those arrays.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 125 MHz (8.0 ns), setup uncertainty 0.25 ns, hold 0.05 ns | met: setup slack +0.271 ns func at the slow corner (1.08 V, 125 C, 5% OCV, extracted) | r25 |
-| APB clock `pclk`, asynchronous | 50 MHz (20.0 ns) | met; every crossing has its scheme | r25 |
-| Scan shift | 25 MHz (40 ns) | met: setup slack +2.423 ns shift at the slow corner | r25 |
-| Setup slack, func, slow / typical / fast | >= 0 | +0.271 / +1.801 / +2.358 ns | r25 |
-| Hold slack, fast corner, func and shift | >= 0 | +0.066 ns (+0.339 ns at the slow corner) | r25 |
-| Modes with full scan and clock gating | func and shift | 4,550 scan flops, 95 of them spare, in 8 chains (7 of 628 or 629 on `clk`, 1 of 151 on `pclk`), 46 clock gates with test enable; the shift simulation passes every chain | r25 |
-| Input delays, FFT / decoder | 3.6 / 4.0 ns | in the constraints, met | r25 |
-| Output delays, equalizer / tone-map | 3.2 / 4.4 ns | in the constraints, met | r25 |
-| APB input and output delays | 40% of the period (8.0 ns) | in the constraints, met | r25 |
-| Clock insertion delay, slow corner | <= 3.0 ns | 2.105 ns over every register, spare flops included, and SRAM clock pin (own script) | r25 |
-| Clock skew | <= 0.6 ns | 0.320 ns (own script), 0.324 ns (sign-off) | r25 |
-| SRAM clock pins before the registers' mean | <= 0.15 ns | 0.010 to 0.085 ns | r25 |
-| Outline | 4:3, wider east-west, 53% utilization, fixed at RTL freeze | die 2,499.84 x 1,874.88 um (4,686,900 um2), core 2,459.52 x 1,844.64 um, 53.32% | r25 |
-| Pin edges | FFT and decoder west, equalizer east, tone-map and APB south | 144 west, 99 east, 122 south on the edges and in the order of the interface page, each pin where release 1.2 placed it; none north | r25, view check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 the chip's | no signal wire on TopMetal1 or TopMetal2; the abstract blocks Metal1 to TopMetal1 only | r25 |
-| Supply taps | six a rail, north and south, at W/6, W/2, 5W/6 | 6 VDD and 6 VSS TopMetal1 spine ends at x = 396.64, 1,229.92, 2,063.20 (VDD) and 436.64, 1,269.92, 2,103.20 um (VSS) | r25, view check |
-| Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 91.28 mW at the typical corner (51.50 mW of it in the macros), 74.32 mW at the slow corner (40.99 mW in the macros) | r25 |
-| Static IR drop at 1.25 times that power | <= 2% a rail (1.6% at the power) | typical 0.33% VDD, 0.34% VSS; slow 0.34% VDD, 0.35% VSS, at the power | r25 |
-| Current density at 1.25 times that power | < 70% of the LEF's DC limits | typical 0.926 at worst (a pin-band Via4 array of `u_pend0`), 0.828 at the slow corner (the same array, and a VSS rail stack) | r25, own script |
-| Cells | about 31,000 | 29,999 after synthesis (LANES = 2), 4,455 registers; 39,147 placed with the tree, repair and 1,055 spare cells | r25 |
-| Spare cells | a pool for a metal-only change, at most half a point of utilization | 1,055 cells in 30 islands (95 flops, 658 gates, 60 antenna diodes, 242 ties), 14,586 um2, 0.32 points; farthest standard cell 393 um from an island against the plan's 433 um | r25, own script |
-| Symbol period, `FIGURE symbol_cycles` | <= 5,200 cycles | 1,391 | r25 |
-| Last decision to last export, `FIGURE finish_cycles` | <= 2,200 cycles | 1,039 in `test=sustained`, 1,909 worst of all runs | r25 |
-| Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run | r25 |
-| Coverage, lines / branches | | 98.3% / 97.9% | r25 |
-| Mutants caught, all / control | | 90% / 80%, the draw of release 1.2, whose every survivor is proven to change no port | r25 |
-| Routing, antennas, kit DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | r25 |
+| Core clock `clk` | 125 MHz (8.0 ns), setup uncertainty 0.25 ns, hold 0.05 ns | met: setup slack +0.271 ns func at the slow corner (1.08 V, 125 C, 5% OCV, extracted) | r27 |
+| APB clock `pclk`, asynchronous | 50 MHz (20.0 ns) | met; every crossing has its scheme | r27 |
+| Scan shift | 25 MHz (40 ns) | met: setup slack +2.423 ns shift at the slow corner | r27 |
+| Setup slack, func, slow / typical / fast | >= 0 | +0.271 / +1.801 / +2.358 ns | r27 |
+| Hold slack, fast corner, func and shift | >= 0 | +0.066 ns (+0.339 ns at the slow corner) | r27 |
+| Modes with full scan and clock gating | func and shift | 4,550 scan flops, 95 of them spare, in 8 chains (7 of 628 or 629 on `clk`, 1 of 151 on `pclk`), 46 clock gates with test enable; the shift simulation passes every chain | r27 |
+| Input delays, FFT / decoder | 3.6 / 4.0 ns | in the constraints, met | r27 |
+| Output delays, equalizer / tone-map | 3.2 / 4.4 ns | in the constraints, met | r27 |
+| APB input and output delays | 40% of the period (8.0 ns) | in the constraints, met | r27 |
+| Clock insertion delay, slow corner | <= 3.0 ns | 2.105 ns over every register, spare flops included, and SRAM clock pin (own script) | r27 |
+| Clock skew | <= 0.6 ns | 0.320 ns (own script), 0.324 ns (sign-off) | r27 |
+| SRAM clock pins before the registers' mean | <= 0.15 ns | 0.010 to 0.085 ns | r27 |
+| Outline | 4:3, wider east-west, 53% utilization, fixed at RTL freeze | die 2,499.84 x 1,874.88 um (4,686,900 um2), core 2,459.52 x 1,844.64 um, 53.32% | r27 |
+| Pin edges | FFT and decoder west, equalizer east, tone-map and APB south | 144 west, 99 east, 122 south on the edges and in the order of the interface page, each pin where release 1.2 placed it; none north | r27, view check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 the chip's | no signal wire on TopMetal1 or TopMetal2; the abstract blocks Metal1 to TopMetal1 only | r27 |
+| Supply taps | six a rail, north and south, at W/6, W/2, 5W/6 | 6 VDD and 6 VSS TopMetal1 spine ends at x = 396.64, 1,229.92, 2,063.20 (VDD) and 436.64, 1,269.92, 2,103.20 um (VSS) | r27, view check |
+| Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 91.28 mW at the typical corner (51.50 mW of it in the macros), 74.32 mW at the slow corner (40.99 mW in the macros) | r27 |
+| Static IR drop at 1.25 times that power | <= 2% a rail (1.6% at the power) | typical 0.33% VDD, 0.34% VSS; slow 0.34% VDD, 0.35% VSS, at the power | r27 |
+| Current density at 1.25 times that power | < 70% of the LEF's DC limits | typical 0.926 at worst (a pin-band Via4 array of `u_pend0`), 0.828 at the slow corner (the same array, and a VSS rail stack) | r27, own script |
+| Cells | about 31,000 | 29,999 after synthesis (LANES = 2), 4,455 registers; 39,147 placed with the tree, repair and 1,055 spare cells; release 2.1 adds, removes, moves and resizes none (sign-off's frozen comparison) | r27 |
+| Spare cells | a pool for a metal-only change, at most half a point of utilization | 1,055 cells in 30 islands (95 flops, 658 gates, 60 antenna diodes, 242 ties), 14,586 um2, 0.32 points; farthest standard cell 393 um from an island against the plan's 433 um | r27, own script |
+| Symbol period, `FIGURE symbol_cycles` | <= 5,200 cycles | 1,391 | r27 |
+| Last decision to last export, `FIGURE finish_cycles` | <= 2,200 cycles | 1,039 in `test=sustained`, 1,911 worst of all runs (1,909 in release 2.0) | r27 |
+| Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run | r27 |
+| Coverage, lines / branches | | 98.4% / 97.9% of the patched RTL (98.3% / 97.9% in release 2.0) | r27 |
+| Mutants caught, all / control | | 90% / 80%, the draw of release 1.2, whose every survivor is proven to change no port | r27 |
+| Routing, antennas, kit DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | r27 |
+| Skip recovery (release 2.1) | a skipped symbol masked and the stream taken by the next one, `fft_ready` bounded | every directed and random skip case of the patched testbench passes; `fft_ready` at 0 for at most 1,703 of the block's own cycles against the stated 2,500 | r27 |
+| Metal-only change (release 2.1) | no cell added, removed, moved or resized; no front-end layer or contact changed | 0 / 0 / 0 / 0; 23 spares used, 1,032 left; 56 nets routed again; masks Metal1 to Metal5 and Via1 to Via4 (GDS comparison), every front-end layer, Cont, TopVia1 and TopMetal1 unchanged | r27, own script |
 
 The fast corner draws the most current. At its power, 119.2 mW at 1.32 V, the drop is 0.33% / 0.34%, and the worst items read 1.13 (the same pin-band array of `u_pend0`), 1.09 (a VSS rail stack near the east VSS spine) and 1.03 (a VSS finger joint) of the bar (run r25, for information); the fast corner is not a target of the grid.
 
