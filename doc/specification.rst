@@ -962,6 +962,8 @@ You start the sustained run with the plusarg ``+test=sustained``, and it prints 
 
 Only runs whose outputs are always ready print ``finish_cycles``.
 
+Release 2.1's testbench (the patch in ``eco/``) adds the skip cases to these runs. ``test=banks`` skips a data symbol on each bank, skips past a type-3 symbol into a stream one beat short, drops a stale stream while the skipped symbol waits and then skips into a stream two beats long, and makes two skips with one symbol taken between them. ``test=core_reset`` skips the first data symbol after a core reset beside two lost symbols' streams and skips into a one-beat stream, and it works through the three unrecovered cases (two skips in a row, a channel-estimation symbol between, a stream before the next capture), checking for 6,000 cycles that the block stalls with ``fft_ready`` at 0 and then freeing it with ``rst_n``. Random seeds 2 and 3 skip about one data symbol in seven. Every run holds ``fft_ready`` to the interface page's bound of 2,500 of the block's own cycles, except while the bench holds the decoder or a sink on purpose or expects a stall. Hand mutants of every changed line of the RTL patch, in ``tests/cases/eco_mutants``, must each make one of these runs fail (``make eco-mutants``).
+
 Assertions in the RTL check:
 
 - each carrier's pending write within 10 + G − 1 cycles of its beat's entry while no sink or ordering rule holds the pass, at loadings of 1, 2 and 12 bits;
