@@ -262,7 +262,7 @@ Release 2.1
 
 Release 2.1 recovers from a decision stream that skips a captured data symbol. When the first beat of a stream carries the number of the next captured data symbol, the waiting symbol is masked without an update and exported as masked, its receive buffer is freed, and the stream becomes the next symbol's decisions with none of its beats lost. ``STATUS.masked`` and ``STATUS.masked_symbols`` count the skipped symbol, ``LAST`` shows it masked with 0 flagged carriers, and ``STATUS.length_error`` and ``STATUS.dropped_streams`` do not change. In release 2.0 such a skip held ``fft_ready`` at 0 until ``rst_n``. Two skips in a row, a channel-estimation symbol between the two, and a stream that comes before the next symbol is captured still end in that stall. The rules are in *Channel estimator interface*, Decisions.
 
-The change is made on release 2.0's routed layout in metal and vias alone, with 23 of release 2.0's spare cells: 17 of island 06, the spare flop ``spare_06_flop_1`` among them, and 6 of island 03, both west of the center near the decision remapper. The spare flop holds the skip flag. It stays in its chain, so the chains keep their order and length and shift patterns still fit, but capture patterns made for release 2.0 expect it to capture 0 and must be made again from release 2.1's netlist. No cell is added, removed, moved or resized. The abstract, the pins and the supply taps are release 2.0's. The timing views differ from release 2.0's by at most 38 ps, on the arcs of ``dec_last``, ``dec_valid``, ``dec_ready`` and ``scan_in[1]``, whose paths run through the remapper's moved pins (the setup of ``dec_last`` at the slow corner moves most), and by under 5 ps on every other arc, so use release 2.1's views.
+The change is made on release 2.0's routed layout in metal and vias alone, with 23 of release 2.0's spare cells: 17 of island 06, the spare flop ``spare_06_flop_1`` among them, and 6 of island 03, both west of the center near the decision remapper. The spare flop holds the skip flag. It stays in its chain, so the chains keep their order and length and shift patterns still fit, but capture patterns made for release 2.0 expect it to capture 0 and must be made again from release 2.1's netlist. No cell is added, removed, moved or resized. The abstract, the pins and the supply taps are release 2.0's. The timing views differ from release 2.0's by at most 38 ps, on the arcs of ``dec_last``, ``dec_valid``, ``dec_ready`` and ``scan_in[1]``, whose paths run through the remapper's moved pins (the setup of ``dec_last`` at the slow corner moves most), and by under 5 ps on every other arc, so use release 2.1's views. Of the sign-off command's figures only one moves at the digits given on this page: the shift mode's setup slack at the slow corner, on the recovery of ``rst_n``, is +2.419 ns in run r27 against release 2.0's +2.423 ns.
 
 The change needs new masks of the layers below, from a layer-by-layer comparison of the two GDS files (``make compare-gds``). Every front-end layer, the contact layer, TopVia1 and TopMetal1 are release 2.0's.
 

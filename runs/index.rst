@@ -250,6 +250,15 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 16 before detailed routing
      - 0 router, 0 deck
      - 617,790
+   * - `r27 <r27_skip_recovery_eco.rst>`_
+     - 184b2f9
+     - release 2.1: release 2.0 rebuilt from a clean checkout (SIGNOFF PASS, 29 checks) and the skip recovery made on its routed layout with 23 spares in metal and vias alone (SIGNOFF PASS, 30 checks, frozen goals met); every project script on both
+     - +0.271
+     - 0.000
+     - +0.066 (fast)
+     - not reported by the ECO stage's incremental global route of the 50 changed nets
+     - 0 router, 0 deck
+     - 617,790
 
 RTL freeze
 ----------

@@ -3,7 +3,7 @@ r27: Release 2.1, skip recovery as a metal-only change on release 2.0's spares
 
 Release 2.1 recovers from a decision stream that skips a captured data symbol (see the interface page, Decisions). It is the first change made on release 2.0's spare cells. Release 2.0's sources, flow and layout stay as they are. The change is a patch in ``eco/`` to a copy of the sources, an edit of release 2.0's netlist in the spare pool's kinds, a map of that edit onto spares, and the ECO stage that makes the edit on release 2.0's routed database by rewiring alone.
 
-The run: ``make signoff-block`` on a clean clone of commit ``a7e145d`` with ``build/`` linked to an empty cache folder and the sign-off command given ``-j 7 --record``, which rebuilt release 2.0; then, in the same clone updated to commit ``e12e427``, whose new commits touch only ``eco/``, the documents and the project's check scripts, ``make eco-signoff`` with ``-j 7 --record``. Release 2.0's final DEF came out equal byte for byte to those of runs r25 and r26. The development builds of the change ran in a separate build folder from a copy of run r26's layout; their trials are given below.
+The run: ``make signoff-block`` on a clean clone of commit ``184b2f9`` with ``build/`` linked to an empty cache folder and the sign-off command given ``-j 7 --record``, which rebuilt release 2.0 from synthesis; and, once that clone's flow had written its final layout, ``make eco-signoff`` with ``-j 7 --record`` on a second clean clone of the same commit whose build folder started from a copy of the first clone's synthesis and layout, so that the two sign-off runs went side by side. The committed spare map came out again from this run's release 2.0 DEF (``make eco-map-check``), so the cells and their places are release 2.0's. The development builds of the change ran in a separate build folder from a copy of run r26's layout; their trials are given below.
 
 Sizing the change
 -----------------
@@ -112,24 +112,36 @@ Before and after
    * - Setup slack, func, slow / typical / fast
      - +0.271 / +1.801 / +2.358 ns
      - +0.271 / +1.801 / +2.358 ns
-   * - Hold slack, func, fast / slow
-     - +0.066 / +0.339 ns
-     - +0.066 / +0.339 ns
+   * - Setup and recovery slack, shift, slow / typical / fast
+     - +2.423 / +4.574 / +5.795 ns
+     - +2.419 / +4.572 / +5.794 ns (the same ``rst_n`` recovery path, beside a rerouted net)
+   * - Hold slack, func, slow / typical / fast
+     - +0.339 / +0.185 / +0.066 ns
+     - +0.339 / +0.185 / +0.066 ns
+   * - Hold slack, shift, slow / typical / fast
+     - +0.339 / +0.185 / +0.066 ns
+     - +0.339 / +0.185 / +0.066 ns
    * - Changed paths (ECO stage, extracted)
      - 
      - worst setup +1.894 ns at ``read_position[5]``, worst hold +0.121 ns at ``beat_last``; ``stream_dropped`` +5.99 / +0.235, ``short_seen`` +2.73 / +0.205, ``masked`` +4.05 / +0.236, the skip flag +5.55 / +0.246 ns
    * - Clock insertion / skew, slow (own script)
      - 2.105 / 0.320 ns
      - 2.105 / 0.320 ns
-   * - Power, sustained run, typical
-     - 91.28 mW
-     - 91.28 mW
-   * - Drop, typical, VDD / VSS
-     - 0.33 / 0.34%
-     - 0.33 / 0.34%
+   * - Clock latency / skew, slow (sign-off)
+     - 1.851 / 0.324 ns
+     - 1.851 / 0.324 ns
+   * - Power, sustained run, typical / slow
+     - 91.28 / 74.32 mW
+     - 91.28 / 74.32 mW
+   * - Drop VDD / VSS, typical
+     - 3.97 / 4.02 mV (0.33 / 0.34%)
+     - 3.97 / 4.02 mV (0.33 / 0.34%)
+   * - Drop VDD / VSS, slow
+     - 3.68 / 3.73 mV (0.34 / 0.35%)
+     - 3.68 / 3.73 mV (0.34 / 0.35%)
    * - Current density, typical / slow (own script)
      - 0.926 / 0.828
-     - CURRENT_FIGURES
+     - 0.926 / 0.828, the same items
    * - Router, antenna, DRC violations; LVS
      - 0, 0, 0; clean
      - 0, 0, 0; clean
@@ -146,12 +158,46 @@ Before and after
      - 0 / 1,055
      - 23 / 1,032 (06: 17 used, 18 left; 03: 6 used, 29 left)
    * - ``FIGURE finish_cycles``, worst run
-     - 1,909
-     - 1,911
+     - 1,909 (``test=core_reset``)
+     - 2,059 (``test=core_reset``, whose skip cases include a one-beat stream held across a pass)
 
-VERDICTS
+Verdicts
+--------
+
+Release 2.0, rebuilt: SIGNOFF PASS with 29 checks and every project script passing, in 53 minutes for the whole ``make signoff-block``, of which the kit's DRC deck took 2,101 s (shift through all eight chains, the four-state check, the clock script, utilization, the spare pool, current density at the typical and the slow corner, the views' read-back). Its recorded figures equal run r25's, so ``runs/signoff.csv`` kept its rows for ``channel_estimator``. ::
+
+    PASS  drc          3 of 3 items passed, 2101 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS channel_estimator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The ECO layout: SIGNOFF PASS with 30 checks, the frozen comparison and every goal among them, in 4,528 s of ``make eco-signoff`` with its scripts, the DRC deck taking 3,202 s beside the other run. The rows of ``channel_estimator_eco`` were added to ``runs/signoff.csv``. ::
+
+    PASS  frozen       9 of 9 items passed, 614 s
+    PASS  drc          3 of 3 items passed, 3202 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS channel_estimator_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The goals read ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` 0 (at most 0) and ``nets_rerouted`` 56 (at most 56), and the frozen items ``ports``, ``placement``, ``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``outline``, ``layer/TopMetal1`` and ``layer/TopVia1`` 0 changes. Every project script passed on the ECO layout (``make eco-checks``)::
+
+    scan: PASS, 8 chains of 151 to 629 flops shift intact
+    xcheck: PASS, no control output is X after the reset in build/eco/synth/channel_estimator.v
+    xcheck: PASS, no control output is X after the reset in build/eco/flow/final.v
+    clock: ok   insertion delay 2.105 ns, at most 3.00 ns
+    clock: ok   skew 0.320 ns over registers and macros, at most 0.60 ns
+    spares: PASS
+    current: PASS, every segment and via within 70% of the LEF limit at 1.25 times the current
+    check_views: every item passed
+    equiv_registers: PASS, 4456 registers and 152 outputs equal to the RTL in every cycle from reset
+    equiv_netlists: PASS, 4456 flops and 152 outputs equal in every cycle from reset
+    compare_gds: masks to change: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
+
+and each case was refused as it must be: the spare check on a copy with ``spare_03_or2_1_0`` left on its tie net, the netlist proof on the planted buffer (``Verdict: NOT-EQUIVALENT (exit 1)``), the edit without its last move, the map without island 06, and the GDS comparison on a copy with one ``sg13g2_inv_2`` moved by 2 um, which failed on Activ, GatPoly, Cont, pSD and NWell (``compare_gds: FAIL, 5 front-end or contact layers differ``). ``make eco-mutants`` then caught 68 of 68 hand mutants, and the mutant script and the patch finder refused their cases.
+
+The patched testbench's ``FIGURE finish_cycles`` rose from 1,909 to 2,059 in ``test=core_reset``, whose skip cases release 2.1 adds. The bench counts a one-beat stream held across a skipped symbol's pass from the end of that symbol's export, which is a few cycles before the next pass takes the beat, so the figure errs long against the rule of the specification.
 
 What was not done
 -----------------
 
-The direct proof of the ECO layout's netlist against the patched RTL (``make eco-equiv-direct``) ended without an answer after 1,200 s on 64 points of the update lanes' products, as in release 1.3, so the register proof stands on the two steps that meet at the patched synthesis. The testbench does not run the false skip that a decoder which keeps a lost symbol's stream past 16 symbols causes after ``rst_n``; a scratch run of the testbench reproduced it. Capture patterns for the used spare flop are not made by the project. The 2,200-cycle finish bound for a held beat is stated but measured only in runs without skips, since ``finish_cycles`` is printed only by runs whose sinks are always ready.
+The direct proof of the ECO layout's netlist against the patched RTL (``make eco-equiv-direct``) ended without an answer after 1,200 s on 64 points of the update lanes' products, as in release 1.3, so the register proof stands on the two steps that meet at the patched synthesis. The testbench does not run the false skip that a decoder which keeps a lost symbol's stream past 16 symbols causes after ``rst_n``; a scratch run of the testbench reproduced it. Capture patterns for the used spare flop are not made by the project.

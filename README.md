@@ -8,13 +8,13 @@ The picture is the floorplan of release 2.1's layout in run r27, drawn by `make 
 
 ## Targets and results
 
-Figures are those of release 2.1's layout, the ECO layout, from run r27: `make signoff` of release 2.0 from a clean checkout of commit `a7e145d`, whose layout equals that of runs r25 and r26 byte for byte, followed in the same clone, at commit `e12e427`, by `make eco-signoff`, which made the change on that layout and signed it off with the ECO's configuration. Both give **SIGNOFF PASS** and every project script passes on both: **release 2.1 is signed off** (see Release 2.1 below). Where release 2.0's figure differs, it is given after a slash. One item stays open in `signoff/pending` as a fault of the drop analysis (`tool:`): it joins all the stripes of an SRAM pin at one node, so its per-row currents of the SRAMs' Via4 arrays are not used, and the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r27, the analysis still puts 3.55 (VDD) and 3.72 (VSS) times the bar on single rows of those arrays.
+Figures are those of release 2.1's layout, the ECO layout, from run r27 at commit `184b2f9`: `make signoff-block` of release 2.0 on a clean checkout, and `make eco-signoff` on a second clean checkout that started from a copy of that layout, made the change on it and signed it off with the ECO's configuration. Both give **SIGNOFF PASS** and every project script passes on both: **release 2.1 is signed off** (see Release 2.1 below). Where release 2.0's figure differs, it is given after a slash. One item stays open in `signoff/pending` as a fault of the drop analysis (`tool:`): it joins all the stripes of an SRAM pin at one node, so its per-row currents of the SRAMs' Via4 arrays are not used, and the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r27, the analysis still puts 3.55 (VDD) and 3.72 (VSS) times the bar on single rows of those arrays.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock `clk` | 125 MHz (8.0 ns), setup uncertainty 0.25 ns, hold 0.05 ns | met: setup slack +0.271 ns func at the slow corner (1.08 V, 125 C, 5% OCV, extracted) | r27 |
 | APB clock `pclk`, asynchronous | 50 MHz (20.0 ns) | met; every crossing has its scheme | r27 |
-| Scan shift | 25 MHz (40 ns) | met: setup slack +2.423 ns shift at the slow corner | r27 |
+| Scan shift | 25 MHz (40 ns) | met: setup slack +3.809 ns shift at the slow corner, and +2.419 ns on the recovery of `rst_n` (+2.423 ns in release 2.0) | r27 |
 | Setup slack, func, slow / typical / fast | >= 0 | +0.271 / +1.801 / +2.358 ns | r27 |
 | Hold slack, fast corner, func and shift | >= 0 | +0.066 ns (+0.339 ns at the slow corner) | r27 |
 | Modes with full scan and clock gating | func and shift | 4,550 scan flops, 95 of them spare, in 8 chains (7 of 628 or 629 on `clk`, 1 of 151 on `pclk`), 46 clock gates with test enable; the shift simulation passes every chain | r27 |
@@ -34,7 +34,7 @@ Figures are those of release 2.1's layout, the ECO layout, from run r27: `make s
 | Cells | about 31,000 | 29,999 after synthesis (LANES = 2), 4,455 registers; 39,147 placed with the tree, repair and 1,055 spare cells; release 2.1 adds, removes, moves and resizes none (sign-off's frozen comparison) | r27 |
 | Spare cells | a pool for a metal-only change, at most half a point of utilization | 1,055 cells in 30 islands (95 flops, 658 gates, 60 antenna diodes, 242 ties), 14,586 um2, 0.32 points; farthest standard cell 393 um from an island against the plan's 433 um | r27, own script |
 | Symbol period, `FIGURE symbol_cycles` | <= 5,200 cycles | 1,391 | r27 |
-| Last decision to last export, `FIGURE finish_cycles` | <= 2,200 cycles | 1,039 in `test=sustained`, 1,911 worst of all runs (1,909 in release 2.0) | r27 |
+| Last decision to last export, `FIGURE finish_cycles` | <= 2,200 cycles | 1,039 in `test=sustained`, 2,059 worst of all runs, in `test=core_reset` with release 2.1's skip cases (1,909 in release 2.0) | r27 |
 | Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run | r27 |
 | Coverage, lines / branches | | 98.4% / 97.9% of the patched RTL (98.3% / 97.9% in release 2.0) | r27 |
 | Mutants caught, all / control | | 90% / 80%, the draw of release 1.2, whose every survivor is proven to change no port | r27 |
@@ -48,6 +48,22 @@ RTL freeze is at commit `6abaa5d`. Two changes came after it: the symbol numbers
 
 The sign-off command's comparison of the RTL with the netlist decides most registers by proof and leaves the products, squares and threshold product of both update lanes, two bits of the variance step and the remapper's `dec_ready` to 20,000 random cycles. `make equiv-registers`, the project's own equivalence run, proves all 4,455 registers and the 152 outputs equal to the RTL in every cycle from reset on the placed netlist, in about 30 s, and runs in CI. It does not compare next-state functions in states that cannot be reached from reset. The 95 spare flops have no counterpart in the RTL and are left unpaired; with `scan_en` at 0 they reach no output and no register.
 
+## Release 2.1
+
+Release 2.1 is the commit that records run r27 (*Record run r27: release 2.1 signed off from clean checkouts ...*). It recovers from a decision stream that skips a captured data symbol: the skipped symbol is masked without an update and exported as masked, its buffer is freed, and the stream becomes the next symbol's decisions (interface page, Decisions). In release 2.0 such a skip held `fft_ready` at 0 until `rst_n`. The change is made after release 2.0's masks, on its routed layout, in metal and vias alone:
+
+- `eco/rtl.patch`, `eco/model.patch` and `eco/bench.patch` patch a copy of the frozen sources; the bench adds the skip cases and an `fft_ready` bound to its twelve runs, and 37 hand mutants of the changed lines are all caught, with release 1.3's 31 (`make eco-mutants`).
+- `eco/skip_recovery.edit` makes the change on release 2.0's netlist with 22 gates and one flop of the spare pool's kinds and nine moved pins. Copying the patched synthesis's cones would take 625 gates. The patch finder finds the edited netlist equal to the patched synthesis at all 17,074 endpoints on 4,096 random patterns, and refuses it without its last move.
+- `eco/spare_map.tsv`, generated by `scripts/spare_map.py`, maps the edit onto 17 spares of island 06 and 6 of island 03, each output within its wire and transition limits.
+- `flow/eco.tcl` rewires those spares on release 2.0's final database, keeps every spare's name and place, and routes only the changed nets, holding all others.
+- `signoff/channel_estimator_eco.toml` signs it off with a `[frozen]` table that keeps ports, placement, base layers, clock tree, pins, pin order and outline and holds TopMetal1 and TopVia1, and with goals of 0 cells added, removed, moved and resized and at most 56 nets rerouted.
+
+Run r27 rebuilt release 2.0 from a clean checkout (SIGNOFF PASS, 29 checks, every project script passing, the committed spare map made again from its DEF) and made and signed off the ECO layout from that layout in a second clean checkout: SIGNOFF PASS with 30 checks, 0 cells added, removed, moved or resized, 56 nets rerouted, and every project script passing on it: the shift simulation through every chain, the four-state check on the patched synthesis and on the ECO layout's netlist, the clock script, utilization, the spare pool with the change's map and edit, current density at the typical and the slow corner, the views' read-back (the abstract equal to release 2.0's line by line, not even the antenna figures changed), the register proof in two steps that meet at the patched synthesis with its planted difference found, and the GDS comparison. The release run of the ECO configuration on the release commit is given in run r27's record. **Release 2.1 is signed off.** The change needs new masks of Metal1 to Metal5 and Via1 to Via4; every front-end layer, the contact layer, TopVia1 and TopMetal1 are release 2.0's.
+
+Closed in this release: the skip recovery, with its proof from the decoder's bound and its unrecovered cases in the interface page; the first use of the spare pool, with the pool's check reading the change's map and edit (`make check-spares`, `make check-spares-used-case`); the review of the change, whose six faults are rows of the review table.
+
+Open: the `tool:` row of the drop analysis. The router moves 6 unchanged nets beside the remapper's moved pins although the stage holds them, so 56 nets are rerouted rather than the 50 that the change touches; the goal allows those 6 and no more. The detailed router puts some changed nets on Metal5 even with guides below it, so the Metal5 and Via4 masks change. A decoder that keeps a lost symbol's stream past 16 symbols after `rst_n` can have it taken as a skip; the interface page forbids that decoder behaviour, and only a scratch run of the bench shows the case. The direct proof of the ECO netlist against the patched RTL stays undecided on 64 points of the lanes' products, as in release 1.3. Capture patterns must be made again from release 2.1's netlist by the chip's test flow.
+
 ## Release 2.0
 
 Release 2.0 is commit `da81576` (*Record run r25: release 2.0 from a clean checkout gives SIGNOFF PASS ...*). It takes release 1.3's change into `rtl/`, `model/` and `tb/` (commit `14fc818`) and adds a pool of spare cells to the base layers (commit `d90f32b`), with the plan in the specification's floorplan section and nine faults found by its review in the review table. The flow ran again from synthesis. The outline, the taps, the macro placement, every signal pin and the pin order are release 1.2's (commit `891e1c1`), so the abstract fits where release 1.3's did.
@@ -56,7 +72,7 @@ Release 2.0 is commit `da81576` (*Record run r25: release 2.0 from a clean check
 
 Closed in this release: release 1.3's change in the sources, stated in the specification and the interface page as part of the design since release 1.3; the spare pool, 29 `clk` islands of 3 scan flops, 22 gates, 2 antenna diodes and 8 tie cells and one `pclk` island for a new APB register, no standard cell farther than 433 um from an island, sized so that any three islands hold release 1.3's change, and checked on the final layout by `make check-spares` (and refused on a broken copy by `make check-spares-case`); the pins placed where release 1.2 placed them; the `clk` chains balanced again at 628 and 629 flops (release 1.3 left one at 623 against 614); the current check's reading of a finger joint whose current a nearby rail row takes on.
 
-Open: the `tool:` row of the drop analysis. `make check-spares` holds the base layout, in which every spare is unused, and reads no list of the spares that a later change has used; a change that uses spares must add that (design review, release 2.0's rows). With no patch in `eco/`, `make eco`, `make eco-bench` and the other ECO targets stop with a message, and CI leaves the ECO bench out. The integration notes list the checks that were not done.
+Open at release 2.0: the `tool:` row of the drop analysis, and the spare check's reading of a list of used spares, which release 2.1 added. `make` at release 2.0's commit builds its layout; from release 2.1 on, the same layout is built by `make` and the ECO on top of it by `make eco`.
 
 ## Release 1.3
 
@@ -89,8 +105,10 @@ You need the `signoff` command, which is the project's sign-off, the four tools 
 | `make checks` | The project's own checks: scan shift, four-state outputs, clock, utilization, spare cells, current density at the typical and the slow corner (`POWER_CORNER`), hand-off views |
 | `make check-spares-case`, `make check-current-case`, `make check-views-case` | The cases that the spare, current and view checks must refuse or pass |
 | `make signoff` | The block from a clean checkout to GDS, then the sign-off command, the views and the project's checks (and the ECO layout too while `eco/` holds a change) |
-| `make eco-source`, `make eco`, `make eco-bench`, `make eco-signoff` | A change after sign-off from the patches of `eco/`; with no patch there they stop with a message |
-| `make eco-mutants`, `make eco-mutants-case`, `make eco-patch-case` | The hand mutants of release 1.3's lines, and the cases that the mutant script and the patch finder must refuse |
+| `make eco-source`, `make eco`, `make eco-bench`, `make eco-signoff`, `make eco-checks` | Release 2.1's change from the patches, edit and map of `eco/`: the patched sources, the ECO layout in `build/eco/flow`, the patched testbench, and the ECO layout's sign-off and project checks (with no patch in `eco/` they stop with a message) |
+| `make spare-map`, `make eco-map-check`, `make spare-map-case` | The map of the edit onto spares from release 2.0's final DEF, the check that the committed map is that one, and a map refused without island 06 |
+| `make eco-edit-case`, `make check-spares-used-case`, `make eco-equiv-netlists-case`, `make compare-gds`, `make compare-gds-case` | The edit refused without its last move, the spare check refusing a used spare on its tie net, the netlist proof finding a planted difference, and the layer-by-layer GDS comparison with its failing case (one cell moved) |
+| `make eco-mutants`, `make eco-mutants-case`, `make eco-patch-case` | The hand mutants of release 2.1's and release 1.3's changed lines, and the cases that the mutant script and the patch finder must refuse |
 | `make grid-ir` | Drop analysis of the clock-tree stage (or `GRID_IR_DEF`) at the routed run's instance power, the current-density check and the map of rail stacks and macro via arrays |
 | `make equiv`, `make equiv-registers` | Equivalence of the placed netlist with the RTL at the outputs and SRAM pins, then at every register |
 | `make clock-corners`, `make exception-cover`, `make drop-maps`, `make picture` | Clock arrival at the port registers by corner, endpoints under each timing exception, drop maps for the grid note, the README's picture |
