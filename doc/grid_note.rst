@@ -1,7 +1,7 @@
 Power grid note
 ===============
 
-The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of release 2.0's layout in run r25 (*r25: Release 2.0 from a clean checkout, and its release run*), commit ``d90f32b``, with the current check of commit ``e99beb0``, on the frozen outline, die 2,499.84 x 1,874.88 um, unless a row names run r20, release 1.2's layout. Release 2.0 keeps the grid of release 1.2 (run r19) and places its cells again, with 1,055 spare cells among them.
+The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of release 2.0's layout in run r25 (*r25: Release 2.0 from a clean checkout, and its release run*), commit ``d90f32b``, with the current check of commit ``e99beb0``, on the frozen outline, die 2,499.84 x 1,874.88 um, unless a row names run r20, release 1.2's layout. Release 2.0 keeps the grid of release 1.2 (run r19) and places its cells again, with 1,055 spare cells among them. Release 2.1 (run r27, *r27: Release 2.1, skip recovery as a metal-only change on release 2.0's spares*) changes only signal wires and vias on Metal1 to Metal5 west of the center and leaves the grid as it is; its power, drop and current density at the typical and the slow corner equal the figures below at the digits given.
 
 Shapes
 ------

@@ -251,8 +251,8 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 0 router, 0 deck
      - 617,790
    * - `r27 <r27_skip_recovery_eco.rst>`_
-     - 184b2f9
-     - release 2.1: release 2.0 rebuilt from a clean checkout (SIGNOFF PASS, 29 checks) and the skip recovery made on its routed layout with 23 spares in metal and vias alone (SIGNOFF PASS, 30 checks, frozen goals met); every project script on both
+     - 184b2f9, 31a2ded
+     - release 2.1: release 2.0 rebuilt from a clean checkout (SIGNOFF PASS, 29 checks) and the skip recovery made on its routed layout with 23 spares in metal and vias alone (SIGNOFF PASS, 30 checks, frozen goals met); every project script on both; release run of the ECO configuration
      - +0.271
      - 0.000
      - +0.066 (fast)

@@ -195,7 +195,28 @@ The goals read ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_r
 
 and each case was refused as it must be: the spare check on a copy with ``spare_03_or2_1_0`` left on its tie net, the netlist proof on the planted buffer (``Verdict: NOT-EQUIVALENT (exit 1)``), the edit without its last move, the map without island 06, and the GDS comparison on a copy with one ``sg13g2_inv_2`` moved by 2 um, which failed on Activ, GatPoly, Cont, pSD and NWell (``compare_gds: FAIL, 5 front-end or contact layers differ``). ``make eco-mutants`` then caught 68 of 68 hand mutants, and the mutant script and the patch finder refused their cases.
 
+At the fast corner, which is not a target of the grid and was run for information after the release commit (``make check-current-corner POWER_CORNER=fast_1p32V_m40C`` with the ECO layout's files), the ECO layout draws 119.2 mW, drops 0.33% / 0.34%, and the current check fails as release 2.0's did in run r25, on the same items: 1.132 on the pin-band Via4 array of ``u_pend0``, 1.089 on a VSS rail stack and 1.028 on a VSS finger joint. ::
+
+    current: VDD  Via4         21295   1.132  FAIL Via4 via4_5_38825_2810_6_81_480_480 at (2085.81, 66.15), 0.0114 mA a cut (0.0052 over all 486 times 2.2), limit 0.0101 mA
+    current: FAIL, 6 rail and layer pairs over 70% of the limit at 1.25 times the current
+
 The patched testbench's ``FIGURE finish_cycles`` rose from 1,909 to 2,059 in ``test=core_reset``, whose skip cases release 2.1 adds. The bench counts a one-beat stream held across a skipped symbol's pass from the end of that symbol's export, which is a few cycles before the next pass takes the beat, so the figure errs long against the rule of the specification.
+
+Release run
+-----------
+
+``signoff run signoff/channel_estimator_eco.toml -j 8 --release`` ran once on commit ``31a2ded``, the release commit, the one that added this record, in the second clone with this run's build, in 37 minutes. Nothing is open for the ECO configuration, the record of this run passes against the rows of ``runs/signoff.csv``, and the kit's extra DRC rules are left out for a release of over 10,000 cells. Last lines::
+
+    PASS  drc          3 of 3 items passed, 2097 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS channel_estimator_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (``bash .ci/run`` with an empty home folder) ran on clean clones: 9 steps passed, 0 failed, the ECO bench among them, on commit ``184b2f9`` and on the release commit ``31a2ded`` (32 minutes).
 
 What was not done
 -----------------

@@ -42,7 +42,7 @@ Figures are those of release 2.1's layout, the ECO layout, from run r27 at commi
 | Skip recovery (release 2.1) | a skipped symbol masked and the stream taken by the next one, `fft_ready` bounded | every directed and random skip case of the patched testbench passes; `fft_ready` at 0 for at most 1,703 of the block's own cycles against the stated 2,500 | r27 |
 | Metal-only change (release 2.1) | no cell added, removed, moved or resized; no front-end layer or contact changed | 0 / 0 / 0 / 0; 23 spares used, 1,032 left; 56 nets routed again; masks Metal1 to Metal5 and Via1 to Via4 (GDS comparison), every front-end layer, Cont, TopVia1 and TopMetal1 unchanged | r27, own script |
 
-The fast corner draws the most current. At its power, 119.2 mW at 1.32 V, the drop is 0.33% / 0.34%, and the worst items read 1.13 (the same pin-band array of `u_pend0`), 1.09 (a VSS rail stack near the east VSS spine) and 1.03 (a VSS finger joint) of the bar (run r25, for information); the fast corner is not a target of the grid.
+The fast corner draws the most current. At its power, 119.2 mW at 1.32 V, the drop is 0.33% / 0.34%, and the worst items read 1.13 (the same pin-band array of `u_pend0`), 1.09 (a VSS rail stack near the east VSS spine) and 1.03 (a VSS finger joint) of the bar (run r25, for information, and the same on release 2.1's layout in run r27); the fast corner is not a target of the grid.
 
 RTL freeze is at commit `6abaa5d`. Two changes came after it: the symbol numbers on the FFT and decoder ports, for a case of the second design review (commit `95f641f`, run r06), and release 1.3's count of masked symbols, taken into the sources for release 2.0 because release 1.3 changed the specification (commit `14fc818`, run r24). The outline, the taps, the macro placement and the pins are those of release 1.2.
 
@@ -50,7 +50,7 @@ The sign-off command's comparison of the RTL with the netlist decides most regis
 
 ## Release 2.1
 
-Release 2.1 is the commit that records run r27 (*Record run r27: release 2.1 signed off from clean checkouts ...*). It recovers from a decision stream that skips a captured data symbol: the skipped symbol is masked without an update and exported as masked, its buffer is freed, and the stream becomes the next symbol's decisions (interface page, Decisions). In release 2.0 such a skip held `fft_ready` at 0 until `rst_n`. The change is made after release 2.0's masks, on its routed layout, in metal and vias alone:
+Release 2.1 is commit `31a2ded` (*Record run r27: release 2.1 signed off from clean checkouts ...*). It recovers from a decision stream that skips a captured data symbol: the skipped symbol is masked without an update and exported as masked, its buffer is freed, and the stream becomes the next symbol's decisions (interface page, Decisions). In release 2.0 such a skip held `fft_ready` at 0 until `rst_n`. The change is made after release 2.0's masks, on its routed layout, in metal and vias alone:
 
 - `eco/rtl.patch`, `eco/model.patch` and `eco/bench.patch` patch a copy of the frozen sources; the bench adds the skip cases and an `fft_ready` bound to its twelve runs, and 37 hand mutants of the changed lines are all caught, with release 1.3's 31 (`make eco-mutants`).
 - `eco/skip_recovery.edit` makes the change on release 2.0's netlist with 22 gates and one flop of the spare pool's kinds and nine moved pins. Copying the patched synthesis's cones would take 625 gates. The patch finder finds the edited netlist equal to the patched synthesis at all 17,074 endpoints on 4,096 random patterns, and refuses it without its last move.
@@ -58,7 +58,7 @@ Release 2.1 is the commit that records run r27 (*Record run r27: release 2.1 sig
 - `flow/eco.tcl` rewires those spares on release 2.0's final database, keeps every spare's name and place, and routes only the changed nets, holding all others.
 - `signoff/channel_estimator_eco.toml` signs it off with a `[frozen]` table that keeps ports, placement, base layers, clock tree, pins, pin order and outline and holds TopMetal1 and TopVia1, and with goals of 0 cells added, removed, moved and resized and at most 56 nets rerouted.
 
-Run r27 rebuilt release 2.0 from a clean checkout (SIGNOFF PASS, 29 checks, every project script passing, the committed spare map made again from its DEF) and made and signed off the ECO layout from that layout in a second clean checkout: SIGNOFF PASS with 30 checks, 0 cells added, removed, moved or resized, 56 nets rerouted, and every project script passing on it: the shift simulation through every chain, the four-state check on the patched synthesis and on the ECO layout's netlist, the clock script, utilization, the spare pool with the change's map and edit, current density at the typical and the slow corner, the views' read-back (the abstract equal to release 2.0's line by line, not even the antenna figures changed), the register proof in two steps that meet at the patched synthesis with its planted difference found, and the GDS comparison. The release run of the ECO configuration on the release commit is given in run r27's record. **Release 2.1 is signed off.** The change needs new masks of Metal1 to Metal5 and Via1 to Via4; every front-end layer, the contact layer, TopVia1 and TopMetal1 are release 2.0's.
+Run r27 rebuilt release 2.0 from a clean checkout (SIGNOFF PASS, 29 checks, every project script passing, the committed spare map made again from its DEF) and made and signed off the ECO layout from that layout in a second clean checkout: SIGNOFF PASS with 30 checks, 0 cells added, removed, moved or resized, 56 nets rerouted, and every project script passing on it: the shift simulation through every chain, the four-state check on the patched synthesis and on the ECO layout's netlist, the clock script, utilization, the spare pool with the change's map and edit, current density at the typical and the slow corner, the views' read-back (the abstract equal to release 2.0's line by line, not even the antenna figures changed), the register proof in two steps that meet at the patched synthesis with its planted difference found, and the GDS comparison. The release run of the ECO configuration (`--release`) on commit `31a2ded` gave SIGNOFF PASS with 31 checks, its record check among them. **Release 2.1 is signed off.** The change needs new masks of Metal1 to Metal5 and Via1 to Via4; every front-end layer, the contact layer, TopVia1 and TopMetal1 are release 2.0's.
 
 Closed in this release: the skip recovery, with its proof from the decoder's bound and its unrecovered cases in the interface page; the first use of the spare pool, with the pool's check reading the change's map and edit (`make check-spares`, `make check-spares-used-case`); the review of the change, whose six faults are rows of the review table.
 
