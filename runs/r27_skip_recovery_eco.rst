@@ -123,7 +123,7 @@ Before and after
      - +0.339 / +0.185 / +0.066 ns
    * - Changed paths (ECO stage, extracted)
      - 
-     - worst setup +1.894 ns at ``read_position[5]``, worst hold +0.121 ns at ``beat_last``; ``stream_dropped`` +5.99 / +0.235, ``short_seen`` +2.73 / +0.205, ``masked`` +4.05 / +0.236, the skip flag +5.55 / +0.246 ns
+     - worst setup +1.894 ns at ``read_position[5]``, worst hold +0.121 ns at ``beat_last``; ``stream_dropped`` +5.99 / +0.235, ``short_seen`` +2.73 / +0.205, ``masked`` +4.05 / +0.236, the skip flag +5.55 / +0.246 ns. Spares in their cones, traced on the ECO layout's netlist, with the map's estimate of each output's wire: ``read_position`` and ``beat_last`` behind ``spare_06_or2_1_0`` and ``spare_06_inv_2_2`` (the pass restart, 104 and 86 um) and ``spare_03_inv_2_1`` (the new stale flag inverted, 421 um); ``stream_dropped`` behind ``spare_03_and2_1_0`` (the new stale flag, 742 um, 0.128 pF); ``short_seen`` behind ``spare_06_o21ai_1_0`` (98 um); ``masked`` behind ``spare_03_or2_1_0`` (369 um); the skip flag ``spare_06_flop_1`` behind ``spare_06_inv_2_1`` and ``spare_06_a22oi_1_0``; all behind the number compare of island 06 (two XNOR2, one XOR2, one MUX2)
    * - Clock insertion / skew, slow (own script)
      - 2.105 / 0.320 ns
      - 2.105 / 0.320 ns
