@@ -150,6 +150,9 @@ module channel_estimator #(
   logic [10:0]            group_start;
   logic                   length_error;
   logic                   stream_dropped;
+  logic                   skipped;
+  logic [3:0]             next_symbol;
+  logic                   next_data;
 
   decision_remapper #(
     .LANES(LANES)
@@ -166,6 +169,8 @@ module channel_estimator #(
     .pass_data       (pass_data),
     .pass_ce         (pass_ce),
     .pass_symbol     (pass_symbol),
+    .next_symbol     (next_symbol),
+    .next_data       (next_data),
     .window_carrier  (window_carrier),
     .window_loading  (window_loading),
     .window_available(window_available),
@@ -176,7 +181,8 @@ module channel_estimator #(
     .group_x_q       (group_x_q),
     .group_start     (group_start),
     .length_error    (length_error),
-    .stream_dropped  (stream_dropped)
+    .stream_dropped  (stream_dropped),
+    .skipped         (skipped)
   );
 
   // Update control
@@ -259,6 +265,8 @@ module channel_estimator #(
     .pass_data       (pass_data),
     .pass_ce         (pass_ce),
     .pass_symbol     (pass_symbol),
+    .next_symbol     (next_symbol),
+    .next_data       (next_data),
     .window_carrier  (window_carrier),
     .window_loading  (window_loading),
     .window_available(window_available),
@@ -331,6 +339,7 @@ module channel_estimator #(
     .lane_flag      (lane_out_flag),
     .lane_last      (lane_out_last),
     .length_error   (length_error),
+    .skipped        (skipped),
     .cfg_count_limit(cfg_count_limit),
     .decided        (decided),
     .masked         (masked),

@@ -9,6 +9,7 @@ module impulse_detector #(
   input  logic [LANES-1:0] lane_flag,
   input  logic [LANES-1:0] lane_last,
   input  logic             length_error,
+  input  logic             skipped,
   input  logic [11:0]      cfg_count_limit,
   output logic             decided,
   output logic             masked,
@@ -47,7 +48,7 @@ module impulse_detector #(
       decided <= pass_end;
       if (pass_end) begin
         tally <= '0;
-        masked <= length_error || (total > cfg_count_limit);
+        masked <= length_error || skipped || (total > cfg_count_limit);
         count <= total;
       end else begin
         tally <= total;

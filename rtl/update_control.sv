@@ -43,6 +43,8 @@ module update_control #(
   output logic                          pass_data,
   output logic                          pass_ce,
   output logic [3:0]                    pass_symbol,
+  output logic [3:0]                    next_symbol,
+  output logic                          next_data,
   output logic [11:0]                   window_carrier,
   output logic [2*LANES:0][3:0]         window_loading,
   output logic [2*LANES:0]              window_available,
@@ -140,6 +142,10 @@ module update_control #(
   end
 
   assign pass_data = pass_active & ~pass_type[1];
+
+  // Name the data symbol queued behind the pass, for a stream that skips the pass's symbol
+  assign next_symbol = queue_symbol[0];
+  assign next_data = (queue_count != 2'd0) & ~queue_type[0][1];
   assign pass_ce = pass_active & pass_type[1];
   assign pass_bank[0] = pass_active & (pass_type == 2'd0);
   assign pass_bank[1] = pass_active & (pass_type == 2'd1);
