@@ -125,8 +125,8 @@ Before design work the plan of the channel estimator was checked by working conc
      - ``make spare-map`` (run r27), and the sign-off command's slew, capacitance and timing checks on the ECO layout.
    * - Release 2.1. The 2,200-cycle finish bound was not amended for a held beat. A one-beat stream that skips a symbol would end about 3,100 cycles after its beat.
      - low
-     - Fixed in the specification's throughput section: the held beat counts from the cycle in which the next pass takes it.
-     - ``FIGURE finish_cycles`` of the runs with always-ready outputs, among them ``test=core_reset``, whose skip cases include a one-beat stream held across a pass (2,059 at worst, run r27).
+     - Fixed in the RTL after release 2.1: the queued symbol takes over the pass in the cycle of the comparison, the skipped symbol is decided at once and its masked export runs beside the next pass, so the bound and the 12-cycle latency hold from the beat's transfer. The pass's first quads take their received carriers from a copy that capture writes.
+     - ``FIGURE finish_cycles``, counted from each stream's last beat, of the runs with always-ready outputs, among them ``test=core_reset`` with one-beat streams that skip a symbol at 4096-QAM and at one and two bits, and the RTL's latency assertion on the skipping beat.
    * - Release 2.1. The interface page said that a stale stream belongs to a symbol 1 to 15 symbols older than the waiting one. With a skip, the stream of a symbol cut short between the waiting and the queued symbol is newer than the waiting one.
      - low
      - Fixed in the interface page. The argument that no stale stream carries the queued symbol's number covers every symbol from n' − 15 to n' − 1 but the waiting one.

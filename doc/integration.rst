@@ -248,9 +248,9 @@ In run r25 the shift mode has +2.423 ns of setup slack at the slow corner and +0
 APB
 ---
 
-The register file is an APB3 slave on ``pclk``, 50 MHz and asynchronous to ``clk``, with a 12-bit byte address whose bits [1:0] are ignored. The address map and every field are given in *Channel estimator interface*, Registers. An address that is not listed completes with ``apb_pslverr`` at 1 and reads 0.
+The register file is an APB3 slave on ``pclk``, 50 MHz and asynchronous to ``clk``, with a 12-bit byte address whose bits [1:0] are ignored. The address map and every field are given in *Channel estimator interface*, Registers. An address that is not listed completes at once with ``apb_pslverr`` at 1 and reads 0.
 
-The configuration registers answer at once. An access marked "core" (``STATUS``, ``LAST``, ``WIN_DATA``) crosses into the ``clk`` domain and holds ``apb_pready`` low until the core answers, which takes about 10 ``pclk`` cycles. A table-window access waits for an idle memory cycle, which can take up to about 1,024 core cycles (about 410 ``pclk`` cycles) while an update overlaps a commit. If your bus has a timeout, set it above that. While ``rst_n`` is asserted, and within its guard of 16 core cycles and three ``pclk`` cycles after the release, a core access completes at once with ``apb_pslverr`` at 1 and changes nothing. A later one waits for the sweep and the replay.
+Reads of the configuration registers answer at once. A configuration write waits up to six ``pclk`` cycles while the access before it crosses into the core. An access marked "core" (``STATUS``, ``LAST``, ``WIN_DATA``) crosses into the ``clk`` domain and holds ``apb_pready`` low until the core answers, which takes about 10 ``pclk`` cycles. A table-window access waits for an idle memory cycle, which can take up to about 1,024 core cycles (about 410 ``pclk`` cycles) while an update overlaps a commit. At four lanes it can also wait for the rest of the pass after commit has ended, up to about 1,536 core cycles (about 615 ``pclk`` cycles). If your bus has a timeout, set it above that. While ``rst_n`` is asserted, and within its guard of 16 core cycles and three ``pclk`` cycles after the release, a core access completes at once with ``apb_pslverr`` at 1 and changes nothing. A later one waits for the sweep and the replay.
 
 Release 1.3
 -----------

@@ -214,9 +214,9 @@ FFT input
 
 A symbol is 1,024 beats, carriers 0 and 1 first, with ``fft_first`` on its first beat only. Capture writes the beats into a free receive buffer and tags the buffer with ``fft_type`` and ``fft_symbol``, which it reads on the beat with ``fft_first``. The FFT numbers every symbol it sends, whatever its type and whether it is sent in full, one more modulo 16 than the symbol before. The number wraps from 15 to 0, needs no particular start value and need not restart when the block is reset. A beat with ``fft_first`` always starts a new symbol; if the previous symbol had fewer than 1,024 beats, its beats are dropped and its buffer is reused. Beats that arrive after the 1,024th beat and before the next ``fft_first`` are taken and dropped. A symbol of type 3 is taken and dropped, and gets no update and no export.
 
-``fft_ready`` is 0 while both receive buffers hold symbols whose update has not read them, while ``rst_n`` is asserted, and until the table sweep and the configuration replay after it have ended. A receive buffer becomes free when the update of its symbol has read its last word.
+``fft_ready`` is 0 only while both receive buffers hold symbols whose update has not read them, while ``rst_n`` is asserted, and until the table sweep and the configuration replay after it have ended. A receive buffer becomes free when the update of its symbol has read its last word.
 
-From release 2.1, while the decoder keeps its rules or skips single data symbols that the skip rule recovers (see Decisions), ``fft_ready`` is never 0 for more than 2,500 cycles in a row. The count leaves out the cycles in which a sink holds an export beat (``eq_valid`` or ``tm_valid`` at 1 with its ready at 0) and those in which ``dec_ready`` is 1 and the decoder has no beat, since the block cannot go on in them. The testbench measured at most 1,703 such cycles in its runs with skips. In release 2.0 a skip holds ``fft_ready`` at 0 until ``rst_n``.
+While the decoder keeps its rules or skips single data symbols that the skip rule recovers (see Decisions), ``fft_ready`` is never 0 for more than 2,500 cycles in a row. The count leaves out the cycles in which a sink holds an export beat (``eq_valid`` or ``tm_valid`` at 1 with its ready at 0), those in which ``dec_ready`` is 1 and the decoder has no beat, and those in which the beats of a stale stream are dropped, since the block cannot go on in them.
 
 Decisions
 ---------
@@ -225,25 +225,25 @@ For each data symbol (type 0 or 1) the decoder sends its re-encoded bits in carr
 
 Each stream also carries on ``dec_symbol`` the number that the FFT gave its symbol, held from the first beat to the beat with ``dec_last``. The first beat of a stream is the first beat after a beat with ``dec_last``, or the first beat after ``rst_n``.
 
-The decoder must send one stream for every data symbol that the FFT sends in full, in the FFT's order, and it must have sent the stream of symbol n before the FFT sends the first beat of symbol n + 16. It thus never holds the decisions of a symbol more than 15 symbols old. A stream that it could not send in time, because ``dec_ready`` stayed 0 while no data symbol was waiting (for instance through a run of channel-estimation symbols after ``rst_n``), it must discard once the FFT has sent the first beat of symbol n + 16. A stream that the decoder sends for a symbol that was cut short is dropped as below.
+The decoder must send one stream for every data symbol that the FFT sends in full, in the FFT's order, and it must have sent the stream of symbol n before the FFT sends the first beat of symbol n + 16. It thus never holds the decisions of a symbol more than 15 symbols old. A stream that it could not send in time, because ``dec_ready`` stayed 0 while no data symbol was waiting (for instance through a run of channel-estimation symbols after ``rst_n``), it must discard once the FFT has sent the first beat of symbol n + 16. It withdraws such a stream's first beat even if it has offered it, the one case in which a source drops valid before the transfer. A stream that the decoder sends for a symbol that was cut short is dropped as below.
 
-On the first beat of a stream the remapper compares ``dec_symbol`` with the number of the oldest captured data symbol that is waiting for decisions. When they are equal, the stream is that symbol's decisions and is used as described here. When they differ, the stream is stale. Its first beat is taken, and after one cycle with ``dec_ready`` at 0 every further beat up to and including the one with ``dec_last`` is taken at one beat a cycle. All of them are dropped. The waiting symbol keeps waiting for its own stream, the stale stream causes no length error and no mask, and ``STATUS.dropped_streams`` increments. While no data symbol is waiting, a stream waits, and it is compared once one has been captured. Under the decoder's bound above, a stale stream belongs to a symbol 1 to 15 symbols older than the waiting one, or, from release 2.1, to a symbol that was cut short between the waiting one and the next captured one, so its number can never equal the waiting symbol's.
+On the first beat of a stream the remapper compares ``dec_symbol`` with the number of the oldest captured data symbol that is waiting for decisions. When they are equal, the stream is that symbol's decisions and is used as described here. When they differ, the stream is stale. Its first beat is taken, and after one cycle with ``dec_ready`` at 0 every further beat up to and including the one with ``dec_last`` is taken at one beat a cycle. All of them are dropped. The waiting symbol keeps waiting for its own stream, the stale stream causes no length error and no mask, and ``STATUS.dropped_streams`` increments. While no data symbol is waiting, a stream waits, and it is compared once one has been captured. Under the decoder's bound above, a stale stream belongs to a symbol 1 to 15 symbols older than the waiting one, or to a symbol that was cut short between the waiting one and the next captured one, so its number can never equal the waiting symbol's.
 
-From release 2.1 a stream can also skip the waiting symbol. When the number on its first beat is not the waiting symbol's but equals that of the next captured data symbol in the queue, the decoder has skipped the waiting symbol. The waiting symbol is then ended without an update. Its pass runs to its end without taking bits, it is decided as masked (``STATUS.masked`` and ``STATUS.masked_symbols`` as for any masked symbol, and ``LAST`` shows it masked with 0 flagged carriers), it is exported as a masked symbol, and its receive buffer is freed when the pass has read it. ``STATUS.length_error`` and ``STATUS.dropped_streams`` do not change. The stream's first beat stays in the remapper and becomes the first beat of the next symbol's pass, so none of the stream's beats is lost. ``dec_ready`` stays 0 from the skip until that pass has taken the held beat.
+A stream can also skip the waiting symbol. When the number on its first beat is not the waiting symbol's but equals that of the next captured data symbol in the queue, the decoder has skipped the waiting symbol. The waiting symbol is then ended without an update. It is decided as masked in the cycle after the comparison (``STATUS.masked`` and ``STATUS.masked_symbols`` as for any masked symbol, and ``LAST`` shows it masked with 0 flagged carriers), it is exported as a masked symbol, and its receive buffer is freed at once. ``STATUS.length_error`` and ``STATUS.dropped_streams`` do not change. The stream is the next symbol's decisions from its first beat on, and the pass takes that beat's carriers in the cycle of the comparison, so the stream's beats flow as for a stream whose number matches. The skipped symbol's export and the next symbol's update run side by side.
 
 A stale stream can never carry the queued symbol's number. Let the waiting symbol be n and the queued one n'. Capture of n' has ended, so the FFT sent the first beat of n' more than 1,000 cycles before the comparison, and by then the decoder had sent the stream of every symbol n' − 16 or older. A stale stream compared now thus belongs to a symbol from n' − 15 to n' − 1 other than n, which differs from n' by 1 to 15 and so has another number modulo 16.
 
-Release 2.0 has no skip rule. There a skipped symbol waits for good, the stream that follows is dropped as stale, both receive buffers stay held and ``fft_ready`` stays 0 until ``rst_n``. With the rule, these cases are still not recovered, and end in that stall:
+These cases are not recovered. The skipped symbol waits for good, the stream that follows is dropped as stale, both receive buffers stay held and ``fft_ready`` stays 0 until ``rst_n``:
 
 - Two symbols skipped in a row. Both receive buffers hold the skipped symbols, so the stream after them names a symbol that was not captured. It is dropped as stale.
 - A channel-estimation symbol queued between the skipped symbol and the next data symbol. The queue's next symbol is then not a data symbol, and the next data symbol cannot be captured while both buffers are held.
-- A stream that comes before the next data symbol has been captured, for example one that waited through the table sweep after ``rst_n`` and is compared as soon as the first symbol after the reset is captured. The queue is empty at the comparison, so the stream is dropped as stale.
+- A stream that comes before the next data symbol has been captured (its first beat taken in the cycle of that symbol's last FFT beat or earlier), for example one that waited through the table sweep after ``rst_n`` and is compared as soon as the first symbol after the reset is captured. The queue is empty at the comparison, so the stream is dropped as stale.
 
-A symbol of type 3 between the two is taken and dropped by capture and never queued, so the skip is recovered. The stale streams of symbols lost to ``rst_n`` are dropped as before, also next to a skip, since their numbers differ from both symbols. A decoder that keeps a lost symbol's stream past symbol n + 16 breaks this: after ``rst_n`` and 15 or more symbols that are not data symbols, that stream can carry the number of the queued data symbol, and it is then taken as a skip, so the waiting symbol is masked and the queued one is updated with the lost symbol's decisions. Release 2.0 drops such a stream.
+A symbol of type 3 between the two is taken and dropped by capture and never queued, so the skip is recovered. The stale streams of symbols lost to ``rst_n`` are dropped as before, also next to a skip, since their numbers differ from both symbols. A decoder that keeps a lost symbol's stream past symbol n + 16 breaks this: after ``rst_n`` and 15 or more symbols that are not data symbols, that stream can carry the number of the queued data symbol, and it is then taken as a skip, so the waiting symbol is masked and the queued one is updated with the lost symbol's decisions.
 
 If ``dec_last`` comes before beat B, the remaining carriers get no update. If beat B comes without ``dec_last``, the beats that follow it are taken and dropped up to and including the next beat with ``dec_last``. Either case is a length error. The symbol is then masked, and ``STATUS.length_error`` is set.
 
-``dec_ready`` is 0 while ``rst_n`` is asserted, while no data symbol is waiting for decisions, and at a symbol boundary until the first receive and state reads of the next symbol have returned. It also falls while the lanes are full, and from a skip until the next pass has taken the held beat. While the rest of a stale stream is dropped it stays at 1.
+``dec_ready`` is 0 while ``rst_n`` is asserted, while no data symbol is waiting for decisions, and at a symbol boundary until the reads of the next symbol's first two quads (four at four lanes) have returned. It also falls while the lanes are full. While the rest of a stale stream is dropped it stays at 1.
 
 Export
 ------
@@ -253,7 +253,7 @@ Every decided symbol, accepted or masked, is exported as 1,024 beats on each str
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore writes. An access to an address not listed completes with ``apb_pslverr`` = 1 and reads 0. The configuration registers live in the ``pclk`` domain and read back at once. An access marked "core" crosses into the ``clk`` domain and holds ``apb_pready`` low until the core answers, which takes about 10 ``pclk`` cycles, longer for a window access that waits for an idle memory cycle.
+Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore writes. An access to an address not listed completes at once with ``apb_pslverr`` = 1 and reads 0. A write to ``ID`` or ``LAST`` is ignored and completes at once with ``apb_pslverr`` = 0, also during a core reset. The configuration registers live in the ``pclk`` domain and read back at once. A configuration write waits up to six ``pclk`` cycles while the access before it crosses into the core. An access marked "core" crosses into the ``clk`` domain and holds ``apb_pready`` low until the core answers, which takes about 10 ``pclk`` cycles, longer for a window access that waits for an idle memory cycle.
 
 .. list-table::
    :header-rows: 1
@@ -301,14 +301,14 @@ Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore
    * - 0x01C
      - ``WIN_DATA``
      - RW, core
-     - [3:0] loading, [0] notch, or [7:0] SNR, by ``WIN_ADDR.field``; the carrier index in ``WIN_ADDR`` then increments, modulo 2,048
+     - [3:0] loading (0 to 12; 13 to 15 must not be written), [0] notch, or [7:0] SNR, by ``WIN_ADDR.field``; the carrier index in ``WIN_ADDR`` then increments, modulo 2,048
      - 
 
-``tables_cleared`` is set when the configuration replay after a core reset has ended; it lives in the ``pclk`` domain. ``length_error`` and ``masked`` live in the core, are set when a symbol is decided with that outcome, and clear when software writes 1 to them. ``bankN_busy`` is 1 from the capture of the first beat of a data symbol on bank N until that symbol's update has ended. ``dropped_streams`` is the number of stale decision streams dropped since the last core reset, modulo 256. It lives in the core, ignores writes and is cleared only by ``rst_n``. To learn how many streams were dropped over a span, you read it at both ends and take the difference modulo 256. After a core reset it counts the streams that the decoder still held for lost symbols. A rise at any other time means that the FFT and the decoder disagree on symbol numbers.
+``tables_cleared`` is set when the configuration replay after a core reset has ended; it lives in the ``pclk`` domain. ``length_error`` and ``masked`` live in the core, are set when a symbol is decided with that outcome, and clear when software writes 1 to them. ``bankN_busy`` is 1 from the capture of the first beat of a data symbol on bank N until that symbol's update has ended or, for a symbol cut short, until the FFT's next first beat. ``dropped_streams`` is the number of stale decision streams dropped since the last core reset, modulo 256. It lives in the core, ignores writes and is cleared only by ``rst_n``. To learn how many streams were dropped over a span, you read it at both ends and take the difference modulo 256. After a core reset it counts the streams that the decoder still held for lost symbols. A rise at any other time means that the FFT and the decoder disagree on symbol numbers.
 
-``masked_symbols`` came in release 1.3. It is the number of symbols masked since the last core reset, modulo 256, whether for a length error, for too many flagged carriers or, from release 2.1, for a skip. Each masked symbol adds one at the decision that sets ``masked``. Like ``dropped_streams``, it lives in the core, ignores writes and is cleared only by ``rst_n``, so a write of ones to ``STATUS`` clears the sticky bits and leaves both counts. Because ``masked`` is sticky and ``LAST`` shows only the last decided symbol, you read ``masked_symbols`` to learn how many symbols were masked between two reads, as the difference modulo 256, for instance when you adapt ``IMPULSE.k`` and ``IMPULSE.count_limit``. In release 1.2 bits 31:24 read 0.
+``masked_symbols`` came in release 1.3. It is the number of symbols masked since the last core reset, modulo 256, whether for a length error, for too many flagged carriers or for a skip. Each masked symbol adds one at the decision that sets ``masked``. Like ``dropped_streams``, it lives in the core, ignores writes and is cleared only by ``rst_n``, so a write of ones to ``STATUS`` clears the sticky bits and leaves both counts. Because ``masked`` is sticky and ``LAST`` shows only the last decided symbol, you read ``masked_symbols`` to learn how many symbols were masked between two reads, as the difference modulo 256, for instance when you adapt ``IMPULSE.k`` and ``IMPULSE.count_limit``. In release 1.2 bits 31:24 read 0.
 
-A write of ``WIN_DATA`` with field 3 is refused with ``apb_pslverr`` = 1 and changes nothing.
+A write of ``WIN_DATA`` with field 3 is refused at once, also during a core reset, the sweep or the replay, with ``apb_pslverr`` = 1 and changes nothing.
 
 Software writes a loading bank only while its busy bit reads 0 after it has switched to the other bank. The decoder must switch banks on the same symbol.
 
@@ -319,7 +319,7 @@ Resets
 
 The FFT and the decoder need not be reset with the core. The FFT goes on numbering its symbols. The symbols that were buffered or being captured are lost, but the decoder may still hold their decisions. Each such stream is compared and dropped once the first data symbol after the reset is waiting, so that symbol takes only its own decisions. A stream cut by the reset goes on after it: the remapper takes its next beat as a stream's first, reads the number that the decoder still holds, which is a lost symbol's, and drops the rest through ``dec_last``.
 
-``presetn`` alone resets the ``pclk`` domain. The configuration registers and ``WIN_ADDR`` return to their reset values, and ``tables_cleared`` clears. The core keeps running on the configuration it last took. A core access that was cut by the reset completes in the core or is dropped, and so leaves the old or the new value, never another. After the reset ends, the register file holds ``apb_pready`` low until the core reports no access pending, then replays its configuration registers into the core, so that the core and the register file agree again. The carrier tables and the counts in ``STATUS`` are not touched.
+``presetn`` alone resets the ``pclk`` domain. The configuration registers and ``WIN_ADDR`` return to their reset values, and ``tables_cleared`` clears. The core keeps running on the configuration it last took. A core access that was cut by the reset completes in the core or is dropped, and so leaves the old or the new value, never another. After the reset ends, the register file holds ``apb_pready`` low until the core reports no access pending, then replays its configuration registers into the core, so that the core and the register file agree again. Until the replay has ended, configuration writes and core accesses wait; other accesses complete as usual. The carrier tables and the counts in ``STATUS`` are not touched.
 
 No port takes a transfer while the logic behind it is in reset.
 
@@ -343,7 +343,5 @@ Where requests meet
      - The APB access waits until the replay has ended, then goes to the core, so the core ends with the newest value.
    * - ``STATUS`` write of 1 in the cycle where a symbol sets the same bit
      - The bit stays set.
-   * - ``STATUS`` write of 1 to ``masked`` in the cycle of a skip, or in the cycle of the skipped symbol's decision
-     - A skip sets nothing in its own cycle, so the write clears ``masked``. The skipped symbol's decision comes at the end of its pass, about 1,024 cycles later, and sets ``masked`` even if a write of 1 falls in that cycle. ``masked_symbols`` counts the symbol either way.
    * - ``rst_n`` while the decoder holds decisions of a buffered symbol
      - The symbol is lost. Its stream is dropped by number when the next data symbol is waiting, and ``STATUS.dropped_streams`` counts it.

@@ -65,16 +65,16 @@ Decision remapping
 
 Carrier c of a data symbol takes the next b = b(c) bits of the decision stream as the value w, whose bit 0 came first. The I axis takes mI = ceil(b/2) bits and the Q axis mQ = b − mI bits: wI = w[mI−1:0] and wQ = w[b−1:mI]. Each axis value is Gray-decoded to an index i (i[m−1] = w[m−1], i[j] = i[j+1] xor w[j]), and the point is (2·i − (2^m − 1))·2^(6−m). An axis with m = 0 is 0. A carrier with b = 0 takes no bits.
 
-A data symbol takes only the decision stream whose ``dec_symbol`` equals the number that ``fft_symbol`` gave it. The remapper registers the first beat of a stream together with its number, as it does any beat, and compares the number with that of the symbol in the pass in the next cycle. In that cycle no carrier is taken from the beat. A stream with another number is stale: the remapper returns to the state before the beat and drops the rest of the stream through ``dec_last`` at one beat a cycle, and the pass waits for the next stream. Carriers with b = 0 that were taken before the beat are not affected, since they take no bits. So a symbol lost to a core reset never lends its decisions to a later symbol. The interface page gives the rule and the bound on the decoder that keeps a 4-bit number from aliasing.
+A data symbol takes only the decision stream whose ``dec_symbol`` equals the number that ``fft_symbol`` gave it. The pass of a data symbol takes no carrier before the first beat of a stream, also none with b = 0. The remapper registers the first beat together with its number, as it does any beat, and compares the number with that of the symbol in the pass in the next cycle. When they are equal, carriers are taken from the beat in that cycle. A stream with another number is stale: no carrier is taken, the remapper returns to the state before the beat and drops the rest of the stream through ``dec_last`` at one beat a cycle, and the pass waits for the next stream. So a symbol lost to a core reset never lends its decisions to a later symbol. The interface page gives the rule and the bound on the decoder that keeps a 4-bit number from aliasing.
 
-From release 2.1 the same comparison also looks at the data symbol queued behind the pass. When the number differs from the pass's symbol but equals the queued symbol's, the decoder has skipped the pass's symbol. The remapper keeps the beat loaded, takes no bits for the rest of the pass, and holds a skip flag until the next pass starts. That pass then starts from the held beat instead of from an empty one. The skipped pass runs through its carriers with u = 0, so it writes pending words equal to the state, flags nothing, and is masked at its end. Its receive buffer is freed when the pass has read it, as for any pass. The interface page gives the rule, why no stale stream can take it, and the cases that it does not recover.
+The same comparison also looks at the data symbol queued behind the pass. When the number differs from the pass's symbol but equals the queued symbol's, the decoder has skipped the pass's symbol, and the queued symbol takes over the pass in that cycle. The skipped symbol is decided at once as masked with no carrier updated and 0 flagged, its receive buffer is freed, and commit exports it as a masked symbol. The pass goes on with the queued symbol's buffer, bank and number, and takes carriers from the beat in the same cycle, as for a stream whose number matches. The pass's first quads already hold the state words, which do not depend on the symbol. Their received carriers come from a copy of the first two quads (four at four lanes) that capture writes of every symbol, because the queued symbol is always the latest one captured. The pass's later quads are read again from the new buffer. A stream's first beat is therefore taken only once the pass holds those first quads. The interface page gives the rule, why no stale stream can take it, and the cases that it does not recover.
 
 On a channel-estimation symbol the point comes from a 15-bit sequence generator with the polynomial x^15 + x^14 + 1. It starts from all ones at the first carrier of each channel-estimation symbol. Each step computes the new bit r = s[14] xor s[13] and shifts it in at s[0]. Carrier c takes the bits of steps 2c and 2c+1 (first and second): xI = −45 if the first is 1, else 45, and xQ likewise from the second.
 
 Impulse detector and decision
 -----------------------------
 
-The detector counts the flags F of a symbol's carriers. At the end of the update pass the symbol is masked if it had a length error, if it was skipped (release 2.1) or if the count exceeds ``IMPULSE.count_limit``. Both symbol types are judged alike. From release 1.3 the core register file also counts the masked symbols, modulo 256, in ``STATUS.masked_symbols``. The decision that sets ``STATUS.masked`` adds one, whatever the reason, and only ``rst_n`` clears the count. Software that adapts ``IMPULSE.k`` and ``count_limit`` reads it for the rate of masked symbols. In release 1.2 bits 31:24 of ``STATUS`` read 0. Training from reset works because a carrier whose variance is still 32,767 is never flagged. To retrain after a change of channel, software raises ``count_limit`` to 2,048 for a few symbols.
+The detector counts the flags F of a symbol's carriers. At the end of the update pass the symbol is masked if it had a length error or if the count exceeds ``IMPULSE.count_limit``. A skipped symbol is masked at the skip. Both symbol types are judged alike. From release 1.3 the core register file also counts the masked symbols, modulo 256, in ``STATUS.masked_symbols``. The decision that sets ``STATUS.masked`` adds one, whatever the reason, and only ``rst_n`` clears the count. Software that adapts ``IMPULSE.k`` and ``count_limit`` reads it for the rate of masked symbols. In release 1.2 bits 31:24 of ``STATUS`` read 0. Training from reset works because a carrier whose variance is still 32,767 is never flagged. To retrain after a change of channel, software raises ``count_limit`` to 2,048 for a few symbols.
 
 Memories
 --------
@@ -151,14 +151,12 @@ A carrier takes ten cycles from the cycle its last decision beat enters the west
    * - 10
      - Pending write
 
-Receive and state reads depend only on the carrier index, so they are issued ahead of the decisions. A lane group is issued as soon as its first carrier has all its bits, with a valid bit for each lane; a carrier still waiting for bits goes in a later group. A beat that completes carriers in G lane groups has its last carrier written within 10 + G − 1 cycles, unless a sink or the ordering rules hold the pass (see the pipeline budget below for G). At 4096-QAM every carrier is written within 12 cycles with two lanes.
-
-From release 2.1 the first beat of a stream that skips a symbol waits in the remapper through the skipped symbol's pass. The bound counts such a beat from the cycle in which the next pass takes it, which is when that pass's first receive and state reads have returned, not from the cycle in which it entered the west input register. Every other beat, including the later beats of that stream, keeps the bound as stated.
+Receive and state reads depend only on the carrier index, so they are issued ahead of the decisions. A lane group is issued as soon as its first carrier has all its bits, with a valid bit for each lane; a carrier still waiting for bits goes in a later group. A beat that completes carriers in G lane groups has its last carrier written within 10 + G − 1 cycles, unless a sink or the ordering rules hold the pass (see the pipeline budget below for G). At 4096-QAM every carrier is written within 12 cycles with two lanes. The first beat of a stream that skips a symbol keeps the same bound, counted from the cycle in which it entered the west input register, because the queued symbol takes over the pass in the cycle of the comparison.
 
 Throughput
 ----------
 
-With two lanes, capture takes 1,024 cycles for a symbol, the update pass 1,024 cycles plus the pipeline, and commit and export 1,024 cycles, each at one quad every two cycles. Update and commit share the state macros: commit writes and the update reads, each in half of the cycles. The pending macros see one lane write and one commit read every two cycles each. A symbol every 5,200 cycles leaves the block idle most of the time. Update, commit and export end within 2,200 cycles of the last decision beat: the tail of the pass, the pipeline and the 1,024 commit cycles. From release 2.1 the first beat of a stream that skips a symbol counts from the cycle in which the next pass takes it, as in the latency rule above, since a one-beat stream held through the skipped pass would otherwise end about 3,100 cycles after its beat.
+With two lanes, capture takes 1,024 cycles for a symbol, the update pass 1,024 cycles plus the pipeline, and commit and export 1,024 cycles, each at one quad every two cycles. Update and commit share the state macros: commit writes and the update reads, each in half of the cycles. The pending macros see one lane write and one commit read every two cycles each. A symbol every 5,200 cycles leaves the block idle most of the time. With two lanes, update, commit and export end within 2,200 cycles of the last decision beat: the tail of the pass, the pipeline and the 1,024 commit cycles. At four lanes they end up to about 2,300 cycles after it. After a skip the skipped symbol's masked export runs beside the next symbol's pass, so a one-beat stream that skips a symbol ends within the same bound: the pass of 1,024 cycles, then the next symbol's commit and export.
 
 Clocks, resets and modes
 ------------------------
@@ -425,7 +423,7 @@ When every carrier has 12 bits, a beat that completes six carriers starts at c0 
 Memory bandwidth
 ~~~~~~~~~~~~~~~~
 
-Each macro takes one access a cycle. The update reads one quad every 4 / ``LANES`` cycles, with one read in each of the two receive macros of its buffer, ``u_est0``, ``u_est1``, ``u_var`` and ``u_tone``. Commit and export handle one quad every two cycles whatever ``LANES`` is, because export sends two carriers a beat. The table gives the accesses a cycle that each macro sees from each source at full rate.
+Each macro takes one access a cycle. The update reads one quad every 4 / ``LANES`` cycles, with one read in each of the two receive macros of its buffer, ``u_est0``, ``u_est1``, ``u_var`` and ``u_tone``. At two lanes commit and export handle one quad every two cycles, because export sends two carriers a beat. At four lanes the lane writes take the pending macros first, so while the next pass overlaps them commit and export take up to about 1,320 cycles. The table gives the accesses a cycle that each macro sees from each source at full rate.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +494,7 @@ Ordering rules 2 and 4 keep capture and the update on different buffers, so no r
      - 1,024
      - 512
 
-At two lanes the state and pending macros have no idle cycle during the overlap. The odd read-to-write distance of the lanes puts their writes and commit's reads on opposite ``u_pend`` pairs, so neither waits. At four lanes the state macros would need 1.5 accesses a cycle. Commit and export win, so the update gets 0.5 accesses a cycle on them, two carriers a cycle, and ordering rule 1 would hold it to commit's pace in any case. Commit and update therefore cannot overlap at full rate with four lanes, and the extra lanes speed up only the part of a pass that runs after commit has ended. The table window takes idle cycles only, so at two lanes a window access can wait for the rest of an overlap, up to about 1,024 core cycles (about 410 ``pclk`` cycles).
+At two lanes the state and pending macros have no idle cycle during the overlap. The odd read-to-write distance of the lanes puts their writes and commit's reads on opposite ``u_pend`` pairs, so neither waits. At four lanes the state macros would need 1.5 accesses a cycle. Commit and export win, so the update gets 0.5 accesses a cycle on them, two carriers a cycle, and ordering rule 1 would hold it to commit's pace in any case. Commit and update therefore cannot overlap at full rate with four lanes, and the extra lanes speed up only the part of a pass that runs after commit has ended. The table window takes idle cycles only, so at two lanes a window access can wait for the rest of an overlap, up to about 1,024 core cycles (about 410 ``pclk`` cycles). At four lanes it can also wait for the rest of the pass after commit has ended, up to about 1,536 core cycles (about 615 ``pclk`` cycles).
 
 Power grid budget
 ~~~~~~~~~~~~~~~~~
@@ -753,49 +751,10 @@ The other checks treat the spare flops as follows.
 
 A script of the project, ``make check-spares``, lists the pool from the final layout by kind and by island, with the farthest standard cell from its nearest island, the pool's area and the cells by kind in the islands within reach of the register and control logic against release 1.3's change, and fails when a spare cell is missing, resized or joined to functional logic. Given a change's map and netlist edit (``SPARES_MAP`` and ``SPARES_EDIT``), it takes each used spare under the name of the cell that it stands for, checks that every pin of the edit is on the net that the edit names and not on a tie net, checks the unused spares as before, and prints how many spares each island has used and left. ``make check-spares-used-case`` shows it refusing a changed layout in which one used spare still has an input on its tie net.
 
-Skip recovery as a metal-only change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.1's metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 makes the skip rule of the decision remapper (see Decision remapping) on release 2.0's routed layout in metal and vias alone. The RTL change is a patch in ``eco/``. Copying every changed cone from a synthesis of the patched RTL would take 625 gates, many times what the islands near the remapper hold, so the change is written instead as an edit of release 2.0's netlist, ``eco/skip_recovery.edit``, in the kinds of the pool. The edit adds 22 gates and one flop, and moves nine pins of release 2.0's cells to them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Cells
-     - What they do
-   * - Number compare
-     - 2 XNOR2, 1 XOR2, 1 MUX2 with an inverter, 1 NAND2, 2 NOR2, 1 inverter
-     - Compare ``beat_symbol`` with ``queue_symbol`` of the queue's head. Only island 06 lies within reach of the number registers, and it holds two XNOR2, one XOR2 and one MUX2, so bit 3 is compared by the MUX2 choosing the queued bit or its inverse.
-   * - Queued data symbol
-     - 2 NOR2
-     - The queue is not empty and its head is not a channel-estimation symbol.
-   * - Stream follows the queue
-     - 1 AND2, 1 NAND2
-     - Both terms true, and its inverse.
-   * - Stale against skip
-     - 1 AND2, 1 inverter
-     - The new stale flag, release 2.0's stale flag with the stream not following the queue, and its inverse. They take the loads of the old flag that undo the beat, drop the stream and count it. The extraction enable keeps the old flag, so that no carrier is taken in the cycle of a skip.
-   * - Skip flag
-     - 1 AOI22, 1 inverter, 1 scan flop
-     - Set by a skip, cleared at the next pass start. The flop is ``u_remapper.skipped``.
-   * - Held beat
-     - 1 OR2, 1 inverter
-     - The pass start that the read position, ``beat_seen`` and ``beat_last`` see is the real one without a set skip flag.
-   * - No bits in the skipped pass
-     - 1 inverter, 1 OAI21
-     - ``short_seen`` is also set by a skip.
-   * - Mask
-     - 1 OR2
-     - The length error that the impulse detector's mask reads also holds while the skip flag is set. The length error flag itself and its status bit are unchanged.
-
-The patch finder checks the edit: applied to release 2.0's synthesis, it must give the patched synthesis's function at every one of 17,074 endpoints on 4,096 random patterns, and ``make eco-edit-case`` shows it refusing the edit without its last move. The netlist proof then pairs every flop of the ECO layout's netlist with the patched synthesis. No cell of release 2.0 is freed, since the old stale flag, its inverse and the pass-start nets keep other loads.
-
-``scripts/spare_map.py`` maps the edit to spares and writes ``eco/spare_map.tsv``, which is committed with it. A cell may take an island within the pool's reach of 433 um of every release 2.0 cell that it joins, which leaves islands 06 and 03 for this change, and only island 06 for the cells that read the number registers. The script takes the cells with the fewest islands first, each to the island of the least wire, and then moves and swaps cells while that saves wire. It estimates each new net's wire from the island centers and the cells that it joins, and fails when an X1 output would drive more than 0.15 pF of it, or when the wire and its loads (3.1 fF each) would take the output past the slow library's transition limit of 2.5074 ns at an input slew of 0.3 ns. That load, read from the Liberty tables, is 0.169 pF for an OAI21, 0.195 to 0.199 pF for the other X1 single-stage kinds and 0.277 pF for a NAND2, so for an OAI21 the transition binds before the wire limit. The script also estimates the wire that each release 2.0 net gains to its new loads and holds it to the same limits. Island 06 gives 17 cells, the flop among them, and island 03 gives 6. The longest new net is the new stale flag from island 03 to the stream-drop register at 302 um of height, about 740 um and 0.13 pF. The farthest that a cell stands from a release 2.0 cell that it joins is 421 um.
-
-The ECO stage (``flow/eco.tcl``) opens release 2.0's final database, checks each spare's kind, moves its inputs off their tie nets, checks the signal that each moved pin reads before moving it, and checks that the spare flop's clock and reset come from the same roots as those of ``u_remapper.beat_first``. A used spare keeps its name and place, because the sign-off command's comparison with the start counts a renamed cell as one removed and one added. The map names the cell that each spare stands for, and the project's netlist proof pairs the spare flop with ``u_remapper.skipped`` through it. The flop's scan input and output stay in their chain, so the chains and the tree are unchanged. The 50 changed nets alone are routed again: the 23 outputs of the used spares, the 20 nets of release 2.0 whose loads change and the 7 tie nets that the spares leave. Every other net is held through the detailed route, and the router still moves a few neighbours beside the remapper's moved pins to make room. The global route keeps the changed nets below Metal5, but the detailed router puts some of them on Metal5 whatever their guides, and two of them (``_1529_`` and ``_2092_``) had Metal5 wire in release 2.0, so the change needs the masks of Metal1 to Metal5 and Via1 to Via4. A top routing layer of Metal4 in the detailed router would route every net with wire on Metal5 anew. TopMetal1 and TopVia1 keep release 2.0's shapes. No cell is added, removed, moved or resized, and the finishing stage places no fill. A hold repair, if one were needed, would use spare buffers or inverter pairs or a longer route.
-
-Note that the scan chains keep their order and length, so shift patterns are unchanged, but the used flop now captures its new logic and its output reaches the remapper's and the impulse detector's registers. Capture patterns made for release 2.0 therefore no longer fit release 2.1 and must be made again from the ECO layout's netlist.
+Release 2.1 made the first form of the skip rule on release 2.0's routed layout with 23 of these spares and new masks of Metal1 to Metal5 and Via1 to Via4 (run r27). Its patches, netlist edit and spare map are kept in ``eco/release_2_1/``, and its stage and checks run at commit ``9043fa3``. The sources now hold the skip rule as the Decision remapping section states it, and the layout is made from them by the flow, with a fresh pool of spares.
 
 Clock tree
 ----------
@@ -962,7 +921,7 @@ You start the sustained run with the plusarg ``+test=sustained``, and it prints 
 
 Only runs whose outputs are always ready print ``finish_cycles``.
 
-Release 2.1's testbench (the patch in ``eco/``) adds the skip cases to these runs. ``test=banks`` skips a data symbol on each bank, skips past a type-3 symbol into a stream one beat short, drops a stale stream while the skipped symbol waits and then skips into a stream two beats long, and makes two skips with one symbol taken between them. ``test=core_reset`` skips the first data symbol after a core reset beside two lost symbols' streams and skips into a one-beat stream, and it works through the three unrecovered cases (two skips in a row, a channel-estimation symbol between, a stream before the next capture), checking for 6,000 cycles that the block stalls with ``fft_ready`` at 0 and then freeing it with ``rst_n``. Random seeds 2 and 3 skip about one data symbol in seven. Every run holds ``fft_ready`` to the interface page's bound of 2,500 of the block's own cycles, except while the bench holds the decoder or a sink on purpose or expects a stall. Hand mutants of every changed line of the RTL patch, in ``tests/cases/eco_mutants``, must each make one of these runs fail (``make eco-mutants``).
+The skip cases run inside these runs. ``test=banks`` skips a data symbol on each bank, skips past a type-3 symbol into a stream one beat short, drops a stale stream while the skipped symbol waits and then skips into a stream two beats long, and makes two skips with one symbol taken between them. ``test=core_reset`` skips the first data symbol after a core reset beside two lost symbols' streams, skips into a one-beat stream at 4096-QAM behind 300 unloaded carriers and into a one-beat stream of 30 carriers at one and two bits, and it works through the three unrecovered cases (two skips in a row, a channel-estimation symbol between, a stream before the next capture), checking for 6,000 cycles that the block stalls with ``fft_ready`` at 0 and then freeing it with ``rst_n``. Random seeds 2 and 3 skip about one data symbol in seven. After every skip the stream's second beat must be taken while the skipped symbol is still being exported. Every run holds ``fft_ready`` to the interface page's bound of 2,500 of the block's own cycles, except while the bench holds the decoder or a sink on purpose or expects a stall. ``finish_cycles`` counts every stream, a skipping one too, from the transfer of its last beat.
 
 Assertions in the RTL check:
 

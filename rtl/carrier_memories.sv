@@ -18,6 +18,11 @@ module carrier_memories (
   input  logic [8:0]       update_addr,
   output logic             update_grant,
 
+  // Received words read again after a takeover
+  input  logic             refetch_req,
+  input  logic             refetch_buffer,
+  input  logic [8:0]       refetch_addr,
+
   // Lane writes
   input  logic [3:0]       lane_req,
   input  logic [3:0][8:0]  lane_addr,
@@ -93,17 +98,18 @@ module carrier_memories (
   logic [3:0][8:0]  rx_addr;
   logic [3:0][63:0] rx_wdata;
   logic [3:0][63:0] rx_wmask;
-  logic [3:0][1:0]  rx_grant;
+  logic [3:0][2:0]  rx_grant;
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_rx_arbiter
     macro_arbiter #(
-      .REQUESTERS(2)
+      .REQUESTERS(3)
     ) u_arbiter (
-      .req        ({update_req & (update_buffer == 1'(macro / 2)), capture_req & (capture_macro == 2'(macro))}),
-      .write      (2'b01),
-      .addr       ({update_addr, capture_addr}),
-      .wdata      ({64'd0, capture_wdata}),
-      .wmask      ({64'd0, ALL_BITS}),
+      .req        ({refetch_req & (refetch_buffer == 1'(macro / 2)), update_req & (update_buffer == 1'(macro / 2)),
+                    capture_req & (capture_macro == 2'(macro))}),
+      .write      (3'b001),
+      .addr       ({refetch_addr, update_addr, capture_addr}),
+      .wdata      ({64'd0, 64'd0, capture_wdata}),
+      .wmask      ({64'd0, 64'd0, ALL_BITS}),
       .grant      (rx_grant[macro]),
       .macro_req  (rx_req[macro]),
       .macro_write(rx_write[macro]),
@@ -317,6 +323,10 @@ module carrier_memories (
   assign commit_state_grant = est_grant[0][1] & est_grant[1][1] & var_grant[1] & tone_grant[1];
 
   // Check that unit writes always win and the sweep runs alone
+  for (genvar macro = 0; macro < 4; macro++) begin : g_check_rx
+    refetch_granted: assert property (@(posedge clk) disable iff (!rst_n)
+      !(refetch_req && (refetch_buffer == 1'(macro / 2))) || rx_grant[macro][2]);
+  end
   capture_write_granted: assert property (@(posedge clk) disable iff (!rst_n)
     !capture_req || rx_grant[capture_macro][0]);
   commit_write_granted: assert property (@(posedge clk) disable iff (!rst_n)

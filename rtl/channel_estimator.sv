@@ -150,7 +150,8 @@ module channel_estimator #(
   logic [10:0]            group_start;
   logic                   length_error;
   logic                   stream_dropped;
-  logic                   skipped;
+  logic                   takeover;
+  logic                   pass_primed;
   logic [3:0]             next_symbol;
   logic                   next_data;
 
@@ -174,6 +175,7 @@ module channel_estimator #(
     .window_carrier  (window_carrier),
     .window_loading  (window_loading),
     .window_available(window_available),
+    .pass_primed     (pass_primed),
     .extract_count   (extract_count),
     .group_valid     (group_valid),
     .group_bits      (group_bits),
@@ -182,7 +184,7 @@ module channel_estimator #(
     .group_start     (group_start),
     .length_error    (length_error),
     .stream_dropped  (stream_dropped),
-    .skipped         (skipped)
+    .takeover        (takeover)
   );
 
   // Update control
@@ -195,6 +197,9 @@ module channel_estimator #(
   logic                    update_buffer;
   logic [8:0]              update_addr;
   logic                    update_grant;
+  logic                    refetch_req;
+  logic                    refetch_buffer;
+  logic [8:0]              refetch_addr;
   logic [63:0]             rx0_rdata;
   logic [63:0]             rx1_rdata;
   logic [63:0]             rx2_rdata;
@@ -242,6 +247,10 @@ module channel_estimator #(
     .captured_type   (captured_type),
     .captured_symbol (captured_symbol),
     .buffer_full     (buffer_full),
+    .capture_req     (capture_req),
+    .capture_macro   (capture_macro),
+    .capture_addr    (capture_addr),
+    .capture_wdata   (capture_wdata),
     .buffer_release  (buffer_release),
     .release_buffer  (release_buffer),
     .reading_buffer  (reading_buffer),
@@ -253,6 +262,9 @@ module channel_estimator #(
     .read_buffer     (update_buffer),
     .read_addr       (update_addr),
     .read_grant      (update_grant),
+    .refetch_req     (refetch_req),
+    .refetch_buffer  (refetch_buffer),
+    .refetch_addr    (refetch_addr),
     .rx0_rdata       (rx0_rdata),
     .rx1_rdata       (rx1_rdata),
     .rx2_rdata       (rx2_rdata),
@@ -270,7 +282,9 @@ module channel_estimator #(
     .window_carrier  (window_carrier),
     .window_loading  (window_loading),
     .window_available(window_available),
+    .pass_primed     (pass_primed),
     .extract_count   (extract_count),
+    .takeover        (takeover),
     .group_valid     (group_valid),
     .group_bits      (group_bits),
     .group_x_i       (group_x_i),
@@ -339,7 +353,7 @@ module channel_estimator #(
     .lane_flag      (lane_out_flag),
     .lane_last      (lane_out_last),
     .length_error   (length_error),
-    .skipped        (skipped),
+    .takeover       (takeover),
     .cfg_count_limit(cfg_count_limit),
     .decided        (decided),
     .masked         (masked),
@@ -429,6 +443,9 @@ module channel_estimator #(
     .update_buffer     (update_buffer),
     .update_addr       (update_addr),
     .update_grant      (update_grant),
+    .refetch_req       (refetch_req),
+    .refetch_buffer    (refetch_buffer),
+    .refetch_addr      (refetch_addr),
     .lane_req          (pend_req),
     .lane_addr         (pend_addr),
     .lane_wdata        (pend_wdata),

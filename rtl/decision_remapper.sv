@@ -24,6 +24,7 @@ module decision_remapper #(
   input  logic [11:0]                   window_carrier,
   input  logic [2*LANES:0][3:0]         window_loading,
   input  logic [2*LANES:0]              window_available,
+  input  logic                          pass_primed,
   output logic [$clog2(LANES+1)-1:0]    extract_count,
 
   // Stage 2 register
@@ -34,7 +35,7 @@ module decision_remapper #(
   output logic [10:0]                   group_start,
   output logic                          length_error,
   output logic                          stream_dropped,
-  output logic                          skipped
+  output logic                          takeover
 );
 
   localparam int WINDOW = 2 * LANES + 1;
@@ -65,8 +66,6 @@ module decision_remapper #(
   logic              number_differs;
   logic              follows_next;
   logic              stale;
-  logic              skip;
-  logic              pass_restart;
   logic [6:0]        read_position;
   logic [6:0]        position_after;
   logic              beat_seen;
@@ -108,7 +107,7 @@ module decision_remapper #(
   // Decide what the window can give this cycle
   // Each running sum of loadings is its own adder tree, which keeps the window shallow.
   assign uses_bits = pass_data & ~short_seen;
-  assign extract_enable = ((pass_data & ~dropping & ~number_differs) | pass_ce) & ~pass_done;
+  assign extract_enable = ((pass_data & beat_seen & ~dropping & ~stale) | pass_ce) & ~pass_done;
   assign bits_available = 7'd75 - read_position;
 
   always_comb begin
@@ -198,35 +197,23 @@ module decision_remapper #(
   end
 
   // Judge the stream by its number in the cycle after its first beat
-  // The number is compared from registers, so that dec_symbol goes straight from its pin to a flop. No carrier is
-  // taken in that cycle, and a stale beat is undone by returning to the state of a fresh pass.
+  // The number is compared from registers, so that dec_symbol goes straight from its pin to a flop. A stale beat
+  // takes no carrier in that cycle and is undone by returning to the state of a fresh pass.
   assign number_differs = beat_first & (beat_symbol != pass_symbol);
   assign follows_next = next_data & (beat_symbol == next_symbol);
   assign stale = number_differs & ~follows_next;
 
-  // Skip the waiting symbol when the stream belongs to the data symbol queued behind it
-  // The pass then runs out without bits and is masked, and its first beat stays loaded for the next pass.
-  assign skip = number_differs & follows_next;
+  // Hand the pass to the queued data symbol when the stream is its own
+  // Update control switches the pass and its window in this cycle, so the beat's carriers are taken at once.
+  assign takeover = number_differs & follows_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skipped <= 1'b0;
-    end else if (skip) begin
-      skipped <= 1'b1;
-    end else if (pass_start) begin
-      skipped <= 1'b0;
-    end
-  end
-
-  // Track the bit position, keeping a held beat across the start of the next pass
-  assign pass_restart = pass_start & ~skipped;
-
+  // Track the bit position
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_position <= 7'd75;
       beat_seen <= 1'b0;
       beat_last <= 1'b0;
-    end else if (pass_restart) begin
+    end else if (pass_start) begin
       read_position <= 7'd75;
       beat_seen <= 1'b0;
       beat_last <= 1'b0;
@@ -243,12 +230,10 @@ module decision_remapper #(
     end
   end
 
-  // Take no more bits after a short stream or a skip
+  // Take no more bits after a short stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       short_seen <= 1'b0;
-    end else if (skip) begin
-      short_seen <= 1'b1;
     end else if (pass_start) begin
       short_seen <= 1'b0;
     end else if (short_now) begin
@@ -287,10 +272,10 @@ module decision_remapper #(
     end
   end
 
-  // Offer the next beat when the current one finishes next cycle
+  // Offer the next beat when the current one finishes next cycle, and a stream's first beat once the pass is primed
   assign ready_next = dropping_next
                     | (pass_data & ~pass_start & ~pass_done & ~last_taken & ~dropping & ~short_seen & ~beat_last
-                       & ~beat_load & done_next);
+                       & ~beat_load & (beat_seen ? done_next : pass_primed));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -414,7 +399,7 @@ module decision_remapper #(
       beat_carriers <= '0;
       last_extraction_age <= 12'd2;
       beat_held <= 1'b0;
-    end else if (number_differs) begin
+    end else if (stale) begin
       beat_open <= 1'b0;
     end else if (beat_open) begin
       beat_open <= ~beat_finishing;
@@ -439,10 +424,9 @@ module decision_remapper #(
   first_beat_fresh: assert property (@(posedge clk) disable iff (!rst_n)
     !(beat_load && stream_start) || ((read_position == 7'd75) && !beat_seen && !short_seen && pass_data));
   stale_before_any_bit: assert property (@(posedge clk) disable iff (!rst_n)
-    !number_differs || (pass_data && !pass_done && !dropping && !beat_load && (take == '0)));
-  skip_only_with_next: assert property (@(posedge clk) disable iff (!rst_n)
-    !skip || (next_data && !skipped && !pass_start));
-  held_beat_kept: assert property (@(posedge clk) disable iff (!rst_n)
-    !(pass_start && skipped) || (beat_seen && (read_position == 7'd11) && !beat_load));
+    !stale || (pass_data && !pass_done && !dropping && !beat_load && (take == '0)));
+  takeover_at_fresh_pass: assert property (@(posedge clk) disable iff (!rst_n)
+    !takeover || (pass_data && next_data && !pass_start && !pass_done && !dropping && !beat_load
+                  && (window_carrier == 12'd0)));
 
 endmodule

@@ -9,7 +9,7 @@ module impulse_detector #(
   input  logic [LANES-1:0] lane_flag,
   input  logic [LANES-1:0] lane_last,
   input  logic             length_error,
-  input  logic             skipped,
+  input  logic             takeover,
   input  logic [11:0]      cfg_count_limit,
   output logic             decided,
   output logic             masked,
@@ -45,10 +45,14 @@ module impulse_detector #(
     end else begin
       assert (((lane_valid & lane_last) & ((lane_valid & lane_last) - 1'b1)) == '0);
       assert (total <= 12'd2048);
-      decided <= pass_end;
-      if (pass_end) begin
+      assert (!takeover || ((tally == '0) && (lane_valid == '0)));
+      decided <= pass_end | takeover;
+      if (takeover) begin
+        masked <= 1'b1;
+        count <= '0;
+      end else if (pass_end) begin
         tally <= '0;
-        masked <= length_error || skipped || (total > cfg_count_limit);
+        masked <= length_error || (total > cfg_count_limit);
         count <= total;
       end else begin
         tally <= total;

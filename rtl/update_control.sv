@@ -14,6 +14,10 @@ module update_control #(
   input  logic [1:0]                    captured_type,
   input  logic [3:0]                    captured_symbol,
   input  logic [1:0]                    buffer_full,
+  input  logic                          capture_req,
+  input  logic [1:0]                    capture_macro,
+  input  logic [8:0]                    capture_addr,
+  input  logic [63:0]                   capture_wdata,
   output logic                          buffer_release,
   output logic                          release_buffer,
   output logic [1:0]                    reading_buffer,
@@ -29,6 +33,9 @@ module update_control #(
   output logic                          read_buffer,
   output logic [8:0]                    read_addr,
   input  logic                          read_grant,
+  output logic                          refetch_req,
+  output logic                          refetch_buffer,
+  output logic [8:0]                    refetch_addr,
   input  logic [63:0]                   rx0_rdata,
   input  logic [63:0]                   rx1_rdata,
   input  logic [63:0]                   rx2_rdata,
@@ -48,7 +55,9 @@ module update_control #(
   output logic [11:0]                   window_carrier,
   output logic [2*LANES:0][3:0]         window_loading,
   output logic [2*LANES:0]              window_available,
+  output logic                          pass_primed,
   input  logic [$clog2(LANES+1)-1:0]    extract_count,
+  input  logic                          takeover,
   input  logic [LANES-1:0]              group_valid,
   input  logic [LANES-1:0]              group_bits,
   input  logic [LANES-1:0][6:0]         group_x_i,
@@ -80,10 +89,13 @@ module update_control #(
 );
 
   localparam int DEPTH = (LANES == 4) ? 4 : 3;
+  localparam int KEPT = (LANES == 4) ? DEPTH : 2;
+  localparam int COPIED = (LANES == 4) ? DEPTH : 1;
   localparam int WINDOW = 2 * LANES + 1;
   localparam int LANE_BITS = $clog2(LANES);
 
   typedef struct packed {
+    logic [15:0]  loading_other;
     logic [15:0]  loading;
     logic [31:0]  snr;
     logic [63:0]  variance;
@@ -96,6 +108,9 @@ module update_control #(
   logic [1:0]      queue_buffer;
   logic [1:0][1:0] queue_type;
   logic [1:0][3:0] queue_symbol;
+  logic            queue_pop;
+
+  assign queue_pop = pass_start | takeover;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,24 +119,26 @@ module update_control #(
       queue_type <= '0;
       queue_symbol <= '0;
     end else begin
-      if (pass_start) begin
+      if (queue_pop) begin
         queue_buffer[0] <= queue_buffer[1];
         queue_type[0] <= queue_type[1];
         queue_symbol[0] <= queue_symbol[1];
       end
       if (symbol_captured) begin
-        queue_buffer[1'(queue_count - 2'(pass_start))] <= captured_buffer;
-        queue_type[1'(queue_count - 2'(pass_start))] <= captured_type;
-        queue_symbol[1'(queue_count - 2'(pass_start))] <= captured_symbol;
+        queue_buffer[1'(queue_count - 2'(queue_pop))] <= captured_buffer;
+        queue_type[1'(queue_count - 2'(queue_pop))] <= captured_type;
+        queue_symbol[1'(queue_count - 2'(queue_pop))] <= captured_symbol;
       end
-      queue_count <= queue_count + 2'(symbol_captured) - 2'(pass_start);
+      queue_count <= queue_count + 2'(symbol_captured) - 2'(queue_pop);
     end
   end
 
   // Start a pass once the previous symbol is decided and commit holds no older one
+  // On a takeover the queued symbol enters the running pass, and the decision that follows is the skipped symbol's.
   logic       pass_active;
   logic       pass_buffer;
   logic [1:0] pass_type;
+  logic       takeover_decided;
 
   assign pass_start = ~pass_active & (queue_count != 2'd0) & sweep_done & ~decision_pending;
 
@@ -131,13 +148,17 @@ module update_control #(
       pass_buffer <= 1'b0;
       pass_type <= 2'd0;
       pass_symbol <= 4'd0;
-    end else if (pass_start) begin
-      pass_active <= 1'b1;
-      pass_buffer <= queue_buffer[0];
-      pass_type <= queue_type[0];
-      pass_symbol <= queue_symbol[0];
-    end else if (decided) begin
-      pass_active <= 1'b0;
+      takeover_decided <= 1'b0;
+    end else begin
+      takeover_decided <= takeover;
+      if (queue_pop) begin
+        pass_active <= 1'b1;
+        pass_buffer <= queue_buffer[0];
+        pass_type <= queue_type[0];
+        pass_symbol <= queue_symbol[0];
+      end else if (decided && !takeover_decided) begin
+        pass_active <= 1'b0;
+      end
     end
   end
 
@@ -157,6 +178,7 @@ module update_control #(
   logic        fifo_pop;
   logic        read_room;
   logic        read_issued;
+  logic [2:0]  kept_count;
 
   assign read_room = (fifo_count + 3'(read_pipe[0]) + 3'(read_pipe[1])) < (3'(DEPTH) + 3'(fifo_pop));
   assign read_req = pass_active & ~read_quad[9] & read_room & (read_quad < state_quads);
@@ -174,11 +196,13 @@ module update_control #(
     end else begin
       if (pass_start) begin
         read_quad <= '0;
+      end else if (takeover) begin
+        read_quad <= 10'(kept_count);
       end else if (read_issued) begin
         read_quad <= read_quad + 10'd1;
       end
-      read_pipe <= {read_pipe[0], read_issued};
-      buffer_release <= read_issued & (read_quad == 10'd511);
+      read_pipe <= takeover ? 2'b00 : {read_pipe[0], read_issued};
+      buffer_release <= takeover | (read_issued & (read_quad == 10'd511));
       release_buffer <= pass_buffer;
     end
   end
@@ -194,23 +218,102 @@ module update_control #(
       incoming.snr[8*position +: 8] = tone_rdata[16*position +: 8];
       incoming.loading[4*position +: 4] = pass_type[0] ? tone_rdata[16*position + 12 +: 4]
                                                        : tone_rdata[16*position + 8 +: 4];
+      incoming.loading_other[4*position +: 4] = pass_type[0] ? tone_rdata[16*position + 8 +: 4]
+                                                             : tone_rdata[16*position + 12 +: 4];
+    end
+  end
+
+  // Keep the first quads of the latest captured symbol
+  // A takeover needs them in its first cycles, sooner than the receive buffer can be read again. The symbol
+  // queued behind a pass is always the latest one captured, since capture waits for a free buffer.
+  logic [COPIED-1:0][1:0][63:0] first_received;
+
+  for (genvar quad = 0; quad < COPIED; quad++) begin : g_first_quad
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic first_load;
+      logic clk_first;
+
+      assign first_load = capture_req & (capture_addr == 9'(quad)) & (capture_macro[0] == 1'(half));
+
+      clock_gate u_cg_first (
+        .clk        (clk),
+        .enable     (first_load),
+        .test_enable(scan_en),
+        .gclk       (clk_first)
+      );
+
+      logic [63:0] kept_half;
+
+      always_ff @(posedge clk_first or negedge rst_n) begin
+        if (!rst_n) begin
+          kept_half <= '0;
+        end else begin
+          kept_half <= capture_wdata;
+        end
+      end
+
+      assign first_received[quad][half] = kept_half;
+    end
+  end
+
+  // Read the received carriers of the kept quads beyond the copy again, from the new buffer
+  // At two lanes the copied quad covers the two cycles that this read takes, and the receive macros of the new
+  // buffer are idle in the cycle of the takeover.
+  logic [1:0] refetch_pipe;
+  logic       refetch_write;
+
+  assign refetch_req = takeover & (KEPT > COPIED);
+  assign refetch_buffer = queue_buffer[0];
+  assign refetch_addr = 9'(COPIED);
+  assign refetch_write = refetch_pipe[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refetch_pipe <= '0;
+    end else begin
+      refetch_pipe <= {refetch_pipe[0], refetch_req};
     end
   end
 
   // Shift queue of quads, head first
+  // On a takeover the first quads keep their state words and take the queued symbol's received carriers and
+  // loadings, later quads are dropped, and the reads go on from the first dropped quad in the new buffer.
   quad_t             fifo [DEPTH];
   logic              fifo_push;
   logic [2:0]        push_slot;
   logic [DEPTH-1:0]  entry_load;
   logic [DEPTH-1:0]  clk_entry;
+  logic              bank_changes;
+  logic [2:0]        refetch_slot;
 
   assign fifo_push = read_pipe[1];
   assign push_slot = fifo_count - 3'(fifo_pop);
+  assign kept_count = ((fifo_count + 3'(fifo_push)) < 3'(KEPT)) ? (fifo_count + 3'(fifo_push)) : 3'(KEPT);
+  assign bank_changes = queue_type[0][0] != pass_type[0];
+  assign refetch_slot = 3'(COPIED) - 3'(fifo_pop);
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    quad_t stored;
+    quad_t       state;
+    logic [127:0] received;
+    logic [31:0]  loadings;
+    logic         push_here;
+    logic         shift_here;
+    logic         refetch_here;
+    logic         copy_here;
+    logic         swap_here;
+    logic         received_load;
+    logic         loadings_load;
+    logic         clk_received;
+    logic         clk_loadings;
 
-    assign entry_load[entry] = (fifo_push & (push_slot == 3'(entry))) | (fifo_pop & (3'(entry + 1) < fifo_count));
+    assign push_here = fifo_push & (push_slot == 3'(entry));
+    assign shift_here = fifo_pop & (3'(entry + 1) < fifo_count);
+    assign refetch_here = refetch_write & (refetch_slot == 3'(entry)) & (entry <= COPIED);
+    assign copy_here = takeover & (entry < COPIED);
+    assign swap_here = takeover & bank_changes & (entry < KEPT);
+
+    // Load the state words of a quad, or move them up
+    assign entry_load[entry] = push_here | shift_here;
 
     clock_gate u_cg_entry (
       .clk        (clk),
@@ -221,41 +324,102 @@ module update_control #(
 
     always_ff @(posedge clk_entry[entry] or negedge rst_n) begin
       if (!rst_n) begin
-        stored <= '0;
-      end else if (fifo_push && (push_slot == 3'(entry))) begin
-        stored <= incoming;
-      end else if (entry + 1 < DEPTH) begin
-        stored <= fifo[(entry + 1) % DEPTH];
+        state <= '0;
+      end else if (push_here) begin
+        state <= incoming;
+      end else begin
+        state <= fifo[(entry + 1) % DEPTH];
       end
     end
 
-    assign fifo[entry] = stored;
+    // Load the received words, from the copy or the new buffer after a takeover
+    // A kept quad is never pushed or moved in the cycle of a takeover. A kept quad beyond the copy takes any
+    // value then, since the read of the new buffer replaces it before the lanes use it.
+    assign received_load = push_here | shift_here | refetch_here | copy_here;
+
+    clock_gate u_cg_received (
+      .clk        (clk),
+      .enable     (received_load),
+      .test_enable(scan_en),
+      .gclk       (clk_received)
+    );
+
+    always_ff @(posedge clk_received or negedge rst_n) begin
+      if (!rst_n) begin
+        received <= '0;
+      end else if (copy_here) begin
+        received <= first_received[entry % COPIED];
+      end else if (shift_here && !refetch_here) begin
+        received <= fifo[(entry + 1) % DEPTH].received;
+      end else begin
+        received <= incoming.received;
+      end
+    end
+
+    // Load the loadings of both banks, swapped when a takeover changes the bank
+    assign loadings_load = push_here | shift_here | swap_here;
+
+    clock_gate u_cg_loadings (
+      .clk        (clk),
+      .enable     (loadings_load),
+      .test_enable(scan_en),
+      .gclk       (clk_loadings)
+    );
+
+    always_ff @(posedge clk_loadings or negedge rst_n) begin
+      if (!rst_n) begin
+        loadings <= '0;
+      end else if (swap_here) begin
+        loadings <= {loadings[15:0], loadings[31:16]};
+      end else if (push_here) begin
+        loadings <= {incoming.loading_other, incoming.loading};
+      end else begin
+        loadings <= {fifo[(entry + 1) % DEPTH].loading_other, fifo[(entry + 1) % DEPTH].loading};
+      end
+    end
+
+    always_comb begin
+      fifo[entry] = state;
+      fifo[entry].received = received;
+      fifo[entry].loading = loadings[15:0];
+      fifo[entry].loading_other = loadings[31:16];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= '0;
+    end else if (takeover) begin
+      fifo_count <= kept_count;
     end else begin
       fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
     end
   end
 
   // Show the remapper the loadings ahead of the extraction point
-  logic [3:0] extract_offset;
+  // In the cycle of a takeover the window already shows the queued symbol's bank.
+  logic [3:0]        extract_offset;
+  logic [DEPTH-1:0][15:0] entry_loading;
 
   always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      entry_loading[entry] = (takeover & bank_changes) ? fifo[entry].loading_other : fifo[entry].loading;
+    end
     for (int slot = 0; slot < WINDOW; slot++) begin
       logic [4:0] place;
       place = 5'(extract_offset) + 5'(slot);
       window_loading[slot] = '0;
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (place[4:2] == 3'(entry)) begin
-          window_loading[slot] = fifo[entry].loading[4*place[1:0] +: 4];
+          window_loading[slot] = entry_loading[entry][4*place[1:0] +: 4];
         end
       end
       window_available[slot] = 3'(place[4:2]) < fifo_count;
     end
   end
+
+  // Offer a stream's first beat once the pass holds the quads that a takeover keeps
+  assign pass_primed = fifo_count >= 3'(KEPT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -385,11 +549,32 @@ module update_control #(
     !symbol_captured || ((queue_count != 2'd2) || pass_start));
   symbol_type_known: assert property (@(posedge clk) disable iff (!rst_n)
     !symbol_captured || (captured_type != 2'd3));
+  refetch_in_place: assert property (@(posedge clk) disable iff (!rst_n)
+    !refetch_write || (!fifo_push && (window_carrier <= 12'(4 * COPIED))));
+  kept_quads_still: assert property (@(posedge clk) disable iff (!rst_n)
+    !takeover || !(fifo_push && (push_slot < 3'(KEPT))));
+  takeover_before_any_carrier: assert property (@(posedge clk) disable iff (!rst_n)
+    !takeover || (pass_data && next_data && !pass_start && (window_carrier == 12'd0) && (extract_offset == 4'd0)
+                  && !fifo_pop && (fifo_count >= 3'(KEPT))));
   pass_drained: assert property (@(posedge clk) disable iff (!rst_n)
-    !(pass_active && decided) || ((read_quad == 10'd512) && (fifo_count == 3'd0) && (window_carrier == 12'd2048)));
+    !(pass_active && decided && !takeover_decided) || ((read_quad == 10'd512) && (fifo_count == 3'd0) && (window_carrier == 12'd2048)));
+
+  // Keep the lane groups of the last seven cycles, cleared by rst_n as the lanes are
+  // $past keeps its history through a reset, and a pulse shorter than seven cycles would show groups that the
+  // reset has already taken out of the lanes.
+  logic [6:0][LANES-1:0] group_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_history <= '0;
+    end else begin
+      group_history <= {group_history[5:0], group_valid};
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check_lane
     pending_write_timing: assert property (@(posedge clk) disable iff (!rst_n)
-      lane_out_valid[lane] == $past(group_valid[lane], 7));
+      lane_out_valid[lane] == group_history[6][lane]);
   end
 
 endmodule

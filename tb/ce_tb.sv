@@ -309,10 +309,10 @@ module ce_tb;
         else if (dec_current.stale && dec_gap == 0 && cycle != stream_cycle + stream_beat + 1)
           fail($sformatf("beat %0d of the stale stream of symbol %0d taken %0d cycles after its first",
                          stream_beat, dec_current.id, cycle - stream_cycle));
-        // check that a stream that skips is held until the skipped symbol's pass has run its carriers on two lanes
-        else if (dec_current.after_capture == dec_current && stream_beat == 1 && cycle - stream_cycle < PASS_CYCLES)
-          fail($sformatf("beat 1 of the stream of symbol %0d taken %0d cycles after the skip", dec_current.id,
-                         cycle - stream_cycle));
+        // check that a stream that skips goes on at once, while the skipped symbol is still being exported
+        else if (dec_current.skipped_before != null && stream_beat == 1 && dec_current.skipped_before.eq_done_cycle >= 0)
+          fail($sformatf("beat 1 of the stream of symbol %0d taken %0d cycles after the skip, after the skipped symbol's export",
+                         dec_current.id, cycle - stream_cycle));
         stream_beat = dec_last ? 0 : stream_beat + 1;
         dec_index++;
         last_progress = cycle;
@@ -1009,12 +1009,7 @@ module ce_tb;
     longint done;
     longint last_beat;
     foreach (records[n]) begin
-      // Count the held beat of a one-beat stream that skips a symbol from the end of the skipped symbol's export, a
-      // few cycles before the next pass takes the beat
       last_beat = records[n].dec_done_cycle;
-      if (records[n].skipped_before != null && records[n].dec.size() == 1)
-        last_beat = (records[n].skipped_before.eq_done_cycle > records[n].skipped_before.tm_done_cycle)
-                    ? records[n].skipped_before.eq_done_cycle : records[n].skipped_before.tm_done_cycle;
       if (last_beat >= 0 && records[n].eq_done_cycle >= 0 && records[n].tm_done_cycle >= 0) begin
         done = (records[n].eq_done_cycle > records[n].tm_done_cycle) ? records[n].eq_done_cycle
                                                                       : records[n].tm_done_cycle;
@@ -1588,7 +1583,7 @@ module ce_tb;
     // skip in ways that the block cannot recover from, each freed by a core reset
     foreach (unrecovered[n]) skip_unrecovered(unrecovered[n]);
 
-    // skip into a one-beat stream, which is held whole across the start of the next pass
+    // skip into a one-beat stream at 4096-QAM after 300 unloaded carriers
     for (int c = 0; c < CARRIERS; c++) loads[c] = (c >= 300 && c < 305) ? 12 : 0;
     program_loadings(0, loads);
     send_symbol(TYPE_CE);
@@ -1597,6 +1592,18 @@ module ce_tb;
     wait_idle();
     check_last("after a skip into a one-beat stream");
     check_status("after a skip into a one-beat stream");
+
+    // skip into a one-beat stream of 30 carriers at one and two bits, the rest unloaded
+    // The stream's beat is the next symbol's last decision, so the finish bound and the latency assertion count
+    // from its transfer, with the skipped symbol's masked export and the next pass running side by side.
+    for (int c = 0; c < CARRIERS; c++) loads[c] = (c >= 40 && c < 70) ? 1 + c % 2 : 0;
+    program_loadings(0, loads);
+    send_symbol(TYPE_CE);
+    send_symbol(TYPE_DATA0, BEATS, 0, 0, 20000, -1, 0, 1);
+    send_symbol(TYPE_DATA0);
+    wait_idle();
+    check_last("after a skip into a one-beat stream of low loadings");
+    check_status("after a skip into a one-beat stream of low loadings");
 
     // reset the core in scan mode, where rst_n bypasses the synchronizer
     scan_mode = 1;
