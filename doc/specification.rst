@@ -108,7 +108,7 @@ Every macro is RM_IHPSG13_1P_512x64_c2_bm_bist behind the wrapper ``sram_512x64`
 
 Writes use the bit mask so that each writer changes only its own fields. Commit writes the estimate words whole, the variance bits and the SNR bytes; the window writes one loading field or one notch bit.
 
-Inside the block each macro has one arbiter. A requester presents request, write, address, data and mask in a cycle; the arbiter grants one requester in the same cycle and drives the macro's pins. Read data are registered at the macro and are valid two cycles after the grant. The priority is: write; then the read of commit and export; then the read of the update; then the table window. The sweep after reset owns every macro.
+Inside the block each macro has one arbiter. A requester presents request, write, address, data and mask in a cycle; the arbiter grants one requester in the same cycle and drives the macro's pins. Read data are registered at the macro and are valid two cycles after the grant. A unit that reads the state macros takes the data in that cycle, because the next read by another unit replaces them. Export of a masked symbol therefore reads a quad only when the export buffers are expected to have room for it by then. If a sink stalls in the meantime, the quad and the read behind it are dropped and read again later. The priority is: write; then the read of commit and export; then the read of the update; then the table window. The sweep after reset owns every macro.
 
 Ordering rules
 --------------

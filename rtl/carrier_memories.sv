@@ -37,7 +37,6 @@ module carrier_memories (
   input  logic [63:0]      commit_tone_wdata,
   input  logic [63:0]      commit_tone_wmask,
   output logic             commit_state_grant,
-  input  logic             commit_hold,
 
   // Table window
   input  logic             win_tone_req,
@@ -138,8 +137,6 @@ module carrier_memories (
   );
 
   // Estimate, in the order sweep, commit, update
-  // The update waits while commit holds masked read data in the shared read registers.
-  logic             update_open;
   logic [1:0]       est_req;
   logic [1:0]       est_write;
   logic [1:0][8:0]  est_addr;
@@ -147,12 +144,10 @@ module carrier_memories (
   logic [1:0][63:0] est_wmask;
   logic [1:0][2:0]  est_grant;
 
-  assign update_open = update_req & ~commit_hold;
-
   macro_arbiter #(
     .REQUESTERS(3)
   ) u_est0_arbiter (
-    .req        ({update_open, commit_state_req, sweep_req}),
+    .req        ({update_req, commit_state_req, sweep_req}),
     .write      ({1'b0, commit_state_write, 1'b1}),
     .addr       ({update_addr, commit_state_addr, sweep_addr}),
     .wdata      ({64'd0, commit_est0_wdata, 64'd0}),
@@ -168,7 +163,7 @@ module carrier_memories (
   macro_arbiter #(
     .REQUESTERS(3)
   ) u_est1_arbiter (
-    .req        ({update_open, commit_state_req, sweep_req}),
+    .req        ({update_req, commit_state_req, sweep_req}),
     .write      ({1'b0, commit_state_write, 1'b1}),
     .addr       ({update_addr, commit_state_addr, sweep_addr}),
     .wdata      ({64'd0, commit_est1_wdata, 64'd0}),
@@ -194,8 +189,6 @@ module carrier_memories (
   );
 
   // Variance and tone, with the window last
-  logic        window_tone_open;
-  logic        window_var_open;
   logic        var_req;
   logic        var_write;
   logic [8:0]  var_addr;
@@ -209,13 +202,10 @@ module carrier_memories (
   logic [63:0] tone_wmask;
   logic [3:0]  tone_grant;
 
-  assign window_var_open = win_var_req & ~commit_hold;
-  assign window_tone_open = win_tone_req & ~commit_hold;
-
   macro_arbiter #(
     .REQUESTERS(4)
   ) u_var_arbiter (
-    .req        ({window_var_open, update_open, commit_state_req, sweep_req}),
+    .req        ({win_var_req, update_req, commit_state_req, sweep_req}),
     .write      ({win_var_write, 1'b0, commit_state_write, 1'b1}),
     .addr       ({win_var_addr, update_addr, commit_state_addr, sweep_addr}),
     .wdata      ({win_var_wdata, 64'd0, commit_var_wdata, VARIANCE_CLEAR}),
@@ -231,7 +221,7 @@ module carrier_memories (
   macro_arbiter #(
     .REQUESTERS(4)
   ) u_tone_arbiter (
-    .req        ({window_tone_open, update_open, commit_state_req, sweep_req}),
+    .req        ({win_tone_req, update_req, commit_state_req, sweep_req}),
     .write      ({win_tone_write, 1'b0, commit_state_write, 1'b1}),
     .addr       ({win_tone_addr, update_addr, commit_state_addr, sweep_addr}),
     .wdata      ({win_tone_wdata, 64'd0, commit_tone_wdata, 64'd0}),

@@ -360,7 +360,6 @@ module channel_estimator #(
   logic [63:0] commit_tone_wdata;
   logic [63:0] commit_tone_wmask;
   logic        commit_state_grant;
-  logic        commit_hold;
 
   commit_export u_commit (
     .clk             (clk),
@@ -389,7 +388,6 @@ module channel_estimator #(
     .est1_rdata      (est1_rdata),
     .var_rdata       (var_rdata),
     .tone_rdata      (tone_rdata),
-    .state_hold      (commit_hold),
     .state_quads     (state_quads),
     .decision_pending(decision_pending),
     .eq_valid        (eq_valid),
@@ -445,7 +443,6 @@ module channel_estimator #(
     .commit_tone_wdata (commit_tone_wdata),
     .commit_tone_wmask (commit_tone_wmask),
     .commit_state_grant(commit_state_grant),
-    .commit_hold       (commit_hold),
     .win_tone_req      (win_tone_req),
     .win_tone_write    (win_tone_write),
     .win_tone_addr     (win_tone_addr),

@@ -33,7 +33,6 @@ module commit_export (
   input  logic [63:0] est1_rdata,
   input  logic [63:0] var_rdata,
   input  logic [63:0] tone_rdata,
-  output logic        state_hold,
 
   // Progress for the next update
   output logic [9:0]  state_quads,
@@ -76,6 +75,14 @@ module commit_export (
   logic       room_next;
   logic       push;
   logic       unsafe;
+  logic       drop;
+  logic       eq_ready_last;
+  logic       tm_ready_last;
+  logic [3:0] eq_count_next;
+  logic [3:0] eq_count_arrival;
+  logic [3:0] tm_count_next;
+  logic [3:0] tm_count_arrival;
+  logic       masked_room;
 
   // Keep one decision in commit and one waiting
   assign current_start = ~current_valid & (pending_valid | decided);
@@ -117,13 +124,24 @@ module commit_export (
   assign push = data_valid & room_now;
   assign room_next = push ? ((eq_count == 3'd0) & (tm_count == 3'd0)) : room_now;
 
-  // Read registers are safe to overwrite only once their quad leaves by the next cycle
-  // The masked reads share the state macros' registers with the update and the window, so those wait too.
+  // Pending read registers are safe to overwrite only once their quad leaves by the next cycle
   assign unsafe = (data_valid & ~push) | (flight1 & ~room_next);
-  assign state_hold = current_valid & current_masked & unsafe;
+
+  // Drop a masked quad that finds no room, and the younger one behind it
+  // The state macros' read registers are shared with the update and the window, so masked data never wait in them.
+  assign drop = current_masked & flight2 & ~room_now;
+
+  // Predict each stream's count when a masked read issued now lands
+  // A sink that was ready last cycle is taken to stay ready. A wrong guess costs a dropped quad and a second read.
+  assign eq_count_next = 4'(eq_count) + (push ? 4'd2 : 4'd0) - 4'(eq_ready_last & (eq_count != 3'd0));
+  assign eq_count_arrival = eq_count_next + (flight1 ? 4'd2 : 4'd0) - 4'(eq_ready_last & (eq_count_next != 4'd0));
+  assign tm_count_next = 4'(tm_count) + (push ? 4'd2 : 4'd0) - 4'(tm_ready_last & (tm_count != 3'd0));
+  assign tm_count_arrival = tm_count_next + (flight1 ? 4'd2 : 4'd0) - 4'(tm_ready_last & (tm_count_next != 4'd0));
+  assign masked_room = (eq_count_arrival <= 4'd2) & (tm_count_arrival <= 4'd2) & ~drop;
 
   // Read the pending words macro by macro, or the state words all at once
-  assign reading = current_valid & ~read_quad[9] & (quad_open | ~unsafe);
+  assign reading = current_valid & ~read_quad[9] & (current_masked ? masked_room : (quad_open | ~unsafe));
+
   assign pend_req = {4{reading & ~current_masked}} & ~read_done;
   assign pend_addr = read_quad[8:0];
   assign pend_granted = pend_req & pend_grant;
@@ -144,6 +162,8 @@ module commit_export (
       flight1 <= 1'b0;
       flight2 <= 1'b0;
       data_held <= 1'b0;
+      eq_ready_last <= 1'b0;
+      tm_ready_last <= 1'b0;
     end else begin
       if (current_start) begin
         read_quad <= '0;
@@ -151,7 +171,9 @@ module commit_export (
         read_done <= '0;
         quad_open <= 1'b0;
       end else begin
-        if (read_complete) begin
+        if (drop) begin
+          read_quad <= push_quad;
+        end else if (read_complete) begin
           read_quad <= read_quad + 10'd1;
           read_done <= '0;
           quad_open <= 1'b0;
@@ -164,8 +186,10 @@ module commit_export (
         end
       end
       flight1 <= read_complete;
-      flight2 <= flight1;
-      data_held <= data_valid & ~push;
+      flight2 <= flight1 & ~drop;
+      data_held <= data_valid & ~push & ~current_masked;
+      eq_ready_last <= eq_ready;
+      tm_ready_last <= tm_ready;
     end
   end
 
@@ -236,9 +260,19 @@ module commit_export (
   rule3_decided_first: assert property (@(posedge clk) disable iff (!rst_n)
     !((|pend_req) || state_req || push) || current_valid);
   read_has_room: assert property (@(posedge clk) disable iff (!rst_n)
-    !(((|pend_granted) && !quad_open) || (current_masked && reading && state_grant)) || !unsafe);
+    !((|pend_granted) && !quad_open) || !unsafe);
+  masked_read_has_room: assert property (@(posedge clk) disable iff (!rst_n)
+    !(current_masked && reading && state_grant) || ((eq_count_arrival <= 4'd2) && (tm_count_arrival <= 4'd2)));
   one_quad_waiting: assert property (@(posedge clk) disable iff (!rst_n)
     !(flight2 && data_held));
+  masked_data_never_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !(current_masked && data_held));
+  masked_push_fresh: assert property (@(posedge clk) disable iff (!rst_n)
+    !(current_masked && push) || ($past(state_req && state_grant, 2) && ($past(state_addr, 2) == push_quad[8:0])));
+  masked_reads_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+    !(current_valid && current_masked) || ((read_quad - push_quad) <= 10'd2));
+  drop_reads_again: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(drop) || ((read_quad == $past(push_quad)) && !flight1 && !flight2));
   state_write_granted: assert property (@(posedge clk) disable iff (!rst_n)
     !(state_req && state_write) || state_grant);
   decision_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
