@@ -30,6 +30,7 @@ module ce_tb;
   localparam int FFT_READY_LIMIT = 2500;
   localparam int STALL_CHECK_CYCLES = 6000;
   localparam int PASS_CYCLES = CARRIERS / 2;
+  localparam int WINDOW_WAIT_LIMIT = 410;
 
   localparam int COS_TABLE[32] = '{
     1024, 1004, 946, 851, 724, 569, 392, 200, 0, -200, -392, -569, -724, -851, -946, -1004,
@@ -1833,6 +1834,105 @@ module ce_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Read an SNR through the window and bound its wait in pclk cycles
+  task automatic timed_snr_read(int carrier, string when);
+    logic [31:0] value;
+    realtime started;
+    int waited;
+    window_point(3, carrier);
+    started = $realtime;
+    reg_read(WIN_DATA, value);
+    window_carrier = (carrier + 1) % CARRIERS;
+    waited = int'(($realtime - started) / 20.0);
+    $display("cycle %0d: SNR of carrier %0d read %s after %0d pclk cycles", cycle, carrier, when, waited);
+    if (waited > WINDOW_WAIT_LIMIT)
+      fail($sformatf("window read %s took %0d pclk cycles, limit %0d", when, waited, WINDOW_WAIT_LIMIT));
+    if (value !== 32'(model.snr[carrier]))
+      fail($sformatf("window read %s of carrier %0d gave %h, expected %h", when, carrier, value, model.snr[carrier]));
+  endtask
+
+  function automatic symbol_record newest_masked();
+    symbol_record newest = records[records.size() - 1];
+    if (!newest.masked) fail($sformatf("symbol %0d is not masked in the model", newest.id));
+    return newest;
+  endfunction
+
+  // Stall the sinks through masked exports while the window reads, then overlap the next update with one
+  // Every variance is 0x7FFF after the reset, so the first symbol is accepted and k = 0 masks every later one.
+  task automatic run_masked_exports();
+    int loads[CARRIERS];
+    symbol_record held;
+    longint first_beat;
+    int reads;
+
+    eq_ready_percent = 100;
+    tm_ready_percent = 100;
+    reset_core("before the masked exports");
+    configure(EST_STEP_RESET, 32'h0000_0000, 32'h0000_0000);
+    noise_amplitude = 4;
+    send_symbol(TYPE_CE);
+    if (records[records.size() - 1].masked) fail("the first symbol after the reset is masked in the model");
+
+    // hold one sink from 50 beats into the export and read the window 10 cycles later
+    for (int sink = 0; sink < 2; sink++) begin
+      send_symbol(TYPE_CE);
+      held = newest_masked();
+      wait_for_eq_beats(held, 50);
+      if (sink == 0) eq_block = 1;
+      else tm_block = 1;
+      repeat (10) @(posedge clk);
+      fork
+        timed_snr_read(5 + sink, (sink == 0) ? "with the equalizer held" : "with the tone-map generator held");
+        begin
+          repeat (3000) @(posedge clk);
+          eq_block = 0;
+          tm_block = 0;
+        end
+      join
+      wait_idle();
+    end
+
+    // stall both sinks in bursts and read the window now and then
+    send_symbol(TYPE_CE);
+    held = newest_masked();
+    wait_for_eq_beats(held, 1);
+    reads = 0;
+    fork
+      while (held.eq_done_cycle < 0 || held.tm_done_cycle < 0) begin
+        eq_block = (pick(generator_random, 0, 1) != 0);
+        tm_block = (pick(generator_random, 0, 1) != 0);
+        repeat (pick(generator_random, 20, 300)) @(posedge clk);
+      end
+      while (held.eq_done_cycle < 0 || held.tm_done_cycle < 0) begin
+        timed_snr_read(pick(generator_random, 0, CARRIERS - 1), "with both sinks in bursts");
+        reads++;
+        repeat (pick(generator_random, 50, 400)) @(posedge clk);
+      end
+    join
+    eq_block = 0;
+    tm_block = 0;
+    $display("cycle %0d: %0d window reads during the bursts", cycle, reads);
+    wait_idle();
+
+    // send a data symbol right behind a masked one with both sinks ready
+    for (int c = 0; c < CARRIERS; c++) loads[c] = (c < 256) ? 2 : 0;
+    program_loadings(0, loads);
+    send_symbol(TYPE_CE);
+    held = newest_masked();
+    send_symbol(TYPE_DATA0);
+    do @(posedge clk);
+    while (!(dec_valid === 1'b1 && dec_ready === 1'b1));
+    first_beat = cycle;
+    wait_idle();
+    $display("cycle %0d: first decision beat at cycle %0d, last export beats of the masked symbol at %0d and %0d",
+             cycle, first_beat, held.eq_done_cycle, held.tm_done_cycle);
+    if (first_beat >= held.eq_done_cycle || first_beat >= held.tm_done_cycle)
+      fail("the update did not overlap the masked export");
+    check_last("after the masked exports");
+    check_status("after the masked exports");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Hold both sinks randomly and for long stretches
   task automatic run_backpressure();
     int loads[CARRIERS];
@@ -1863,6 +1963,7 @@ module ce_tb;
     wait_idle();
     check_last("at the end");
     check_status("at the end");
+    run_masked_exports();
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1977,8 +2078,7 @@ module ce_tb;
     $display("ce_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     // stop a run that hangs
-    // The training run sends about 300 symbols to wrap the masked count, and the update after a masked symbol waits
-    // for its export, so it needs more time.
+    // The training run sends about 300 symbols to wrap the masked count, so it needs more time.
     limit_cycles = (test_name == "training") ? 1_000_000 : 600_000;
     fork
       begin
