@@ -140,8 +140,8 @@ module channel_estimator #(
   logic                   pass_ce;
   logic [3:0]             pass_symbol;
   logic [11:0]            window_carrier;
-  logic [2*LANES:0][3:0]  window_loading;
-  logic [2*LANES:0]       window_available;
+  logic [3*LANES-1:0][3:0] window_loading;
+  logic [3*LANES-1:0]      window_available;
   logic [COUNT_BITS-1:0]  extract_count;
   logic [LANES-1:0]       group_valid;
   logic [LANES-1:0]       group_bits;

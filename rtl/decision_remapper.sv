@@ -22,8 +22,8 @@ module decision_remapper #(
   input  logic [3:0]                    next_symbol,
   input  logic                          next_data,
   input  logic [11:0]                   window_carrier,
-  input  logic [2*LANES:0][3:0]         window_loading,
-  input  logic [2*LANES:0]              window_available,
+  input  logic [3*LANES-1:0][3:0]       window_loading,
+  input  logic [3*LANES-1:0]            window_available,
   output logic [$clog2(LANES+1)-1:0]    extract_count,
 
   // Stage 2 register
@@ -37,11 +37,15 @@ module decision_remapper #(
   output logic                          skipped
 );
 
-  localparam int WINDOW = 2 * LANES + 1;
+  localparam int WINDOW = 3 * LANES;
   localparam int COUNT_BITS = $clog2(LANES + 1);
   localparam int LANE_BITS = $clog2(LANES);
   localparam int FIELD_BITS = 12 * LANES;
+  localparam int CARRY_BITS = 12 * LANES - 1;
+  localparam int HELD_BITS = 64 + CARRY_BITS;
   localparam int NEED_BITS = $clog2(15 * WINDOW + 1);
+  localparam int LOADED_BITS = $clog2(HELD_BITS + 65);
+  localparam bit LOOK_PAST_LOAD = 24 * LANES > 64;
 
   // Point of one axis from its Gray-coded bits
   function automatic logic [6:0] axis_point(input logic [5:0] value, input logic [2:0] width);
@@ -58,7 +62,7 @@ module decision_remapper #(
   logic              beat_load;
   logic              clk_beat;
   logic [63:0]       beat_bits;
-  logic [10:0]       carry_bits;
+  logic [CARRY_BITS-1:0] carry_bits;
   logic [3:0]        beat_symbol;
   logic              beat_first;
   logic              stream_start;
@@ -88,11 +92,15 @@ module decision_remapper #(
   logic [WINDOW-1:0] run;
   logic [WINDOW-1:0] first_gap;
   logic [WINDOW-1:0] gap_on_bits;
+  logic [WINDOW-1:0] complete_loaded;
+  logic [WINDOW-1:0] run_loaded;
+  logic [WINDOW-1:0] gap_loaded;
   logic [LANES-1:0]  take;
   logic [6:0]        consumed;
   logic              last_taken;
   logic              done_now;
-  logic              done_next;
+  logic              beat_due;
+  logic              beat_due_loaded;
   logic              short_now;
   logic              long_now;
   logic              pass_held;
@@ -109,7 +117,7 @@ module decision_remapper #(
   // Each running sum of loadings is its own adder tree, which keeps the window shallow.
   assign uses_bits = pass_data & ~short_seen;
   assign extract_enable = ((pass_data & ~dropping & ~number_differs) | pass_ce) & ~pass_done;
-  assign bits_available = 7'd75 - read_position;
+  assign bits_available = 7'(HELD_BITS) - read_position;
 
   always_comb begin
     for (int slot = 0; slot < WINDOW; slot++) begin
@@ -134,6 +142,20 @@ module decision_remapper #(
     end
   end
 
+  // Decide the same past the beat being loaded
+  always_comb begin
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      complete_loaded[slot] = LOADED_BITS'(need[slot]) <= LOADED_BITS'(bits_available) + LOADED_BITS'(64);
+      if (slot == 0) begin
+        run_loaded[slot] = window_available[slot] & complete_loaded[slot];
+        gap_loaded[slot] = window_available[slot] & ~complete_loaded[slot];
+      end else begin
+        run_loaded[slot] = run_loaded[slot - 1] & window_available[slot] & complete_loaded[slot];
+        gap_loaded[slot] = run_loaded[slot - 1] & window_available[slot] & ~complete_loaded[slot];
+      end
+    end
+  end
+
   // Take the leading carriers that have their bits and their data
   always_comb begin
     take = '0;
@@ -154,10 +176,13 @@ module decision_remapper #(
   assign position_after = read_position + consumed;
 
   // Classify the end of the beat
-  // A beat is done when the first carrier left over waits for bits. The same test over the wider window tells
-  // whether the next cycle finishes the beat, which lets dec_ready come straight from a flop.
+  // A beat is done when the first carrier left over waits for bits. The same test over three lane groups tells
+  // whether the group after next needs the next beat, which must then be offered now so that it arrives just in time
+  // with dec_ready straight from a flop. In a cycle that loads a beat the test also counts that beat's bits, which
+  // matters only at four lanes, where two groups can take more than a beat.
   assign done_now = extract_enable & |gap_on_bits[LANES:0];
-  assign done_next = extract_enable & |gap_on_bits;
+  assign beat_due = extract_enable & |gap_on_bits;
+  assign beat_due_loaded = LOOK_PAST_LOAD & extract_enable & |gap_loaded;
   assign short_now = done_now & uses_bits & beat_last;
   assign long_now = last_taken & uses_bits & ~beat_last;
   assign pass_held = extract_enable & |(first_gap[LANES-1:0] & ~window_available[LANES-1:0] & exists[LANES-1:0]);
@@ -179,7 +204,7 @@ module decision_remapper #(
       beat_symbol <= '0;
     end else begin
       beat_bits   <= dec_bits;
-      carry_bits  <= beat_bits[63:53];
+      carry_bits  <= beat_bits[63 -: CARRY_BITS];
       beat_symbol <= dec_symbol;
     end
   end
@@ -223,11 +248,11 @@ module decision_remapper #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_position <= 7'd75;
+      read_position <= 7'(HELD_BITS);
       beat_seen <= 1'b0;
       beat_last <= 1'b0;
     end else if (pass_restart) begin
-      read_position <= 7'd75;
+      read_position <= 7'(HELD_BITS);
       beat_seen <= 1'b0;
       beat_last <= 1'b0;
     end else if (beat_load) begin
@@ -235,7 +260,7 @@ module decision_remapper #(
       beat_seen <= 1'b1;
       beat_last <= dec_last;
     end else if (stale) begin
-      read_position <= 7'd75;
+      read_position <= 7'(HELD_BITS);
       beat_seen <= 1'b0;
       beat_last <= 1'b0;
     end else begin
@@ -287,10 +312,11 @@ module decision_remapper #(
     end
   end
 
-  // Offer the next beat when the current one finishes next cycle
+  // Offer the next beat when the group after next needs it
+  // A first beat is never followed at once, since its number is judged in the next cycle.
   assign ready_next = dropping_next
-                    | (pass_data & ~pass_start & ~pass_done & ~last_taken & ~dropping & ~short_seen & ~beat_last
-                       & ~beat_load & done_next);
+                    | (pass_data & ~pass_start & ~pass_done & ~last_taken & ~dropping & ~short_seen
+                       & (beat_load ? (beat_due_loaded & ~stream_start & ~dec_last) : (beat_due & ~beat_last)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -425,11 +451,39 @@ module decision_remapper #(
     end
   end
 
+  // Carry the count of a beat that is replaced before it is spent
+  // Its last carriers wait in the carry and go in the next cycle's group, so its bound is checked in that cycle.
+  logic        carried_open;
+  logic [11:0] carried_age;
+  logic [11:0] carried_carriers;
+  logic [11:0] carried_groups;
+  logic        carried_held;
+
+  assign carried_groups = (carried_carriers + 12'(extract_count) + 12'(LANES - 1)) >> LANE_BITS;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carried_open <= 1'b0;
+      carried_age <= '0;
+      carried_carriers <= '0;
+      carried_held <= 1'b0;
+    end else begin
+      carried_open <= beat_load & beat_open & ~beat_finishing;
+      carried_age <= beat_age + 12'd1;
+      carried_carriers <= beat_total;
+      carried_held <= beat_held | pass_held;
+    end
+  end
+
   // Check the beat flow
   beat_latency: assert property (@(posedge clk) disable iff (!rst_n)
     !(beat_open && beat_finishing && !beat_held && (beat_total != '0)) || ((extraction_age - 12'd1) <= beat_groups));
-  beat_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n)
-    !beat_load || (!beat_open || beat_finishing));
+  carried_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    !(carried_open && !carried_held && !pass_held) || ((carried_age - 12'd1) <= carried_groups));
+  carried_spent: assert property (@(posedge clk) disable iff (!rst_n)
+    !carried_open || (position_after > 7'(CARRY_BITS)));
+  beat_taken_at_once: assert property (@(posedge clk) disable iff (!rst_n)
+    !(beat_open && (beat_age == 12'd2) && extract_enable && !pass_held) || (position_after > 7'(CARRY_BITS)) || last_taken);
   leftover_fits: assert property (@(posedge clk) disable iff (!rst_n)
     !beat_load || (position_after >= 7'd64));
   reference_groups_whole: assert property (@(posedge clk) disable iff (!rst_n)
@@ -437,12 +491,12 @@ module decision_remapper #(
   no_load_at_pass_start: assert property (@(posedge clk) disable iff (!rst_n)
     !pass_start || !beat_load);
   first_beat_fresh: assert property (@(posedge clk) disable iff (!rst_n)
-    !(beat_load && stream_start) || ((read_position == 7'd75) && !beat_seen && !short_seen && pass_data));
+    !(beat_load && stream_start) || ((read_position == 7'(HELD_BITS)) && !beat_seen && !short_seen && pass_data));
   stale_before_any_bit: assert property (@(posedge clk) disable iff (!rst_n)
     !number_differs || (pass_data && !pass_done && !dropping && !beat_load && (take == '0)));
   skip_only_with_next: assert property (@(posedge clk) disable iff (!rst_n)
     !skip || (next_data && !skipped && !pass_start));
   held_beat_kept: assert property (@(posedge clk) disable iff (!rst_n)
-    !(pass_start && skipped) || (beat_seen && (read_position == 7'd11) && !beat_load));
+    !(pass_start && skipped) || (beat_seen && (read_position == 7'(CARRY_BITS)) && !beat_load));
 
 endmodule

@@ -46,8 +46,8 @@ module update_control #(
   output logic [3:0]                    next_symbol,
   output logic                          next_data,
   output logic [11:0]                   window_carrier,
-  output logic [2*LANES:0][3:0]         window_loading,
-  output logic [2*LANES:0]              window_available,
+  output logic [3*LANES-1:0][3:0]       window_loading,
+  output logic [3*LANES-1:0]            window_available,
   input  logic [$clog2(LANES+1)-1:0]    extract_count,
   input  logic [LANES-1:0]              group_valid,
   input  logic [LANES-1:0]              group_bits,
@@ -79,8 +79,9 @@ module update_control #(
   output logic [3:0][63:0]              pend_wdata
 );
 
-  localparam int DEPTH = (LANES == 4) ? 4 : 3;
-  localparam int WINDOW = 2 * LANES + 1;
+  // Hold enough quads that the window reaches three lane groups past a misaligned head at four lanes
+  localparam int DEPTH = (LANES == 4) ? 6 : 3;
+  localparam int WINDOW = 3 * LANES;
   localparam int LANE_BITS = $clog2(LANES);
 
   typedef struct packed {
@@ -241,19 +242,26 @@ module update_control #(
   end
 
   // Show the remapper the loadings ahead of the extraction point
+  // The slots past the take also see the quad being pushed, straight from the read data, so that the look-ahead for
+  // the next beat reaches three lane groups while the queue is this short. The take itself reads the queue alone.
   logic [3:0] extract_offset;
 
   always_comb begin
     for (int slot = 0; slot < WINDOW; slot++) begin
       logic [4:0] place;
+      logic       arriving;
       place = 5'(extract_offset) + 5'(slot);
+      arriving = (slot >= LANES) & fifo_push & (3'(place[4:2]) == fifo_count);
       window_loading[slot] = '0;
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (place[4:2] == 3'(entry)) begin
           window_loading[slot] = fifo[entry].loading[4*place[1:0] +: 4];
         end
       end
-      window_available[slot] = 3'(place[4:2]) < fifo_count;
+      if (arriving) begin
+        window_loading[slot] = incoming.loading[4*place[1:0] +: 4];
+      end
+      window_available[slot] = (3'(place[4:2]) < fifo_count) | arriving;
     end
   end
 

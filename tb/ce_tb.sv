@@ -1829,6 +1829,35 @@ module ce_tb;
     check_last("at the end");
     check_status("at the end");
     window_check(3, 0, 4);
+
+    // time one stream offered back to back at 12, 1, 2 and 7 bits and at mixed loadings
+    // The span runs from the first beat's transfer to the last one's, which is one pass of 2,048 / LANES cycles less
+    // the lane groups after the last beat, so a pass that runs at full rate stays within it.
+    begin
+      int span_limit = CARRIERS / dut.LANES;
+      int uniform[4] = '{12, 1, 2, 7};
+      symbol_record record;
+      longint first_beat;
+      for (int n = 0; n < 5; n++) begin
+        for (int c = 0; c < CARRIERS; c++) loads[c] = (n < 4) ? uniform[n] : (c * 5 + c / 7) % 13;
+        program_loadings(0, loads);
+        dec_hold_id = next_id;
+        send_symbol(TYPE_DATA0);
+        record = records[records.size() - 1];
+        while (record.end_cycle < 0) @(posedge clk);
+        repeat (50) @(posedge clk);
+        dec_hold_id = -1;
+        do @(posedge clk); while (!(dec_valid && dec_ready === 1'b1));
+        first_beat = cycle;
+        wait_idle();
+        $display("cycle %0d: %0d decision beats taken in %0d cycles, limit %0d", cycle, record.dec.size(),
+                 record.dec_done_cycle - first_beat, span_limit);
+        if (record.dec_done_cycle - first_beat > span_limit)
+          fail($sformatf("symbol %0d took its decisions in %0d cycles, limit %0d", record.id,
+                         record.dec_done_cycle - first_beat, span_limit));
+      end
+      check_last("after the timed streams");
+    end
     report_finish();
   endtask
 
