@@ -151,14 +151,16 @@ A carrier takes ten cycles from the cycle its last decision beat enters the west
    * - 10
      - Pending write
 
-Receive and state reads depend only on the carrier index, so they are issued ahead of the decisions. A lane group is issued as soon as its first carrier has all its bits, with a valid bit for each lane; a carrier still waiting for bits goes in a later group. A beat that completes carriers in G lane groups has its last carrier written within 10 + G − 1 cycles, unless a sink or the ordering rules hold the pass (see the pipeline budget below for G). At 4096-QAM every carrier is written within 12 cycles with two lanes.
+Receive and state reads depend only on the carrier index, so they are issued ahead of the decisions. A lane group is issued as soon as its first carrier has all its bits, with a valid bit for each lane; a carrier still waiting for bits goes in a later group. A group can hold the last carriers of one beat and the first of the next, so the lanes take ``LANES`` carriers in every cycle while the decoder keeps up. A beat that completes carriers in G lane groups has its last carrier written within 10 + G − 1 cycles, unless a sink or the ordering rules hold the pass (see the pipeline budget below for G). At 4096-QAM every carrier is written within 12 cycles with two lanes.
+
+The remapper checks the bound at each beat's last carrier. From the cycle after the beat enters to that carrier, every lane group must be full except the last, unless a carrier of the window still waits for its receive and state data. The first of these groups must take a bit of the beat, so a beat that enters early fails the check. A beat replaced before all its carriers are taken leaves them in the carry, and they go in the first group of the next beat, where the check is made.
 
 From release 2.1 the first beat of a stream that skips a symbol waits in the remapper through the skipped symbol's pass. The bound counts such a beat from the cycle in which the next pass takes it, which is when that pass's first receive and state reads have returned, not from the cycle in which it entered the west input register. Every other beat, including the later beats of that stream, keeps the bound as stated.
 
 Throughput
 ----------
 
-With two lanes, capture takes 1,024 cycles for a symbol, the update pass 1,024 cycles plus the pipeline, and commit and export 1,024 cycles, each at one quad every two cycles. Update and commit share the state macros: commit writes and the update reads, each in half of the cycles. The pending macros see one lane write and one commit read every two cycles each. A symbol every 5,200 cycles leaves the block idle most of the time. Update, commit and export end within 2,200 cycles of the last decision beat: the tail of the pass, the pipeline and the 1,024 commit cycles. From release 2.1 the first beat of a stream that skips a symbol counts from the cycle in which the next pass takes it, as in the latency rule above, since a one-beat stream held through the skipped pass would otherwise end about 3,100 cycles after its beat.
+With two lanes, capture takes 1,024 cycles for a symbol, the update pass 1,024 cycles plus the pipeline at every loading, and commit and export 1,024 cycles, each at one quad every two cycles. With four lanes the pass alone takes 512 cycles plus the pipeline. A decoder that offers its beats back to back has the last beat of a symbol taken at most 2,048 / ``LANES`` cycles after the first. Update and commit share the state macros: commit writes and the update reads, each in half of the cycles. The pending macros see one lane write and one commit read every two cycles each. A symbol every 5,200 cycles leaves the block idle most of the time. Update, commit and export end within 2,200 cycles of the last decision beat: the tail of the pass, the pipeline and the 1,024 commit cycles. From release 2.1 the first beat of a stream that skips a symbol counts from the cycle in which the next pass takes it, as in the latency rule above, since a one-beat stream held through the skipped pass would otherwise end about 3,100 cycles after its beat.
 
 Clocks, resets and modes
 ------------------------
@@ -394,7 +396,9 @@ The farthest ``A_CLK`` pins, on the north outer macros, are about 1,024 + 1,390 
 Pipeline
 ~~~~~~~~
 
-A carrier takes ten cycles from the entry of the beat that completes it to its pending write. A beat that completes carriers c0 to c1 (n = c1 − c0 + 1 carriers) fills G = floor(c1 / ``LANES``) − floor(c0 / ``LANES``) + 1 lane groups in consecutive cycles, so its last carrier is written after 10 + G − 1 cycles. Groups are aligned, group g holding carriers g × ``LANES`` to g × ``LANES`` + ``LANES`` − 1, which keeps each cycle's lane writes on one ``u_pend`` pair at two lanes. G is ceil(n / ``LANES``) when c0 is a multiple of ``LANES``, and can be one more otherwise. The lane-slot wait, G − 1 cycles, is stated apart from the pipeline.
+A carrier takes ten cycles from the entry of the beat that completes it to its pending write. The next beat enters in the cycle before the first lane group that needs its bits, never earlier, and the whole carriers that the beat before leaves over go in that same group. A beat that completes carriers c0 to c1 (n = c1 − c0 + 1 carriers) thus fills G = floor(c1 / ``LANES``) − floor(c0 / ``LANES``) + 1 lane groups in consecutive cycles from its entry, so its last carrier is written after 10 + G − 1 cycles. The groups of neighbouring beats overlap by at most one, and no group waits for a beat, so a pass takes 2,048 / ``LANES`` cycles at any loading. Groups are aligned, group g holding carriers g × ``LANES`` to g × ``LANES`` + ``LANES`` − 1, which keeps each cycle's lane writes on one ``u_pend`` pair at two lanes. A cycle with fewer carriers (a late beat, a held pass, or at four lanes the cycle after a stream's first beat, whose number is judged first) shifts the groups that follow, and G then counts the groups as they fall. G is ceil(n / ``LANES``) when c0 starts a group, and can be one more otherwise. The lane-slot wait, G − 1 cycles, is stated apart from the pipeline.
+
+Because a beat must be offered one cycle before it enters, the remapper looks three lane groups ahead (3 × ``LANES`` carriers) to find the first carrier that needs the next beat. That window starts up to 3 + ``LANES`` carriers into the head of the quad queue, whose head quad stays until the lanes have read it, and the quad read last is still two cycles from the macros. The queue therefore holds three quads at two lanes and six at four, and the window also sees the quad that arrives from the macros in the same cycle. The whole carriers that a beat leaves over and the partial carrier after them take at most 12 × ``LANES`` − 1 bits, which sets the size of the carry register beside the west input register (23 bits at two lanes).
 
 .. list-table::
    :header-rows: 1
@@ -420,12 +424,12 @@ A carrier takes ten cycles from the entry of the beat that completes it to its p
      - 41
      - 25
 
-When every carrier has 12 bits, a beat that completes six carriers starts at c0 = 16m + 10, an even carrier, so G is at most 3 at two lanes and 2 at four. The carriers of the peak workload are then written within 12 cycles of their beats. One lane would take 15, which is why ``LANES`` is 2 or 4. The receive and state reads are issued ahead of the decisions, so the SRAM read is not on this path.
+When every carrier has 12 bits, a beat that completes six carriers starts at c0 = 16m + 10, an even carrier, so G is at most 3 at two lanes and 2 at four, also with the groups shifted by one carrier at four lanes. The carriers of the peak workload are then written within 12 cycles of their beats, and a beat enters every 8/3 cycles on average at two lanes. One lane would take 15, which is why ``LANES`` is 2 or 4. The receive and state reads are issued ahead of the decisions, so the SRAM read is not on this path.
 
 Memory bandwidth
 ~~~~~~~~~~~~~~~~
 
-Each macro takes one access a cycle. The update reads one quad every 4 / ``LANES`` cycles, with one read in each of the two receive macros of its buffer, ``u_est0``, ``u_est1``, ``u_var`` and ``u_tone``. Commit and export handle one quad every two cycles whatever ``LANES`` is, because export sends two carriers a beat. The table gives the accesses a cycle that each macro sees from each source at full rate.
+Each macro takes one access a cycle. The update reads one quad every 4 / ``LANES`` cycles at every loading, with one read in each of the two receive macros of its buffer, ``u_est0``, ``u_est1``, ``u_var`` and ``u_tone``. Commit and export handle one quad every two cycles whatever ``LANES`` is, because export sends two carriers a beat. The table gives the accesses a cycle that each macro sees from each source at full rate.
 
 .. list-table::
    :header-rows: 1
