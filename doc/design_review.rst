@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan of the channel estimator was checked by working concrete cases through it, and six rows come from a second reading of it. Nine rows come from the review of release 2.0's spare-cell plan, six from the review of release 2.1's change and its metal-only realisation, each worked from the specification, the interface page and the plan alone, and the last from a probe of release 2.1's testbench. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it.
+Before design work the plan of the channel estimator was checked by working concrete cases through it, and six rows come from a second reading of it. Nine rows come from the review of release 2.0's spare-cell plan, six from the review of release 2.1's change and its metal-only realisation, one from a probe of release 2.1's testbench, and the last three from the review of release 3.0's takeover at a skip, full-rate remapper and masked export, each review worked from the specification, the interface page, the RTL and the plan alone. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +139,15 @@ Before design work the plan of the channel estimator was checked by working conc
      - medium
      - Fixed in the interface page, not in the RTL: a stream that the decoder could not send in time it must discard once the FFT has sent the first beat of symbol n + 16, and the page states what happens when it does not. The block cannot tell such a stream from a skip by its 4-bit number. Release 2.0 drops it.
      - A scratch run of the testbench that reproduces the case (not one of the bench's runs, since the bench's decoder keeps the rule). Open as a weakness of the change.
+   * - Release 3.0. A skip while an older masked symbol's export is held by a sink: the skipped symbol's decision waits in commit's slot, and since a stalled masked export no longer holds the update, the next symbol's pass ends about 1,030 cycles later with both commit slots full, so one masked export is lost.
+     - high
+     - Fixed. The pass issues no read while a decision waits in commit's slot, which happens only after a takeover.
+     - ``test=backpressure``, a skip behind a masked export that the equalizer holds for 3,000 cycles.
+   * - Release 3.0. The idle bank is written through the window while the waiting symbol's pass holds its first quads, and the next symbol, on that bank, skips the waiting one. The kept quads carry the bank's loadings from before the write, so carrier 2 takes the old loading and every later field is misaligned.
+     - medium
+     - Fixed. A window write to a quad that the pass holds before its first beat makes the pass read its quads again, and no first beat is taken in the cycle after the write.
+     - ``test=banks``, a write to bank 1 while the waiting symbol's pass holds its quads, then a skip onto bank 1.
+   * - Release 3.0. The specification said that a copy held the first two quads at two lanes, where the RTL copies one and reads the second again in the takeover's cycle.
+     - low
+     - Fixed in the specification's Decision remapping section.
+     - Read against ``update_control``.

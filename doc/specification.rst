@@ -67,7 +67,7 @@ Carrier c of a data symbol takes the next b = b(c) bits of the decision stream a
 
 A data symbol takes only the decision stream whose ``dec_symbol`` equals the number that ``fft_symbol`` gave it. The pass of a data symbol takes no carrier before the first beat of a stream, also none with b = 0. The remapper registers the first beat together with its number, as it does any beat, and compares the number with that of the symbol in the pass in the next cycle. When they are equal, carriers are taken from the beat in that cycle. A stream with another number is stale: no carrier is taken, the remapper returns to the state before the beat and drops the rest of the stream through ``dec_last`` at one beat a cycle, and the pass waits for the next stream. So a symbol lost to a core reset never lends its decisions to a later symbol. The interface page gives the rule and the bound on the decoder that keeps a 4-bit number from aliasing.
 
-The same comparison also looks at the data symbol queued behind the pass. When the number differs from the pass's symbol but equals the queued symbol's, the decoder has skipped the pass's symbol, and the queued symbol takes over the pass in that cycle. The skipped symbol is decided at once as masked with no carrier updated and 0 flagged, its receive buffer is freed, and commit exports it as a masked symbol. The pass goes on with the queued symbol's buffer, bank and number, and takes carriers from the beat in the same cycle, as for a stream whose number matches. The pass's first quads already hold the state words, which do not depend on the symbol. Their received carriers come from a copy of the first two quads (four at four lanes) that capture writes of every symbol, because the queued symbol is always the latest one captured. The pass's later quads are read again from the new buffer. A stream's first beat is therefore taken only once the pass holds those first quads. The interface page gives the rule, why no stale stream can take it, and the cases that it does not recover.
+The same comparison also looks at the data symbol queued behind the pass. When the number differs from the pass's symbol but equals the queued symbol's, the decoder has skipped the pass's symbol, and the queued symbol takes over the pass in that cycle. The skipped symbol is decided at once as masked with no carrier updated and 0 flagged, its receive buffer is freed, and commit exports it as a masked symbol. The pass goes on with the queued symbol's buffer, bank and number, and takes carriers from the beat in the same cycle, as for a stream whose number matches. The pass's first two quads (four at four lanes) are kept. Their state words do not depend on the symbol, and each quad carries the loadings of both banks. The received carriers of the first quad (of all four at four lanes) come from a copy that capture writes of every symbol, because the queued symbol is always the latest one captured. At two lanes the second quad's received carriers are read again from the new buffer in the cycle of the takeover, two cycles before the lanes need them. Later quads are dropped and read again. A stream's first beat is therefore taken only once the pass holds its kept quads. A table-window write to one of the quads that the pass holds before its first beat makes the pass read them again, so that the kept loadings and notch bits are those that the queued symbol must see, and no first beat is taken in the cycle after such a write. The skipped symbol's decision goes to commit's waiting slot when an older symbol is still being exported. The pass then issues no read until that slot is free, since commit holds one decision beside the one that it exports. The interface page gives the rule, why no stale stream can take it, and the cases that it does not recover.
 
 On a channel-estimation symbol the point comes from a 15-bit sequence generator with the polynomial x^15 + x^14 + 1. It starts from all ones at the first carrier of each channel-estimation symbol. Each step computes the new bit r = s[14] xor s[13] and shifts it in at s[0]. Carrier c takes the bits of steps 2c and 2c+1 (first and second): xI = −45 if the first is 1, else 45, and xQ likewise from the second.
 
@@ -153,7 +153,7 @@ A carrier takes ten cycles from the cycle its last decision beat enters the west
 
 Receive and state reads depend only on the carrier index, so they are issued ahead of the decisions. A lane group is issued as soon as its first carrier has all its bits, with a valid bit for each lane; a carrier still waiting for bits goes in a later group. A group can hold the last carriers of one beat and the first of the next, so the lanes take ``LANES`` carriers in every cycle while the decoder keeps up. A beat that completes carriers in G lane groups has its last carrier written within 10 + G − 1 cycles, unless a sink or the ordering rules hold the pass (see the pipeline budget below for G). At 4096-QAM every carrier is written within 12 cycles with two lanes. The first beat of a stream that skips a symbol keeps the same bound, counted from the cycle in which it entered the west input register, because the queued symbol takes over the pass in the cycle of the comparison.
 
-The remapper checks the bound at each beat's last carrier. From the cycle after the beat enters to that carrier, every lane group must be full except the last, unless a carrier of the window still waits for its receive and state data. The first of these groups must take a bit of the beat, so a beat that enters early fails the check. A beat replaced before all its carriers are taken leaves them in the carry, and they go in the first group of the next beat, where the check is made.
+The remapper checks the bound at each beat's last carrier. From the cycle after the beat enters to that carrier, every lane group must be full except the last, unless a carrier of the window still waits for its receive and state data. The first of these groups must take a bit of the beat, so a beat that enters early fails the check. A stream's first beat is the exception: it is offered once the pass is primed, and its first groups can hold carriers with b = 0, which the bound counts as the beat's. A beat replaced before all its carriers are taken leaves them in the carry, and they go in the first group of the next beat, where the check is made.
 
 Throughput
 ----------

@@ -152,6 +152,9 @@ module channel_estimator #(
   logic                   stream_dropped;
   logic                   takeover;
   logic                   pass_primed;
+  logic                   first_awaited;
+  logic                   table_written;
+  logic [8:0]             table_word;
   logic [3:0]             next_symbol;
   logic                   next_data;
 
@@ -176,6 +179,7 @@ module channel_estimator #(
     .window_loading  (window_loading),
     .window_available(window_available),
     .pass_primed     (pass_primed),
+    .first_awaited   (first_awaited),
     .extract_count   (extract_count),
     .group_valid     (group_valid),
     .group_bits      (group_bits),
@@ -285,6 +289,9 @@ module channel_estimator #(
     .pass_primed     (pass_primed),
     .extract_count   (extract_count),
     .takeover        (takeover),
+    .first_awaited   (first_awaited),
+    .table_written   (table_written),
+    .table_word      (table_word),
     .group_valid     (group_valid),
     .group_bits      (group_bits),
     .group_x_i       (group_x_i),
@@ -427,6 +434,10 @@ module channel_estimator #(
   logic [63:0] win_var_wdata;
   logic [63:0] win_var_wmask;
   logic        win_var_grant;
+
+  // Tell update control of a window write, which changes loadings or a notch
+  assign table_written = (win_tone_req & win_tone_write & win_tone_grant) | (win_var_req & win_var_write & win_var_grant);
+  assign table_word = (win_tone_req & win_tone_write) ? win_tone_addr : win_var_addr;
 
   carrier_memories u_memories (
     .clk               (clk),

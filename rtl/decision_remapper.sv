@@ -25,6 +25,7 @@ module decision_remapper #(
   input  logic [3*LANES-1:0][3:0]       window_loading,
   input  logic [3*LANES-1:0]            window_available,
   input  logic                          pass_primed,
+  output logic                          first_awaited,
   output logic [$clog2(LANES+1)-1:0]    extract_count,
 
   // Stage 2 register
@@ -297,6 +298,9 @@ module decision_remapper #(
     end
   end
 
+  // Show update control that the pass waits for a stream's first beat
+  assign first_awaited = pass_data & ~beat_seen;
+
   // Offer the next beat when the group after next needs it, and a stream's first beat once the pass is primed
   // A first beat is never followed at once, since its number is judged in the next cycle.
   assign ready_next = dropping_next
@@ -469,7 +473,8 @@ module decision_remapper #(
   carried_spent: assert property (@(posedge clk) disable iff (!rst_n)
     !carried_open || (position_after > 7'(CARRY_BITS)));
   beat_taken_at_once: assert property (@(posedge clk) disable iff (!rst_n)
-    !(beat_open && (beat_age == 12'd2) && extract_enable && !pass_held) || (position_after > 7'(CARRY_BITS)) || last_taken);
+    !(beat_open && (beat_age == 12'd2) && !beat_first && extract_enable && !pass_held)
+    || (position_after > 7'(CARRY_BITS)) || last_taken);
   leftover_fits: assert property (@(posedge clk) disable iff (!rst_n)
     !beat_load || (position_after >= 7'd64));
   reference_groups_whole: assert property (@(posedge clk) disable iff (!rst_n)

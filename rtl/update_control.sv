@@ -58,6 +58,9 @@ module update_control #(
   output logic                          pass_primed,
   input  logic [$clog2(LANES+1)-1:0]    extract_count,
   input  logic                          takeover,
+  input  logic                          first_awaited,
+  input  logic                          table_written,
+  input  logic [8:0]                    table_word,
   input  logic [LANES-1:0]              group_valid,
   input  logic [LANES-1:0]              group_bits,
   input  logic [LANES-1:0][6:0]         group_x_i,
@@ -182,7 +185,27 @@ module update_control #(
   logic [2:0]  kept_count;
 
   assign read_room = (fifo_count + 3'(read_pipe[0]) + 3'(read_pipe[1])) < (3'(DEPTH) + 3'(fifo_pop));
-  assign read_req = pass_active & ~read_quad[9] & read_room & (read_quad < state_quads);
+  // Prefetch again from quad 0 after the table window writes a quad that the pass holds before its first beat
+  // The loadings of the other bank and the notch bits of the held quads would be stale for a symbol that takes over.
+  // The write is taken from a register, and no first beat is offered in the cycle after it.
+  logic table_hit;
+  logic table_hit_last;
+  logic reprime;
+
+  assign table_hit = table_written & (table_word < 9'(DEPTH));
+  assign reprime = table_hit_last & first_awaited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_hit_last <= 1'b0;
+    end else begin
+      table_hit_last <= table_hit;
+    end
+  end
+
+  // Hold the reads while the skipped symbol's decision waits behind an older one in commit
+  // A takeover decides two symbols in one pass, and commit holds one decision beside the one that it exports.
+  assign read_req = pass_active & ~read_quad[9] & read_room & (read_quad < state_quads) & ~decision_pending & ~reprime;
   assign read_buffer = pass_buffer;
   assign read_addr = read_quad[8:0];
   assign read_issued = read_req & read_grant;
@@ -195,14 +218,14 @@ module update_control #(
       buffer_release <= 1'b0;
       release_buffer <= 1'b0;
     end else begin
-      if (pass_start) begin
+      if (pass_start || reprime) begin
         read_quad <= '0;
       end else if (takeover) begin
         read_quad <= 10'(kept_count);
       end else if (read_issued) begin
         read_quad <= read_quad + 10'd1;
       end
-      read_pipe <= takeover ? 2'b00 : {read_pipe[0], read_issued};
+      read_pipe <= (takeover || reprime) ? 2'b00 : {read_pipe[0], read_issued};
       buffer_release <= takeover | (read_issued & (read_quad == 10'd511));
       release_buffer <= pass_buffer;
     end
@@ -390,6 +413,8 @@ module update_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= '0;
+    end else if (reprime) begin
+      fifo_count <= '0;
     end else if (takeover) begin
       fifo_count <= kept_count;
     end else begin
@@ -428,7 +453,7 @@ module update_control #(
   end
 
   // Offer a stream's first beat once the pass holds the quads that a takeover keeps
-  assign pass_primed = fifo_count >= 3'(KEPT);
+  assign pass_primed = (fifo_count >= 3'(KEPT)) & ~table_hit & ~reprime;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -562,6 +587,8 @@ module update_control #(
     !refetch_write || (!fifo_push && (window_carrier <= 12'(4 * COPIED))));
   kept_quads_still: assert property (@(posedge clk) disable iff (!rst_n)
     !takeover || !(fifo_push && (push_slot < 3'(KEPT))));
+  reprime_before_any_carrier: assert property (@(posedge clk) disable iff (!rst_n)
+    !reprime || (pass_data && (window_carrier == 12'd0) && !takeover && !fifo_pop));
   takeover_before_any_carrier: assert property (@(posedge clk) disable iff (!rst_n)
     !takeover || (pass_data && next_data && !pass_start && (window_carrier == 12'd0) && (extract_offset == 4'd0)
                   && !fifo_pop && (fifo_count >= 3'(KEPT))));

@@ -29,7 +29,7 @@ module ce_tb;
   // The block's own cycles with fft_ready at 0 reach 1,703 in the twelve runs
   localparam int FFT_READY_LIMIT = 2500;
   localparam int STALL_CHECK_CYCLES = 6000;
-  localparam int PASS_CYCLES = CARRIERS / 2;
+  localparam int DUT_LANES = 2;
   localparam int WINDOW_WAIT_LIMIT = 410;
 
   localparam int COS_TABLE[32] = '{
@@ -1312,6 +1312,32 @@ module ce_tb;
     check_status("after two skips apart");
     clear_status(32'h0000_0004);
     check_status("after clearing masked");
+
+    // write the idle bank while the waiting symbol's pass holds its first quads, then skip it onto that bank
+    // The symbol that takes over must see the new loading of carrier 2, not the one the pass read before the write.
+    begin
+      logic [31:0] value;
+      symbol_record waiting;
+      configure(32'h0000_0402, 32'h0000_0003, 32'h0800_0040);
+      for (int c = 0; c < CARRIERS; c++) loads[c] = (c < 256) ? 2 : 0;
+      program_loadings(0, loads);
+      program_loadings(1, loads);
+      repeat (2) send_symbol(TYPE_CE);
+      send_symbol(TYPE_DATA0);
+      wait_idle();
+      send_symbol(TYPE_DATA0, BEATS, 0, 0, 20000, -1, 0, 1);
+      waiting = records[records.size() - 1];
+      while (waiting.end_cycle < 0) @(posedge clk);
+      repeat (40) @(posedge clk);
+      reg_read(STATUS, value);
+      if (value[9] !== 1'b0) fail("bank 1 is busy before the window write");
+      window_write(1, 2, 6);
+      $display("cycle %0d: bank 1 carrier 2 written to 6 bits while symbol %0d waits", cycle, waiting.id);
+      send_symbol(TYPE_DATA1);
+      wait_idle();
+      check_last("after a bank switch at a skip");
+      check_status("after a bank switch at a skip");
+    end
     report_finish();
   endtask
 
@@ -1842,7 +1868,7 @@ module ce_tb;
     // The span runs from the first beat's transfer to the last one's, which is one pass of 2,048 / LANES cycles less
     // the lane groups after the last beat, so a pass that runs at full rate stays within it.
     begin
-      int span_limit = CARRIERS / dut.LANES;
+      int span_limit = CARRIERS / DUT_LANES;
       int uniform[4] = '{12, 1, 2, 7};
       symbol_record record;
       longint first_beat;
@@ -2000,6 +2026,32 @@ module ce_tb;
     check_last("at the end");
     check_status("at the end");
     run_masked_exports();
+
+    // skip a symbol while an older masked symbol's export is held by the equalizer
+    // The skipped symbol's decision waits in commit, and the next pass must not decide before it has moved on.
+    begin
+      symbol_record held;
+      reset_core("before a skip behind a held masked export");
+      eq_ready_percent = 100;
+      tm_ready_percent = 100;
+      configure(32'h0000_0402, 32'h0000_0000, 32'h0000_0000);
+      for (int c = 0; c < CARRIERS; c++) loads[c] = (c < 256) ? 2 : 0;
+      program_loadings(0, loads);
+      noise_amplitude = 4;
+      send_symbol(TYPE_CE);
+      send_symbol(TYPE_CE);
+      held = newest_masked();
+      send_symbol(TYPE_DATA0, BEATS, 0, 0, 20000, -1, 0, 1);
+      send_symbol(TYPE_DATA0);
+      wait_for_eq_beats(held, 50);
+      eq_block = 1;
+      $display("cycle %0d: equalizer held for 3000 cycles in the masked export of symbol %0d", cycle, held.id);
+      repeat (3000) @(posedge clk);
+      eq_block = 0;
+      wait_idle();
+      check_last("after a skip behind a held masked export");
+      check_status("after a skip behind a held masked export");
+    end
   endtask
 
   //--------------------------------------------------------------------------------------------
