@@ -895,13 +895,13 @@ The specification and a bit-exact reference model come before the RTL. The testb
    * - ``test=banks``
      - A rewrite of the idle loading bank and a bank switch while symbols flow, the busy bits checked exactly while symbols of one bank are held, decision streams one beat short, one long and two long, each followed by a good symbol, and a stream sent twice, whose copy matches no waiting symbol and is dropped and counted. Batches of one-beat stale streams, each sent ahead of the stream of a waiting data symbol, then take ``STATUS.dropped_streams`` past 32 and through its wrap at 256, and the count is read exactly after 33, 200 and 260 drops.
    * - ``test=core_reset``
-     - ``rst_n`` alone in mid-traffic after programming: core accesses refused during the reset and its guard, an APB access and an FFT beat in the first cycle after it ends, the cleared tables and the replayed configuration. The decoder still holds the decisions of a symbol lost to the reset, which must be dropped by number and counted in ``STATUS.dropped_streams`` while the next symbols' exports stay correct. It ends with a reset in scan mode, where ``rst_n`` reaches the core without the synchronizer. From release 1.3 both resets in traffic come while ``STATUS.masked_symbols`` is not 0, and ``STATUS`` is read in the first cycle after the second one ends.
+     - ``rst_n`` alone in mid-traffic after programming: core accesses refused during the reset and its guard, an APB access and an FFT beat in the first cycle after it ends, the cleared tables and the replayed configuration. The decoder still holds the decisions of a symbol lost to the reset, which must be dropped by number and counted in ``STATUS.dropped_streams`` while the next symbols' exports stay correct. It ends with a reset in scan mode, where ``rst_n`` reaches the core without the synchronizer. From release 1.3 both resets in traffic come while ``STATUS.masked_symbols`` is not 0, and ``STATUS`` is read in the first cycle after the second one ends. A two-cycle ``rst_n`` pulse comes in the middle of a 4096-QAM pass, with carriers in the lanes.
    * - ``test=apb_reset``
      - ``presetn`` alone in mid-traffic, 0 to 3 core cycles after configuration and window writes, and into a window write that waits in the core during an update and commit overlap, each followed by an access in the first cycle after the reset ends. From release 1.3 a data symbol masked by a length error comes first, and ``STATUS.masked_symbols`` must keep its count through every ``presetn``.
    * - ``test=pacing``
-     - FFT beats 4 to 6 cycles apart and decision beats 13 cycles apart, a reserved symbol type, cut symbols, extra beats, a symbol with no loadings, saturating impulses that mask channel-estimation symbols, and the largest step shifts.
+     - FFT beats 4 to 6 cycles apart and decision beats 13 cycles apart, a reserved symbol type, cut symbols, extra beats, a symbol with no loadings, saturating impulses that mask channel-estimation symbols, and the largest step shifts. Then one stream each at 12, 1, 2 and 7 bits and at mixed loadings, offered back to back, must have its last beat taken within 2,048 / ``LANES`` cycles of its first.
    * - ``test=backpressure``
-     - Random ready on both sinks, with the equalizer held for 3,000 cycles and the tone-map generator for 4,500, ending with a masked symbol.
+     - Random ready on both sinks, with the equalizer held for 3,000 cycles and the tone-map generator for 4,500, ending with a masked symbol. Then masked exports held by the equalizer, by the tone-map generator and by both in bursts, each with a window read that must complete within 410 ``pclk`` cycles, a check that the next data symbol's first decision beat is taken before the masked export's last beat, and a skip behind a masked export that the equalizer holds for 3,000 cycles.
    * - ``test=random``, seeds 1 to 5
      - Random configuration, loadings, notches, symbol types, cut symbols, length errors, impulses, pacing, ready levels and bank switches.
 

@@ -1342,7 +1342,7 @@ module ce_tb;
   endtask
 
   // Reset the core with the FFT and the decoder, and drop every symbol and stream in flight
-  task automatic reset_core(string why);
+  task automatic reset_core(string why, int low_cycles = 20);
     @(negedge clk);
     rst_n = 0;
     fft_queue.delete();
@@ -1353,8 +1353,8 @@ module ce_tb;
     model.reset_tables();
     status_length = 0;
     status_masked = 0;
-    $display("cycle %0d: rst_n asserted, %s", cycle, why);
-    repeat (20) @(posedge clk);
+    $display("cycle %0d: rst_n asserted for %0d cycles, %s", cycle, low_cycles, why);
+    repeat (low_cycles) @(posedge clk);
     @(negedge clk);
     rst_n = 1;
     stall_expected = 0;
@@ -1631,6 +1631,23 @@ module ce_tb;
     wait_idle();
     check_last("after a skip into a one-beat stream of low loadings");
     check_status("after a skip into a one-beat stream of low loadings");
+
+    // pulse rst_n for two cycles in the middle of a 4096-QAM pass
+    // The lanes hold carriers when the pulse comes, and every check of the pipeline must hold across it.
+    fill(loads, 12);
+    program_loadings(0, loads);
+    send_symbol(TYPE_CE);
+    send_symbol(TYPE_DATA0);
+    do @(posedge clk); while (!(dec_valid && dec_ready === 1'b1));
+    repeat (400) @(posedge clk);
+    reset_core("in the middle of a pass", 2);
+    check_configuration();
+    program_loadings(0, loads);
+    send_symbol(TYPE_CE);
+    send_symbol(TYPE_DATA0);
+    wait_idle();
+    check_last("after a short rst_n pulse in a pass");
+    check_status("after a short rst_n pulse in a pass");
 
     // reset the core in scan mode, where rst_n bypasses the synchronizer
     scan_mode = 1;
