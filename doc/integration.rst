@@ -260,37 +260,17 @@ Release 1.3 added ``STATUS[31:24]``, ``masked_symbols``: the count of masked sym
 Release 2.1
 -----------
 
-Release 2.1 recovers from a decision stream that skips a captured data symbol. When the first beat of a stream carries the number of the next captured data symbol, the waiting symbol is masked without an update and exported as masked, its receive buffer is freed, and the stream becomes the next symbol's decisions with none of its beats lost. ``STATUS.masked`` and ``STATUS.masked_symbols`` count the skipped symbol, ``LAST`` shows it masked with 0 flagged carriers, and ``STATUS.length_error`` and ``STATUS.dropped_streams`` do not change. In release 2.0 such a skip held ``fft_ready`` at 0 until ``rst_n``. Two skips in a row, a channel-estimation symbol between the two, and a stream that comes before the next symbol is captured still end in that stall. The rules are in *Channel estimator interface*, Decisions.
+Release 2.1 made the first form of the skip recovery on release 2.0's routed layout in metal and vias alone, with 23 of release 2.0's spare cells (run r27, commit ``31a2ded``). Release 3.0 replaces it.
 
-The change is made on release 2.0's routed layout in metal and vias alone, with 23 of release 2.0's spare cells: 17 of island 06, the spare flop ``spare_06_flop_1`` among them, and 6 of island 03, both west of the center near the decision remapper. The spare flop holds the skip flag. It stays in its chain, so the chains keep their order and length and shift patterns still fit, but capture patterns made for release 2.0 expect it to capture 0 and must be made again from release 2.1's netlist. No cell is added, removed, moved or resized. The abstract, the pins and the supply taps are release 2.0's. The timing views differ from release 2.0's by at most 38 ps, on the arcs of ``dec_last``, ``dec_valid``, ``dec_ready`` and ``scan_in[1]``, whose paths run through the remapper's moved pins (the setup of ``dec_last`` at the slow corner moves most), and by under 5 ps on every other arc, so use release 2.1's views. Of the sign-off command's figures only one moves at the digits given on this page: the shift mode's setup slack at the slow corner, on the recovery of ``rst_n``, is +2.419 ns in run r27 against release 2.0's +2.423 ns.
+Release 3.0
+-----------
 
-The change needs new masks of the layers below, from a layer-by-layer comparison of the two GDS files (``make compare-gds``). Every front-end layer, the contact layer, TopVia1 and TopMetal1 are release 2.0's.
+Release 3.0 is placed and routed again from synthesis, with the outline, the supply taps, the macro placement, every signal pin and the pin order of release 1.2, so the abstract fits where the earlier releases did. The netlist, the scan chains, the timing views and every layer of the GDS are new, and capture patterns must be made from release 3.0's netlist. What changes at the ports:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Layer (GDS number)
-     - Shapes that differ
-   * - Metal1 (8/0)
-     - 83
-   * - Metal2 (10/0)
-     - 213
-   * - Via1 (19/0)
-     - 94
-   * - Via2 (29/0)
-     - 234
-   * - Metal3 (30/0)
-     - 187
-   * - Via3 (49/0)
-     - 144
-   * - Metal4 (50/0)
-     - 134
-   * - Via4 (66/0)
-     - 140
-   * - Metal5 (67/0)
-     - 65
-
-1,032 spares stay unused: 18 of island 06, 29 of island 03 and every cell of the other 28 islands.
+- A skipped decision stream no longer costs a pass. When the first beat of a stream carries the number of the next captured data symbol, that symbol takes over the update pass in the cycle of the comparison, the skipped symbol is decided as masked in the next cycle and exported as masked beside the new pass, and the stream's beats flow as for a stream whose number matches. A one-beat stream that skips a symbol ends within the 2,200-cycle bound of its transfer.
+- The update pass takes 1,024 cycles at every loading with two lanes when the decoder keeps up, against up to about 1,276 cycles at 4096-QAM before, so back-to-back 4096-QAM symbols come about every 1,050 cycles.
+- A masked symbol's export no longer holds the table window or the next update off the state macros, so a window access waits no longer during a masked export than during an accepted one, whatever the sinks do.
+- The first beat of a data symbol's stream is offered once the pass holds its first two quads, one cycle later than before, and no carrier of a data symbol is taken before that beat.
 
 Spare cells
 -----------

@@ -925,7 +925,7 @@ You start the sustained run with the plusarg ``+test=sustained``, and it prints 
 
 Only runs whose outputs are always ready print ``finish_cycles``.
 
-The skip cases run inside these runs. ``test=banks`` skips a data symbol on each bank, skips past a type-3 symbol into a stream one beat short, drops a stale stream while the skipped symbol waits and then skips into a stream two beats long, and makes two skips with one symbol taken between them. ``test=core_reset`` skips the first data symbol after a core reset beside two lost symbols' streams, skips into a one-beat stream at 4096-QAM behind 300 unloaded carriers and into a one-beat stream of 30 carriers at one and two bits, and it works through the three unrecovered cases (two skips in a row, a channel-estimation symbol between, a stream before the next capture), checking for 6,000 cycles that the block stalls with ``fft_ready`` at 0 and then freeing it with ``rst_n``. Random seeds 2 and 3 skip about one data symbol in seven. After every skip the stream's second beat must be taken while the skipped symbol is still being exported. Every run holds ``fft_ready`` to the interface page's bound of 2,500 of the block's own cycles, except while the bench holds the decoder or a sink on purpose or expects a stall. ``finish_cycles`` counts every stream, a skipping one too, from the transfer of its last beat.
+The skip cases run inside these runs. ``test=banks`` skips a data symbol on each bank, skips past a type-3 symbol into a stream one beat short, drops a stale stream while the skipped symbol waits and then skips into a stream two beats long, and makes two skips with one symbol taken between them, then writes the idle bank while the waiting symbol's pass holds its first quads and skips onto that bank. ``test=core_reset`` skips the first data symbol after a core reset beside two lost symbols' streams, skips into a one-beat stream at 4096-QAM behind 300 unloaded carriers and into a one-beat stream of 30 carriers at one and two bits, and it works through the three unrecovered cases (two skips in a row, a channel-estimation symbol between, a stream before the next capture), checking for 6,000 cycles that the block stalls with ``fft_ready`` at 0 and then freeing it with ``rst_n``. Random seeds 2 and 3 skip about one data symbol in seven. After every skip the stream's second beat must be taken while the skipped symbol is still being exported. Every run holds ``fft_ready`` to the interface page's bound of 2,500 of the block's own cycles, except while the bench holds the decoder or a sink on purpose or expects a stall. ``finish_cycles`` counts every stream, a skipping one too, from the transfer of its last beat.
 
 Assertions in the RTL check:
 
