@@ -396,7 +396,7 @@ Pipeline
 
 A carrier takes ten cycles from the entry of the beat that completes it to its pending write. The next beat enters in the cycle before the first lane group that needs its bits, never earlier, and the whole carriers that the beat before leaves over go in that same group. A beat that completes carriers c0 to c1 (n = c1 − c0 + 1 carriers) thus fills G = floor(c1 / ``LANES``) − floor(c0 / ``LANES``) + 1 lane groups in consecutive cycles from its entry, so its last carrier is written after 10 + G − 1 cycles. The groups of neighbouring beats overlap by at most one, and no group waits for a beat, so a pass takes 2,048 / ``LANES`` cycles at any loading. Groups are aligned, group g holding carriers g × ``LANES`` to g × ``LANES`` + ``LANES`` − 1, which keeps each cycle's lane writes on one ``u_pend`` pair at two lanes. A cycle with fewer carriers (a late beat, a held pass, or at four lanes the cycle after a stream's first beat, whose number is judged first) shifts the groups that follow, and G then counts the groups as they fall. G is ceil(n / ``LANES``) when c0 starts a group, and can be one more otherwise. The lane-slot wait, G − 1 cycles, is stated apart from the pipeline.
 
-Because a beat must be offered one cycle before it enters, the remapper looks three lane groups ahead (3 × ``LANES`` carriers) to find the first carrier that needs the next beat. That window starts up to 3 + ``LANES`` carriers into the head of the quad queue, whose head quad stays until the lanes have read it, and the quad read last is still two cycles from the macros. The queue therefore holds three quads at two lanes and six at four, and the window also sees the quad that arrives from the macros in the same cycle. The whole carriers that a beat leaves over and the partial carrier after them take at most 12 × ``LANES`` − 1 bits, which sets the size of the carry register beside the west input register (23 bits at two lanes).
+Because a beat must be offered one cycle before it enters, the remapper looks three lane groups ahead (3 × ``LANES`` carriers) to find the first carrier that needs the next beat. At four lanes, where two groups can take more than a beat, a cycle that loads a beat also counts its bits over the two groups after the carriers taken in that cycle. That window starts up to 3 + ``LANES`` carriers into the head of the quad queue, whose head quad stays until the lanes have read it, and the quad read last is still two cycles from the macros. The queue therefore holds three quads at two lanes and six at four, and the window also sees the quad that arrives from the macros in the same cycle. The whole carriers that a beat leaves over and the partial carrier after them take at most 12 × ``LANES`` − 1 bits, which sets the size of the carry register beside the west input register (23 bits at two lanes).
 
 .. list-table::
    :header-rows: 1

@@ -95,6 +95,7 @@ module decision_remapper #(
   logic [WINDOW-1:0] complete_loaded;
   logic [WINDOW-1:0] run_loaded;
   logic [WINDOW-1:0] gap_loaded;
+  logic [WINDOW-1:0] due_loaded;
   logic [LANES-1:0]  take;
   logic [6:0]        consumed;
   logic              last_taken;
@@ -153,6 +154,7 @@ module decision_remapper #(
         run_loaded[slot] = run_loaded[slot - 1] & window_available[slot] & complete_loaded[slot];
         gap_loaded[slot] = run_loaded[slot - 1] & window_available[slot] & ~complete_loaded[slot];
       end
+      due_loaded[slot] = gap_loaded[slot] & (slot < int'(extract_count) + 2 * LANES);
     end
   end
 
@@ -179,10 +181,11 @@ module decision_remapper #(
   // A beat is done when the first carrier left over waits for bits. The same test over three lane groups tells
   // whether the group after next needs the next beat, which must then be offered now so that it arrives just in time
   // with dec_ready straight from a flop. In a cycle that loads a beat the test also counts that beat's bits, which
-  // matters only at four lanes, where two groups can take more than a beat.
+  // matters only at four lanes, where two groups can take more than a beat. Those two groups start after the carriers
+  // taken in this cycle, which are fewer than LANES when the loaded beat is late or the pass is held.
   assign done_now = extract_enable & |gap_on_bits[LANES:0];
   assign beat_due = extract_enable & |gap_on_bits;
-  assign beat_due_loaded = LOOK_PAST_LOAD & extract_enable & |gap_loaded;
+  assign beat_due_loaded = LOOK_PAST_LOAD & extract_enable & |due_loaded;
   assign short_now = done_now & uses_bits & beat_last;
   assign long_now = last_taken & uses_bits & ~beat_last;
   assign pass_held = extract_enable & |(first_gap[LANES-1:0] & ~window_available[LANES-1:0] & exists[LANES-1:0]);
