@@ -1725,7 +1725,14 @@ module ce_tb;
     window_point(0, carrier);
     send_symbol(TYPE_CE);
     repeat (3) send_symbol(TYPE_DATA1);
-    wait_for_eq_beats(records[records.size() - 3], 1);
+    // Start the write at four lanes as the first data symbol's pass begins beside the training symbol's commit.
+    // That pass ends before its own commit starts, while the next symbol is still being captured, so the state macros
+    // have idle cycles once that commit runs.
+    if (DUT_LANES == 4) begin
+      while (records[records.size() - 3].end_cycle < 0) @(posedge clk);
+    end else begin
+      wait_for_eq_beats(records[records.size() - 3], 1);
+    end
     fork
       apb_access(1, WIN_DATA, new_value, read_data, slave_error, cut);
       begin
