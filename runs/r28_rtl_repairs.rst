@@ -67,4 +67,6 @@ The area figures are synthesis's estimate before scan, tree and repair (2,256,45
 Not done or open
 ----------------
 
-At four lanes, six of the twelve runs failed on the remapper's new carry assertion (``carried_spent``) at commit ``6d507a2``, a fault of the full-rate change at four lanes that the laid-out two-lane design does not have. The four-lane build is not laid out. The hand mutants of release 2.1 (``tests/cases/eco_mutants``) were made for release 2.1's sources and are not run on these; the sign-off command's mutant check judges the current RTL.
+At four lanes, six of the twelve runs failed on the remapper's new carry assertion (``carried_spent``) at commit ``6d507a2``. In a trace of ``test=apb_reset``, a beat loaded in a cycle that took no carrier counted its bits as if that cycle took a full group, so the look-ahead offered the next beat a cycle early, and the beat before it was not spent from the carry in the next cycle. The look-ahead past a loaded beat now counts only the two groups after the carriers that the loading cycle takes (commit ``9e45c08``). That term exists at four lanes alone, and synthesis at two lanes gives a netlist byte for byte equal to that of ``6d507a2``, so run r29's layout stands for the final sources. With it, ``test=apb_reset`` at four lanes issued its cut window write after the overlap that it means to meet had ended, and now issues it as the pass begins beside the commit (commit ``2e26529``). All twelve runs pass at two and at four lanes. The four-lane build is not laid out.
+
+Found while reading the four-lane trace and not changed: ``dec_valid`` and ``dec_last`` reach the ``dec_ready`` register through the remapper's beat-load and drop terms at both lane counts, as they have since the first RTL, so the specification's sentence that nothing but buffers stands between a pin and its register does not hold for those two inputs into ``dec_ready``. Their paths are timed against the decoder's 4.0 ns budget like any other. The hand mutants of release 2.1 (``tests/cases/eco_mutants``) were made for release 2.1's sources and are not run on these; the sign-off command's mutant check judges the current RTL.
