@@ -243,7 +243,7 @@ A symbol of type 3 between the two is taken and dropped by capture and never que
 
 If ``dec_last`` comes before beat B, the remaining carriers get no update. If beat B comes without ``dec_last``, the beats that follow it are taken and dropped up to and including the next beat with ``dec_last``. Either case is a length error. The symbol is then masked, and ``STATUS.length_error`` is set.
 
-``dec_ready`` is 0 while ``rst_n`` is asserted, while no data symbol is waiting for decisions, and at a symbol boundary until the reads of the next symbol's first two quads (four at four lanes) have returned. It also falls while the lanes are full. While the rest of a stale stream is dropped it stays at 1.
+``dec_ready`` is 0 while ``rst_n`` is asserted, while no data symbol is waiting for decisions, and at a symbol boundary until the reads of the next symbol's first two quads (four at four lanes) have returned. While a data symbol waits for its stream, a window write to one of carriers 0 to 11 (0 to 23 at four lanes) makes the pass read those quads again, and ``dec_ready`` is 0 from the cycle after the write until they have returned. A window read leaves it alone. It also falls while the lanes are full. While the rest of a stale stream is dropped it stays at 1.
 
 Export
 ------

@@ -196,6 +196,8 @@ module ce_tb;
   int fft_gap_max = 0;
   int dec_gap = 0;
   int dec_hold_id = -1;
+  bit watch_ready = 0;
+  int ready_drops = 0;
   int dec_pause_id = -1;
   int dec_pause_beat = 0;
   int eq_ready_percent = 100;
@@ -286,6 +288,9 @@ module ce_tb;
     return record.after_capture != null &&
            (record.after_capture.end_cycle < 0 || cycle < record.after_capture.end_cycle + 4);
   endfunction
+
+  // count the cycles in which dec_ready is 0 while the bench watches it
+  always @(posedge clk) if (watch_ready && dec_ready !== 1'b1) ready_drops++;
 
   // drive decision beats
   symbol_record dec_current;
@@ -1337,6 +1342,31 @@ module ce_tb;
       wait_idle();
       check_last("after a bank switch at a skip");
       check_status("after a bank switch at a skip");
+    end
+
+    // read notches of the first quads through the window while a data symbol waits for its stream
+    // Only a window write makes the waiting pass read its quads again, so dec_ready stays 1 through the reads.
+    begin
+      logic [31:0] value;
+      symbol_record waiting;
+      dec_hold_id = next_id;
+      send_symbol(TYPE_DATA0);
+      waiting = records[records.size() - 1];
+      while (waiting.end_cycle < 0) @(posedge clk);
+      repeat (40) @(posedge clk);
+      ready_drops = 0;
+      watch_ready = 1;
+      for (int c = 0; c < 12; c++) begin
+        window_read(2, c, value);
+        if (value !== 32'(window_expected(2, c))) fail($sformatf("notch of carrier %0d read %0h", c, value));
+      end
+      watch_ready = 0;
+      $display("cycle %0d: 12 notch reads while symbol %0d waits, dec_ready at 0 in %0d cycles", cycle, waiting.id,
+               ready_drops);
+      if (ready_drops != 0) fail($sformatf("dec_ready fell in %0d cycles of window reads", ready_drops));
+      dec_hold_id = -1;
+      wait_idle();
+      check_last("after window reads beside a waiting symbol");
     end
     report_finish();
   endtask

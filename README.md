@@ -48,6 +48,17 @@ RTL freeze is at commit `6abaa5d`. Two changes came after it: the symbol numbers
 
 The sign-off command's comparison of the RTL with the netlist decides most registers by proof and leaves the products, squares and threshold product of both update lanes, two bits of the variance step and the remapper's `dec_ready` to 20,000 random cycles. `make equiv-registers`, the project's own equivalence run, proves all 4,455 registers and the 152 outputs equal to the RTL in every cycle from reset on the placed netlist, in about 30 s, and runs in CI. It does not compare next-state functions in states that cannot be reached from reset. The 95 spare flops have no counterpart in the RTL and are left unpaired; with `scan_en` at 0 they reach no output and no register.
 
+## Release 3.0
+
+Release 3.0 mends three faults of release 2.1's RTL and restores the count of the finish bound after a skip, and is placed and routed again from synthesis (runs r28 and r29). The outline, the taps, the macro placement, every signal pin and the pin order are release 1.2's.
+
+- A masked symbol's export no longer holds the table window and the next update off the state macros. Commit reads a masked quad only when the export buffers will have room for it, and drops and reads it again after a stall, so a window read during a held masked export completes in 9 `pclk` cycles where it waited for the export's end, and the next update overlaps the masked export.
+- The update pass runs at `LANES` carriers a cycle across decision-beat boundaries at every loading: a wider carry and a look-ahead of three lane groups. A stream offered back to back takes 1,021 cycles at 4096-QAM with two lanes, where it took 1,276, and `FIGURE symbol_cycles` falls from 1,391 to 1,046.
+- `pending_write_timing` compares with a seven-cycle history that `rst_n` clears, so a short `rst_n` pulse in a pass no longer fails it.
+- At a skip the queued data symbol takes over the pass in the cycle of the comparison, so a skipping stream keeps the 12-cycle latency and the 2,200-cycle finish bound from its transfer. `FIGURE finish_cycles` and the latency assertion count every beat from its transfer again; the worst finish of all runs is 2,070 cycles, in `test=core_reset`.
+
+Each fault has a testbench case that fails before its mend and passes after it (run r28). A review of the change found three faults, now rows of the review table, whose two failing cases are in the testbench. The documents also carry the corrections and gaps found in the interface page, the integration notes and the specification's bandwidth section. The four-lane build passes all twelve runs too; it is not laid out.
+
 ## Release 2.1
 
 Release 2.1 is commit `31a2ded` (*Record run r27: release 2.1 signed off from clean checkouts ...*). It recovers from a decision stream that skips a captured data symbol: the skipped symbol is masked without an update and exported as masked, its buffer is freed, and the stream becomes the next symbol's decisions (interface page, Decisions). In release 2.0 such a skip held `fft_ready` at 0 until `rst_n`. The change is made after release 2.0's masks, on its routed layout, in metal and vias alone:
@@ -104,11 +115,9 @@ You need the `signoff` command, which is the project's sign-off, the four tools 
 | `make bench` | The testbench on the RTL, through the sign-off command |
 | `make checks` | The project's own checks: scan shift, four-state outputs, clock, utilization, spare cells, current density at the typical and the slow corner (`POWER_CORNER`), hand-off views |
 | `make check-spares-case`, `make check-current-case`, `make check-views-case` | The cases that the spare, current and view checks must refuse or pass |
-| `make signoff` | The block from a clean checkout to GDS, then the sign-off command, the views and the project's checks (and the ECO layout too while `eco/` holds a change) |
-| `make eco-source`, `make eco`, `make eco-bench`, `make eco-signoff`, `make eco-checks` | Release 2.1's change from the patches, edit and map of `eco/`: the patched sources, the ECO layout in `build/eco/flow`, the patched testbench, and the ECO layout's sign-off and project checks (with no patch in `eco/` they stop with a message) |
-| `make spare-map`, `make eco-map-check`, `make spare-map-case` | The map of the edit onto spares from release 2.0's final DEF, the check that the committed map is that one, and a map refused without island 06 |
-| `make eco-edit-case`, `make check-spares-used-case`, `make eco-equiv-netlists-case`, `make compare-gds`, `make compare-gds-case` | The edit refused without its last move, the spare check refusing a used spare on its tie net, the netlist proof finding a planted difference, and the layer-by-layer GDS comparison with its failing case (one cell moved) |
-| `make eco-mutants`, `make eco-mutants-case`, `make eco-patch-case` | The hand mutants of release 2.1's and release 1.3's changed lines, and the cases that the mutant script and the patch finder must refuse |
+| `make signoff` | The block from a clean checkout to GDS, then the sign-off command, the views and the project's checks (and an ECO layout too while `eco/` holds a change) |
+| `make eco-source`, `make eco`, `make eco-bench`, `make eco-signoff`, `make eco-checks` | A change after sign-off from the patches of `eco/`: the patched sources, the ECO layout in `build/eco/flow`, the patched testbench, and the ECO layout's sign-off and project checks. `eco/` holds no change now, so they stop with a message; release 2.1's change, in `eco/release_2_1/`, runs with them at commit `9043fa3` |
+| `make spare-map`, `make eco-map-check`, `make spare-map-case`, `make eco-edit-case`, `make check-spares-used-case`, `make eco-equiv-netlists-case`, `make compare-gds`, `make compare-gds-case`, `make eco-mutants`, `make eco-mutants-case`, `make eco-patch-case` | Release 2.1's map, edit, netlist proof, GDS comparison and hand mutants, with their failing cases; they run at commit `9043fa3`, where release 2.1's files stood in `eco/` |
 | `make grid-ir` | Drop analysis of the clock-tree stage (or `GRID_IR_DEF`) at the routed run's instance power, the current-density check and the map of rail stacks and macro via arrays |
 | `make equiv`, `make equiv-registers` | Equivalence of the placed netlist with the RTL at the outputs and SRAM pins, then at every register |
 | `make clock-corners`, `make exception-cover`, `make drop-maps`, `make picture` | Clock arrival at the port registers by corner, endpoints under each timing exception, drop maps for the grid note, the README's picture |
