@@ -259,6 +259,24 @@ Every run that decided something is listed here, with a record of its own. Slack
      - not reported by the ECO stage's incremental global route of the 50 changed nets
      - 0 router, 0 deck
      - 617,790
+   * - `r28 <r28_rtl_repairs.rst>`_
+     - 353762c to f0acc8c
+     - RTL repairs after release 2.1: masked export, full-rate remapper, takeover at a skip, reset-safe latency assertion; testbench at two and four lanes, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 472,254 (synthesis)
+   * - `r29 <r29_release_3_0.rst>`_
+     - 6d507a2
+     - release 3.0 from a clean checkout to GDS: SIGNOFF PASS with 29 checks; the current check fails at 1.361 (typical) and 1.215 (slow) at 126.3 mW
+     - +0.298
+     - 0.000
+     - +0.075 (fast)
+     - 22 congested gcell edges before detailed routing
+     - 0 router, 0 deck
+     - 642,158
 
 RTL freeze
 ----------

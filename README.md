@@ -1,52 +1,51 @@
 # Tenaya-CE channel estimator
 
-The channel estimator of a G.hn powerline modem, as one hardened block (`channel_estimator`) in IHP SG13G2 at 125 MHz. It sits between the FFT and the equalizer. For each of the 2,048 carriers it keeps a channel estimate, a noise variance and an SNR, updates them by least mean squares from the decoder's decisions or from a regenerated reference, masks symbols hit by impulse noise, and streams the results to the equalizer and the tone-map generator. The block has two update lanes, about 30,000 cells and twelve 512x64 SRAMs, with an APB3 register file on its own clock. Release 2.0 is a base revision: it carries release 1.3's count of masked symbols in its sources and a pool of 1,055 spare cells in its base layers, so that a later change can be made in metal alone. Release 2.1 is the first such change: it recovers from a decision stream that skips a captured symbol, made on release 2.0's routed layout with 23 of those spares and new masks of Metal1 to Metal5 and Via1 to Via4 only.
+The channel estimator of a G.hn powerline modem, as one hardened block (`channel_estimator`) in IHP SG13G2 at 125 MHz. It sits between the FFT and the equalizer. For each of the 2,048 carriers it keeps a channel estimate, a noise variance and an SNR, updates them by least mean squares from the decoder's decisions or from a regenerated reference, masks symbols hit by impulse noise, and streams the results to the equalizer and the tone-map generator. The block has two update lanes, about 31,000 cells and twelve 512x64 SRAMs, with an APB3 register file on its own clock. Release 3.0 is the current release: it mends three faults of release 2.1's RTL (a masked export that held the table window and the next update off the state macros, an update pass slower than 1,024 cycles at high loadings, and a latency assertion that failed after a short `rst_n`), lets the queued symbol take over the pass at a skip so that the finish bound and the 12-cycle latency hold from each beat's transfer, and is placed and routed again from synthesis with release 1.2's outline, taps, macro placement and pins. **Release 3.0 is not signed off**: the sign-off command gives SIGNOFF PASS, but the faster pass raised the peak workload's power to 126.3 mW, and the grid, sized for 91.3 mW, misses the current-density target (see below).
 
-<img src="doc/images/layout.png" width="560" alt="Floorplan of the block: twelve SRAM columns, standard cells, spare-cell islands with the used spares marked, supply spines and pin groups">
+<img src="doc/images/layout.png" width="560" alt="Floorplan of the block: twelve SRAM columns, standard cells, spare-cell islands, supply spines and pin groups">
 
-The picture is the floorplan of release 2.1's layout in run r27, drawn by `make picture PICTURE_DEF=build/eco/flow/final.def PICTURE_USED=eco/spare_map.tsv` without the signal routing. It shows the twelve macros by instance name, the standard cells in gray, the 30 spare-cell islands as green squares, the 23 spares that release 2.1 uses as orange dots in islands 06 and 03 west of the center, the TopMetal1 supply spines with their taps marked on the north and south edges (VDD red, VSS blue), and the pin groups of each edge in the color of their names.
+The picture is the floorplan of release 3.0's layout in run r29, drawn by `make picture` without the signal routing. It shows the twelve macros by instance name, the standard cells in gray, the 30 spare-cell islands as green squares, the TopMetal1 supply spines with their taps marked on the north and south edges (VDD red, VSS blue), and the pin groups of each edge in the color of their names.
 
 ## Targets and results
 
-Figures are those of release 2.1's layout, the ECO layout, from run r27 at commit `184b2f9`: `make signoff-block` of release 2.0 on a clean checkout, and `make eco-signoff` on a second clean checkout that started from a copy of that layout, made the change on it and signed it off with the ECO's configuration. Both give **SIGNOFF PASS** and every project script passes on both: **release 2.1 is signed off** (see Release 2.1 below). Where release 2.0's figure differs, it is given after a slash. One item stays open in `signoff/pending` as a fault of the drop analysis (`tool:`): it joins all the stripes of an SRAM pin at one node, so its per-row currents of the SRAMs' Via4 arrays are not used, and the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r27, the analysis still puts 3.55 (VDD) and 3.72 (VSS) times the bar on single rows of those arrays.
+Figures are those of release 3.0's layout from run r29: `make signoff` on a clean checkout of commit `6d507a2` with an empty build folder and the sign-off command given `-j 8 --record`. The sign-off command gives **SIGNOFF PASS** with 29 checks, and every project script passes but one: the current-density check, which fails at 1.361 of its bar (typical corner) and 1.215 (slow corner). **Release 3.0 is therefore not signed off.** The later commits change the four-lane look-ahead alone, whose two-lane synthesis is byte for byte that of `6d507a2`, the testbench and the documents. `signoff/pending` lists the current-density miss, and, as a fault of the drop analysis (`tool:`), its per-row reading of the SRAMs' Via4 arrays: the analysis joins all the stripes of an SRAM pin at one node, so the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r29, the analysis puts 5.22 (VDD) and 5.53 (VSS) times the bar on single rows of those arrays.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 125 MHz (8.0 ns), setup uncertainty 0.25 ns, hold 0.05 ns | met: setup slack +0.271 ns func at the slow corner (1.08 V, 125 C, 5% OCV, extracted) | r27 |
-| APB clock `pclk`, asynchronous | 50 MHz (20.0 ns) | met; every crossing has its scheme | r27 |
-| Scan shift | 25 MHz (40 ns) | met: setup slack +3.809 ns shift at the slow corner, and +2.419 ns on the recovery of `rst_n` (+2.423 ns in release 2.0) | r27 |
-| Setup slack, func, slow / typical / fast | >= 0 | +0.271 / +1.801 / +2.358 ns | r27 |
-| Hold slack, fast corner, func and shift | >= 0 | +0.066 ns (+0.339 ns at the slow corner) | r27 |
-| Modes with full scan and clock gating | func and shift | 4,550 scan flops, 95 of them spare, in 8 chains (7 of 628 or 629 on `clk`, 1 of 151 on `pclk`), 46 clock gates with test enable; the shift simulation passes every chain | r27 |
-| Input delays, FFT / decoder | 3.6 / 4.0 ns | in the constraints, met | r27 |
-| Output delays, equalizer / tone-map | 3.2 / 4.4 ns | in the constraints, met | r27 |
-| APB input and output delays | 40% of the period (8.0 ns) | in the constraints, met | r27 |
-| Clock insertion delay, slow corner | <= 3.0 ns | 2.105 ns over every register, spare flops included, and SRAM clock pin (own script) | r27 |
-| Clock skew | <= 0.6 ns | 0.320 ns (own script), 0.324 ns (sign-off) | r27 |
-| SRAM clock pins before the registers' mean | <= 0.15 ns | 0.010 to 0.085 ns | r27 |
-| Outline | 4:3, wider east-west, 53% utilization, fixed at RTL freeze | die 2,499.84 x 1,874.88 um (4,686,900 um2), core 2,459.52 x 1,844.64 um, 53.32% | r27 |
-| Pin edges | FFT and decoder west, equalizer east, tone-map and APB south | 144 west, 99 east, 122 south on the edges and in the order of the interface page, each pin where release 1.2 placed it; none north | r27, view check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 the chip's | no signal wire on TopMetal1 or TopMetal2; the abstract blocks Metal1 to TopMetal1 only | r27 |
-| Supply taps | six a rail, north and south, at W/6, W/2, 5W/6 | 6 VDD and 6 VSS TopMetal1 spine ends at x = 396.64, 1,229.92, 2,063.20 (VDD) and 436.64, 1,269.92, 2,103.20 um (VSS) | r27, view check |
-| Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 91.28 mW at the typical corner (51.50 mW of it in the macros), 74.32 mW at the slow corner (40.99 mW in the macros) | r27 |
-| Static IR drop at 1.25 times that power | <= 2% a rail (1.6% at the power) | typical 0.33% VDD, 0.34% VSS; slow 0.34% VDD, 0.35% VSS, at the power | r27 |
-| Current density at 1.25 times that power | < 70% of the LEF's DC limits | typical 0.926 at worst (a pin-band Via4 array of `u_pend0`), 0.828 at the slow corner (the same array, and a VSS rail stack) | r27, own script |
-| Cells | about 31,000 | 29,999 after synthesis (LANES = 2), 4,455 registers; 39,147 placed with the tree, repair and 1,055 spare cells; release 2.1 adds, removes, moves and resizes none (sign-off's frozen comparison) | r27 |
-| Spare cells | a pool for a metal-only change, at most half a point of utilization | 1,055 cells in 30 islands (95 flops, 658 gates, 60 antenna diodes, 242 ties), 14,586 um2, 0.32 points; farthest standard cell 393 um from an island against the plan's 433 um | r27, own script |
-| Symbol period, `FIGURE symbol_cycles` | <= 5,200 cycles | 1,391 | r27 |
-| Last decision to last export, `FIGURE finish_cycles` | <= 2,200 cycles | 1,039 in `test=sustained`, 2,059 worst of all runs, in `test=core_reset` with release 2.1's skip cases (1,909 in release 2.0) | r27 |
-| Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run | r27 |
-| Coverage, lines / branches | | 98.4% / 97.9% of the patched RTL (98.3% / 97.9% in release 2.0) | r27 |
-| Mutants caught, all / control | | 90% / 80%, the draw of release 1.2, whose every survivor is proven to change no port | r27 |
-| Routing, antennas, kit DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | r27 |
-| Skip recovery (release 2.1) | a skipped symbol masked and the stream taken by the next one, `fft_ready` bounded | every directed and random skip case of the patched testbench passes; `fft_ready` at 0 for at most 1,703 of the block's own cycles against the stated 2,500 | r27 |
-| Metal-only change (release 2.1) | no cell added, removed, moved or resized; no front-end layer or contact changed | 0 / 0 / 0 / 0; 23 spares used, 1,032 left; 56 nets routed again; masks Metal1 to Metal5 and Via1 to Via4 (GDS comparison), every front-end layer, Cont, TopVia1 and TopMetal1 unchanged | r27, own script |
+| Core clock `clk` | 125 MHz (8.0 ns), setup uncertainty 0.25 ns, hold 0.05 ns | met: setup slack +0.298 ns func at the slow corner (1.08 V, 125 C, 5% OCV, extracted) | r29 |
+| APB clock `pclk`, asynchronous | 50 MHz (20.0 ns) | met; every crossing has its scheme | r29 |
+| Scan shift | 25 MHz (40 ns) | met: setup slack +1.608 ns shift at the slow corner | r29 |
+| Setup slack, func, slow / typical / fast | >= 0 | +0.298 / +1.721 / +2.297 ns | r29 |
+| Hold slack, fast corner, func and shift | >= 0 | +0.075 ns (+0.332 ns at the slow corner) | r29 |
+| Modes with full scan and clock gating | func and shift | 4,748 scan flops, 95 of them spare, in 8 chains (7 of 656 or 657 on `clk`, 1 of 151 on `pclk`), 54 clock gates with test enable; the shift simulation passes every chain | r29 |
+| Input delays, FFT / decoder | 3.6 / 4.0 ns | in the constraints, met | r29 |
+| Output delays, equalizer / tone-map | 3.2 / 4.4 ns | in the constraints, met | r29 |
+| APB input and output delays | 40% of the period (8.0 ns) | in the constraints, met | r29 |
+| Clock insertion delay, slow corner | <= 3.0 ns | 2.100 ns over every register, spare flops included, and SRAM clock pin (own script) | r29 |
+| Clock skew | <= 0.6 ns | 0.347 ns (own script), 0.323 ns (sign-off) | r29 |
+| SRAM clock pins before the registers' mean | <= 0.15 ns | 0.059 to 0.107 ns | r29 |
+| Outline | 4:3, wider east-west, 53% utilization, fixed at RTL freeze | die 2,499.84 x 1,874.88 um (4,686,900 um2), core 2,459.52 x 1,844.64 um, 53.86% | r29 |
+| Pin edges | FFT and decoder west, equalizer east, tone-map and APB south | 144 west, 99 east, 122 south on the edges and in the order of the interface page, each pin where release 1.2 placed it; none north | r29, view check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 the chip's | no signal wire on TopMetal1 or TopMetal2; the abstract blocks Metal1 to TopMetal1 only | r29 |
+| Supply taps | six a rail, north and south, at W/6, W/2, 5W/6 | 6 VDD and 6 VSS TopMetal1 spine ends at x = 396.64, 1,229.92, 2,063.20 (VDD) and 436.64, 1,269.92, 2,103.20 um (VSS) | r29, view check |
+| Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 126.30 mW at the typical corner (75.81 mW of it in the macros), 102.65 mW at the slow corner | r29 |
+| Static IR drop at 1.25 times that power | <= 2% a rail (1.6% at the power) | typical 0.44% VDD, 0.44% VSS; slow 0.45% VDD, 0.45% VSS, at the power | r29 |
+| Current density at 1.25 times that power | < 70% of the LEF's DC limits | **missed**: typical 1.361 at worst (a pin-band Via4 array of the east outer column), with the VSS! arrays at 1.281, the rail stacks under the spines' ends at 1.224 and the Metal1 rails beside them at 1.132; slow 1.215 at worst | r29, own script |
+| Cells | about 31,000 | 31,104 after synthesis (LANES = 2), 4,653 registers; 40,742 placed with the tree, repair and 1,055 spare cells | r29 |
+| Spare cells | a pool for a metal-only change, at most half a point of utilization | 1,055 cells in 30 islands (95 flops, 658 gates, 60 antenna diodes, 242 ties), 14,586 um2, 0.32 points; farthest standard cell 393 um from an island against the plan's 433 um | r29, own script |
+| Symbol period, `FIGURE symbol_cycles` | <= 5,200 cycles | 1,046 | r29 |
+| Last decision to last export, `FIGURE finish_cycles` | <= 2,200 cycles | 1,039 in `test=sustained`, 2,070 worst of all runs (`test=core_reset`), every beat counted from its transfer, one-beat streams that skip a symbol among them | r29 |
+| Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run, a skipping stream's first beat included | r29 |
+| Update pass with two lanes | 1,024 cycles | a stream offered back to back takes 1,021 / 992 / 1,008 / 1,019 / 1,018 cycles from first to last beat at 12 / 1 / 2 / 7 bits / mixed loadings (`test=pacing`, limit 1,024) | r28 |
+| Coverage, lines / branches | | 99.2% / 98.9% | r29 |
+| Mutants caught, all / control | | 90% / 85%; one survivor of this draw (the window-write flag of update control) is caught by a case added after the run | r29 |
+| Routing, antennas, kit DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | r29 |
 
-The fast corner draws the most current. At its power, 119.2 mW at 1.32 V, the drop is 0.33% / 0.34%, and the worst items read 1.13 (the same pin-band array of `u_pend0`), 1.09 (a VSS rail stack near the east VSS spine) and 1.03 (a VSS finger joint) of the bar (run r25, for information, and the same on release 2.1's layout in run r27); the fast corner is not a target of the grid.
+The fast corner was not analysed on release 3.0's layout; it is not a target of the grid.
 
-RTL freeze is at commit `6abaa5d`. Two changes came after it: the symbol numbers on the FFT and decoder ports, for a case of the second design review (commit `95f641f`, run r06), and release 1.3's count of masked symbols, taken into the sources for release 2.0 because release 1.3 changed the specification (commit `14fc818`, run r24). The outline, the taps, the macro placement and the pins are those of release 1.2.
+RTL freeze is at commit `6abaa5d`. Two changes came after it: the symbol numbers on the FFT and decoder ports, for a case of the second design review (commit `95f641f`, run r06), and release 1.3's count of masked symbols, taken into the sources for release 2.0 because release 1.3 changed the specification (commit `14fc818`, run r24). Release 3.0's repairs are a third change after freeze (commits `17c5694`, `a2126df`, `abdf89a`, `6d507a2` and `9e45c08`, runs r28 and r29). The outline, the taps, the macro placement and the pins are those of release 1.2.
 
-The sign-off command's comparison of the RTL with the netlist decides most registers by proof and leaves the products, squares and threshold product of both update lanes, two bits of the variance step and the remapper's `dec_ready` to 20,000 random cycles. `make equiv-registers`, the project's own equivalence run, proves all 4,455 registers and the 152 outputs equal to the RTL in every cycle from reset on the placed netlist, in about 30 s, and runs in CI. It does not compare next-state functions in states that cannot be reached from reset. The 95 spare flops have no counterpart in the RTL and are left unpaired; with `scan_en` at 0 they reach no output and no register.
+The sign-off command's comparison of the RTL with the netlist decides most registers by proof and leaves the products, squares and threshold product of both update lanes, two bits of the variance step and the remapper's `dec_ready` to 20,000 random cycles. `make equiv-registers`, the project's own equivalence run, proves every register and the 152 outputs equal to the RTL in every cycle from reset on the placed netlist, in about 30 s, and runs in CI. It does not compare next-state functions in states that cannot be reached from reset. The 95 spare flops have no counterpart in the RTL and are left unpaired; with `scan_en` at 0 they reach no output and no register.
 
 ## Release 3.0
 
@@ -59,9 +58,11 @@ Release 3.0 mends three faults of release 2.1's RTL and restores the count of th
 
 Each fault has a testbench case that fails before its mend and passes after it (run r28). A review of the change found three faults, now rows of the review table, whose two failing cases are in the testbench. The documents also carry the corrections and gaps found in the interface page, the integration notes and the specification's bandwidth section. The four-lane build passes all twelve runs too; it is not laid out.
 
+Run r29 signed the layout off with SIGNOFF PASS (29 checks); the views' read-back, the shift simulation, the four-state check, the clock script, utilization and the spare pool pass on it. Open: the current-density target, missed at 1.361 (typical) and 1.215 (slow) because the peak workload's power rose from 91.3 to 126.3 mW with the faster pass, while the grid is release 1.2's; the `tool:` row of the drop analysis; the fast corner, not analysed. Capture patterns must be made from release 3.0's netlist by the chip's test flow.
+
 ## Release 2.1
 
-Release 2.1 is commit `31a2ded` (*Record run r27: release 2.1 signed off from clean checkouts ...*). It recovers from a decision stream that skips a captured data symbol: the skipped symbol is masked without an update and exported as masked, its buffer is freed, and the stream becomes the next symbol's decisions (interface page, Decisions). In release 2.0 such a skip held `fft_ready` at 0 until `rst_n`. The change is made after release 2.0's masks, on its routed layout, in metal and vias alone:
+Release 2.1 is commit `31a2ded` (*Record run r27: release 2.1 signed off from clean checkouts ...*). Its files now stand in `eco/release_2_1/`, and its make targets run at commit `9043fa3`. It recovers from a decision stream that skips a captured data symbol: the skipped symbol is masked without an update and exported as masked, its buffer is freed, and the stream becomes the next symbol's decisions (interface page, Decisions). In release 2.0 such a skip held `fft_ready` at 0 until `rst_n`. The change is made after release 2.0's masks, on its routed layout, in metal and vias alone:
 
 - `eco/rtl.patch`, `eco/model.patch` and `eco/bench.patch` patch a copy of the frozen sources; the bench adds the skip cases and an `fft_ready` bound to its twelve runs, and 37 hand mutants of the changed lines are all caught, with release 1.3's 31 (`make eco-mutants`).
 - `eco/skip_recovery.edit` makes the change on release 2.0's netlist with 22 gates and one flop of the spare pool's kinds and nine moved pins. Copying the patched synthesis's cones would take 625 gates. The patch finder finds the edited netlist equal to the patched synthesis at all 17,074 endpoints on 4,096 random patterns, and refuses it without its last move.
