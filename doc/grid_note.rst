@@ -1,7 +1,7 @@
 Power grid note
 ===============
 
-The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of release 2.0's layout in run r25 (*r25: Release 2.0 from a clean checkout, and its release run*), commit ``d90f32b``, with the current check of commit ``e99beb0``, on the frozen outline, die 2,499.84 x 1,874.88 um, unless a row names run r20, release 1.2's layout. Release 2.0 keeps the grid of release 1.2 (run r19) and places its cells again, with 1,055 spare cells among them. Release 2.1 (run r27, *r27: Release 2.1, skip recovery as a metal-only change on release 2.0's spares*) changes only signal wires and vias on Metal1 to Metal5 west of the center and leaves the grid as it is; its power, drop and current density at the typical and the slow corner equal the figures below at the digits given.
+The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of release 3.0's layout in run r29 (*r29: Release 3.0 from a clean checkout*), commit ``6d507a2``, on the frozen outline, die 2,499.84 x 1,874.88 um, unless a row names an earlier run. Release 3.0 keeps the grid of release 1.2 (run r19) and places its cells again. Its peak workload draws 38% more power than release 2.0's, because its update pass runs at the full lane rate, and the grid misses the current-density target at that power (see Results).
 
 Shapes
 ------
@@ -51,7 +51,7 @@ Rails reach TopMetal1 through stacks of 1 x 4 cuts a layer, which carry about 0.
 Results
 -------
 
-The workload is the back-to-back 4096-QAM data symbols of the testbench's sustained run (``test=sustained``, 387.5 to 539.0 us of the run), with update, commit and export overlapping. The drop is computed by the sign-off command from the six taps a rail. The current density comes from the project's own check (``make check-current``) on the drop analysis' per-segment currents, at 1.25 times the workload's power, as a ratio to 70% of the technology LEF's DC limit. Metal, TopVia1 and the rail stacks are read segment by segment and row by row. The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve of each kind found (run r15): 6.9 for VSS!, 11.1 for the VDD stripes, 2.2 for the pin band. The drop analysis joins all the stripes of an SRAM pin at one node, draws the pin's current there and joins an array to its strap in rows, which the solve showed to put 13 times the array's mean on the cuts at the stripe's centre, against 3 to 6 times with the current drawn along the stripe; the row reading is given beside it. A row that joins a cell's finger to the rail it crosses is read at the wire that takes its current on (run r19), or on the rail when a rail row within 2.5 um carries at least half of its current, since the analysis' table leaves out rows there (run r25).
+The workload is the back-to-back 4096-QAM data symbols of the testbench's sustained run (``test=sustained``, 385.5 to 502.7 us of the run), with update, commit and export overlapping. The drop is computed by the sign-off command from the six taps a rail. The current density comes from the project's own check (``make check-current``) on the drop analysis' per-segment currents, at 1.25 times the workload's power, as a ratio to 70% of the technology LEF's DC limit. Metal, TopVia1 and the rail stacks are read segment by segment and row by row. The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve of each kind found (run r15): 6.9 for VSS!, 11.1 for the VDD stripes, 2.2 for the pin band. The drop analysis joins all the stripes of an SRAM pin at one node, draws the pin's current there and joins an array to its strap in rows, which the solve showed to put 13 times the array's mean on the cuts at the stripe's centre, against 3 to 6 times with the current drawn along the stripe; the row reading is given beside it. A row that joins a cell's finger to the rail it crosses is read at the wire that takes its current on (run r19), or on the rail when a rail row within 2.5 um carries at least half of its current, since the analysis' table leaves out rows there (run r25).
 
 The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid is judged there and at the typical corner (1.20 V, 25 C), each with the cells' and the SRAMs' Liberty of its corner (``make check-current-corner`` runs the slow one).
 
@@ -63,44 +63,44 @@ The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid
      - VSS
      - Limit
    * - Power of the workload, typical / slow corner
-     - 91.28 mW (51.50 mW in the macros) / 74.32 mW (40.99 mW)
+     - 126.30 mW (75.81 mW in the macros) / 102.65 mW (60.28 mW)
      - 
      - 
    * - Static IR drop at that power, typical
-     - 0.33% (4.0 mV)
-     - 0.34% (4.0 mV)
+     - 0.44% (5.2 mV)
+     - 0.44% (5.2 mV)
      - 1.6%, which is 2% at 1.25 times the power
    * - Static IR drop at that power, slow
-     - 0.34% (3.7 mV)
-     - 0.35% (3.7 mV)
+     - 0.45% (4.8 mV)
+     - 0.45% (4.8 mV)
      - 1.6% of 1.08 V
    * - Metal1, typical
-     - 0.82
-     - 0.85
+     - 1.13 (a rail beside the VDD spine at the north edge)
+     - 1.08
      - 1
    * - Metal2 to TopMetal1, worst segment, typical
-     - 0.29 (Metal4 stripe of a pin band)
-     - 0.27
+     - 0.42 (Metal4 stripe of a pin band)
+     - 0.41
      - 1
    * - Rail stacks, Via1 to Via4, typical
-     - 0.76
-     - 0.92
+     - 1.22 (under the east VDD spine at the north edge)
+     - 1.07
      - 1
    * - TopVia1, typical
-     - 0.57
-     - 0.65
+     - 0.82
+     - 0.87
      - 1
    * - SRAM Via4 arrays, mean times the solve's ratio, typical
-     - 0.93 (the pin-band array of ``u_pend0`` nearest the south tap)
-     - 0.86 (a VSS! array of ``u_pend0``)
+     - 1.36 (a pin-band array of the east outer column at its south end)
+     - 1.28 (a VSS! array of the same column)
      - 1
    * - Worst item at the slow corner
-     - 0.83 (the same pin-band array); rail stacks 0.69, TopVia1 0.51, Metal1 0.75
-     - 0.83 (a rail stack near the east VSS spine); the same VSS! array 0.77, TopVia1 0.59, Metal1 0.77
+     - 1.22 (the same pin-band array); rail stacks 1.11, Metal1 1.03
+     - 1.14 (the same VSS! array); rail stacks 0.97, Metal1 0.98
      - 1
    * - SRAM Via4 arrays, the analysis' worst row, typical
-     - 3.55 (a pin-band array)
-     - 3.72 (u_pend0)
+     - 5.22 (a pin-band array)
+     - 5.53 (a VSS! array)
      - 1
    * - Every via, per via (the kit's process specification), typical (run r20)
      - 0.13 (a Via4 row)
@@ -115,6 +115,6 @@ The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid
    :width: 48%
    :alt: Static drop map of VSS
 
-The maps, of release 2.0's layout in run r25, give the worst drop of the cell and macro pins in each 10 um square, from no drop (pale) to the rail's worst (dark red), with the macros outlined and the scale bar below. Macro supply pins are single points there.
+The maps, of release 2.0's layout in run r25 (not made again for release 3.0), give the worst drop of the cell and macro pins in each 10 um square, from no drop (pale) to the rail's worst (dark red), with the macros outlined and the scale bar below. Macro supply pins are single points there.
 
-The drop is about a fifth of the limit. Every item of the grid is within 70% of the LEF's limit at 1.25 times the power at both corners, the worst the pin-band VDD! array of ``u_pend0`` nearest the south tap at 0.93. The fast corner (1.32 V, with the cells' Liberty at -40 C and the SRAM's ``fast_1p32V_m55C`` view at -55 C) draws the most current, about 90 mA against 76 mA at the typical corner and 69 mA at the slow one, because the cells and the SRAMs switch their loads at the higher supply, and leakage is small at every corner (0.07 mW at 125 C). It is not a target of the grid: at its power (119.2 mW) the drop is 0.33% / 0.34%, and the same pin-band array reads 1.13, a VSS rail stack near the east VSS spine 1.09 and a VSS finger joint 1.03 of the bar (run r25, for information). Read per via, as the kit's process specification states the same numbers, every via passed with several times to spare (run r20; not repeated). Read at the narrower end of every joint, as release 1.1 read them, the worst Metal1 row is a VSS joint into a scan flop's 0.26 um finger at (498.68, 29.95) um in the west south strip, at 1.22 of the bar (run r25, with the check of commit ``d90f32b``). That joint's current is the rail's, which a rail row 1.8 um on carries to 88%, and read on the rail it is 0.72.
+The drop is under a third of the limit, but the current density misses its target: ten rail and layer pairs exceed 70% of the LEF's limit at 1.25 times the power at the typical corner and six at the slow one, the worst the pin-band VDD! array of the east outer column nearest the south tap at 1.36. The items scale with the power, which rose from 91.28 mW (release 2.0, run r25, worst item 0.93) to 126.30 mW, and they lie where the current gathers near the taps. The fast corner was not analysed on release 3.0. In release 2.0 it drew 119.2 mW, above that release's typical power, with its worst item at 1.13 (run r25, for information). Read per via, as the kit's process specification states the same numbers, every via passed with several times to spare (run r20; not repeated).

@@ -3,7 +3,7 @@ Channel estimator integration notes
 
 The channel estimator, ``channel_estimator``, is a hard block in IHP SG13G2 that sits between the FFT and the equalizer. It runs on the core clock ``clk`` at 125 MHz and has an APB3 register file on its own clock ``pclk`` at 50 MHz. Twelve 512x64 SRAMs stand in six north-south columns, three at the west edge and three at the east, with the logic in the center and in a channel at mid-height. Signals use Metal1 to Metal5, the block's supply grid uses Metal5 and TopMetal1, and TopMetal2 is yours.
 
-Release 2.1's layout was made and signed off in run r27 (*r27: Release 2.1, skip recovery as a metal-only change on release 2.0's spares*). Figures named for run r25 are release 2.0's, and release 2.1's equal them (the timing, power, drop and clock figures of the sign-off command, to the figures given) except where the Release 2.1 section below gives its own. Both layouts pass every check of the sign-off command and every project script, so both releases are signed off. Release 2.1 is release 2.0's layout with a change in metal and vias alone (see Release 2.1 below). Release 2.0 carries release 1.3's count of masked symbols in its sources and a pool of spare cells in its base layers (see Spare cells below), with the outline, the taps, the macro placement and the pins of release 1.2.
+Release 3.0's layout was made in run r29 (*r29: Release 3.0 from a clean checkout*). It passes every check of the sign-off command and every project script but the current-density check, so it is not signed off: at 1.25 times the peak workload's power, which release 3.0's faster update pass raised to 126.3 mW, the grid exceeds 70% of the LEF's limits near the taps (see Power below). Figures named for run r29 are release 3.0's. Figures named for an earlier run are release 2.0's and were not measured again. Release 3.0 keeps the outline, the taps, the macro placement and the pins of release 1.2 (see Release 3.0 below).
 
 Outline and orientation
 -----------------------
@@ -119,7 +119,7 @@ Each rail has six taps, three on the north edge and three on the south, at one-s
 
 Your TopMetal2 grid reaches the block through TopVia2 arrays on the ends of the 30 um spines, at the north and the south edge of every spine, twelve arrays in all. Sign-off feeds the drop analysis at y = 5.00 and 1,869.88 um on each spine, so the block's drop figures hold when your vias land there. The block draws nothing on TopMetal2, so you can run straps and signals anywhere on that layer over the block. The block's TopMetal1 is full of spines and straps, so no chip wiring may use TopMetal1 over it.
 
-At the workload's power of run r25 (91.28 mW at 1.20 V, typical corner) a rail carries about 76 mA, and about 95 mA at 1.25 times that power. At the slow corner it carries about 69 mA (74.32 mW at 1.08 V), and at the fast corner, which draws the most, about 90 mA (119.2 mW at 1.32 V). The taps do not share the current evenly: in run r12 the most loaded spine end carried 13.6 mA of VDD and 15.6 mA of VSS at the workload's power.
+At the workload's power of run r29 (126.30 mW at 1.20 V, typical corner) a rail carries about 105 mA, and about 132 mA at 1.25 times that power. At the slow corner it carries about 95 mA (102.65 mW at 1.08 V). The fast corner was not analysed on release 3.0. The taps do not share the current evenly: in run r12 the most loaded spine end carried 13.6 mA of VDD and 15.6 mA of VSS at the workload's power.
 
 IR-drop budget
 --------------
@@ -135,25 +135,25 @@ Drop is held at 2% a rail at 1.25 times the peak workload's power, the back-to-b
      - Limit at 1.25 times
      - Run
    * - VDD, typical corner (1.20 V)
-     - 0.33% (4.0 mV)
-     - 0.41% (5.0 mV)
+     - 0.44% (5.2 mV)
+     - 0.55% (6.5 mV)
      - 2% (24 mV)
-     - r25
+     - r29
    * - VSS, typical corner
-     - 0.34% (4.0 mV)
-     - 0.42% (5.0 mV)
+     - 0.44% (5.2 mV)
+     - 0.55% (6.5 mV)
      - 2% (24 mV)
-     - r25
+     - r29
    * - VDD, slow corner (1.08 V)
-     - 0.34% (3.7 mV)
-     - 0.43% (4.6 mV)
+     - 0.45% (4.8 mV)
+     - 0.56% (6.1 mV)
      - 2% (21.6 mV)
-     - r25
+     - r29
    * - VSS, slow corner
-     - 0.35% (3.7 mV)
-     - 0.43% (4.7 mV)
+     - 0.45% (4.8 mV)
+     - 0.56% (6.1 mV)
      - 2% (21.6 mV)
-     - r25
+     - r29
 
 The drop of your grid down to the taps adds to the block's own. Your grid therefore has the chip's limit less the block's 2% share. The analysis holds all six taps of a rail at the same voltage, so a feed that favours the north or the south taps moves current between the spines in a way that these figures do not cover.
 
@@ -166,27 +166,27 @@ The port budgets count from the mean clock arrival at the block's registers, and
    :header-rows: 1
 
    * - Corner
-     - Mean arrival at the 248 port registers
+     - Mean arrival at the 250 port registers
      - Their spread
      - Latest arrival, all registers and SRAM clock pins
      - Run
    * - Slow (1.08 V, 125 C)
-     - 1.892 ns
-     - 1.810 to 1.994 ns
-     - 2.105 ns
-     - r25
+     - 1.857 ns
+     - 1.800 to 1.959 ns
+     - 2.100 ns
+     - r29
    * - Typical (1.20 V, 25 C)
-     - 1.216 ns
-     - 1.162 to 1.288 ns
-     - 1.355 ns
-     - r25
+     - 1.198 ns
+     - 1.163 to 1.261 ns
+     - 1.359 ns
+     - r29
    * - Fast (1.32 V, −40 C)
-     - 0.828 ns
-     - 0.789 to 0.883 ns
-     - 0.951 ns
-     - r25
+     - 0.821 ns
+     - 0.798 to 0.862 ns
+     - 0.928 ns
+     - r29
 
-At the slow corner the project's clock script gives an insertion delay of 2.105 ns and a skew of 0.320 ns over every register, the spare flops included, and all twelve SRAM clock pins, against limits of 3.0 and 0.6 ns, with the SRAM clock pins 0.010 to 0.085 ns before the registers' mean. The latest sink is a spare flop in the west middle-inner channel. ``pclk`` has its own small tree, with its 151 registers at 0.819 to 0.860 ns at the slow corner by the flow's estimate, and the APB budget counts from its mean in the same way.
+At the slow corner the project's clock script gives an insertion delay of 2.100 ns and a skew of 0.347 ns over every register, the spare flops included, and all twelve SRAM clock pins, against limits of 3.0 and 0.6 ns, with the SRAM clock pins 0.059 to 0.107 ns before the registers' mean (run r29). The latest sink is a read-data register of ``u_rx3``. ``pclk`` has its own small tree, with its 151 registers at 0.819 to 0.860 ns at the slow corner by the flow's estimate, and the APB budget counts from its mean in the same way.
 
 Resets
 ------
@@ -226,24 +226,24 @@ Every flop of the block is a scan flop, stitched by location into eight chains. 
    * - 0 to 6
      - ``clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - 628 or 629 flops, 87 spare flops among them
-     - r25
+     - 656 or 657 flops, 87 spare flops among them
+     - r29
    * - 7
      - ``pclk`` alone
      - ``scan_in[7]``, ``scan_out[7]``
      - 151 flops, 8 spare flops among them
-     - r25
+     - r29
    * - all
      - 
      - ``scan_en``, ``scan_mode``
      - 
      - 
 
-The project's shift simulation of the final netlist of run r25 passes a pattern through all eight chains. The chains differ from release 1.3's, so your test patterns for the block must be generated again. A spare flop is never the last of a chain, and a later change that uses spare flops leaves the chains as they are.
+The project's shift simulation of the final netlist of run r29 passes a pattern through all eight chains. The chains differ from those of every earlier release, so your test patterns for the block must be generated again. A spare flop is never the last of a chain, and a later change that uses spare flops leaves the chains as they are.
 
 The tester shifts at 25 MHz (40 ns) on both clocks with ``scan_en`` and ``scan_mode`` at 1. The at-speed test is launch on capture: with ``scan_en`` at 0 the tester gives two ``clk`` pulses at the functional period of 8.0 ns, then sets ``scan_en`` to 1 again to shift the result out. A pattern pulses one clock at a time. ``scan_en`` has a buffer tree timed at the shift period only, so it may change only while the clocks are stopped. ``scan_mode`` at 1 bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` drive the flops' resets directly, and the tester holds them at 1 while it captures. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
 
-In run r25 the shift mode has +2.423 ns of setup slack at the slow corner and +0.066 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
+In run r29 the shift mode has +1.608 ns of setup slack at the slow corner and +0.075 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
 
 APB
 ---
@@ -311,23 +311,23 @@ Sign-off times the block at three corners in two modes, ``func`` and ``shift``, 
    * - Slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
-     - +0.271 ns
-     - +0.339 ns
-     - r25
+     - +0.298 ns
+     - +0.332 ns
+     - r29
    * - Typical
      - 1.20 V, 25 C
      - 1.20 V, 25 C
-     - +1.801 ns
-     - +0.185 ns
-     - r25
+     - +1.721 ns
+     - +0.179 ns
+     - r29
    * - Fast
      - 1.32 V, −40 C
      - 1.32 V, −55 C
-     - +2.358 ns
-     - +0.066 ns
-     - r25
+     - +2.297 ns
+     - +0.075 ns
+     - r29
 
-Power, drop and current density are judged at the typical and the slow corner, each with the SRAM Liberty of its corner, and given at the fast corner for information (run r25).
+Power, drop and current density are judged at the typical and the slow corner, each with the SRAM Liberty of its corner (run r29). The fast corner was given for information in run r25 and not analysed on release 3.0.
 
 The views are built from the final database. ``make gds`` writes the layout files and ``make views`` the hand-off views.
 
@@ -384,9 +384,9 @@ What was not checked
    * - Item
      - State
    * - Current density of the grid
-     - Every item is within 70% of the technology LEF's limit at 1.25 times the power at the typical and at the slow corner in run r25, the worst a pin-band Via4 array of ``u_pend0`` at 0.926 (typical). The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a network solve found for their kind, since the drop analysis joins all the stripes of an SRAM pin at one node and its own per-row figures for those arrays are not used (``signoff/pending``). A joint into a cell's finger is read on the rail when a rail row within 2.5 um takes on at least half of its current, since the analysis' table leaves out rows there; one VSS joint in the west south strip reads 1.221 at the finger's width and 0.72 at the rail's. At the fast corner's power, which is not a target of the grid, the worst items read 1.13 (the pin-band array), 1.09 (a VSS rail stack) and 1.03 (a VSS finger joint). The per-via reading of run r20 (0.13 at most) was not repeated (*Power grid note*, Results).
+     - Missed on release 3.0 (run r29): at 1.25 times the power, ten rail and layer pairs exceed 70% of the technology LEF's limit at the typical corner and six at the slow one, the worst a pin-band Via4 array of the east outer column at 1.361 (typical) and 1.215 (slow), with rail stacks under the spines' ends at 1.224 and the Metal1 rails beside them at 1.132. The peak workload's power rose to 126.30 mW with the faster update pass, against a grid sized for 91.28 mW (worst item 0.926 in release 2.0). The miss is open in ``signoff/pending``. The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a network solve found for their kind, since the drop analysis joins all the stripes of an SRAM pin at one node and its own per-row figures for those arrays are not used (``signoff/pending``). The per-via reading of run r20 (0.13 at most) was not repeated (*Power grid note*, Results).
    * - SRAM power
-     - The macros' power comes from the kit's SRAM Liberty of each corner, whose internal power is one scalar value for each pin and state, plus its cell leakage: 51.50 of 91.28 mW at the typical corner, 40.99 of 74.32 mW at the slow one and 71.34 of 119.2 mW at the fast one (run r25). Power and drop are static, without glitches, and the 1.25 times figures are scaled, not analysed.
+     - The macros' power comes from the kit's SRAM Liberty of each corner, whose internal power is one scalar value for each pin and state, plus its cell leakage: 75.81 of 126.30 mW at the typical corner and 60.28 of 102.65 mW at the slow one (run r29). Power and drop are static, without glitches, and the 1.25 times figures are scaled, not analysed.
    * - Parasitics of the Liberty views
      - Both views use the one extraction of ``make gds``, where sign-off times the slow corner with maximum RC and the fast corner with minimum RC.
    * - SRAM views
