@@ -21,7 +21,34 @@ Every project script passed but the current check: the shift simulation through 
     current: VDD  Metal1 243905  1.132  FAIL Metal1 (420.41, 1840.86) to (420.67, 1840.86), 0.349 mA on 0.44 um
     current: FAIL, 10 rail and layer pairs over 70% of the limit at 1.25 times the current
 
-Cause: the full-rate remapper shortened the sustained run's symbol period from 1,391 to 1,046 cycles, so the peak workload, which the specification takes from that run, draws 38% more power (126.30 against 91.28 mW at the typical corner, 102.65 against 74.32 mW at the slow corner). The grid is release 1.2's, sized for the old power with 0.926 at worst, and every item scales with the power. The worst items lie where the current gathers near the taps: the pin-band and VSS! Via4 arrays of the east outer column at its south end, the rail stacks under the spines' ends and the Metal1 rails beside the spines at the north and south edges. The drop stays at 0.44% (typical) and 0.45% (slow) against 1.6%. The grid was not strengthened in this run; the miss stands in ``signoff/pending``.
+Cause: the full-rate remapper shortened the sustained run's symbol period from 1,391 to 1,046 cycles, so the peak workload, which the specification takes from that run, draws 38% more power (126.30 against 91.28 mW at the typical corner, 102.65 against 74.32 mW at the slow corner). The grid is release 1.2's, sized for the old power with 0.926 at worst, and every item scales with the power. The worst items lie where the current gathers near the taps: the pin-band and VSS! Via4 arrays of the east outer column at its south end, the rail stacks under the spines' ends and the Metal1 rails beside the spines at the north and south edges. The drop stays at 0.44% (typical) and 0.45% (slow) against 1.6%. The grid was not strengthened in this run; the miss stands in ``signoff/pending``. One attempt followed on a copy of this build, judged by ``make grid-ir`` on the clock-tree stage at this run's instance power (125.7 mW) and not routed: TopMetal1 bars in the 15 um die margins from each spine (VDD westward, VSS eastward, ending 10 um apart), with the VDD straps extended to them, and Metal5 straps on every VSS! stripe of the east middle column and every full-length stripe of the east inner column within 100 um of the core's edge (35 straps; free Metal5 tracks over those columns 53% and 72%). Its figures against this run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run r29
+     - Attempt
+   * - Rail stacks, VDD / VSS
+     - 1.22 / 1.10
+     - 0.76 / 0.93
+   * - VSS! and VDDARRAY! arrays
+     - 1.28 / 1.13
+     - 0.93 / 0.90
+   * - Pin-band VDD! arrays of ``u_pend0`` and ``u_pend1``
+     - 1.36
+     - 1.19
+   * - Full-length VDD! array of the same macros
+     - 1.09
+     - 1.12
+   * - Metal1, VDD / VSS
+     - 1.13 / 1.05
+     - 1.04 / 0.93
+   * - Drop
+     - 0.43%
+     - 0.34%
+
+The pin-band arrays stay over the bar because the drop analysis joins all of a macro's VDD! stripes at one node: the column's current enters through the arrays nearest the tap (about 9.5 mA between y = 66 and 122 um) and each array is held to 6 cut rows by its 2.81 um stripe. The attempt is not in the committed flow.
 
 The ``tool:`` row, tried again: read row by row (``make check-current CURRENT_SPREAD=``), the SRAM Via4 arrays give 5.22 (VDD) and 5.53 (VSS) times the bar, so the row stays.
 
