@@ -98,4 +98,6 @@ The ``tool:`` row, tried again: read row by row (``make check-current CURRENT_SP
      - 0, 0, clean
      - 0, 0, clean
 
+CI (``bash .ci/run`` on clean clones with an empty home folder): 8 passed, 0 failed on commits ``f0acc8c`` and ``1fc50dd``; the function step took about 44 minutes on a machine loaded by other runs.
+
 Not run: the fast corner's power and current, and the release run of the sign-off command.
