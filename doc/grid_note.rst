@@ -21,6 +21,10 @@ Shapes
      - VDD/VSS strap pairs between the spines, 2 um apart, kept 5 um from the other net
      - 10 um
      - 100 um, 50 um over the center and over the macro columns; pairs that would crowd a spine are left out
+   * - TopMetal1
+     - Bars in the margins beyond the core's north and south edges, VDD west and VSS east of their spines, joined to the straps of their net
+     - 10.85 um (VDD) and 14.63 um (VSS), 2 um from the other net's strap ends and 1.64 um from the die's edge
+     - to the core's edge, or to halfway to the facing spine of the other net, 10 um from that net's bar
    * - Metal5
      - VDD/VSS strap pairs east-west across the core, each on a rail of its own net
      - 3.3 um
@@ -29,6 +33,10 @@ Shapes
      - VDD/VSS strap pairs over the macro columns, on the macros' VSS! and VDDARRAY! stripes
      - 4 um
      - 44.96 um (four stripe pitches)
+   * - Metal5
+     - VSS straps on the east middle column's VSS! stripes, and VDD and VSS straps on the east inner column's full-length stripes, near the core's north and south edges
+     - 4 um
+     - every stripe of the net within 100 um of the core's edge, 35 straps
    * - Metal5
      - Bridges that join the macro straps of neighbouring columns across the 30 um channels, on a rail of their own net
      - 3.3 um in the channel, 4 um at the jogs

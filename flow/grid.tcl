@@ -484,6 +484,35 @@ foreach swire [[[block] findNet VDD] getSWires] {
 if {$band_via eq ""} {
   error "no pin-band Via4 array to copy"
 }
+# Make a TopVia1 array of two rows and one column, for the refill below to grow
+proc topvia1_seed {name} {
+  if {[dict exists $::strip_vias $name]} {
+    return [dict get $::strip_vias $name]
+  }
+  set tech [[ord::get_db] getTech]
+  set cut [$tech findLayer TopVia1]
+  set via [odb::dbVia_create [block] $name]
+  $via setViaGenerateRule [$tech findViaGenerateRule viagen56]
+  set params [$via getViaParams]
+  lassign $::topvia1_enclosure below above
+  $params setCutLayer $cut
+  $params setBottomLayer [$tech findLayer Metal5]
+  $params setTopLayer [$tech findLayer TopMetal1]
+  $params setXCutSize [$cut getWidth]
+  $params setYCutSize [$cut getWidth]
+  $params setXCutSpacing [$cut getSpacing]
+  $params setYCutSpacing [$cut getSpacing]
+  $params setNumCutRows 2
+  $params setNumCutCols 1
+  $params setXBottomEnclosure [to_dbu $below]
+  $params setYBottomEnclosure [to_dbu $below]
+  $params setXTopEnclosure [to_dbu $above]
+  $params setYTopEnclosure [to_dbu $above]
+  $via setViaParams $params
+  dict set ::strip_vias $name $via
+  return $via
+}
+
 set band_straps 0
 set tech_metal5 [[[ord::get_db] getTech] findLayer Metal5]
 foreach group $band_groups {
@@ -522,29 +551,7 @@ foreach group $band_groups {
         if {$ox1 - $ox0 < 1.3 || $ty0 > $low || $ty1 < $high} {
           continue
         }
-        set via_name strip_topvia1_band
-        if {![dict exists $strip_vias $via_name]} {
-          set via [odb::dbVia_create [block] $via_name]
-          $via setViaGenerateRule [[[ord::get_db] getTech] findViaGenerateRule viagen56]
-          set params [$via getViaParams]
-          lassign $topvia1_enclosure below above
-          $params setCutLayer $topvia1
-          $params setBottomLayer $metal5
-          $params setTopLayer [[[ord::get_db] getTech] findLayer TopMetal1]
-          $params setXCutSize [$topvia1 getWidth]
-          $params setYCutSize [$topvia1 getWidth]
-          $params setXCutSpacing [$topvia1 getSpacing]
-          $params setYCutSpacing [$topvia1 getSpacing]
-          $params setNumCutRows 2
-          $params setNumCutCols 1
-          $params setXBottomEnclosure [to_dbu $below]
-          $params setYBottomEnclosure [to_dbu $below]
-          $params setXTopEnclosure [to_dbu $above]
-          $params setYTopEnclosure [to_dbu $above]
-          $via setViaParams $params
-          dict set strip_vias $via_name $via
-        }
-        odb::dbSBox_create $swire [dict get $strip_vias $via_name] [to_dbu [on_grid [expr {($ox0 + $ox1) / 2.0}]]] \
+        odb::dbSBox_create $swire [topvia1_seed strip_topvia1_band] [to_dbu [on_grid [expr {($ox0 + $ox1) / 2.0}]]] \
           [to_dbu [on_grid $y]] STRIPE
       }
       incr band_straps
@@ -552,6 +559,80 @@ foreach group $band_groups {
   }
 }
 puts "Metal5 straps on the pin bands' VDD! stripes near the core's edge: $band_straps"
+
+# Strap more of the east columns' full-length stripes near the core's north and south edges, every stripe of a
+# net within the reach instead of every fourth. The analysis joins a macro pin's stripes at one node, so the
+# arrays nearest a tap carried the pin's current and some of the spine's, up to 1.3 times the limit at 126 mW.
+set via4_arrays [dict create]
+foreach via [[block] getVias] {
+  if {[regexp {^via4_5_([0-9]+)_2810_6_[0-9]+_480_480$} [$via getName] -> length]} {
+    dict set via4_arrays $length $via
+  }
+}
+set edge_straps 0
+dict for {label nets} $edge_strap_reach {
+  lassign [split $label _] group place
+  set name_index [lsearch -exact {outer middle inner} $place]
+  foreach name [lindex [set ${group}_columns] $name_index] {
+    set inst [dict get $macros $name]
+    lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+    set edge_y [expr {$by0 - $core_y0 < $core_y1 - $by1 ? $by0 : $by1}]
+    set taken [concat [lmap strap [dict get $macro_straps $name] {lindex $strap 1}] \
+      [lmap shape [concat [dict get $existing_metal5 VDD] [dict get $existing_metal5 VSS]] {
+        lassign $shape ex0 ey0 ex1 ey1
+        expr {$ex1 > $bx0 && $ex0 < $bx1 && $ey0 > $by0 && $ey1 < $by1 ? ($ey0 + $ey1) / 2.0 : [continue]}
+      }]]
+    set stripes [macro_stripes $inst]
+    foreach stripe $stripes {
+      lassign $stripe net sx0 sy0 sx1 sy1
+      set y [expr {($sy0 + $sy1) / 2.0}]
+      if {![dict exists $nets $net] || $sx1 - $sx0 < ($bx1 - $bx0) / 2.0 || abs($y - $edge_y) > [dict get $nets $net]} {
+        continue
+      }
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $y) < $m5_macro_width + 0.5} {
+          set clear 0
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      lappend taken $y
+      set swire [lindex [[[block] findNet $net] getSWires] 0]
+      set low [expr {$y - $m5_macro_width / 2.0}]
+      set high [expr {$y + $m5_macro_width / 2.0}]
+      odb::dbSBox_create $swire $tech_metal5 [to_dbu [on_grid $bx0]] [to_dbu [on_grid $low]] [to_dbu [on_grid $bx1]] \
+        [to_dbu [on_grid $high]] STRIPE
+
+      # An array on every stripe of the net under the strap, the pin band's short one too
+      foreach under $stripes {
+        lassign $under under_net ux0 uy0 ux1 uy1
+        if {$under_net ne $net || abs(($uy0 + $uy1) / 2.0 - $y) > 0.01} {
+          continue
+        }
+        set length [format %.0f [expr {($ux1 - $ux0) * 1000}]]
+        if {![dict exists $via4_arrays $length]} {
+          error "no Via4 array for a stripe of $length nm to copy"
+        }
+        odb::dbSBox_create $swire [dict get $via4_arrays $length] [to_dbu [on_grid [expr {($ux0 + $ux1) / 2.0}]]] \
+          [to_dbu [on_grid $y]] STRIPE
+      }
+      foreach shape [dict get $existing_tm1 $net] {
+        lassign $shape tx0 ty0 tx1 ty1
+        set ox0 [expr {max($tx0, $bx0)}]
+        set ox1 [expr {min($tx1, $bx1)}]
+        if {$ox1 - $ox0 < 1.3 || $ty0 > $low || $ty1 < $high} {
+          continue
+        }
+        odb::dbSBox_create $swire [topvia1_seed strip_topvia1_band] [to_dbu [on_grid [expr {($ox0 + $ox1) / 2.0}]]] \
+          [to_dbu [on_grid $y]] STRIPE
+      }
+      incr edge_straps
+    }
+  }
+}
+puts "Metal5 straps on the east columns' stripes near the core's edge: $edge_straps"
 
 # Tie those rails to their Metal5 strap at the pitch between the TopMetal1 shapes, outside the channels' mouths,
 # so that the rails carry only their cells' current and the stacks at the spine take no current sideways
@@ -1239,6 +1320,88 @@ foreach net {VDD VSS} {
   }
 }
 puts "Rail vias in the channels and strips widened: $widened, $filled gaps filled, $tall_arrays Via4 arrays given a second row, $narrow left narrow"
+
+# Lay TopMetal1 bars in the margins between the core's north and south edges and the die's, from each spine
+# away from its partner, VDD west and VSS east, up to the core's edge or halfway to the facing spine of the other
+# net, and join the net's straps to them. The spines alone carried each tap's current into the core, and the
+# rails, the spine stacks and the macros' arrays near the taps took the steepest drop along them.
+set tm1 [$tech findLayer TopMetal1]
+set supply_tm1 [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        dict lappend supply_tm1 $net [box_um $box]
+      }
+    }
+  }
+}
+set spine_edges {}
+foreach net {VDD VSS} {
+  foreach shape [dict get $supply_tm1 $net] {
+    lassign $shape tx0 - tx1 -
+    if {$tx1 - $tx0 >= $spine_width - 0.01} {
+      lappend spine_edges [list $net $tx0 $tx1]
+    }
+  }
+}
+set spine_edges [lsort -real -index 1 $spine_edges]
+set bars 0
+set joined 0
+foreach spine $spine_edges {
+  lassign $spine net sx0 sx1
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  if {$net eq "VDD"} {
+    set bx0 $core_x0
+    foreach facing $spine_edges {
+      lassign $facing facing_net - facing_x1
+      if {$facing_net eq $other && $facing_x1 < $sx0} {
+        set bx0 [expr {($facing_x1 + $sx0 + $bar_gap) / 2.0}]
+      }
+    }
+    set bx1 $sx1
+  } else {
+    set bx0 $sx0
+    set bx1 $core_x1
+    foreach facing [lreverse $spine_edges] {
+      lassign $facing facing_net facing_x0 -
+      if {$facing_net eq $other && $facing_x0 > $sx1} {
+        set bx1 [expr {($facing_x0 + $sx1 - $bar_gap) / 2.0}]
+      }
+    }
+  }
+
+  # Keep the strap spacing from the ends of the other net's straps, and the pins' height from the die's edge
+  set other_ends [lmap shape [dict get $supply_tm1 $other] {
+    lassign $shape tx0 ty0 tx1 ty1
+    expr {$tx1 - $tx0 < $spine_width - 0.01 ? [list $ty0 $ty1] : [continue]}
+  }]
+  set south_top [expr {[tcl::mathfunc::min {*}[lmap ends $other_ends {lindex $ends 0}]] - $strap_spacing}]
+  set north_bottom [expr {[tcl::mathfunc::max {*}[lmap ends $other_ends {lindex $ends 1}]] + $strap_spacing}]
+  set pin_height [to_um [$tm1 getWidth]]
+  foreach {y0 y1} [list [expr {$die_y0 + $pin_height}] $south_top $north_bottom [expr {$die_y1 - $pin_height}]] {
+    set swire [lindex [[[block] findNet $net] getSWires] 0]
+    odb::dbSBox_create $swire $tm1 [to_dbu [on_grid $bx0]] [to_dbu [on_grid $y0]] [to_dbu [on_grid $bx1]] \
+      [to_dbu [on_grid $y1]] STRIPE
+    incr bars
+
+    # Reach the bar from the straps over it that end short of it
+    foreach shape [dict get $supply_tm1 $net] {
+      lassign $shape tx0 ty0 tx1 ty1
+      if {$tx1 - $tx0 >= $spine_width - 0.01 || $tx0 < $bx0 || $tx1 > $bx1} {
+        continue
+      }
+      if {$y1 < $ty0} {
+        odb::dbSBox_create $swire $tm1 [to_dbu $tx0] [to_dbu [on_grid [expr {$y1 - 1.0}]]] [to_dbu $tx1] [to_dbu $ty0] STRIPE
+        incr joined
+      } elseif {$y0 > $ty1} {
+        odb::dbSBox_create $swire $tm1 [to_dbu $tx0] [to_dbu $ty1] [to_dbu $tx1] [to_dbu [on_grid [expr {$y0 + 1.0}]]] STRIPE
+        incr joined
+      }
+    }
+  }
+}
+puts "TopMetal1 bars along the north and south edges: $bars, $joined straps extended to them"
 
 # Check the supply shapes against the design rules before any cell is placed
 set drc_report [file join $build_dir grid_drc.rpt]

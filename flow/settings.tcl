@@ -119,6 +119,8 @@ set strip_reach 700.0
 # east, whose columns carry few Metal5 wires
 set band_reach {west 80.0 east 400.0}
 set band_groups {west east}
+# Strap every full-length stripe of these nets within the reach of the core's edge, on the east columns
+set edge_strap_reach {east_middle {VSS 100.0} east_inner {VSS 100.0 VDD 100.0}}
 # Tie the strips' rails to those straps at this pitch
 set strip_stack_pitch 5.0
 # Give the rail stacks in the channels between macro columns this many cuts a layer
@@ -140,6 +142,8 @@ set bridge_overlap 1.0
 # 0.61 um, and end a rail stack on a Metal5 strap of its net that lies within the reach.
 set topvia1_enclosure {0.1 0.42}
 set rail_stack_reach 1.0
+# Leave this gap between the TopMetal1 bars of the two nets in the margins beyond the core's north and south edges
+set bar_gap 10.0
 
 # Scan
 set flop_scan_twins {
