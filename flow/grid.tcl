@@ -563,10 +563,24 @@ puts "Metal5 straps on the pin bands' VDD! stripes near the core's edge: $band_s
 # Strap more of the east columns' full-length stripes near the core's north and south edges, every stripe of a
 # net within the reach instead of every fourth. The analysis joins a macro pin's stripes at one node, so the
 # arrays nearest a tap carried the pin's current and some of the spine's, up to 1.3 times the limit at 126 mW.
+# Strap all four full-width VDD! stripes over a middle column's macros too. The one strapped alone took the
+# current that the pin carried from the arrays near the tap, at 1.25 of the limit.
 set via4_arrays [dict create]
 foreach via [[block] getVias] {
   if {[regexp {^via4_5_([0-9]+)_2810_6_[0-9]+_480_480$} [$via getName] -> length]} {
     dict set via4_arrays $length $via
+  }
+}
+# Note the Via4 arrays laid so far, so that a strap over a pin-band strap repeats none of them
+set laid_arrays [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via4_5_* [[$box getBlockVia] getName]]} {
+        lassign [$box getViaXY] via_x via_y
+        dict set laid_arrays [format "%s %.1f %.1f" $net [to_um $via_x] [to_um $via_y]] 1
+      }
+    }
   }
 }
 set edge_straps 0
@@ -586,7 +600,9 @@ dict for {label nets} $edge_strap_reach {
     foreach stripe $stripes {
       lassign $stripe net sx0 sy0 sx1 sy1
       set y [expr {($sy0 + $sy1) / 2.0}]
-      if {![dict exists $nets $net] || $sx1 - $sx0 < ($bx1 - $bx0) / 2.0 || abs($y - $edge_y) > [dict get $nets $net]} {
+      set full_width [expr {$sx1 - $sx0 > 0.95 * ($bx1 - $bx0)}]
+      set everywhere [expr {$full_width && [dict exists $full_stripe_straps $label] && $net in [dict get $full_stripe_straps $label]}]
+      if {![dict exists $nets $net] || $sx1 - $sx0 < ($bx1 - $bx0) / 2.0 || (abs($y - $edge_y) > [dict get $nets $net] && !$everywhere)} {
         continue
       }
       set clear 1
@@ -611,12 +627,15 @@ dict for {label nets} $edge_strap_reach {
         if {$under_net ne $net || abs(($uy0 + $uy1) / 2.0 - $y) > 0.01} {
           continue
         }
+        set array_x [on_grid [expr {($ux0 + $ux1) / 2.0}]]
+        if {[dict exists $laid_arrays [format "%s %.1f %.1f" $net $array_x [on_grid $y]]]} {
+          continue
+        }
         set length [format %.0f [expr {($ux1 - $ux0) * 1000}]]
         if {![dict exists $via4_arrays $length]} {
           error "no Via4 array for a stripe of $length nm to copy"
         }
-        odb::dbSBox_create $swire [dict get $via4_arrays $length] [to_dbu [on_grid [expr {($ux0 + $ux1) / 2.0}]]] \
-          [to_dbu [on_grid $y]] STRIPE
+        odb::dbSBox_create $swire [dict get $via4_arrays $length] [to_dbu $array_x] [to_dbu [on_grid $y]] STRIPE
       }
       foreach shape [dict get $existing_tm1 $net] {
         lassign $shape tx0 ty0 tx1 ty1
@@ -663,7 +682,7 @@ foreach net {VDD VSS} {
     foreach box [$swire getWires] {
       if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "Metal1"} {
         lassign [$box getViaXY] stack_x stack_y
-        dict lappend row_stacks [list $net [to_um $stack_y]] [to_um $stack_x]
+        dict lappend row_stacks [list $net [format %.3f [to_um $stack_y]]] [to_um $stack_x]
       }
     }
   }
@@ -681,8 +700,8 @@ foreach span $strip_spans {
 
     # Keep clear of the stacks that the rail has already
     set near 0
-    foreach other [expr {[dict exists $row_stacks [list $net $rail_y]] ? [dict get $row_stacks [list $net $rail_y]] : {}}] {
-      if {abs($other - $x) < $strip_stack_pitch} {
+    foreach other [expr {[dict exists $row_stacks [list $net [format %.3f $rail_y]]] ? [dict get $row_stacks [list $net [format %.3f $rail_y]]] : {}}] {
+      if {abs($other - $x) < $strip_stack_pitch - 0.01} {
         set near 1
       }
     }
@@ -708,6 +727,7 @@ foreach span $strip_spans {
     foreach via $rail_stack {
       odb::dbSBox_create $swire $via [to_dbu [on_grid $x]] [to_dbu $rail_y] STRIPE
     }
+    dict lappend row_stacks [list $net [format %.3f $rail_y]] $x
     incr strip_stacks
   }
 }
@@ -952,6 +972,67 @@ dict for {key boxes} $stacks {
   }
 }
 puts "Rail stacks under the spines: $copies added, in [dict size $copy_columns] columns of Metal2 to Metal4 pads"
+
+# Tie the strips' rails to their Metal5 strap inside the mouths of the channels under a spine too, at a few places
+# in line across the rails so that the channel's wires keep the tracks between them. Without them the rails of the
+# other net carried the current of the channel's end rows across the mouth, up to 1.3 times the limit. They get the
+# channel stacks' cuts below.
+set mouth_stacks 0
+set mouth_places [dict create]
+set mouth_rail_stacks [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "Metal1"} {
+        lassign [$box getViaXY] stack_x stack_y
+        dict lappend mouth_rail_stacks $net [list [to_um $stack_x] [to_um $stack_y]]
+      }
+    }
+  }
+}
+set channel_spans [lsort -unique $channels]
+foreach span $strip_spans {
+  lassign $span net rail_y x0 x1
+  set swire [lindex [[[block] findNet $net] getSWires] 0]
+  foreach channel $channel_spans {
+    lassign $channel cx0 cx1
+    set under 0
+    foreach other {VDD VSS} {
+      foreach shape [dict get $existing_tm1 $other] {
+        lassign $shape tx0 - tx1 -
+        if {$tx1 - $tx0 >= $spine_width - 0.01 && $tx0 < $cx1 && $tx1 > $cx0} {
+          set under 1
+        }
+      }
+    }
+    if {!$under} {
+      continue
+    }
+    foreach offset $mouth_stack_offsets {
+      set x [on_grid [expr {($cx0 + $cx1) / 2.0 + $offset}]]
+      if {$x < $x0 || $x > $x1} {
+        continue
+      }
+      set near 0
+      foreach other [dict get $mouth_rail_stacks $net] {
+        lassign $other other_x other_y
+        if {abs($other_y - $rail_y) < 0.01 && abs($other_x - $x) < $strip_stack_pitch} {
+          set near 1
+        }
+      }
+      if {$near} {
+        continue
+      }
+      foreach via $rail_stack {
+        odb::dbSBox_create $swire $via [to_dbu $x] [to_dbu $rail_y] STRIPE
+      }
+      dict set mouth_places [format "%s %.2f %.2f" $net $x $rail_y] 1
+      dict lappend mouth_rail_stacks $net [list $x $rail_y]
+      incr mouth_stacks
+    }
+  }
+}
+puts "Rail stacks in the mouths of the channels under a spine: $mouth_stacks"
 
 # Refill each strap crossing with the largest TopVia1 array that both straps hold. pdngen keeps the
 # TopMetal1 enclosure inside the Metal5 strap too, which costs a row of cuts on every strap.
@@ -1226,6 +1307,9 @@ foreach net {VDD VSS} {
             }
           }
         }
+      }
+      if {[dict exists $mouth_places [format "%s %.2f %.2f" $net $x $y]]} {
+        set inside 1
       }
       set cut_columns $channel_via_columns
       if {!$inside && $strip && !$mouth && $strip_via_columns > $rail_via_columns} {

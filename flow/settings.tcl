@@ -120,9 +120,13 @@ set strip_reach 700.0
 set band_reach {west 80.0 east 400.0}
 set band_groups {west east}
 # Strap every full-length stripe of these nets within the reach of the core's edge, on the east columns
-set edge_strap_reach {east_middle {VSS 100.0} east_inner {VSS 100.0 VDD 100.0}}
+set edge_strap_reach {east_middle {VSS 100.0 VDD 100.0} east_inner {VSS 100.0 VDD 100.0}}
+# and every stripe of these nets that spans the whole macro, the four VDD! stripes over its middle
+set full_stripe_straps {east_middle VDD}
 # Tie the strips' rails to those straps at this pitch
 set strip_stack_pitch 5.0
+# and inside the mouths of the channels under a spine at these offsets from the channel's center
+set mouth_stack_offsets {-10.0 0.0 10.0}
 # Give the rail stacks in the channels between macro columns this many cuts a layer
 set channel_via_columns 8
 # and those of the strips outside the channels' mouths, and of the mid-height band within reach of a strap
