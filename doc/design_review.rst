@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan of the channel estimator was checked by working concrete cases through it, and six rows come from a second reading of it. Nine rows come from the review of release 2.0's spare-cell plan, six from the review of release 2.1's change and its metal-only realisation, one from a probe of release 2.1's testbench, and the last three from the review of release 3.0's takeover at a skip, full-rate remapper and masked export, each review worked from the specification, the interface page, the RTL and the plan alone. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it.
+Before design work the plan of the channel estimator was checked by working concrete cases through it, and six rows come from a second reading of it. Nine rows come from the review of release 2.0's spare-cell plan, six from the review of release 2.1's change and its metal-only realisation, one from a probe of release 2.1's testbench, three from the review of release 3.0's takeover at a skip, full-rate remapper and masked export, and the last four from the review of release 3.0's grid change (the margin bars, the east columns' straps and the stacks in the mouths), each review worked from the specification, the interface page, the RTL or the layout, and the plan alone. Each row gives a failing case, its severity, the fix that the specification now carries or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,19 @@ Before design work the plan of the channel estimator was checked by working conc
      - low
      - Fixed in the specification's Decision remapping section.
      - Read against ``update_control``.
+   * - Release 3.0 grid. The mouth stacks were laid twice at 16 of their 90 places, and the strips' stacks at 688 rail positions, because a rail met in two strip spans was looked up under a key that differed in its last digit. The drop analysis took each copy as a second path, and the copied mouth stacks became the worst VSS items (1.13).
+     - medium
+     - Fixed. Every stack laid joins the index that the next ones keep clear of, and the rails are looked up by their height to 1 nm.
+     - Run r30: no supply via lies twice in the layout; the mouth stacks stay at or below 0.72 of the bar.
+   * - Release 3.0 grid. The specification said that the channels' mouths get no stacks, and the grid note gave 35 edge straps without the east middle column's VDD straps; the layout has stacks in two mouths and 54 edge straps.
+     - low
+     - Fixed in the specification's power grid section and the grid note.
+     - Read against ``grid.log`` of run r30.
+   * - Release 3.0 grid. A supply pin is 1.64 um tall (the TopMetal1 minimum width), and a TopVia2 of the chip needs 1.9 um of TopMetal1, so the chip's via reaches past the pin onto metal that the abstract marks as an obstruction. This holds since release 1.0 and is not caused by the change.
+     - low
+     - None in the layout. The integration notes tell the chip to land its TopVia2 arrays on the spine within 30 um of the edge, which is the same net; the abstract is left as it is so that it stays equal to release 1.2's.
+     - Read against the abstract of run r30.
+   * - Release 3.0 grid. The bars were said to lie beyond the core's edges, but the VSS bars reach 1.15 um into the core.
+     - low
+     - Fixed in the grid note. They stay clear of the first row's Metal5 strap and of the other net's strap ends.
+     - The grid stage's design rule check.

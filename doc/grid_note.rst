@@ -22,9 +22,9 @@ Shapes
      - 10 um
      - 100 um, 50 um over the center and over the macro columns; pairs that would crowd a spine are left out
    * - TopMetal1
-     - Bars in the margins beyond the core's north and south edges, VDD west and VSS east of their spines, joined to the straps of their net
-     - 10.85 um (VDD) and 14.63 um (VSS), 2 um from the other net's strap ends and 1.64 um from the die's edge
-     - to the core's edge, or to halfway to the facing spine of the other net, 10 um from that net's bar
+     - Bars along the core's north and south edges, VDD west and VSS east of their spines, joined to the 36 straps of their net that end over them
+     - 10.85 um (VDD) and 14.63 um (VSS, reaching 1.15 um into the core), 2 um from the other net's strap ends and 1.64 um from the die's edge
+     - to the core's west or east edge, or halfway to the facing spine of the other net, 10 um from that net's bar
    * - Metal5
      - VDD/VSS strap pairs east-west across the core, each on a rail of its own net
      - 3.3 um
@@ -34,13 +34,13 @@ Shapes
      - 4 um
      - 44.96 um (four stripe pitches)
    * - Metal5
-     - VSS straps on the east middle column's VSS! stripes, and VDD and VSS straps on the east inner column's full-length stripes, near the core's north and south edges
+     - VDD and VSS straps on the full-length stripes of the east middle and inner columns near the core's north and south edges, and on the four full-width VDD! stripes over the middle of each east middle-column macro
      - 4 um
-     - every stripe of the net within 100 um of the core's edge, 35 straps
+     - every stripe of either net within 100 um of the core's edge, 54 straps
    * - Metal5
      - Bridges that join the macro straps of neighbouring columns across the 30 um channels, on a rail of their own net
      - 3.3 um in the channel, 4 um at the jogs
-     - 209 of the 272 strap pairs' ends; 43 would come within 0.48 um of the other net, and the 20 within 100 um of the north and south edges are left out
+     - 204 of the 272 strap pairs' ends; 48 would come within 0.48 um of the other net, and the 20 within 100 um of the north and south edges are left out
    * - Metal5
      - A strap on every rail of the strips between the column groups and the core's north and south edges
      - 1.6 um in the west, 3.3 um in the east and across the mouths of the channels beside the spines
@@ -54,7 +54,7 @@ Shapes
      - 0.44 um
      - 3.78 um rows
 
-Rails reach TopMetal1 through stacks of 1 x 4 cuts a layer, which carry about 0.032 mA at the workload's power. Each rail has a stack under every TopMetal1 strap, three under a strap over the center and in the mid-height band, and one every 5 um across a spine except over a channel. In the strips every rail is tied to its Metal5 strap every 5 um outside the channels' mouths. The stacks in the channels' rows, every stack of the strips outside the mouths, a spine's own stacks over a mouth and the stacks within 6 um of a strap in the mid-height band have 8 cuts a layer. A Via4 array that cannot widen beside another Metal5 shape gets a second row of four cuts, or a filler to the shape where it is of its own net. Where a Metal5 strap of the rail's net lies on the rail, the stack ends at Metal5 and the strap's own TopVia1 array carries the current up. Every macro supply pin (VDD!, VDDARRAY!, VSS!) has a via stack to a Metal5 strap, and each strap-to-stripe overlap holds a full-length Via4 array (6 x 399 cuts on a VSS! or full-length VDD stripe, 6 x 304 on a VDDARRAY! stripe, 6 x 81 on a VDD! stripe of the pin band). Only the middle column of each group lies under a spine, and the bridges carry the other columns' current along Metal5 from it, except near the taps. There the drop analysis, which joins all the stripes of a macro pin at one node, fed a whole macro through the one array nearest the tap, so those straps take their current from the TopMetal1 straps over their own column.
+Rails reach TopMetal1 through stacks of 1 x 4 cuts a layer, which carry about 0.032 mA at the workload's power. Each rail has a stack under every TopMetal1 strap, three under a strap over the center and in the mid-height band, and one every 5 um across a spine except over a channel. In the strips every rail is tied to its Metal5 strap every 5 um outside the channels' mouths, and in the two mouths under a spine at the channel's center and 10 um each side, 90 stacks in all. The stacks in the channels' rows, every stack of the strips, a spine's own stacks over a mouth and the stacks within 6 um of a strap in the mid-height band have 8 cuts a layer. A Via4 array that cannot widen beside another Metal5 shape gets a second row of four cuts, or a filler to the shape where it is of its own net. Where a Metal5 strap of the rail's net lies on the rail, the stack ends at Metal5 and the strap's own TopVia1 array carries the current up. Every macro supply pin (VDD!, VDDARRAY!, VSS!) has a via stack to a Metal5 strap, and each strap-to-stripe overlap holds a full-length Via4 array (6 x 399 cuts on a VSS! or full-length VDD stripe, 6 x 304 on a VDDARRAY! stripe, 6 x 81 on a VDD! stripe of the pin band). Only the middle column of each group lies under a spine, and the bridges carry the other columns' current along Metal5 from it, except near the taps. There the drop analysis, which joins all the stripes of a macro pin at one node, fed a whole macro through the one array nearest the tap, so those straps take their current from the TopMetal1 straps over their own column.
 
 Results
 -------

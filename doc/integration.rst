@@ -117,7 +117,7 @@ Each rail has six taps, three on the north edge and three on the south, at one-s
      - x = 2,048.20 to 2,078.20 um
      - x = 2,088.20 to 2,118.20 um
 
-Your TopMetal2 grid reaches the block through TopVia2 arrays on the ends of the 30 um spines, at the north and the south edge of every spine, twelve arrays in all. Sign-off feeds the drop analysis at y = 5.00 and 1,869.88 um on each spine, so the block's drop figures hold when your vias land there. The block draws nothing on TopMetal2, so you can run straps and signals anywhere on that layer over the block. The block's TopMetal1 is full of spines and straps, so no chip wiring may use TopMetal1 over it.
+Your TopMetal2 grid reaches the block through TopVia2 arrays on the ends of the 30 um spines, at the north and the south edge of every spine, twelve arrays in all. The abstract's pin is the spine's last 1.64 um, less than the 1.9 um of TopMetal1 that a TopVia2 needs, so let the arrays reach up to 30 um into the spine: that metal is the pin's own net, although the abstract marks all of TopMetal1 as an obstruction. Sign-off feeds the drop analysis at y = 5.00 and 1,869.88 um on each spine, so the block's drop figures hold when your vias land there. The block draws nothing on TopMetal2, so you can run straps and signals anywhere on that layer over the block. The block's TopMetal1 is full of spines and straps, so no chip wiring may use TopMetal1 over it.
 
 At the workload's power of run r29 (126.30 mW at 1.20 V, typical corner) a rail carries about 105 mA, and about 132 mA at 1.25 times that power. At the slow corner it carries about 95 mA (102.65 mW at 1.08 V). The fast corner was not analysed on release 3.0. The taps do not share the current evenly: in run r12 the most loaded spine end carried 13.6 mA of VDD and 15.6 mA of VSS at the workload's power.
 
