@@ -1,7 +1,7 @@
 Power grid note
 ===============
 
-The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of release 3.0's layout in run r29 (*r29: Release 3.0 from a clean checkout*), commit ``6d507a2``, on the frozen outline, die 2,499.84 x 1,874.88 um, unless a row names an earlier run. Release 3.0 keeps the grid of release 1.2 (run r19) and places its cells again. Its peak workload draws 38% more power than release 2.0's, because its update pass runs at the full lane rate, and the grid misses the current-density target at that power (see Results).
+The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of release 3.0's layout in run r30 (*r30: Release 3.0's grid strengthened for 126 mW*), commit ``7d965e5``, on the frozen outline, die 2,499.84 x 1,874.88 um, unless a row names an earlier run. Release 3.0's peak workload draws 38% more power than release 2.0's, because its update pass runs at the full lane rate, so the grid of release 1.2 is strengthened where the current enters: bars along the core's north and south edges, more macro straps near the east taps and stacks inside two channel mouths. Three SRAM via arrays next to the east taps still miss the current-density target (see Results).
 
 Shapes
 ------
@@ -71,44 +71,44 @@ The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid
      - VSS
      - Limit
    * - Power of the workload, typical / slow corner
-     - 126.30 mW (75.81 mW in the macros) / 102.65 mW (60.28 mW)
+     - 126.47 mW (75.80 mW in the macros) / 102.78 mW (60.27 mW)
      - 
      - 
    * - Static IR drop at that power, typical
-     - 0.44% (5.2 mV)
-     - 0.44% (5.2 mV)
+     - 0.46% (5.6 mV)
+     - 0.34% (4.1 mV)
      - 1.6%, which is 2% at 1.25 times the power
    * - Static IR drop at that power, slow
-     - 0.45% (4.8 mV)
-     - 0.45% (4.8 mV)
+     - 0.48% (5.2 mV)
+     - 0.35% (3.8 mV)
      - 1.6% of 1.08 V
    * - Metal1, typical
-     - 1.13 (a rail beside the VDD spine at the north edge)
-     - 1.08
+     - 0.96 (a rail in the south mouth of the west channel under the VSS spine)
+     - 0.85 (a rail in the north mouth of the east channel under the VDD spine)
      - 1
    * - Metal2 to TopMetal1, worst segment, typical
-     - 0.42 (Metal4 stripe of a pin band)
-     - 0.41
+     - 0.37 (Metal4 stripe of a pin band)
+     - 0.23 (a Metal5 strap)
      - 1
    * - Rail stacks, Via1 to Via4, typical
-     - 1.22 (under the east VDD spine at the north edge)
-     - 1.07
+     - 0.69 (in the north mouth of the east channel)
+     - 0.78 (in the same mouth)
      - 1
    * - TopVia1, typical
-     - 0.82
-     - 0.87
+     - 0.56
+     - 0.80
      - 1
    * - SRAM Via4 arrays, mean times the solve's ratio, typical
-     - 1.36 (a pin-band array of the east outer column at its south end)
-     - 1.28 (a VSS! array of the same column)
+     - 1.19, 1.11 and 1.05 (pin-band arrays of ``u_pend0`` and ``u_pend1`` nearest the east taps); 0.90 (a VDDARRAY! array)
+     - 0.64 (a VSS! array)
      - 1
    * - Worst item at the slow corner
-     - 1.22 (the same pin-band array); rail stacks 1.11, Metal1 1.03
-     - 1.14 (the same VSS! array); rail stacks 0.97, Metal1 0.98
+     - 1.06 (the same pin-band array); Metal1 0.87, rail stacks 0.63
+     - Metal1 0.76, rail stacks 0.70, VSS! arrays 0.57
      - 1
    * - SRAM Via4 arrays, the analysis' worst row, typical
-     - 5.22 (a pin-band array)
-     - 5.53 (a VSS! array)
+     - 2.89 (a pin-band array)
+     - 4.41 (a VSS! array)
      - 1
    * - Every via, per via (the kit's process specification), typical (run r20)
      - 0.13 (a Via4 row)
@@ -123,6 +123,6 @@ The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid
    :width: 48%
    :alt: Static drop map of VSS
 
-The maps, of release 2.0's layout in run r25 (not made again for release 3.0), give the worst drop of the cell and macro pins in each 10 um square, from no drop (pale) to the rail's worst (dark red), with the macros outlined and the scale bar below. Macro supply pins are single points there.
+The maps, of release 3.0's layout in run r30, give the worst drop of the cell and macro pins in each 10 um square, from no drop (pale) to the rail's worst (dark red), with the macros outlined and the scale bar below. Macro supply pins are single points there.
 
-The drop is under a third of the limit, but the current density misses its target: ten rail and layer pairs exceed 70% of the LEF's limit at 1.25 times the power at the typical corner and six at the slow one, the worst the pin-band VDD! array of the east outer column nearest the south tap at 1.36. The items scale with the power, which rose from 91.28 mW (release 2.0, run r25, worst item 0.93) to 126.30 mW, and they lie where the current gathers near the taps. The fast corner was not analysed on release 3.0. In release 2.0 it drew 119.2 mW, above that release's typical power, with its worst item at 1.13 (run r25, for information). Read per via, as the kit's process specification states the same numbers, every via passed with several times to spare (run r20; not repeated).
+The drop is under a third of the limit, and every item of the grid meets the current-density target but three pin-band VDD! arrays of ``u_pend0`` and ``u_pend1``, the ones nearest the taps at five-sixths of the width. The drop analysis joins all the stripes of an SRAM pin at one node, so a pin acts as a wire without resistance beside the spine: ``u_pend0``'s VDD arrays carry 32 mA in and out at the workload's power while the macro draws about 6.7 mA, taking current in near the tap and giving it back further north. Each pin-band array is held to 6 cut rows by its 2.81 um stripe, and every pin-band stripe within 400 um of the east edges is strapped. Four attempts missed these arrays (run r30). At the fast corner, for information, the block draws 164.15 mW, drops 0.46% (VDD) and 0.34% (VSS), and the same array reads 1.43, a Metal1 rail in the west mouth 1.12 and one in the east mouth 1.03 (run r30). Read per via, as the kit's process specification states the same numbers, every via passed with several times to spare (run r20; not repeated).

@@ -277,6 +277,15 @@ Every run that decided something is listed here, with a record of its own. Slack
      - 22 congested gcell edges before detailed routing
      - 0 router, 0 deck
      - 642,158
+   * - `r30 <r30_grid_3_0.rst>`_
+     - 7d965e5
+     - release 3.0's grid strengthened near the taps after four attempts at the clock-tree stage, then from a clean checkout to GDS: SIGNOFF PASS with 29 checks; the current check fails only on three pin-band VDD! arrays, 1.189 (typical) and 1.061 (slow)
+     - +0.342
+     - 0.000
+     - +0.089 (fast)
+     - 32 congested gcell edges before detailed routing
+     - 0 router, 0 deck
+     - 646,944
 
 RTL freeze
 ----------
