@@ -112,7 +112,9 @@ The fast corner, not a target of the grid, ran for information (``make check-cur
      - 0, 0, clean, 0
      - 0, 0, clean, 0
 
-The VDD drop rose by 0.02 points and the VSS drop fell by 0.10, both far inside the 1.6% that sign-off holds. The synthesis, the testbench figures (``FIGURE symbol_cycles`` 1,046, ``FIGURE finish_cycles`` 1,039 and 2,070 worst), coverage (99.2% / 98.9%) and mutants (90% / 85%) are those of run r29, since the RTL did not change.
+The VDD drop rose by 0.02 points and the VSS drop fell by 0.10, both far inside the 1.6% that sign-off holds. The mutant draw left the survivors of run r29 but one: the window-write flag's mutant is now caught by ``test=banks``, and mutant 20, which the command had judged equivalent in run r29, is undecided in this run. It sets bit 3 of the loading that ``update_control`` gives a window slot when no queued entry holds it. Such a slot has ``window_available`` at 0, because a slot is available only when its quad is below ``fifo_count`` (which never exceeds ``DEPTH``, so an entry matches) or arriving (which overrides the loading). The remapper takes a slot only when it and every earlier slot are ready, so the loading is never used. With the mutation in a copy of the RTL, all twelve runs of the testbench pass.
+
+The synthesis, the testbench figures (``FIGURE symbol_cycles`` 1,046, ``FIGURE finish_cycles`` 1,039 and 2,070 worst), coverage (99.2% / 98.9%) and mutants (90% / 85%) are those of run r29, since the RTL did not change.
 
 CI (``bash .ci/run`` on a clean clone with an empty home folder) passed 8 of 8 steps on commit ``2a7c1fb``, which has this run's flow.
 

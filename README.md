@@ -38,7 +38,7 @@ Figures are those of release 3.0's layout from run r30: `make signoff` on a clea
 | Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run, a skipping stream's first beat included | r30 |
 | Update pass with two lanes | 1,024 cycles | a stream offered back to back takes 1,021 / 992 / 1,008 / 1,019 / 1,018 cycles from first to last beat at 12 / 1 / 2 / 7 bits / mixed loadings (`test=pacing`, limit 1,024) | r28 |
 | Coverage, lines / branches | | 99.2% / 98.9% | r30 |
-| Mutants caught, all / control | | 90% / 85%; survivors 2, 20, 26, 94, 95 and 101 of the draw. The window-write flag's mutant, a survivor in run r29, is caught by `test=banks`; mutant 20 (a constant bit in the window's loading select of update control), judged equivalent in run r29, survived in this run and has no better test yet | r30 |
+| Mutants caught, all / control | | 90% / 85%; survivors 2, 20, 26, 94, 95 and 101 of the draw. The window-write flag's mutant, a survivor in run r29, is caught by `test=banks`; mutant 20 (bit 3 of the loading that update control gives a window slot no queued entry holds), judged equivalent in run r29 and undecided in run r30, changes nothing at the ports: such a slot is not available, so neither it nor any later slot is taken, and the twelve runs pass with the mutation (run r30) | r30 |
 | Routing, antennas, kit DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | r30 |
 
 The fast corner is not a target of the grid. Run for information on run r30's layout, it draws 164.15 mW and drops 0.46% (VDD) and 0.34% (VSS), and the current check reads 1.434 on the same pin-band array and 1.117 on a Metal1 rail at the west mouth.
