@@ -116,6 +116,6 @@ The VDD drop rose by 0.02 points and the VSS drop fell by 0.10, both far inside 
 
 The synthesis, the testbench figures (``FIGURE symbol_cycles`` 1,046, ``FIGURE finish_cycles`` 1,039 and 2,070 worst), coverage (99.2% / 98.9%) and mutants (90% / 85%) are those of run r29, since the RTL did not change.
 
-CI (``bash .ci/run`` on a clean clone with an empty home folder) passed 8 of 8 steps on commit ``2a7c1fb``, which has this run's flow.
+CI (``bash .ci/run`` on clean clones with an empty home folder) passed 8 of 8 steps on commits ``2a7c1fb`` and ``21cfe6a``, which have this run's flow; the function step took about 42 and 45 minutes.
 
-Not run: the release run of the sign-off command, and ``make clock-corners`` (the sign-off command's arrival by corner is in the integration notes).
+The release run of the sign-off command (``signoff run signoff/channel_estimator.toml -j 8 --release``) on a clean clone of commit ``8e81a04``, after ``make gds`` there, gave SIGNOFF PASS with 30 checks, the record of this run among them (19 of 19 figures within 2%), in 46 minutes. In release mode the command leaves out the kit's extra DRC rules for a block of over 10,000 cells; this run's own sign-off ran them and found nothing. ``make clock-corners`` ran on this run's layout (figures in the integration notes).

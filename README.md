@@ -64,7 +64,7 @@ The faster pass raised the peak workload's power from 91.3 to 126.3 mW, and rele
 - Near the core's edges every full-length stripe of the east middle and inner columns has a Metal5 strap, and so do the four full-width VDD! stripes of each east middle-column macro. The east columns draw about two thirds of the macros' power.
 - The strips' rails have eight-cut stacks inside the two channel mouths under a spine, and no rail stack is laid twice any more (688 were, since release 1.2).
 
-Run r30 made the layout from a clean checkout: SIGNOFF PASS (29 checks); the views' read-back, the shift simulation, the four-state check, the clock script, utilization and the spare pool pass on it. Open: the current-density target, missed on three pin-band VDD! arrays of `u_pend0` and `u_pend1` at the east taps (1.189 typical, 1.061 slow) after four attempts, because the drop analysis joins all the stripes of an SRAM pin at one node and the pin carries the spine's current past its own; the `tool:` row of the drop analysis. Capture patterns must be made from release 3.0's netlist by the chip's test flow.
+Run r30 made the layout from a clean checkout: SIGNOFF PASS (29 checks), and the release run of the sign-off command on commit `8e81a04` gives SIGNOFF PASS with 30 checks, the record of r30 among them; the views' read-back, the shift simulation, the four-state check, the clock script, utilization and the spare pool pass on it. Open: the current-density target, missed on three pin-band VDD! arrays of `u_pend0` and `u_pend1` at the east taps (1.189 typical, 1.061 slow) after four attempts, because the drop analysis joins all the stripes of an SRAM pin at one node and the pin carries the spine's current past its own; the `tool:` row of the drop analysis. Capture patterns must be made from release 3.0's netlist by the chip's test flow.
 
 ## Release 2.1
 
