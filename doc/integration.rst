@@ -37,7 +37,7 @@ If you place the block rotated or mirrored, the edges and the x positions on thi
 Pins
 ----
 
-Every streaming port is registered at the block's edge, with only buffers between a pin and its register. The APB read response of a register in the ``pclk`` domain is combinational from the address phase (``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` to ``apb_prdata``, ``apb_pready``, ``apb_pslverr``), and the timing views carry those arcs. The table gives each edge's interfaces in their order along the edge, with the layer and the span that the pins may take. The exact sequence of the pins and bits is given in *Channel estimator interface*, Pin order. Spans are measured from the die's origin on the layout of run r12, and the pins' exact positions are in the abstract. Every signal pin of release 2.0 stands where release 1.2 placed it.
+Every streaming port is registered at the block's edge, with only buffers between a pin and its register, except that ``dec_valid`` and ``dec_last`` also reach the ``dec_ready`` register through the remapper's beat-load and drop logic, which is timed against the decoder's 4.0 ns input delay. The APB read response of a register in the ``pclk`` domain is combinational from the address phase (``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite`` to ``apb_prdata``, ``apb_pready``, ``apb_pslverr``), and the timing views carry those arcs. The table gives each edge's interfaces in their order along the edge, with the layer and the span that the pins may take. The exact sequence of the pins and bits is given in *Channel estimator interface*, Pin order. Spans are measured from the die's origin on the layout of run r12, and the pins' exact positions are in the abstract. Every signal pin of release 2.0 stands where release 1.2 placed it.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ APB
 
 The register file is an APB3 slave on ``pclk``, 50 MHz and asynchronous to ``clk``, with a 12-bit byte address whose bits [1:0] are ignored. The address map and every field are given in *Channel estimator interface*, Registers. An address that is not listed completes at once with ``apb_pslverr`` at 1 and reads 0.
 
-Reads of the configuration registers answer at once. A configuration write waits up to six ``pclk`` cycles while the access before it crosses into the core. An access marked "core" (``STATUS``, ``LAST``, ``WIN_DATA``) crosses into the ``clk`` domain and holds ``apb_pready`` low until the core answers, which takes about 10 ``pclk`` cycles. A table-window access waits for an idle memory cycle, which can take up to about 1,024 core cycles (about 410 ``pclk`` cycles) while an update overlaps a commit. At four lanes it can also wait for the rest of the pass after commit has ended, up to about 1,536 core cycles (about 615 ``pclk`` cycles). If your bus has a timeout, set it above that. While ``rst_n`` is asserted, and within its guard of 16 core cycles and three ``pclk`` cycles after the release, a core access completes at once with ``apb_pslverr`` at 1 and changes nothing. A later one waits for the sweep and the replay.
+Reads of the configuration registers answer at once. A configuration write waits up to six ``pclk`` cycles while an earlier configuration write or core access is still crossing into the core, also when an access to another register came between. An access marked "core" (``STATUS``, ``LAST``, ``WIN_DATA``) crosses into the ``clk`` domain and holds ``apb_pready`` low until the core answers, which takes about 10 ``pclk`` cycles. A table-window access waits for an idle memory cycle, which can take up to about 1,024 core cycles (about 410 ``pclk`` cycles) while an update overlaps a commit. At four lanes it can also wait for the rest of the pass after commit has ended, up to about 1,536 core cycles (about 615 ``pclk`` cycles). If your bus has a timeout, set it above that. While ``rst_n`` is asserted, and within its guard of 16 core cycles and three ``pclk`` cycles after the release, a core access completes at once with ``apb_pslverr`` at 1 and changes nothing. A later one waits for the sweep and the replay.
 
 Release 1.3
 -----------

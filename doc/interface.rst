@@ -253,7 +253,7 @@ Every decided symbol, accepted or masked, is exported as 1,024 beats on each str
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore writes. An access to an address not listed completes at once with ``apb_pslverr`` = 1 and reads 0. A write to ``ID`` or ``LAST`` is ignored and completes at once with ``apb_pslverr`` = 0, also during a core reset. The configuration registers live in the ``pclk`` domain and read back at once. A configuration write waits up to six ``pclk`` cycles while the access before it crosses into the core. An access marked "core" crosses into the ``clk`` domain and holds ``apb_pready`` low until the core answers, which takes about 10 ``pclk`` cycles, longer for a window access that waits for an idle memory cycle.
+Registers are 32 bits wide at word addresses. Reserved bits read as 0 and ignore writes. An access to an address not listed completes at once with ``apb_pslverr`` = 1 and reads 0. A write to ``ID`` or ``LAST`` is ignored and completes at once with ``apb_pslverr`` = 0, also during a core reset. The configuration registers live in the ``pclk`` domain and read back at once. A configuration write waits up to six ``pclk`` cycles while an earlier configuration write or core access is still crossing into the core, also when an access to another register came between. An access marked "core" crosses into the ``clk`` domain and holds ``apb_pready`` low until the core answers, which takes about 10 ``pclk`` cycles, longer for a window access that waits for an idle memory cycle.
 
 .. list-table::
    :header-rows: 1

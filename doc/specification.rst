@@ -158,7 +158,7 @@ The remapper checks the bound at each beat's last carrier. From the cycle after 
 Throughput
 ----------
 
-With two lanes, capture takes 1,024 cycles for a symbol, the update pass 1,024 cycles plus the pipeline at every loading, and commit and export 1,024 cycles, each at one quad every two cycles. With four lanes the pass alone takes 512 cycles plus the pipeline. A decoder that offers its beats back to back has the last beat of a symbol taken at most 2,048 / ``LANES`` cycles after the first. Update and commit share the state macros: commit writes and the update reads, each in half of the cycles. The pending macros see one lane write and one commit read every two cycles each. A symbol every 5,200 cycles leaves the block idle most of the time. With two lanes, update, commit and export end within 2,200 cycles of the last decision beat: the tail of the pass, the pipeline and the 1,024 commit cycles. At four lanes they end up to about 2,300 cycles after it. After a skip the skipped symbol's masked export runs beside the next symbol's pass, so a one-beat stream that skips a symbol ends within the same bound: the pass of 1,024 cycles, then the next symbol's commit and export.
+With two lanes, capture takes 1,024 cycles for a symbol, the update pass 1,024 cycles plus the pipeline at every loading, and commit and export 1,024 cycles, each at one quad every two cycles. With four lanes the pass alone takes 512 cycles plus the pipeline. A decoder that offers its beats back to back has the last beat of a symbol taken at most 1,024 cycles after the first with two lanes. At four lanes this takes 512 cycles when no commit runs beside the pass, and up to about 1,180 when one does. Update and commit share the state macros: commit writes and the update reads, each in half of the cycles. The pending macros see one lane write and one commit read every two cycles each. A symbol every 5,200 cycles leaves the block idle most of the time. With two lanes, update, commit and export end within 2,200 cycles of the last decision beat: the tail of the pass, the pipeline and the 1,024 commit cycles. At four lanes they end up to about 2,500 cycles after it, because a symbol's export can wait for a masked export before it and then be slowed by the next pass. After a skip the skipped symbol's masked export runs beside the next symbol's pass, so a one-beat stream that skips a symbol ends within the same bound: the pass of 1,024 cycles, then the next symbol's commit and export.
 
 Clocks, resets and modes
 ------------------------
@@ -224,7 +224,7 @@ The at-speed test is launch on capture. The tester shifts a pattern in at 25 MHz
 Port budgets
 ------------
 
-Each streaming port is registered at the block's edge, with nothing but buffers between a pin and its register. The APB is the exception: a read of a register that lives in the ``pclk`` domain returns ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` in the access phase, through the address decode and read multiplexer from ``apb_paddr``, ``apb_psel``, ``apb_penable`` and ``apb_pwrite``, so those paths pass through the block from pin to pin within the ``pclk`` period less both 40% budgets. Inputs are driven by sg13g2_buf_4 and outputs see 20 fF. An interface's delay applies to its signals in both directions and counts from the mean clock arrival at the block's registers, since the FFT and the equalizer are balanced to the same clock root. What is left inside the block is the period less the setup uncertainty and the delay outside.
+Each streaming port is registered at the block's edge, with nothing but buffers between a pin and its register, except that ``dec_valid`` and ``dec_last`` also reach the ``dec_ready`` register through the remapper's beat-load and drop logic, which is timed against the decoder's 4.0 ns input delay. The APB is the exception: a read of a register that lives in the ``pclk`` domain returns ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` in the access phase, through the address decode and read multiplexer from ``apb_paddr``, ``apb_psel``, ``apb_penable`` and ``apb_pwrite``, so those paths pass through the block from pin to pin within the ``pclk`` period less both 40% budgets. Inputs are driven by sg13g2_buf_4 and outputs see 20 fF. An interface's delay applies to its signals in both directions and counts from the mean clock arrival at the block's registers, since the FFT and the equalizer are balanced to the same clock root. What is left inside the block is the period less the setup uncertainty and the delay outside.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +427,7 @@ When every carrier has 12 bits, a beat that completes six carriers starts at c0 
 Memory bandwidth
 ~~~~~~~~~~~~~~~~
 
-Each macro takes one access a cycle. The update reads one quad every 4 / ``LANES`` cycles at every loading, with one read in each of the two receive macros of its buffer, ``u_est0``, ``u_est1``, ``u_var`` and ``u_tone``. At two lanes commit and export handle one quad every two cycles, because export sends two carriers a beat. At four lanes the lane writes take the pending macros first, so while the next pass overlaps them commit and export take up to about 1,320 cycles. The table gives the accesses a cycle that each macro sees from each source at full rate.
+Each macro takes one access a cycle. The update reads one quad every 4 / ``LANES`` cycles at every loading, with one read in each of the two receive macros of its buffer, ``u_est0``, ``u_est1``, ``u_var`` and ``u_tone``. At two lanes commit and export handle one quad every two cycles, because export sends two carriers a beat. At four lanes the lane writes take the pending macros first and ordering rule 1 holds the pass to commit's pace, so while a pass overlaps commit and export each slows the other. An export can then take up to about 1,460 cycles, and back-to-back 4096-QAM symbols take passes of about 1,150 cycles and come every 1,176 cycles, slower than with two lanes. The table gives the accesses a cycle that each macro sees from each source at full rate.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +498,7 @@ Ordering rules 2 and 4 keep capture and the update on different buffers, so no r
      - 1,024
      - 512
 
-At two lanes the state and pending macros have no idle cycle during the overlap. The odd read-to-write distance of the lanes puts their writes and commit's reads on opposite ``u_pend`` pairs, so neither waits. At four lanes the state macros would need 1.5 accesses a cycle. Commit and export win, so the update gets 0.5 accesses a cycle on them, two carriers a cycle, and ordering rule 1 would hold it to commit's pace in any case. Commit and update therefore cannot overlap at full rate with four lanes, and the extra lanes speed up only the part of a pass that runs after commit has ended. The table window takes idle cycles only, so at two lanes a window access can wait for the rest of an overlap, up to about 1,024 core cycles (about 410 ``pclk`` cycles). At four lanes it can also wait for the rest of the pass after commit has ended, up to about 1,536 core cycles (about 615 ``pclk`` cycles).
+At two lanes the state and pending macros have no idle cycle during the overlap. The odd read-to-write distance of the lanes puts their writes and commit's reads on opposite ``u_pend`` pairs, so neither waits. At four lanes the state macros would need 1.5 accesses a cycle. Commit and export win, so the update gets 0.5 accesses a cycle on them, two carriers a cycle, and ordering rule 1 would hold it to commit's pace in any case. Commit and update therefore cannot overlap at full rate with four lanes. The table window takes idle cycles only, so at two lanes a window access can wait for the rest of an overlap, up to about 1,024 core cycles (about 410 ``pclk`` cycles). At four lanes it can also wait for the rest of the pass after commit has ended, up to about 1,536 core cycles (about 615 ``pclk`` cycles).
 
 Power grid budget
 ~~~~~~~~~~~~~~~~~
