@@ -154,7 +154,7 @@ Before design work the plan of the channel estimator was checked by working conc
    * - Release 3.0 grid. The mouth stacks were laid twice at 16 of their 90 places, and the strips' stacks at 688 rail positions, because a rail met in two strip spans was looked up under a key that differed in its last digit. The drop analysis took each copy as a second path, and the copied mouth stacks became the worst VSS items (1.13).
      - medium
      - Fixed. Every stack laid joins the index that the next ones keep clear of, and the rails are looked up by their height to 1 nm.
-     - Run r30: no supply via lies twice in the layout; the mouth stacks stay at or below 0.72 of the bar.
+     - Run r30: no rail stack lies twice in the layout; the mouth stacks stay at or below 0.72 of the bar. That count covered the stacks from Metal1 up, not the TopVia1 arrays or the wires (see the row on shapes laid twice below).
    * - Release 3.0 grid. The specification said that the channels' mouths get no stacks, and the grid note gave 35 edge straps without the east middle column's VDD straps; the layout has stacks in two mouths and 54 edge straps.
      - low
      - Fixed in the specification's power grid section and the grid note.
@@ -167,3 +167,7 @@ Before design work the plan of the channel estimator was checked by working conc
      - low
      - Fixed in the grid note. They stay clear of the first row's Metal5 strap and of the other net's strap ends.
      - The grid stage's design rule check.
+   * - Release 3.0 grid. Shapes other than the rail stacks are still laid twice in release 3.0's layout: 39 Metal5 pieces of the strips' straps and the widened straps across the mouths, and 169 TopVia1 arrays of the refill, where the spans that lay them meet. The drop analysis takes each copy as a path of its own, so a copied array reads half its current, and the worst pin-band array reads 1.182 at the clock-tree stage where it carries 1.240.
+     - medium
+     - Open. Commit ``563e03f`` removes every supply wire and via that lies exactly on another of its net at the end of the grid stage, and was taken back with the rest of that grid change (run r31), so release 3.0's layout keeps the copies.
+     - A count of exact copies of supply shapes (a scratch script, not a project check): 208 on run r30's layout, none on run r31's.

@@ -125,4 +125,4 @@ The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid
 
 The maps, of release 3.0's layout in run r30, give the worst drop of the cell and macro pins in each 10 um square, from no drop (pale) to the rail's worst (dark red), with the macros outlined and the scale bar below. Macro supply pins are single points there.
 
-The drop is under a third of the limit, and every item of the grid meets the current-density target but three pin-band VDD! arrays of ``u_pend0`` and ``u_pend1``, the ones nearest the taps at five-sixths of the width. The drop analysis joins all the stripes of an SRAM pin at one node, so a pin acts as a wire without resistance beside the spine: ``u_pend0``'s VDD arrays carry 32 mA in and out at the workload's power while the macro draws about 6.7 mA, taking current in near the tap and giving it back further north. Each pin-band array is held to 6 cut rows by its 2.81 um stripe, and every pin-band stripe within 400 um of the east edges is strapped. Four attempts missed these arrays (run r30). At the fast corner, for information, the block draws 164.15 mW, drops 0.46% (VDD) and 0.34% (VSS), and the same array reads 1.43, a Metal1 rail in the west mouth 1.12 and one in the east mouth 1.03 (run r30). Read per via, as the kit's process specification states the same numbers, every via passed with several times to spare (run r20; not repeated).
+The drop is under a third of the limit, and every item of the grid meets the current-density target but three pin-band VDD! arrays of ``u_pend0`` and ``u_pend1``, the ones nearest the taps at five-sixths of the width. The drop analysis joins all the stripes of an SRAM pin at one node, so a pin acts as a wire without resistance beside the spine: ``u_pend0``'s VDD arrays carry 32 mA in and out at the workload's power while the macro draws about 6.7 mA, taking current in near the tap and giving it back further north. Each pin-band array is held to 6 cut rows by its 2.81 um stripe, and every pin-band stripe within 400 um of the east edges is strapped. Four attempts missed these arrays (run r30). The layout also has 39 Metal5 pieces and 169 TopVia1 arrays laid twice, which the analysis takes as extra paths, so its reading is flattered: without the copies the worst array reads 1.240 at the clock-tree stage, where it reads 1.182 with them (run r31, *r31: A second VDD strap beside the east spine*). In run r31 a 37.5 um VDD TopMetal1 strap beside the VDD spine at 5W/6, with the copies removed and the pin band's arrays kept within 140 um of the core's edge, met the target (0.961 typical, 0.870 slow), with the VDD drop at 0.33%, but broke the kit's rule that TopMetal1 wider than 30 um has slits; versions within the rule read 1.01 to 1.13, so the grid above is still release 1.2's, strengthened in run r30. At the fast corner, for information, the block draws 164.15 mW, drops 0.46% (VDD) and 0.34% (VSS), and the same array reads 1.43, a Metal1 rail in the west mouth 1.12 and one in the east mouth 1.03 (run r30). Read per via, as the kit's process specification states the same numbers, every via passed with several times to spare (run r20; not repeated).

@@ -8,7 +8,7 @@ The picture is the floorplan of release 3.0's layout in run r30, drawn by `make 
 
 ## Targets and results
 
-Figures are those of release 3.0's layout from run r30: `make signoff` on a clean checkout of commit `7d965e5` with an empty build folder and the sign-off command given `-j 8 --record`. The sign-off command gives **SIGNOFF PASS** with 29 checks, and every project script passes but one: the current-density check, which fails on three pin-band VDD! via arrays of `u_pend0` and `u_pend1` next to the taps at five-sixths of the width, at 1.189 of its bar (typical corner) and 1.061 (slow corner). Four grid attempts missed them (run r30). **Release 3.0 is therefore not signed off.** The later commits change the documents and run records alone. `signoff/pending` lists the current-density miss, and, as a fault of the drop analysis (`tool:`), its per-row reading of the SRAMs' Via4 arrays: the analysis joins all the stripes of an SRAM pin at one node, so the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r30, the analysis puts 2.89 (VDD) and 4.41 (VSS) times the bar on single rows of those arrays.
+Figures are those of release 3.0's layout from run r30: `make signoff` on a clean checkout of commit `7d965e5` with an empty build folder and the sign-off command given `-j 8 --record`. The sign-off command gives **SIGNOFF PASS** with 29 checks, and every project script passes but one: the current-density check, which fails on three pin-band VDD! via arrays of `u_pend0` and `u_pend1` next to the taps at five-sixths of the width, at 1.189 of its bar (typical corner) and 1.061 (slow corner). Four grid attempts missed them (run r30), and that reading is flattered: the layout has 39 Metal5 pieces and 169 TopVia1 arrays laid twice, which the drop analysis takes as extra paths, and without them the worst array reads 1.240 at the clock-tree stage (run r31). **Release 3.0 is therefore not signed off.** Of the later commits, `563e03f` changed the grid and `b4d381b` took that change back (run r31), so `make` builds run r30's layout; the others change the documents and run records alone. `signoff/pending` lists the current-density miss, and, as a fault of the drop analysis (`tool:`), its per-row reading of the SRAMs' Via4 arrays: the analysis joins all the stripes of an SRAM pin at one node, so the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r30, the analysis puts 2.89 (VDD) and 4.41 (VSS) times the bar on single rows of those arrays.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,7 +30,7 @@ Figures are those of release 3.0's layout from run r30: `make signoff` on a clea
 | Supply taps | six a rail, north and south, at W/6, W/2, 5W/6 | 6 VDD and 6 VSS TopMetal1 spine ends at x = 396.64, 1,229.92, 2,063.20 (VDD) and 436.64, 1,269.92, 2,103.20 um (VSS) | r30, view check |
 | Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 126.47 mW at the typical corner (75.80 mW of it in the macros), 102.78 mW at the slow corner | r30 |
 | Static IR drop at 1.25 times that power | <= 2% a rail (1.6% at the power) | typical 0.46% VDD, 0.34% VSS; slow 0.48% VDD, 0.35% VSS, at the power | r30 |
-| Current density at 1.25 times that power | < 70% of the LEF's DC limits | **missed**: typical 1.189 at worst, on the pin-band VDD! Via4 array of `u_pend0` nearest the south tap at 5W/6, with two more such arrays at 1.109 and 1.049 and every other item at or below 0.957; slow 1.061 at worst | r30, own script |
+| Current density at 1.25 times that power | < 70% of the LEF's DC limits | **missed**: typical 1.189 at worst, on the pin-band VDD! Via4 array of `u_pend0` nearest the south tap at 5W/6, with two more such arrays at 1.109 and 1.049 and every other item at or below 0.957; slow 1.061 at worst. Read with the copied supply shapes; without them 1.240 at the clock-tree stage (r31) | r30, own script |
 | Cells | about 31,000 | 31,104 after synthesis (LANES = 2), 4,653 registers; 41,348 placed with the tree, repair and 1,055 spare cells | r30 |
 | Spare cells | a pool for a metal-only change, at most half a point of utilization | 1,055 cells in 30 islands (95 flops, 658 gates, 60 antenna diodes, 242 ties), 14,586 um2, 0.32 points; farthest standard cell 393 um from an island against the plan's 433 um | r30, own script |
 | Symbol period, `FIGURE symbol_cycles` | <= 5,200 cycles | 1,046 | r30 |
@@ -65,6 +65,8 @@ The faster pass raised the peak workload's power from 91.3 to 126.3 mW, and rele
 - The strips' rails have eight-cut stacks inside the two channel mouths under a spine, and no rail stack is laid twice any more (688 were, since release 1.2).
 
 Run r30 made the layout from a clean checkout: SIGNOFF PASS (29 checks), and the release run of the sign-off command on commit `8e81a04` gives SIGNOFF PASS with 30 checks, the record of r30 among them; the views' read-back, the shift simulation, the four-state check, the clock script, utilization and the spare pool pass on it. Open: the current-density target, missed on three pin-band VDD! arrays of `u_pend0` and `u_pend1` at the east taps (1.189 typical, 1.061 slow) after four attempts, because the drop analysis joins all the stripes of an SRAM pin at one node and the pin carries the spine's current past its own; the `tool:` row of the drop analysis. Capture patterns must be made from release 3.0's netlist by the chip's test flow.
+
+Run r31 (*r31: A second VDD strap beside the east spine*) solved the drop analysis' network again with every node's voltage and found the cause in full: `u_pend0`'s VDD! pin takes 8.8 mA in through its six pin-band arrays nearest the south tap and draws 3.35 mA, and only a lower resistance of the east VDD spine along the whole column moves that current much. It also found the copied supply shapes above, which the review of run r30 had missed because it counted only the rail stacks; they are a row of the review table, open in release 3.0's layout. A 37.5 um VDD TopMetal1 strap beside the VDD spine at 5W/6, with no copies, the pin band's arrays only within 140 um of the core's edge and five stacks in each mouth under a spine (commit `563e03f`), met the current target on a layout made from a clean checkout (0.961 typical, 0.870 slow, VDD drop 0.33%), and every project script passed on it. The sign-off command failed it on one rule of the kit, Slt.c.TM1: TopMetal1 wider than 30 um needs slits. Narrower and slotted versions read 1.01 to 1.13 at the clock-tree stage, the worst item moving between the pin-band array and VSS rails at the east channel's mouths as the placement moves, so the change was taken back. The run record gives the 22 attempts, the network's what-if solves and the two ways left: slits on the kit's TopMetal1 slit layer, or stronger ties of the rails under the VDD spine in the strips.
 
 ## Release 2.1
 
