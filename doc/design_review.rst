@@ -170,4 +170,4 @@ Before design work the plan of the channel estimator was checked by working conc
    * - Release 3.0 grid. Shapes other than the rail stacks are still laid twice in release 3.0's layout: 39 Metal5 pieces of the strips' straps and the widened straps across the mouths, and 169 TopVia1 arrays of the refill, where the spans that lay them meet. The drop analysis takes each copy as a path of its own, so a copied array reads half its current, and the worst pin-band array reads 1.182 at the clock-tree stage where it carries 1.240.
      - medium
      - Open. Commit ``563e03f`` removes every supply wire and via that lies exactly on another of its net at the end of the grid stage, and was taken back with the rest of that grid change (run r31), so release 3.0's layout keeps the copies.
-     - A count of exact copies of supply shapes (a scratch script, not a project check): 208 on run r30's layout, none on run r31's.
+     - ``make check-copies``, which reads every supply wire and via of the final DEF and fails on any that repeats another exactly: 208 on run r30's layout, none on run r31's; ``make check-copies-case`` shows it refusing a wire and a via laid twice and wiring it cannot read.

@@ -94,7 +94,7 @@ The kit's deck wants slits, drawn on their own layer, in TopMetal1 wider than 30
     current: VSS  Metal1      239299   0.857  ok   Metal1 (2028.89, 1837.08) to (2029.15, 1837.08), 0.264 mA on 0.44 um
     current: PASS, every segment and via within 70% of the LEF limit at 1.25 times the current
 
-At the slow corner the worst item is 0.870. A count of exact copies of supply shapes on the layout, with a scratch script that is not a project check, found none (208 on run r30's).
+At the slow corner the worst item is 0.870. ``make check-copies``, added after the run, finds no supply wire or via that repeats another on this layout, and 208 on run r30's.
 
 Versions within the slit rule
 -----------------------------

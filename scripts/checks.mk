@@ -231,7 +231,27 @@ check-views-case:
 	$(call views_case,antenna_missing,antenna_missing,interface,data_in\[2\] has no ANTENNADIFFAREA where the cells give 2.015400 on Metal3)
 	@echo "check-views-case: the passing case passed and each failing case failed for its own reason"
 
-checks: check-scan check-x check-clock check-util check-spares check-current check-current-corner check-views
+checks: check-scan check-x check-clock check-util check-spares check-current check-current-corner check-views check-copies
+
+# Supply wires and vias that repeat another exactly, which the drop analysis takes as paths of their own
+CHECK_COPIES_DEF ?= $(CHECK_FINAL_DEF)
+
+check-copies:
+	python3 scripts/check_copies.py $(CHECK_COPIES_DEF)
+
+# The cases that it must pass and refuse: a grid without copies, one with a wire and a via laid twice, and
+# special wiring that it cannot read
+COPIES_CASES := tests/cases/copies
+
+check-copies-case:
+	@mkdir -p $(CHECK_DIR)/copies_case
+	python3 scripts/check_copies.py $(COPIES_CASES)/clean.def
+	python3 scripts/check_copies.py $(COPIES_CASES)/copied.def > $(CHECK_DIR)/copies_case/copied.log || status=$$?; \
+	    cat $(CHECK_DIR)/copies_case/copied.log; \
+	    test "$${status:-0}" -eq 1 && grep -q 'FAIL, 2 supply wires and vias repeat' $(CHECK_DIR)/copies_case/copied.log
+	python3 scripts/check_copies.py $(COPIES_CASES)/unreadable.def > $(CHECK_DIR)/copies_case/unreadable.log || status=$$?; \
+	    cat $(CHECK_DIR)/copies_case/unreadable.log; \
+	    test "$${status:-0}" -eq 1 && grep -q 'cannot read the special wiring' $(CHECK_DIR)/copies_case/unreadable.log
 
 # Drop and segment currents of a layout's grid, and the map of its rail stacks and macro via arrays. The clock
 # tree stage is the first whose power comes within 5% of the routed layout's, with the tree and the hold buffers.

@@ -8,7 +8,7 @@ The picture is the floorplan of release 3.0's layout in run r30, drawn by `make 
 
 ## Targets and results
 
-Figures are those of release 3.0's layout from run r30: `make signoff` on a clean checkout of commit `7d965e5` with an empty build folder and the sign-off command given `-j 8 --record`. The sign-off command gives **SIGNOFF PASS** with 29 checks, and every project script passes but one: the current-density check, which fails on three pin-band VDD! via arrays of `u_pend0` and `u_pend1` next to the taps at five-sixths of the width, at 1.189 of its bar (typical corner) and 1.061 (slow corner). Four grid attempts missed them (run r30), and that reading is flattered: the layout has 39 Metal5 pieces and 169 TopVia1 arrays laid twice, which the drop analysis takes as extra paths, and without them the worst array reads 1.240 at the clock-tree stage (run r31). **Release 3.0 is therefore not signed off.** Of the later commits, `563e03f` changed the grid and `b4d381b` took that change back (run r31), so `make` builds run r30's layout; the others change the documents and run records alone. `signoff/pending` lists the current-density miss, and, as a fault of the drop analysis (`tool:`), its per-row reading of the SRAMs' Via4 arrays: the analysis joins all the stripes of an SRAM pin at one node, so the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in run r30, the analysis puts 2.89 (VDD) and 4.41 (VSS) times the bar on single rows of those arrays.
+Figures are those of release 3.0's layout from run r30: `make signoff` on a clean checkout of commit `7d965e5` with an empty build folder and the sign-off command given `-j 8 --record`. The sign-off command gives **SIGNOFF PASS** with 29 checks, and every project script of that run passes but one: the current-density check, which fails on three pin-band VDD! via arrays of `u_pend0` and `u_pend1` next to the taps at five-sixths of the width, at 1.189 of its bar (typical corner) and 1.061 (slow corner). Four grid attempts missed them (run r30), and that reading is flattered: the layout has 39 Metal5 pieces and 169 TopVia1 arrays laid twice, which the drop analysis takes as extra paths, and without them the worst array reads 1.240 at the clock-tree stage (run r31). `make check-copies`, added after run r30, fails on that layout with those 208 copies. **Release 3.0 is therefore not signed off.** Of the later commits, `563e03f` changed the grid and `b4d381b` took that change back (run r31), so `make` builds run r30's layout; the others change the documents, the run records and the project's checks (the copy check) alone. `signoff/pending` lists the current-density miss, the copied shapes, and, as a fault of the drop analysis (`tool:`), its per-row reading of the SRAMs' Via4 arrays: the analysis joins all the stripes of an SRAM pin at one node, so the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in runs r30 and r31, the analysis puts 2.89 and 2.72 (VDD) and 4.41 and 4.42 (VSS) times the bar on single rows of those arrays.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -122,8 +122,8 @@ You need the `signoff` command, which is the project's sign-off, the four tools 
 | `make gds` | Clock tree, routing, final database, DEF, netlist and merged GDS |
 | `make views` | Hand-off views in `build/flow/views/`: LEF abstract with the six supply taps a rail, Liberty at the slow and fast corners, constraints (the netlist, SPEF and GDS are in `build/flow/`) |
 | `make bench` | The testbench on the RTL, through the sign-off command |
-| `make checks` | The project's own checks: scan shift, four-state outputs, clock, utilization, spare cells, current density at the typical and the slow corner (`POWER_CORNER`), hand-off views |
-| `make check-spares-case`, `make check-current-case`, `make check-views-case` | The cases that the spare, current and view checks must refuse or pass |
+| `make checks` | The project's own checks: scan shift, four-state outputs, clock, utilization, spare cells, current density at the typical and the slow corner (`POWER_CORNER`), hand-off views, supply wires and vias laid twice |
+| `make check-spares-case`, `make check-current-case`, `make check-views-case`, `make check-copies-case` | The cases that the spare, current, view and copy checks must refuse or pass |
 | `make signoff` | The block from a clean checkout to GDS, then the sign-off command, the views and the project's checks (and an ECO layout too while `eco/` holds a change) |
 | `make eco-source`, `make eco`, `make eco-bench`, `make eco-signoff`, `make eco-checks` | A change after sign-off from the patches of `eco/`: the patched sources, the ECO layout in `build/eco/flow`, the patched testbench, and the ECO layout's sign-off and project checks. `eco/` holds no change now, so they stop with a message; release 2.1's change, in `eco/release_2_1/`, runs with them at commit `9043fa3` |
 | `make spare-map`, `make eco-map-check`, `make spare-map-case`, `make eco-edit-case`, `make check-spares-used-case`, `make eco-equiv-netlists-case`, `make compare-gds`, `make compare-gds-case`, `make eco-mutants`, `make eco-mutants-case`, `make eco-patch-case` | Release 2.1's map, edit, netlist proof, GDS comparison and hand mutants, with their failing cases; they run at commit `9043fa3`, where release 2.1's files stood in `eco/` |
