@@ -123,4 +123,6 @@ Judged at the clock-tree stage as above, with no copies, arrays within 140 um an
 
 Without the strap's full width the pin-band arrays stay at about 1.01 to 1.04. Each change of the grid also moves the placement, and with it the lanes' logic next to the east channel's mouths, whose VSS rails then read between 0.86 and 1.13. The grid change was therefore taken back. Two ways remain open: slits on the kit's TopMetal1 slit layer, clear of every TopVia1 array under the strap (1 um, rule Slt.h3), so that the strap keeps its full width; and stronger ties of the VSS rails in the strips under the VDD spine and the strap, so that the mouths' rails do not depend on where the placer puts the lanes.
 
+The ``tool:`` row, tried again on this layout (``make check-current CURRENT_SPREAD=``): read row by row, the SRAMs' Via4 arrays give 2.72 (VDD, a full-width array) and 4.42 (VSS) times the bar, so the row stays.
+
 CI (``bash .ci/run`` on a clean clone with an empty home folder) passed 8 of 8 steps on commit ``563e03f``.
