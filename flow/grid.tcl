@@ -110,6 +110,21 @@ foreach tap $spine_taps {
     [expr {2 * $spine_offset - $spine_width}] -extend_to_boundary
 }
 
+# Lay a second VDD strap beside the VDD spine of each listed tap, west of it and clear of the channel's VSS strap,
+# the whole core high. The east columns draw about two thirds of the macros' power, so
+# their VDD spine carried the steepest drop near its taps, and the SRAM pins beside it, which the analysis joins
+# at one node, carried current past it from the arrays nearest the tap to those further in.
+foreach {fraction gap width} $spine_companions {
+  set tap [expr {$die_x1 * $fraction}]
+  set spine_x0 [expr {$tap - $spine_offset - $spine_width / 2.0}]
+  set x0 [expr {$spine_x0 - $gap - $width}]
+  if {![tm1_free VDD $x0 [expr {$x0 + $width}]]} {
+    error "no room for the VDD strap beside the spine at [format %.2f $spine_x0]"
+  }
+  tm1_single VDD $x0 $width
+  puts [format "VDD strap of %.2f um beside the spine at %.2f, from %.2f" $width $spine_x0 $x0]
+}
+
 # Put a VDD strap over the pin band of each column
 dict for {label box} $columns {
   lassign $box column_x0 - column_x1 -
@@ -652,6 +667,34 @@ dict for {label nets} $edge_strap_reach {
   }
 }
 puts "Metal5 straps on the east columns' stripes near the core's edge: $edge_straps"
+
+# Leave the VDD! stripes of the pin band of the middle columns beyond a reach of the core's edge without an array,
+# the short ones that the macro straps cross too. The analysis joins all the stripes of a pin at one node, so the
+# pin took current in through the arrays nearest a tap and gave it back through these, up to 0.8 mA an array,
+# while those within the reach carried the macro's own draw.
+set band_arrays_dropped 0
+dict for {group reach} $band_array_reach {
+  foreach name [lindex [set ${group}_columns] 1] {
+    set inst [dict get $macros $name]
+    lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+    set edge_y [expr {$by0 - $core_y0 < $core_y1 - $by1 ? $by0 : $by1}]
+    foreach swire [[[block] findNet VDD] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match via4_5_38825_2810_6_* [[$box getBlockVia] getName]]} {
+          continue
+        }
+        lassign [$box getViaXY] via_x via_y
+        set via_x [to_um $via_x]
+        set via_y [to_um $via_y]
+        if {$via_x > $bx0 && $via_x < $bx1 && $via_y > $by0 && $via_y < $by1 && abs($via_y - $edge_y) > $reach} {
+          odb::dbSBox_destroy $box
+          incr band_arrays_dropped
+        }
+      }
+    }
+  }
+}
+puts "Pin-band VDD! arrays left out beyond the reach: $band_arrays_dropped"
 
 # Tie those rails to their Metal5 strap at the pitch between the TopMetal1 shapes, outside the channels' mouths,
 # so that the rails carry only their cells' current and the stacks at the spine take no current sideways
@@ -1486,6 +1529,33 @@ foreach spine $spine_edges {
   }
 }
 puts "TopMetal1 bars along the north and south edges: $bars, $joined straps extended to them"
+
+# Remove every supply wire and via that lies exactly on another of its net. The strips' straps, the widened
+# straps across the mouths, the bars' joins and the TopVia1 refill lay some shapes a second time where their
+# spans meet, and the analysis takes each copy as a path of its own, so a copied via read half its current.
+set removed_copies [dict create]
+foreach net {VDD VSS} {
+  set seen [dict create]
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set kind [expr {$via ne "NULL" ? [$via getName] : [[$box getTechVia] getName]}]
+        set key [list via $kind {*}[$box getViaXY]]
+      } else {
+        set kind [[$box getTechLayer] getName]
+        set key [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      if {[dict exists $seen $key]} {
+        odb::dbSBox_destroy $box
+        dict incr removed_copies "$net $kind"
+      } else {
+        dict set seen $key 1
+      }
+    }
+  }
+}
+puts "Supply shapes laid twice and removed: [expr {[dict size $removed_copies] ? $removed_copies : 0}]"
 
 # Check the supply shapes against the design rules before any cell is placed
 set drc_report [file join $build_dir grid_drc.rpt]

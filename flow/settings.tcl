@@ -95,6 +95,9 @@ set strap_spacing 2.0
 set strap_clearance 5.0
 set strap_pitch 100.0
 set band_strap_width 10.0
+# Beside the VDD spine of these taps (fraction of the die's width), this far west of it and this wide, a second
+# VDD strap: at 5W/6, between the channel's VSS strap and the regular pair over the inner column
+set spine_companions {0.83333333333 13.22 37.5}
 set rail_width 0.44
 set m5_width 3.3
 set m5_pitch 52.92
@@ -117,16 +120,19 @@ set mouth_strap_width 3.3
 set strip_reach 700.0
 # Strap the pin band's VDD! stripes of the middle columns within this reach of the core's edge, further in the
 # east, whose columns carry few Metal5 wires
-set band_reach {west 80.0 east 400.0}
+set band_reach {west 80.0 east 140.0}
 set band_groups {west east}
+# and leave every pin-band VDD! stripe of these groups' middle columns beyond this reach without an array
+set band_array_reach {east 140.0}
 # Strap every full-length stripe of these nets within the reach of the core's edge, on the east columns
 set edge_strap_reach {east_middle {VSS 100.0 VDD 100.0} east_inner {VSS 100.0 VDD 100.0}}
 # and every stripe of these nets that spans the whole macro, the four VDD! stripes over its middle
 set full_stripe_straps {east_middle VDD}
 # Tie the strips' rails to those straps at this pitch
 set strip_stack_pitch 5.0
-# and inside the mouths of the channels under a spine at these offsets from the channel's center
-set mouth_stack_offsets {-10.0 0.0 10.0}
+# and inside the mouths of the channels under a spine at these offsets from the channel's center, every 5 um as
+# outside the mouths: with three the rails between them carried up to 0.97 of their limit at 126 mW
+set mouth_stack_offsets {-10.0 -5.0 0.0 5.0 10.0}
 # Give the rail stacks in the channels between macro columns this many cuts a layer
 set channel_via_columns 8
 # and those of the strips outside the channels' mouths, and of the mid-height band within reach of a strap
