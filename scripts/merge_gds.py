@@ -8,7 +8,7 @@ import klayout.db as db
 
 
 # TopMetal1 (GDS 126/0) wider than 30 um needs slits (126/24) at least 2.8 um wide and at most 20 um long,
-# enclosed by 1 um of metal and 1 um from every TopVia1 (125/0) cut
+# enclosed by 1 um of metal and 1 um from every TopVia1 (125/0) cut, every edge on the 5 nm drawing grid
 TOPMETAL1 = (126, 0)
 TOPMETAL1_SLIT = (126, 24)
 TOPVIA1 = (125, 0)
@@ -17,6 +17,7 @@ SLIT_LENGTH = 20.0
 SLIT_CLEARANCE = 1.0
 SLIT_BRIDGE = 2.0
 WIDE_LIMIT = 30.0
+DRAWING_GRID = 0.005
 
 
 def intervals_free(low, high, blocked):
@@ -55,8 +56,11 @@ def add_slits(layout, top):
             sys.exit(f"merge_gds: wide TopMetal1 at {box.to_dtype(dbu)} runs east-west; only north-south straps get slits")
         # the strap that holds the wide area, and the column of slits along its middle
         strap = metal.interacting(db.Region(box)).bbox()
-        center = (strap.left + strap.right) // 2
+        grid = round(DRAWING_GRID / dbu)
+        center = (strap.left + strap.right) // 2 // grid * grid
         half = round(SLIT_WIDTH / 2 / dbu)
+        if half % grid:
+            sys.exit(f"merge_gds: a slit of {SLIT_WIDTH} um does not fit the {DRAWING_GRID} um grid")
         clear = round(SLIT_CLEARANCE / dbu)
         window = db.Region(db.Box(center - half - clear, strap.bottom, center + half + clear, strap.top))
         blocked = [(cut.bbox().bottom - clear, cut.bbox().top + clear) for cut in (cuts & window).each()]
@@ -72,8 +76,11 @@ def add_slits(layout, top):
             count = -(-(span + bridge) // (length + bridge))
             each = (span - (count - 1) * bridge) // count
             for i in range(count):
-                y0 = a + i * (each + bridge)
-                slits.insert(db.Box(center - half, y0, center + half, y0 + each))
+                # keep every edge on the drawing grid, inside the free gap
+                y0 = -(-(a + i * (each + bridge)) // grid) * grid
+                y1 = (a + i * (each + bridge) + each) // grid * grid
+                if y1 - y0 >= least:
+                    slits.insert(db.Box(center - half, y0, center + half, y1))
     # the metal without its slits must hold no area wider than the limit
     left = wide_metal(metal - slits, dbu)
     if not left.is_empty():
