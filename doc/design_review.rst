@@ -167,7 +167,11 @@ Before design work the plan of the channel estimator was checked by working conc
      - low
      - Fixed in the grid note. They stay clear of the first row's Metal5 strap and of the other net's strap ends.
      - The grid stage's design rule check.
-   * - Release 3.0 grid. Shapes other than the rail stacks are still laid twice in release 3.0's layout: 39 Metal5 pieces of the strips' straps and the widened straps across the mouths, and 169 TopVia1 arrays of the refill, where the spans that lay them meet. The drop analysis takes each copy as a path of its own, so a copied array reads half its current, and the worst pin-band array reads 1.182 at the clock-tree stage where it carries 1.240.
+   * - Release 3.0 grid. Shapes other than the rail stacks were still laid twice in run r30's layout: 39 Metal5 pieces of the strips' straps and the widened straps across the mouths, and 169 TopVia1 arrays of the refill, where the spans that lay them meet. The drop analysis took each copy as a path of its own, so a copied array read half its current, and the worst pin-band array read 1.182 at the clock-tree stage where it carried 1.240.
      - medium
-     - Open. Commit ``563e03f`` removes every supply wire and via that lies exactly on another of its net at the end of the grid stage, and was taken back with the rest of that grid change (run r31), so release 3.0's layout keeps the copies.
-     - ``make check-copies``, which reads every supply wire and via of the final DEF and fails on any that repeats another exactly: 208 on run r30's layout, none on run r31's; ``make check-copies-case`` shows it refusing a wire and a via laid twice and wiring it cannot read.
+     - Fixed. The grid stage removes every supply wire and via that lies exactly on another of its net, and its log gives the count by kind (commit ``134db02``; first in ``563e03f``, taken back and laid again).
+     - ``make check-copies``, which reads every supply wire and via of the final DEF and fails on any that repeats another exactly: 208 on run r30's layout, none on those of runs r31 to r33; ``make check-copies-case`` shows it refusing a wire and a via laid twice and wiring it cannot read.
+   * - Release 3.0 grid. The second VDD strap beside the east spine is 37.5 um of TopMetal1, and the kit wants slits in TopMetal1 wider than 30 um (Slt.c.TM1). The first slits had ends off the 5 nm drawing grid.
+     - medium
+     - Fixed. The GDS merge cuts a column of slits along the middle of every north-south TopMetal1 shape wider than 30 um, 2.8 um wide, at most 20 um long, 1 um inside the metal and from every TopVia1 cut, every edge on the grid, and stops if an area wider than 30 um is left between them. The DEF and the drop analysis do not carry the slits.
+     - The sign-off command's design rule check: Slt.c.TM1 in run r31, 26 off-grid slit edges in run r32, every rule passed in run r33.

@@ -1,7 +1,7 @@
 Power grid note
 ===============
 
-The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of release 3.0's layout in run r30 (*r30: Release 3.0's grid strengthened for 126 mW*), commit ``7d965e5``, on the frozen outline, die 2,499.84 x 1,874.88 um, unless a row names an earlier run. Release 3.0's peak workload draws 38% more power than release 2.0's, because its update pass runs at the full lane rate, so the grid of release 1.2 is strengthened where the current enters: bars along the core's north and south edges, more macro straps near the east taps and stacks inside two channel mouths. Three SRAM via arrays next to the east taps still miss the current-density target (see Results).
+The block's grid uses Metal5 and TopMetal1 and is fed from the chip's TopMetal2 grid through six taps a rail. The taps are the ends of the TopMetal1 spines on the north and south edges, at one-sixth, one-half and five-sixths of the die's width. The figures below are those of release 3.0's layout in run r33 (*r32 and r33: Release 3.0 with the second strap slit*), commit ``7138c71``, on the frozen outline, die 2,499.84 x 1,874.88 um, unless a row names an earlier run. Release 3.0's peak workload draws 38% more power than release 2.0's, because its update pass runs at the full lane rate, so the grid of release 1.2 is strengthened where the current enters: bars along the core's north and south edges, more macro straps near the east taps, stacks inside two channel mouths (run r30), and a second VDD strap beside the east VDD spine (runs r31 and r32). Every item meets the current-density target.
 
 Shapes
 ------
@@ -22,9 +22,13 @@ Shapes
      - 10 um
      - 100 um, 50 um over the center and over the macro columns; pairs that would crowd a spine are left out
    * - TopMetal1
-     - Bars along the core's north and south edges, VDD west and VSS east of their spines, joined to the 36 straps of their net that end over them
+     - A second VDD strap beside the VDD spine at 5W/6, the core's height, with stacks to the strips' rails every 5 um as under a spine; fed through the Metal5 straps below it, its ends 5.78 um short of the bars, and in the GDS a column of 108 slits along its middle (2.8 um wide, at most 20 um long, 1 um clear of every TopVia1 cut)
+     - 37.5 um
+     - 13.22 um west of the spine (x = 1,997.48 to 2,034.98 um), between the channel's VSS strap and the regular pair over the east inner column
+   * - TopMetal1
+     - Bars along the core's north and south edges, VDD west and VSS east of their spines and of the second VDD strap, joined to the straps of their net that end over them
      - 10.85 um (VDD) and 14.63 um (VSS, reaching 1.15 um into the core), 2 um from the other net's strap ends and 1.64 um from the die's edge
-     - to the core's west or east edge, or halfway to the facing spine of the other net, 10 um from that net's bar
+     - to the core's west or east edge, or halfway to the facing spine of the other net, 10 um from that net's bar; the second VDD strap's bars overlap the spine's
    * - Metal5
      - VDD/VSS strap pairs east-west across the core, each on a rail of its own net
      - 3.3 um
@@ -40,21 +44,21 @@ Shapes
    * - Metal5
      - Bridges that join the macro straps of neighbouring columns across the 30 um channels, on a rail of their own net
      - 3.3 um in the channel, 4 um at the jogs
-     - 204 of the 272 strap pairs' ends; 48 would come within 0.48 um of the other net, and the 20 within 100 um of the north and south edges are left out
+     - 194 of the 272 strap pairs' ends; 58 would come within 0.48 um of the other net, and the 20 within 100 um of the north and south edges are left out
    * - Metal5
      - A strap on every rail of the strips between the column groups and the core's north and south edges
      - 1.6 um in the west, 3.3 um in the east and across the mouths of the channels beside the spines
      - every rail, 53 straps
    * - Metal5
-     - VDD straps on the pin band's short VDD! stripes near the middle columns' ends
+     - VDD straps on the pin band's short VDD! stripes near the middle columns' ends; further in, the east middle column's short VDD! stripes have no Via4 array, also under a macro strap (26 arrays left out)
      - 4 um
-     - within 80 um (west) and 400 um (east) of the core's edge, 59 straps
+     - within 80 um (west) and 140 um (east) of the core's edge, 29 straps
    * - Metal1
      - Standard-cell rails
      - 0.44 um
      - 3.78 um rows
 
-Rails reach TopMetal1 through stacks of 1 x 4 cuts a layer, which carry about 0.032 mA at the workload's power. Each rail has a stack under every TopMetal1 strap, three under a strap over the center and in the mid-height band, and one every 5 um across a spine except over a channel. In the strips every rail is tied to its Metal5 strap every 5 um outside the channels' mouths, and in the two mouths under a spine at the channel's center and 10 um each side, 90 stacks in all. The stacks in the channels' rows, every stack of the strips, a spine's own stacks over a mouth and the stacks within 6 um of a strap in the mid-height band have 8 cuts a layer. A Via4 array that cannot widen beside another Metal5 shape gets a second row of four cuts, or a filler to the shape where it is of its own net. Where a Metal5 strap of the rail's net lies on the rail, the stack ends at Metal5 and the strap's own TopVia1 array carries the current up. Every macro supply pin (VDD!, VDDARRAY!, VSS!) has a via stack to a Metal5 strap, and each strap-to-stripe overlap holds a full-length Via4 array (6 x 399 cuts on a VSS! or full-length VDD stripe, 6 x 304 on a VDDARRAY! stripe, 6 x 81 on a VDD! stripe of the pin band). Only the middle column of each group lies under a spine, and the bridges carry the other columns' current along Metal5 from it, except near the taps. There the drop analysis, which joins all the stripes of a macro pin at one node, fed a whole macro through the one array nearest the tap, so those straps take their current from the TopMetal1 straps over their own column.
+Rails reach TopMetal1 through stacks of 1 x 4 cuts a layer, which carry about 0.032 mA at the workload's power. Each rail has a stack under every TopMetal1 strap, three under a strap over the center and in the mid-height band, and one every 5 um across a spine except over a channel. In the strips every rail is tied to its Metal5 strap every 5 um outside the channels' mouths, and in the two mouths under a spine at the channel's center and 5 and 10 um each side, 157 stacks in all. The stacks in the channels' rows, every stack of the strips, a spine's own stacks over a mouth and the stacks within 6 um of a strap in the mid-height band have 8 cuts a layer. A Via4 array that cannot widen beside another Metal5 shape gets a second row of four cuts, or a filler to the shape where it is of its own net. Where a Metal5 strap of the rail's net lies on the rail, the stack ends at Metal5 and the strap's own TopVia1 array carries the current up. Every macro supply pin (VDD!, VDDARRAY!, VSS!) has a via stack to a Metal5 strap, and each strap-to-stripe overlap holds a full-length Via4 array (6 x 399 cuts on a VSS! or full-length VDD stripe, 6 x 304 on a VDDARRAY! stripe, 6 x 81 on a VDD! stripe of the pin band). Only the middle column of each group lies under a spine, and the bridges carry the other columns' current along Metal5 from it, except near the taps. There the drop analysis, which joins all the stripes of a macro pin at one node, fed a whole macro through the one array nearest the tap, so those straps take their current from the TopMetal1 straps over their own column.
 
 Results
 -------
@@ -71,44 +75,44 @@ The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid
      - VSS
      - Limit
    * - Power of the workload, typical / slow corner
-     - 126.47 mW (75.80 mW in the macros) / 102.78 mW (60.27 mW)
+     - 126.37 mW (75.80 mW in the macros) / 102.71 mW (60.26 mW)
      - 
      - 
    * - Static IR drop at that power, typical
-     - 0.46% (5.6 mV)
+     - 0.33% (4.0 mV)
      - 0.34% (4.1 mV)
      - 1.6%, which is 2% at 1.25 times the power
    * - Static IR drop at that power, slow
-     - 0.48% (5.2 mV)
+     - 0.35% (3.7 mV)
      - 0.35% (3.8 mV)
      - 1.6% of 1.08 V
    * - Metal1, typical
-     - 0.96 (a rail in the south mouth of the west channel under the VSS spine)
-     - 0.85 (a rail in the north mouth of the east channel under the VDD spine)
+     - 0.96 (a rail of the south strip under the VSS spine at W/6, beside the west channel's mouth)
+     - 0.86 (a rail of the north strip under the second VDD strap)
      - 1
    * - Metal2 to TopMetal1, worst segment, typical
-     - 0.37 (Metal4 stripe of a pin band)
-     - 0.23 (a Metal5 strap)
+     - 0.33 (a Metal5 strap of the south strip)
+     - 0.21 (a Metal5 strap)
      - 1
    * - Rail stacks, Via1 to Via4, typical
-     - 0.69 (in the north mouth of the east channel)
-     - 0.78 (in the same mouth)
+     - 0.82 (in the north mouth of the east channel)
+     - 0.70 (in the same mouth)
      - 1
    * - TopVia1, typical
      - 0.56
-     - 0.80
+     - 0.74
      - 1
    * - SRAM Via4 arrays, mean times the solve's ratio, typical
-     - 1.19, 1.11 and 1.05 (pin-band arrays of ``u_pend0`` and ``u_pend1`` nearest the east taps); 0.90 (a VDDARRAY! array)
-     - 0.64 (a VSS! array)
+     - 0.96 and 0.89 (the pin-band arrays of ``u_pend0`` and ``u_pend1`` nearest the east taps); 0.88 (``u_est0``'s VDDARRAY! array nearest the south tap)
+     - 0.65 (a VSS! array)
      - 1
    * - Worst item at the slow corner
-     - 1.06 (the same pin-band array); Metal1 0.87, rail stacks 0.63
-     - Metal1 0.76, rail stacks 0.70, VSS! arrays 0.57
+     - 0.87 (the Metal1 rail at W/6); pin-band array 0.85, rail stacks 0.74
+     - Metal1 0.77, rail stacks 0.68, VSS! arrays 0.58
      - 1
-   * - SRAM Via4 arrays, the analysis' worst row, typical
-     - 2.89 (a pin-band array)
-     - 4.41 (a VSS! array)
+   * - SRAM Via4 arrays, the analysis' worst row, typical (run r31, the same layout)
+     - 2.72 (a full-width VDD! array)
+     - 4.42 (a VSS! array)
      - 1
    * - Every via, per via (the kit's process specification), typical (run r20)
      - 0.13 (a Via4 row)
@@ -123,6 +127,6 @@ The specification's targets hold at the slow corner (1.08 V, 125 C), so the grid
    :width: 48%
    :alt: Static drop map of VSS
 
-The maps, of release 3.0's layout in run r30, give the worst drop of the cell and macro pins in each 10 um square, from no drop (pale) to the rail's worst (dark red), with the macros outlined and the scale bar below. Macro supply pins are single points there.
+The maps, of release 3.0's layout in run r32 (the same layout as run r33's), give the worst drop of the cell and macro pins in each 10 um square, from no drop (pale) to the rail's worst (dark red), with the macros outlined and the scale bar below. Macro supply pins are single points there.
 
-The drop is under a third of the limit, and every item of the grid meets the current-density target but three pin-band VDD! arrays of ``u_pend0`` and ``u_pend1``, the ones nearest the taps at five-sixths of the width. The drop analysis joins all the stripes of an SRAM pin at one node, so a pin acts as a wire without resistance beside the spine: ``u_pend0``'s VDD arrays carry 32 mA in and out at the workload's power while the macro draws about 6.7 mA, taking current in near the tap and giving it back further north. Each pin-band array is held to 6 cut rows by its 2.81 um stripe, and every pin-band stripe within 400 um of the east edges is strapped. Four attempts missed these arrays (run r30). The layout also has 39 Metal5 pieces and 169 TopVia1 arrays laid twice, which the analysis takes as extra paths, so its reading is flattered: without the copies the worst array reads 1.240 at the clock-tree stage, where it reads 1.182 with them (run r31, *r31: A second VDD strap beside the east spine*). In run r31 a 37.5 um VDD TopMetal1 strap beside the VDD spine at 5W/6, with the copies removed and the pin band's arrays kept within 140 um of the core's edge, met the target (0.961 typical, 0.870 slow), with the VDD drop at 0.33%, but broke the kit's rule that TopMetal1 wider than 30 um has slits; versions within the rule read 1.01 to 1.13, so the grid above is still release 1.2's, strengthened in run r30. At the fast corner, for information, the block draws 164.15 mW, drops 0.46% (VDD) and 0.34% (VSS), and the same array reads 1.43, a Metal1 rail in the west mouth 1.12 and one in the east mouth 1.03 (run r30). Read per via, as the kit's process specification states the same numbers, every via passed with several times to spare (run r20; not repeated).
+The drop is under a quarter of the limit, and every item of the grid meets the current-density target. The worst items are a Metal1 rail of the south strip at W/6 and the pin-band VDD! array of ``u_pend0`` nearest the south tap at 5W/6. The drop analysis joins all the stripes of an SRAM pin at one node, so a pin beside a spine acts as a wire without resistance: in run r30's layout ``u_pend0``'s VDD! pin took 8.8 mA in through its six pin-band arrays nearest the south tap while it draws 3.35 mA, and gave the rest back further in (run r31). The second VDD strap lowers the east VDD grid's resistance along the column, and the pin band's arrays beyond 140 um, which only handed current back, are left out. Run r30's layout also had 208 supply wires and vias laid twice, which the analysis took as extra paths, so its reading of 1.189 was flattered: without the copies its worst array read 1.240 at the clock-tree stage, and ``make check-copies`` now refuses any copy (run r31). Every item depends somewhat on the placement, since the rails near the channels' mouths carry the current of the cells beside them: narrower or slotted versions of the strap, each with its own placement, read 1.01 to 1.13 (run r31). At the fast corner, for information, the block draws 163.99 mW, drops 0.33% (VDD) and 0.34% (VSS), and the current check reads 1.163 on the same pin-band array, 1.123 on the Metal1 rail at W/6 and 1.035 on a VSS rail of the north strip (run r32); the fast corner is not a target of the grid. Read per via, as the kit's process specification states the same numbers, every via passed with several times to spare (run r20; not repeated).

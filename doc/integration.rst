@@ -3,7 +3,7 @@ Channel estimator integration notes
 
 The channel estimator, ``channel_estimator``, is a hard block in IHP SG13G2 that sits between the FFT and the equalizer. It runs on the core clock ``clk`` at 125 MHz and has an APB3 register file on its own clock ``pclk`` at 50 MHz. Twelve 512x64 SRAMs stand in six north-south columns, three at the west edge and three at the east, with the logic in the center and in a channel at mid-height. Signals use Metal1 to Metal5, the block's supply grid uses Metal5 and TopMetal1, and TopMetal2 is yours.
 
-Release 3.0's layout was made in run r30 (*r30: Release 3.0's grid strengthened for 126 mW*). It passes every check of the sign-off command and every project script but the current-density check, so it is not signed off: at 1.25 times the peak workload's power, which release 3.0's faster update pass raised to 126.5 mW, three SRAM via arrays next to the east taps exceed 70% of the LEF's limit (see What was not checked below). Figures named for run r30 are release 3.0's. Figures named for an earlier run are release 2.0's and were not measured again. Release 3.0 keeps the outline, the taps, the macro placement and the pins of release 1.2 (see Release 3.0 below).
+Release 3.0's layout was made in run r33 (*r32 and r33: Release 3.0 with the second strap slit*). It passes every check of the sign-off command and every project script, at the peak workload's power that release 3.0's faster update pass raised to 126.4 mW. Figures named for run r33 are release 3.0's, and so are those named for runs r31 and r32, whose layout run r33 made again byte for byte. Figures named for an earlier run are release 2.0's and were not measured again. Release 3.0 keeps the outline, the taps, the macro placement and the pins of release 1.2 (see Release 3.0 below).
 
 Outline and orientation
 -----------------------
@@ -119,7 +119,7 @@ Each rail has six taps, three on the north edge and three on the south, at one-s
 
 Your TopMetal2 grid reaches the block through TopVia2 arrays on the ends of the 30 um spines, at the north and the south edge of every spine, twelve arrays in all. The abstract's pin is the spine's last 1.64 um, less than the 1.9 um of TopMetal1 that a TopVia2 needs, so let the arrays reach up to 30 um into the spine: that metal is the pin's own net, although the abstract marks all of TopMetal1 as an obstruction. Sign-off feeds the drop analysis at y = 5.00 and 1,869.88 um on each spine, so the block's drop figures hold when your vias land there. The block draws nothing on TopMetal2, so you can run straps and signals anywhere on that layer over the block. The block's TopMetal1 is full of spines and straps, so no chip wiring may use TopMetal1 over it.
 
-At the workload's power of run r30 (126.47 mW at 1.20 V, typical corner) a rail carries about 105 mA, and about 132 mA at 1.25 times that power. At the slow corner it carries about 95 mA (102.78 mW at 1.08 V), and at the fast corner about 124 mA (164.15 mW at 1.32 V). The taps do not share the current evenly: in run r12 the most loaded spine end carried 13.6 mA of VDD and 15.6 mA of VSS at the workload's power.
+At the workload's power of run r33 (126.37 mW at 1.20 V, typical corner) a rail carries about 105 mA, and about 132 mA at 1.25 times that power. At the slow corner it carries about 95 mA (102.71 mW at 1.08 V), and at the fast corner about 124 mA (163.99 mW at 1.32 V, run r32). The taps do not share the current evenly: in run r12 the most loaded spine end carried 13.6 mA of VDD and 15.6 mA of VSS at the workload's power.
 
 IR-drop budget
 --------------
@@ -135,25 +135,25 @@ Drop is held at 2% a rail at 1.25 times the peak workload's power, the back-to-b
      - Limit at 1.25 times
      - Run
    * - VDD, typical corner (1.20 V)
-     - 0.46% (5.6 mV)
-     - 0.58% (6.9 mV)
+     - 0.33% (4.0 mV)
+     - 0.42% (5.0 mV)
      - 2% (24 mV)
-     - r30
+     - r33
    * - VSS, typical corner
      - 0.34% (4.1 mV)
-     - 0.42% (5.1 mV)
+     - 0.43% (5.1 mV)
      - 2% (24 mV)
-     - r30
+     - r33
    * - VDD, slow corner (1.08 V)
-     - 0.48% (5.2 mV)
-     - 0.60% (6.5 mV)
+     - 0.35% (3.7 mV)
+     - 0.43% (4.7 mV)
      - 2% (21.6 mV)
-     - r30
+     - r33
    * - VSS, slow corner
      - 0.35% (3.8 mV)
      - 0.44% (4.7 mV)
      - 2% (21.6 mV)
-     - r30
+     - r33
 
 The drop of your grid down to the taps adds to the block's own. Your grid therefore has the chip's limit less the block's 2% share. The analysis holds all six taps of a rail at the same voltage, so a feed that favours the north or the south taps moves current between the spines in a way that these figures do not cover.
 
@@ -171,22 +171,22 @@ The port budgets count from the mean clock arrival at the block's registers, and
      - Latest arrival, all registers and SRAM clock pins
      - Run
    * - Slow (1.08 V, 125 C)
-     - 1.865 ns
-     - 1.811 to 1.924 ns
-     - 2.132 ns
-     - r30
+     - 1.969 ns
+     - 1.926 to 2.011 ns
+     - 2.391 ns
+     - r32
    * - Typical (1.20 V, 25 C)
-     - 1.204 ns
-     - 1.166 to 1.252 ns
-     - 1.383 ns
-     - r30
+     - 1.264 ns
+     - 1.234 to 1.294 ns
+     - 1.553 ns
+     - r32
    * - Fast (1.32 V, −40 C)
-     - 0.827 ns
-     - 0.799 to 0.869 ns
-     - 0.955 ns
-     - r30
+     - 0.864 ns
+     - 0.837 to 0.886 ns
+     - 1.074 ns
+     - r32
 
-At the slow corner the project's clock script gives an insertion delay of 2.132 ns and a skew of 0.386 ns over every register, the spare flops included, and all twelve SRAM clock pins, against limits of 3.0 and 0.6 ns, with the SRAM clock pins 0.067 to 0.123 ns before the registers' mean (run r30). The latest sink is a read-data register of ``u_rx3``. ``pclk`` has its own small tree, with its 151 registers at 0.819 to 0.860 ns at the slow corner by the flow's estimate, and the APB budget counts from its mean in the same way.
+At the slow corner the project's clock script gives an insertion delay of 2.391 ns and a skew of 0.513 ns over every register, the spare flops included, and all twelve SRAM clock pins, against limits of 3.0 and 0.6 ns, with the SRAM clock pins 0.050 to 0.107 ns before the registers' mean (run r33). ``pclk`` has its own small tree, whose 118 port registers see a mean arrival of 0.770 ns at the slow corner (sign-off, run r33), and the APB budget counts from that mean in the same way.
 
 Resets
 ------
@@ -227,23 +227,23 @@ Every flop of the block is a scan flop, stitched by location into eight chains. 
      - ``clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - 656 or 657 flops, 87 spare flops among them
-     - r30
+     - r33
    * - 7
      - ``pclk`` alone
      - ``scan_in[7]``, ``scan_out[7]``
      - 151 flops, 8 spare flops among them
-     - r30
+     - r33
    * - all
      - 
      - ``scan_en``, ``scan_mode``
      - 
      - 
 
-The project's shift simulation of the final netlist of run r30 passes a pattern through all eight chains. The chains differ from those of every earlier release, so your test patterns for the block must be generated again. A spare flop is never the last of a chain, and a later change that uses spare flops leaves the chains as they are.
+The project's shift simulation of the final netlist of run r33 passes a pattern through all eight chains. The chains differ from those of every earlier release, so your test patterns for the block must be generated again. A spare flop is never the last of a chain, and a later change that uses spare flops leaves the chains as they are.
 
 The tester shifts at 25 MHz (40 ns) on both clocks with ``scan_en`` and ``scan_mode`` at 1. The at-speed test is launch on capture: with ``scan_en`` at 0 the tester gives two ``clk`` pulses at the functional period of 8.0 ns, then sets ``scan_en`` to 1 again to shift the result out. A pattern pulses one clock at a time. ``scan_en`` has a buffer tree timed at the shift period only, so it may change only while the clocks are stopped. ``scan_mode`` at 1 bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` drive the flops' resets directly, and the tester holds them at 1 while it captures. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
 
-In run r30 the shift mode has +0.889 ns of setup slack at the slow corner and +0.089 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
+In run r33 the shift mode has +1.974 ns of setup slack at the slow corner and +0.096 ns of hold slack at the fast corner. The SRAMs are not scanned, and their BIST pins are tied inactive inside the block, so the chip has no test access to the memories through the block's ports.
 
 APB
 ---
@@ -265,7 +265,7 @@ Release 2.1 made the first form of the skip recovery on release 2.0's routed lay
 Release 3.0
 -----------
 
-Release 3.0 is placed and routed again from synthesis, with the outline, the supply taps, the macro placement, every signal pin and the pin order of release 1.2, so the abstract fits where the earlier releases did. Its grid adds TopMetal1 bars along the core's north and south edges, joined to the spines 1.64 um from the die's edge, so the spines' ends stay the only supply pins and the abstract's pins and obstructions are release 1.2's. The netlist, the scan chains, the timing views and every layer of the GDS are new, and capture patterns must be made from release 3.0's netlist. What changes at the ports:
+Release 3.0 is placed and routed again from synthesis, with the outline, the supply taps, the macro placement, every signal pin and the pin order of release 1.2, so the abstract fits where the earlier releases did. Its grid adds TopMetal1 bars along the core's north and south edges, joined to the spines 1.64 um from the die's edge, and a second VDD strap, 37.5 um wide with slits, beside the VDD spine at 5W/6 inside the core, so the spines' ends stay the only supply pins and the abstract's pins and obstructions are release 1.2's. The netlist, the scan chains, the timing views and every layer of the GDS are new, and capture patterns must be made from release 3.0's netlist. What changes at the ports:
 
 - A skipped decision stream no longer costs a pass. When the first beat of a stream carries the number of the next captured data symbol, that symbol takes over the update pass in the cycle of the comparison, the skipped symbol is decided as masked in the next cycle and exported as masked beside the new pass, and the stream's beats flow as for a stream whose number matches. A one-beat stream that skips a symbol ends within the 2,200-cycle bound of its transfer.
 - The update pass takes 1,024 cycles at every loading with two lanes when the decoder keeps up, against up to about 1,276 cycles at 4096-QAM before, so back-to-back 4096-QAM symbols come about every 1,050 cycles.
@@ -311,23 +311,23 @@ Sign-off times the block at three corners in two modes, ``func`` and ``shift``, 
    * - Slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
-     - +0.342 ns
-     - +0.342 ns
-     - r30
+     - +0.327 ns
+     - +0.315 ns
+     - r33
    * - Typical
      - 1.20 V, 25 C
      - 1.20 V, 25 C
-     - +1.655 ns
-     - +0.199 ns
-     - r30
+     - +1.729 ns
+     - +0.189 ns
+     - r33
    * - Fast
      - 1.32 V, −40 C
      - 1.32 V, −55 C
-     - +2.291 ns
-     - +0.089 ns
-     - r30
+     - +2.309 ns
+     - +0.096 ns
+     - r33
 
-Power, drop and current density are judged at the typical and the slow corner, each with the SRAM Liberty of its corner (run r30). The fast corner is given for information (run r30).
+Power, drop and current density are judged at the typical and the slow corner, each with the SRAM Liberty of its corner (run r33). The fast corner is given for information (run r32).
 
 The views are built from the final database. ``make gds`` writes the layout files and ``make views`` the hand-off views.
 
@@ -384,9 +384,9 @@ What was not checked
    * - Item
      - State
    * - Current density of the grid
-     - Missed on release 3.0 (run r30): at 1.25 times the power, three pin-band VDD! Via4 arrays of ``u_pend0`` and ``u_pend1`` next to the taps at five-sixths of the width exceed 70% of the technology LEF's limit, at 1.189 (typical) and 1.061 (slow) at worst. Every other item of the grid stays at or below 0.957 (typical) and 0.866 (slow). The drop analysis joins all the stripes of an SRAM pin at one node, so the pin carries the spine's current past its own draw through these arrays. Four grid attempts missed them (run r30), and the miss is open in ``signoff/pending``. The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a network solve found for their kind, since the analysis' own per-row figures for those arrays are not used (``signoff/pending``). At the fast corner, for information, the same array reads 1.434. The per-via reading of run r20 (0.13 at most) was not repeated (*Power grid note*, Results).
+     - Met on release 3.0 (run r33): at 1.25 times the power every segment and via stays within 70% of the technology LEF's limit, 0.961 (typical) and 0.870 (slow) at worst, on a Metal1 rail of the south strip at W/6 and on the pin-band VDD! Via4 array of ``u_pend0`` nearest the south tap at 5W/6 (0.955). The drop analysis joins all the stripes of an SRAM pin at one node, so a pin beside a spine carries current past its own draw; the second VDD strap beside the east spine and the pin band's arrays kept near the edge hold that current down. The SRAMs' Via4 arrays are read as their mean cut current times the largest cut-to-mean ratio that a network solve found for their kind, since the analysis' own per-row figures for those arrays are not used (``signoff/pending``). At the fast corner, for information, the same pin-band array reads 1.163, the Metal1 rail at W/6 1.123 and a VSS rail of the north strip 1.035 (run r32). The per-via reading of run r20 (0.13 at most) was not repeated (*Power grid note*, Results).
    * - SRAM power
-     - The macros' power comes from the kit's SRAM Liberty of each corner, whose internal power is one scalar value for each pin and state, plus its cell leakage: 75.80 of 126.47 mW at the typical corner and 60.27 of 102.78 mW at the slow one (run r30). Power and drop are static, without glitches, and the 1.25 times figures are scaled, not analysed.
+     - The macros' power comes from the kit's SRAM Liberty of each corner, whose internal power is one scalar value for each pin and state, plus its cell leakage: 75.80 of 126.37 mW at the typical corner and 60.26 of 102.71 mW at the slow one (run r33). Power and drop are static, without glitches, and the 1.25 times figures are scaled, not analysed.
    * - Parasitics of the Liberty views
      - Both views use the one extraction of ``make gds``, where sign-off times the slow corner with maximum RC and the fast corner with minimum RC.
    * - SRAM views

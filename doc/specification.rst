@@ -800,6 +800,12 @@ Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 
      - east-west, 1.64 um from the die's edge
      - the spine, and the straps of its net that end over it
    * - TopMetal1
+     - a second VDD strap beside the VDD spine at 5W/6
+     - 37.5 um
+     - 13.22 um west of the spine, between the channel's VSS strap and the regular pair over the inner column
+     - north-south, the core's height
+     - TopVia1 arrays to the Metal5 straps below it and stacked vias to the Metal1 rails in the strips; its ends stop 5.78 um short of the bars, and its GDS has a column of slits along its middle
+   * - TopMetal1
      - a VDD strap over each column's pin band
      - 
      - one a column
@@ -832,9 +838,9 @@ Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 
    * - Metal5
      - VDD straps on the pin band's VDD! stripes near the middle columns' ends
      - 4 um
-     - within 80 um (west) or 400 um (east) of the core's edge
+     - within 80 um (west) or 140 um (east) of the core's edge
      - east-west
-     - the short VDD! stripe below and the TopMetal1 shapes above
+     - the short VDD! stripe below and the TopMetal1 shapes above; further in, the east middle column's short VDD! stripes get no Via4 array, also where a macro strap crosses them
    * - Metal5
      - straps on every full-length stripe of the east middle and inner columns near their ends, and on the four full-width VDD! stripes of the east middle column
      - 4 um
@@ -844,9 +850,9 @@ Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 
 
 The macros' supply stripes are at an 11.24 um pitch and run east-west once the macros are rotated, so the Metal5 straps over a column group lie along every fourth stripe and the via stacks land on them. VDD! has only four full-length stripes, and the strap over each pin band reaches its 64 short stripes. Only the middle column of each group lies under a spine, so the macro straps of neighbouring columns are joined across the channel by Metal5 bridges, and the outer and inner columns draw their current along Metal5 from the spine. Without them that current came through the rows above, below and between the macros, where the Metal1 rails beside the core straps carried half of it in and out of their via stacks. In the channel a bridge lies on a rail of its own net, as the core straps do, and jogs to the macro strap inside the halo, and a bridge that would come within 0.48 um of the other net is left out. The straps within 100 um of the north and south edges get no bridge. The drop analysis joins all the stripes of a macro pin at one node, so a strap bridged near a tap fed the whole macro through its one array, and these straps take their current from the TopMetal1 pairs over their own column, which stand at half the pitch there.
 
-The east columns hold eight of the twelve macros and about two thirds of the macros' power, so the taps at 5W/6 carry the most current. There every full-length stripe of the middle and inner columns within 100 um of the core's edge has a strap, and so do the four full-width VDD! stripes over the middle of each middle-column macro. The TopMetal1 bars beyond the core's north and south edges spread each tap's current over the straps of its net before it enters the core. A bar cannot cross the spine of the other net, so VDD bars run west of their spines and VSS bars east, and the bars of the two nets that face each other end 10 um apart halfway between the spines. The bars keep 1.64 um from the die's edge, so the spines' ends stay the only supply pins.
+The east columns hold eight of the twelve macros and about two thirds of the macros' power, so the taps at 5W/6 carry the most current. There every full-length stripe of the middle and inner columns within 100 um of the core's edge has a strap, and so do the four full-width VDD! stripes over the middle of each middle-column macro. A second VDD strap, 37.5 um wide, runs beside the VDD spine there the whole core high, fed through the Metal5 straps below it, so that the VDD grid along the east spine drops less. The kit wants slits in TopMetal1 wider than 30 um, so the GDS of that strap has a column of slits along its middle, 2.8 um wide, at most 20 um long and 1 um clear of every TopVia1 cut, with bridges between them; the DEF and the drop analysis do not carry them. The drop analysis joins all the stripes of an SRAM pin at one node, so a pin next to a spine acts as a wire without resistance beside it: it took current in through the arrays nearest a tap and gave it back through those further in. The pin band's VDD! stripes of the east middle column therefore get arrays only within 140 um of the core's edge, where they carry the macro's own draw. The TopMetal1 bars beyond the core's north and south edges spread each tap's current over the straps of its net before it enters the core. A bar cannot cross the spine of the other net, so VDD bars run west of their spines and VSS bars east, and the bars of the two nets that face each other end 10 um apart halfway between the spines. The bars keep 1.64 um from the die's edge, so the spines' ends stay the only supply pins.
 
-The rails reach TopMetal1 through via stacks of four cuts a layer, and a stack may carry about 0.032 mA at the workload's power, so the grid gives each rail enough of them. Over the center the TopMetal1 pairs stand at half the pitch, and each rail has three stacks under a strap. Under a spine a rail has a stack every 5 um across the spine, except over a channel. In the strips between the column groups and the core's edges every rail has a Metal5 strap and a stack down to it every 5 um, because the spines over the middle columns send current sideways through the strips to the straps over the other columns, and a rail alone took about 40% of it in at the spine. The stacks in the channels' rows, which feed each rail from one side, every stack of the strips, a spine's own stacks and those near a strap in the mid-height band have eight cuts a layer, and a Via4 array that cannot widen beside another Metal5 shape gets a second row. Where a spine lies over a channel, the rails of the strips get three stacks of eight cuts inside the channel's mouth, at its center and 10 um each side, in line across the rails so that the channel's wires keep the tracks between them (39 to 43 of about 57 a layer at each rail). Without them the rails of the other net carried the current of the channel's end rows across the mouth. The other channels' mouths get no stacks, so that their vertical tracks stay free. Across the mouths of the channels beside the spines the west strips' straps widen to 3.3 um, so that the rails, whose Metal1 is five times as resistive a micron as a 1.6 um strap, take 9% of the sideways current there instead of 17%.
+The rails reach TopMetal1 through via stacks of four cuts a layer, and a stack may carry about 0.032 mA at the workload's power, so the grid gives each rail enough of them. Over the center the TopMetal1 pairs stand at half the pitch, and each rail has three stacks under a strap. Under a spine a rail has a stack every 5 um across the spine, except over a channel. In the strips between the column groups and the core's edges every rail has a Metal5 strap and a stack down to it every 5 um, because the spines over the middle columns send current sideways through the strips to the straps over the other columns, and a rail alone took about 40% of it in at the spine. The stacks in the channels' rows, which feed each rail from one side, every stack of the strips, a spine's own stacks and those near a strap in the mid-height band have eight cuts a layer, and a Via4 array that cannot widen beside another Metal5 shape gets a second row. Where a spine lies over a channel, the rails of the strips get five stacks of eight cuts inside the channel's mouth, at its center and 5 and 10 um each side, in line across the rails so that the channel's wires keep the tracks between them (about 24 of the channel's 64 Metal2 tracks at a rail with stacks, against about 40 with three stacks). Without them the rails of the other net carried the current of the channel's end rows across the mouth. The other channels' mouths get no stacks, so that their vertical tracks stay free. Across the mouths of the channels beside the spines the west strips' straps widen to 3.3 um, so that the rails, whose Metal1 is five times as resistive a micron as a 1.6 um strap, take 9% of the sideways current there instead of 17%.
 
 Each rail has six taps, where you connect the chip's TopMetal2 grid, three on the north edge and three on the south, at one-sixth, one-half and five-sixths of the die's width W. The VDD spine is centered 20 um west of the tap position and the VSS spine 20 um east, which leaves 10 um between them. In the table x is measured from the die's west edge.
 

@@ -1,7 +1,7 @@
 r31: A second VDD strap beside the east spine
 =============================================
 
-Run r30 left release 3.0 over the current-density target on three pin-band VDD! Via4 arrays of ``u_pend0`` and ``u_pend1`` next to the taps at 5W/6. This run looks for the cause again, finds a fault of the grid that flattered run r30's reading, and tries a grid change that meets the target but breaks one of the kit's layout rules. The change is taken back (commit ``b4d381b``), so ``make`` builds run r30's layout again. Release 3.0 stays not signed off.
+Run r30 left release 3.0 over the current-density target on three pin-band VDD! Via4 arrays of ``u_pend0`` and ``u_pend1`` next to the taps at 5W/6. This run looks for the cause again, finds a fault of the grid that flattered run r30's reading, and tries a grid change that meets the target but breaks one of the kit's layout rules. The change was taken back here (commit ``b4d381b``) and came back with slits in runs r32 and r33.
 
 Cause
 -----
@@ -121,7 +121,7 @@ Judged at the clock-tree stage as above, with no copies, arrays within 140 um an
    * - joined pieces, arrays within 180 um
      - 1.130 (a VSS rail at the north edge beside the east channel)
 
-Without the strap's full width the pin-band arrays stay at about 1.01 to 1.04. Each change of the grid also moves the placement, and with it the lanes' logic next to the east channel's mouths, whose VSS rails then read between 0.86 and 1.13. The grid change was therefore taken back. Two ways remain open: slits on the kit's TopMetal1 slit layer, clear of every TopVia1 array under the strap (1 um, rule Slt.h3), so that the strap keeps its full width; and stronger ties of the VSS rails in the strips under the VDD spine and the strap, so that the mouths' rails do not depend on where the placer puts the lanes.
+Without the strap's full width the pin-band arrays stay at about 1.01 to 1.04. Each change of the grid also moves the placement, and with it the lanes' logic next to the east channel's mouths, whose VSS rails then read between 0.86 and 1.13. The grid change was therefore taken back. Two ways remain open: slits on the kit's TopMetal1 slit layer, clear of every TopVia1 array under the strap (1 um, rule Slt.h3), so that the strap keeps its full width; and stronger ties of the VSS rails in the strips under the VDD spine and the strap, so that the mouths' rails do not depend on where the placer puts the lanes. Runs r32 and r33 took the first way (*r32 and r33: Release 3.0 with the second strap slit*).
 
 The ``tool:`` row, tried again on this layout (``make check-current CURRENT_SPREAD=``): read row by row, the SRAMs' Via4 arrays give 2.72 (VDD, a full-width array) and 4.42 (VSS) times the bar, so the row stays.
 

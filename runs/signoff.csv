@@ -3,19 +3,19 @@ channel_estimator,bench_finish_cycles,1039
 channel_estimator,bench_peak_from_ns,385504
 channel_estimator,bench_peak_to_ns,502652
 channel_estimator,bench_symbol_cycles,1046
-channel_estimator,cell_area_um2,646944
+channel_estimator,cell_area_um2,641392
 channel_estimator,core_area_um2,4.53693e+06
 channel_estimator,die_area_um2,4.6869e+06
 channel_estimator,excepted_endpoints,9688
 channel_estimator,exceptions,10
-channel_estimator,hold_slack_ns,0.089177
+channel_estimator,hold_slack_ns,0.096201
 channel_estimator,max_delays_ns,8
 channel_estimator,period_ns,8
-channel_estimator,power_mw,126.465
-channel_estimator,setup_slack_ns,0.342499
+channel_estimator,power_mw,126.37
+channel_estimator,setup_slack_ns,0.327028
 channel_estimator,synth_cells,31104
 channel_estimator,timed_endpoints,31877
-channel_estimator,wire_length_um,3.32574e+06
+channel_estimator,wire_length_um,3.33899e+06
 channel_estimator_eco,bench_finish_cycles,1039
 channel_estimator_eco,bench_peak_from_ns,387512
 channel_estimator_eco,bench_peak_to_ns,539044

@@ -1,47 +1,47 @@
 # Tenaya-CE channel estimator
 
-The channel estimator of a G.hn powerline modem, as one hardened block (`channel_estimator`) in IHP SG13G2 at 125 MHz. It sits between the FFT and the equalizer. For each of the 2,048 carriers it keeps a channel estimate, a noise variance and an SNR, updates them by least mean squares from the decoder's decisions or from a regenerated reference, masks symbols hit by impulse noise, and streams the results to the equalizer and the tone-map generator. The block has two update lanes, about 31,000 cells and twelve 512x64 SRAMs, with an APB3 register file on its own clock. Release 3.0 is the current release: it mends three faults of release 2.1's RTL (a masked export that held the table window and the next update off the state macros, an update pass slower than 1,024 cycles at high loadings, and a latency assertion that failed after a short `rst_n`), lets the queued symbol take over the pass at a skip so that the finish bound and the 12-cycle latency hold from each beat's transfer, and is placed and routed again from synthesis with release 1.2's outline, taps, macro placement and pins, on a grid strengthened near the taps. **Release 3.0 is not signed off**: the sign-off command gives SIGNOFF PASS, but the faster pass raised the peak workload's power to 126.5 mW, and three SRAM via arrays next to the east taps stay over the current-density target (see below).
+The channel estimator of a G.hn powerline modem, as one hardened block (`channel_estimator`) in IHP SG13G2 at 125 MHz. It sits between the FFT and the equalizer. For each of the 2,048 carriers it keeps a channel estimate, a noise variance and an SNR, updates them by least mean squares from the decoder's decisions or from a regenerated reference, masks symbols hit by impulse noise, and streams the results to the equalizer and the tone-map generator. The block has two update lanes, about 31,000 cells and twelve 512x64 SRAMs, with an APB3 register file on its own clock. Release 3.0 is the current release: it mends three faults of release 2.1's RTL (a masked export that held the table window and the next update off the state macros, an update pass slower than 1,024 cycles at high loadings, and a latency assertion that failed after a short `rst_n`), lets the queued symbol take over the pass at a skip so that the finish bound and the 12-cycle latency hold from each beat's transfer, and is placed and routed again from synthesis with release 1.2's outline, taps, macro placement and pins, on a grid strengthened near the taps. **Release 3.0 is signed off** (run r33): the faster pass raised the peak workload's power to 126.4 mW, and the grid is strengthened near the taps for it, with a second VDD strap beside the east VDD spine whose GDS has the slits that the kit wants in wide TopMetal1.
 
 <img src="doc/images/layout.png" width="560" alt="Floorplan of the block: twelve SRAM columns, standard cells, spare-cell islands, supply spines and pin groups">
 
-The picture is the floorplan of release 3.0's layout in run r30, drawn by `make picture` without the signal routing. It shows the twelve macros by instance name, the standard cells in gray, the 30 spare-cell islands as green squares, the TopMetal1 supply spines with their taps marked on the north and south edges (VDD red, VSS blue), and the pin groups of each edge in the color of their names.
+The picture is the floorplan of release 3.0's layout in run r32, which run r33 made again byte for byte, drawn by `make picture` without the signal routing. It shows the twelve macros by instance name, the standard cells in gray, the 30 spare-cell islands as green squares, the TopMetal1 supply spines with their taps marked on the north and south edges (VDD red, VSS blue), and the pin groups of each edge in the color of their names.
 
 ## Targets and results
 
-Figures are those of release 3.0's layout from run r30: `make signoff` on a clean checkout of commit `7d965e5` with an empty build folder and the sign-off command given `-j 8 --record`. The sign-off command gives **SIGNOFF PASS** with 29 checks, and every project script of that run passes but one: the current-density check, which fails on three pin-band VDD! via arrays of `u_pend0` and `u_pend1` next to the taps at five-sixths of the width, at 1.189 of its bar (typical corner) and 1.061 (slow corner). Four grid attempts missed them (run r30), and that reading is flattered: the layout has 39 Metal5 pieces and 169 TopVia1 arrays laid twice, which the drop analysis takes as extra paths, and without them the worst array reads 1.240 at the clock-tree stage (run r31). `make check-copies`, added after run r30, fails on that layout with those 208 copies. **Release 3.0 is therefore not signed off.** Of the later commits, `563e03f` changed the grid and `b4d381b` took that change back (run r31), so `make` builds run r30's layout; the others change the documents, the run records and the project's checks (the copy check) alone. `signoff/pending` lists the current-density miss, the copied shapes, and, as a fault of the drop analysis (`tool:`), its per-row reading of the SRAMs' Via4 arrays: the analysis joins all the stripes of an SRAM pin at one node, so the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in runs r30 and r31, the analysis puts 2.89 and 2.72 (VDD) and 4.41 and 4.42 (VSS) times the bar on single rows of those arrays.
+Figures are those of release 3.0's layout from run r33: `make signoff` on a clean checkout of commit `7138c71` with the sign-off command given `-j 8 --record`, its build folder holding the synthesis and layout stages of run r32, whose inputs are the same by content (run r32 ran from an empty build folder at commit `134db02`, and the two layouts' DEF and netlist are byte for byte run r31's). The sign-off command gives **SIGNOFF PASS** with 29 checks, and every project script passes: the shift simulation through all eight chains, the four-state check, the clock script, utilization, the spare pool, current density at the typical and the slow corner, the views' read-back and the check for supply shapes laid twice. **Release 3.0 is signed off.** The later commits change the documents and run records alone. `signoff/pending` lists, as a fault of the drop analysis (`tool:`), its per-row reading of the SRAMs' Via4 arrays: the analysis joins all the stripes of an SRAM pin at one node, so the project's check reads those arrays as their mean cut current times the largest cut-to-mean ratio that a resistor-network solve found for their kind (run r15). Tried again in runs r30 and r31, the analysis puts 2.89 and 2.72 (VDD) and 4.41 and 4.42 (VSS) times the bar on single rows of those arrays.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 125 MHz (8.0 ns), setup uncertainty 0.25 ns, hold 0.05 ns | met: setup slack +0.342 ns func at the slow corner (1.08 V, 125 C, 5% OCV, extracted) | r30 |
-| APB clock `pclk`, asynchronous | 50 MHz (20.0 ns) | met; every crossing has its scheme | r30 |
-| Scan shift | 25 MHz (40 ns) | met: setup slack +0.889 ns shift at the slow corner | r30 |
-| Setup slack, func, slow / typical / fast | >= 0 | +0.342 / +1.655 / +2.291 ns | r30 |
-| Hold slack, fast corner, func and shift | >= 0 | +0.089 ns (+0.342 ns at the slow corner) | r30 |
-| Modes with full scan and clock gating | func and shift | 4,748 scan flops, 95 of them spare, in 8 chains (7 of 656 or 657 on `clk`, 1 of 151 on `pclk`), 54 clock gates with test enable; the shift simulation passes every chain | r30 |
-| Input delays, FFT / decoder | 3.6 / 4.0 ns | in the constraints, met | r30 |
-| Output delays, equalizer / tone-map | 3.2 / 4.4 ns | in the constraints, met | r30 |
-| APB input and output delays | 40% of the period (8.0 ns) | in the constraints, met | r30 |
-| Clock insertion delay, slow corner | <= 3.0 ns | 2.132 ns over every register, spare flops included, and SRAM clock pin (own script) | r30 |
-| Clock skew | <= 0.6 ns | 0.386 ns (own script), 0.376 ns (sign-off) | r30 |
-| SRAM clock pins before the registers' mean | <= 0.15 ns | 0.067 to 0.123 ns | r30 |
-| Outline | 4:3, wider east-west, 53% utilization, fixed at RTL freeze | die 2,499.84 x 1,874.88 um (4,686,900 um2), core 2,459.52 x 1,844.64 um, 53.96% | r30 |
-| Pin edges | FFT and decoder west, equalizer east, tone-map and APB south | 144 west, 99 east, 122 south on the edges and in the order of the interface page, each pin where release 1.2 placed it; none north | r30, view check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 the chip's | no signal wire on TopMetal1 or TopMetal2; the abstract blocks Metal1 to TopMetal1 only | r30 |
-| Supply taps | six a rail, north and south, at W/6, W/2, 5W/6 | 6 VDD and 6 VSS TopMetal1 spine ends at x = 396.64, 1,229.92, 2,063.20 (VDD) and 436.64, 1,269.92, 2,103.20 um (VSS) | r30, view check |
-| Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 126.47 mW at the typical corner (75.80 mW of it in the macros), 102.78 mW at the slow corner | r30 |
-| Static IR drop at 1.25 times that power | <= 2% a rail (1.6% at the power) | typical 0.46% VDD, 0.34% VSS; slow 0.48% VDD, 0.35% VSS, at the power | r30 |
-| Current density at 1.25 times that power | < 70% of the LEF's DC limits | **missed**: typical 1.189 at worst, on the pin-band VDD! Via4 array of `u_pend0` nearest the south tap at 5W/6, with two more such arrays at 1.109 and 1.049 and every other item at or below 0.957; slow 1.061 at worst. Read with the copied supply shapes; without them 1.240 at the clock-tree stage (r31) | r30, own script |
-| Cells | about 31,000 | 31,104 after synthesis (LANES = 2), 4,653 registers; 41,348 placed with the tree, repair and 1,055 spare cells | r30 |
-| Spare cells | a pool for a metal-only change, at most half a point of utilization | 1,055 cells in 30 islands (95 flops, 658 gates, 60 antenna diodes, 242 ties), 14,586 um2, 0.32 points; farthest standard cell 393 um from an island against the plan's 433 um | r30, own script |
-| Symbol period, `FIGURE symbol_cycles` | <= 5,200 cycles | 1,046 | r30 |
-| Last decision to last export, `FIGURE finish_cycles` | <= 2,200 cycles | 1,039 in `test=sustained`, 2,070 worst of all runs (`test=core_reset`), every beat counted from its transfer, one-beat streams that skip a symbol among them | r30 |
-| Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run, a skipping stream's first beat included | r30 |
+| Core clock `clk` | 125 MHz (8.0 ns), setup uncertainty 0.25 ns, hold 0.05 ns | met: setup slack +0.327 ns func at the slow corner (1.08 V, 125 C, 5% OCV, extracted) | r33 |
+| APB clock `pclk`, asynchronous | 50 MHz (20.0 ns) | met; every crossing has its scheme | r33 |
+| Scan shift | 25 MHz (40 ns) | met: setup slack +1.974 ns shift at the slow corner | r33 |
+| Setup slack, func, slow / typical / fast | >= 0 | +0.327 / +1.729 / +2.309 ns | r33 |
+| Hold slack, fast corner, func and shift | >= 0 | +0.096 ns (+0.315 ns at the slow corner) | r33 |
+| Modes with full scan and clock gating | func and shift | 4,748 scan flops, 95 of them spare, in 8 chains (7 of 656 or 657 on `clk`, 1 of 151 on `pclk`), 54 clock gates with test enable; the shift simulation passes every chain | r33 |
+| Input delays, FFT / decoder | 3.6 / 4.0 ns | in the constraints, met | r33 |
+| Output delays, equalizer / tone-map | 3.2 / 4.4 ns | in the constraints, met | r33 |
+| APB input and output delays | 40% of the period (8.0 ns) | in the constraints, met | r33 |
+| Clock insertion delay, slow corner | <= 3.0 ns | 2.391 ns over every register, spare flops included, and SRAM clock pin (own script) | r33 |
+| Clock skew | <= 0.6 ns | 0.513 ns (own script), 0.526 ns (sign-off) | r33 |
+| SRAM clock pins before the registers' mean | <= 0.15 ns | 0.050 to 0.107 ns | r33 |
+| Outline | 4:3, wider east-west, 53% utilization, fixed at RTL freeze | die 2,499.84 x 1,874.88 um (4,686,900 um2), core 2,459.52 x 1,844.64 um, 53.84% | r33 |
+| Pin edges | FFT and decoder west, equalizer east, tone-map and APB south | 144 west, 99 east, 122 south on the edges and in the order of the interface page, each pin where release 1.2 placed it; none north | r33, view check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 the chip's | no signal wire on TopMetal1 or TopMetal2; the abstract blocks Metal1 to TopMetal1 only | r33 |
+| Supply taps | six a rail, north and south, at W/6, W/2, 5W/6 | 6 VDD and 6 VSS TopMetal1 spine ends at x = 396.64, 1,229.92, 2,063.20 (VDD) and 436.64, 1,269.92, 2,103.20 um (VSS) | r33, view check |
+| Peak workload power | back-to-back 4096-QAM data symbols of `test=sustained` | 126.37 mW at the typical corner (75.80 mW of it in the macros), 102.71 mW at the slow corner | r33 |
+| Static IR drop at 1.25 times that power | <= 2% a rail (1.6% at the power) | typical 0.33% VDD, 0.34% VSS; slow 0.35% VDD, 0.35% VSS, at the power | r33 |
+| Current density at 1.25 times that power | < 70% of the LEF's DC limits | met: typical 0.961 at worst, on a Metal1 rail in the south mouth of the west channel under the VSS spine, with the pin-band VDD! Via4 array of `u_pend0` nearest the south tap at 5W/6 at 0.955; slow 0.870; no supply wire or via laid twice | r33, own scripts |
+| Cells | about 31,000 | 31,104 after synthesis (LANES = 2), 4,653 registers; 40,820 placed with the tree, repair and 1,055 spare cells | r33 |
+| Spare cells | a pool for a metal-only change, at most half a point of utilization | 1,055 cells in 30 islands (95 flops, 658 gates, 60 antenna diodes, 242 ties), 14,586 um2, 0.32 points; farthest standard cell 393 um from an island against the plan's 433 um | r33, own script |
+| Symbol period, `FIGURE symbol_cycles` | <= 5,200 cycles | 1,046 | r33 |
+| Last decision to last export, `FIGURE finish_cycles` | <= 2,200 cycles | 1,039 in `test=sustained`, 2,070 worst of all runs (`test=core_reset`), every beat counted from its transfer, one-beat streams that skip a symbol among them | r33 |
+| Decision to pending write at 4096-QAM | <= 12 cycles | an RTL assertion, held in every run, a skipping stream's first beat included | r33 |
 | Update pass with two lanes | 1,024 cycles | a stream offered back to back takes 1,021 / 992 / 1,008 / 1,019 / 1,018 cycles from first to last beat at 12 / 1 / 2 / 7 bits / mixed loadings (`test=pacing`, limit 1,024) | r28 |
-| Coverage, lines / branches | | 99.2% / 98.9% | r30 |
-| Mutants caught, all / control | | 90% / 85%; survivors 2, 20, 26, 94, 95 and 101 of the draw. The window-write flag's mutant, a survivor in run r29, is caught by `test=banks`; mutant 20 (bit 3 of the loading that update control gives a window slot no queued entry holds), judged equivalent in run r29 and undecided in run r30, changes nothing at the ports: such a slot is not available, so neither it nor any later slot is taken, and the twelve runs pass with the mutation (run r30) | r30 |
-| Routing, antennas, kit DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers, LVS clean | r30 |
+| Coverage, lines / branches | | 99.2% / 98.9% | r33 |
+| Mutants caught, all / control | | 90% / 85%; survivors 2, 20, 26, 94, 95 and 101 of the draw. The window-write flag's mutant, a survivor in run r29, is caught by `test=banks`; mutant 20 (bit 3 of the loading that update control gives a window slot no queued entry holds), judged equivalent in run r29, undecided in run r30 and surviving in runs r31 to r33, changes nothing at the ports: such a slot is not available, so neither it nor any later slot is taken, and the twelve runs pass with the mutation (run r30) | r30 |
+| Routing, antennas, kit DRC, LVS | clean | 0 router violations, 0 antenna violations, 0 DRC markers (the kit's TopMetal1 slit rule met by 108 slits in the strap beside the east spine), LVS clean | r33 |
 
-The fast corner is not a target of the grid. Run for information on run r30's layout, it draws 164.15 mW and drops 0.46% (VDD) and 0.34% (VSS), and the current check reads 1.434 on the same pin-band array and 1.117 on a Metal1 rail at the west mouth.
+The fast corner is not a target of the grid. Run for information on run r32's layout, the same as run r33's, it draws 163.99 mW and drops 0.33% (VDD) and 0.34% (VSS), and the current check reads 1.163 on the pin-band array of `u_pend0` nearest the south tap at 5W/6, 1.123 on the Metal1 rail at W/6 and 1.035 on a VSS rail of the north strip.
 
 RTL freeze is at commit `6abaa5d`. Two changes came after it: the symbol numbers on the FFT and decoder ports, for a case of the second design review (commit `95f641f`, run r06), and release 1.3's count of masked symbols, taken into the sources for release 2.0 because release 1.3 changed the specification (commit `14fc818`, run r24). Release 3.0's repairs are a third change after freeze (commits `17c5694`, `a2126df`, `abdf89a`, `6d507a2` and `9e45c08`, runs r28 and r29). The outline, the taps, the macro placement and the pins are those of release 1.2.
 
@@ -49,7 +49,7 @@ The sign-off command's comparison of the RTL with the netlist decides most regis
 
 ## Release 3.0
 
-Release 3.0 mends three faults of release 2.1's RTL and restores the count of the finish bound after a skip, and is placed and routed again from synthesis (runs r28 to r30). The outline, the taps, the macro placement, every signal pin and the pin order are release 1.2's.
+Release 3.0 mends three faults of release 2.1's RTL and restores the count of the finish bound after a skip, and is placed and routed again from synthesis (runs r28 to r33). The outline, the taps, the macro placement, every signal pin and the pin order are release 1.2's.
 
 - A masked symbol's export no longer holds the table window and the next update off the state macros. Commit reads a masked quad only when the export buffers will have room for it, and drops and reads it again after a stall, so a window read during a held masked export completes in 9 `pclk` cycles where it waited for the export's end, and the next update overlaps the masked export.
 - The update pass runs at `LANES` carriers a cycle across decision-beat boundaries at every loading: a wider carry and a look-ahead of three lane groups. A stream offered back to back takes 1,021 cycles at 4096-QAM with two lanes, where it took 1,276, and `FIGURE symbol_cycles` falls from 1,391 to 1,046.
@@ -58,15 +58,15 @@ Release 3.0 mends three faults of release 2.1's RTL and restores the count of th
 
 Each fault has a testbench case that fails before its mend and passes after it (run r28). A review of the change found three faults, now rows of the review table, whose two failing cases are in the testbench. The documents also carry the corrections and gaps found in the interface page, the integration notes and the specification's bandwidth section. The four-lane build passes all twelve runs too; it is not laid out.
 
-The faster pass raised the peak workload's power from 91.3 to 126.3 mW, and release 1.2's grid then missed the current-density target at 1.361 (run r29). The grid is strengthened where the current enters (run r30):
+The faster pass raised the peak workload's power from 91.3 to 126.3 mW, and release 1.2's grid then missed the current-density target at 1.361 (run r29). The grid is strengthened where the current enters (runs r30 to r33):
 
 - TopMetal1 bars along the core's north and south edges spread each tap's current over the straps of its net, VDD west and VSS east of the spines, 1.64 um from the die's edge so that the spines' ends stay the only supply pins.
 - Near the core's edges every full-length stripe of the east middle and inner columns has a Metal5 strap, and so do the four full-width VDD! stripes of each east middle-column macro. The east columns draw about two thirds of the macros' power.
-- The strips' rails have eight-cut stacks inside the two channel mouths under a spine, and no rail stack is laid twice any more (688 were, since release 1.2).
+- A second VDD strap, 37.5 um of TopMetal1 the core high, runs 13.22 um west of the VDD spine at 5W/6. The drop analysis joins all the stripes of an SRAM pin at one node, so `u_pend0`'s VDD! pin took 8.8 mA in near the south tap while it draws 3.35 mA, and only a lower resistance of the east VDD grid along the whole column moved that current much (run r31). The kit wants slits in TopMetal1 wider than 30 um, so the GDS merge cuts 108 slits along the strap's middle, clear of every TopVia1 cut and on the drawing grid (runs r32 and r33).
+- The pin band's VDD! stripes of the east middle column have arrays only within 140 um of the core's edge, where they carry the macro's own draw; further in they only handed that current back.
+- The strips' rails have eight-cut stacks every 5 um inside the two channel mouths under a spine, and no supply wire or via is laid twice. Run r30's layout had 208 copies, TopVia1 arrays and Metal5 pieces besides the 688 rail stacks mended in run r30, which the analysis took as extra paths, so its reading of 1.189 was flattered (1.240 without them at the clock-tree stage). `make check-copies` now fails on any copy.
 
-Run r30 made the layout from a clean checkout: SIGNOFF PASS (29 checks), and the release run of the sign-off command on commit `8e81a04` gives SIGNOFF PASS with 30 checks, the record of r30 among them; the views' read-back, the shift simulation, the four-state check, the clock script, utilization and the spare pool pass on it. Open: the current-density target, missed on three pin-band VDD! arrays of `u_pend0` and `u_pend1` at the east taps (1.189 typical, 1.061 slow) after four attempts, because the drop analysis joins all the stripes of an SRAM pin at one node and the pin carries the spine's current past its own; the `tool:` row of the drop analysis. Capture patterns must be made from release 3.0's netlist by the chip's test flow.
-
-Run r31 (*r31: A second VDD strap beside the east spine*) solved the drop analysis' network again with every node's voltage and found the cause in full: `u_pend0`'s VDD! pin takes 8.8 mA in through its six pin-band arrays nearest the south tap and draws 3.35 mA, and only a lower resistance of the east VDD spine along the whole column moves that current much. It also found the copied supply shapes above, which the review of run r30 had missed because it counted only the rail stacks; they are a row of the review table, open in release 3.0's layout. A 37.5 um VDD TopMetal1 strap beside the VDD spine at 5W/6, with no copies, the pin band's arrays only within 140 um of the core's edge and five stacks in each mouth under a spine (commit `563e03f`), met the current target on a layout made from a clean checkout (0.961 typical, 0.870 slow, VDD drop 0.33%), and every project script passed on it. The sign-off command failed it on one rule of the kit, Slt.c.TM1: TopMetal1 wider than 30 um needs slits. Narrower and slotted versions read 1.01 to 1.13 at the clock-tree stage, the worst item moving between the pin-band array and VSS rails at the east channel's mouths as the placement moves, so the change was taken back. The run record gives the 22 attempts, the network's what-if solves and the two ways left: slits on the kit's TopMetal1 slit layer, or stronger ties of the rails under the VDD spine in the strips.
+Run r30 made a layout with the bars, the edge straps and three stacks in each mouth, and missed the current target on three pin-band arrays (1.189 typical). Run r31 found the cause and the copies, and its layout with every change of the list met the target but failed the sign-off command on the slit rule, so the change was taken back while narrower and slotted versions were tried (1.01 to 1.13). Run r32 put the slits in the GDS and failed only on 26 slit edges off the 5 nm grid; run r33, on the same layout, gives SIGNOFF PASS with 29 checks, and every project script passes on it. Capture patterns must be made from release 3.0's netlist by the chip's test flow. The release run of the sign-off command (`--release`) was not made on release 3.0's final commit.
 
 ## Release 2.1
 
